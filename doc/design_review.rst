@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the levels and corners, the clock and power plans, and the design's own
+hazards. Each finding below has a failing case, and the plan carries its fix.
+The last column names the bench run (see the verification page) or flow run
+that shows the fix. Severity: high breaks a target or the function in normal
+use, medium fails at a limit or costs a target's margin, low costs little.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The edge window saw only the 8 outermost strips and owned 8 seeds. A
+       seed run on 246 to 249 (centre 247) was reported by partition 3 at 247
+       and by the edge window at 248; a seed at 5 with a correlation hit at
+       10 was lost; at offset -4 a seed at 10 matching the neighbour's strip
+       255 was lost.
+     - high
+     - The function is defined once over strips -8 to 263. The edge window
+       computes its seeds from the end partition's margin strips and the
+       neighbour's, and the end partition skips the same seeds.
+     - bench run ``chip_edges``
+   * - 2
+     - Eight margin strips did not complete windows at partition edges. At
+       offset 0 a seed at 63 and a correlation run on 70 to 72 gave a false
+       stub at bend +7; at offset +3 a hit on 72 to 73 was lost.
+     - high
+     - Each partition receives 13 correlation and 3 seed strips from each
+       neighbour (derived in the plan, Margins and edge ownership).
+     - bench run ``partition_edges``
+   * - 3
+     - BC0 cleared the write address. With BC0 every orbit (3,564 crossings,
+       492 modulo 512) and a latency of 400, a trigger 50 crossings after BC0
+       read the wrong row without a flag.
+     - high
+     - The pipeline row runs freely and only reset and resync clear it. BC0
+       presets a bunch number that wraps at 3,564. Events of crossings before
+       a reset, resync or a BC0 that moved the counter are flagged stale.
+     - bench run ``bc0``
+   * - 4
+     - The link transit lay outside the 14-cycle latency, so the last frame
+       word left at C17 with chips in phase.
+     - high
+     - The edge path is part of the pipeline table, with the link planned at
+       two cycles; the programmed delays only absorb skew.
+     - ``stub_latency_cycles`` of the workload run (goal 14)
+   * - 5
+     - Cluster finding shared a cycle with the margin register, so the last
+       frame word left at C15.
+     - high
+     - One register a row: margins at C2, centres at C3, bends at C5, stubs
+       at C6 to C8.
+     - ``stub_latency_cycles``; placed timing of ``stub_finder``
+   * - 6
+     - Each partition kept its three lowest positions while the sort ranks by
+       bend. Five stubs in partition 1 at 70 (+6), 75 (-7), 80 (+5), 90 (0)
+       and 100 (0) lost the two zero-bend stubs with five frame slots empty.
+     - medium
+     - Every source picks by the sort's key and reports its own count.
+     - bench run ``dense``
+   * - 7
+     - Chip-edge ownership rested on inputs that can disagree. On a tag
+       mismatch both chips reported a straddling run; separate enable and skip
+       settings left a window where both or neither reported edge seeds.
+     - medium
+     - A tag mismatch gives no edge stubs and is counted. The skip follows
+       the edge enable, sampled once per crossing and carried with it.
+     - bench run ``link``
+   * - 8
+     - Four top chains of 500 could not hold the top's flip-flops (about
+       3,400 estimated).
+     - medium
+     - The top has 8 chains, 24 in all.
+     - floorplan and scan check in CI; scan shift simulation
+   * - 9
+     - A 4.875 mm2 core and a 2,437.5-site partition stride put two partition
+       copies 0.24 um off the tracks.
+     - low
+     - Every region is a whole number of sites and rows.
+     - floorplan check in CI
+   * - 10
+     - An empty frame slot could not be told from a stub. With five stubs in
+       one partition the count reads 5 while only slots 0 to 2 hold stubs,
+       and a zero slot reads as position 0, bend 0, a legal stub.
+     - medium
+     - An empty slot holds bend -8, which no window of 7 strips or less
+       produces.
+     - bench run ``dense``
+   * - 11
+     - Edge ownership of W + 4 seeds covered the reach of a centre but not the
+       strips needed to find it. At W = 7, offset -4, cut 4, with a seed at
+       11 and correlation hits on -2 to 1 (centre -1, out of the window),
+       partition 0 saw only strips 0 and 1, took centre 0 and reported a false
+       stub with bend -7. Seeds 12, 243 and 244 fail alike.
+     - high
+     - The edge windows own W + 6 = 13 seeds at each end, and the margin
+       outputs carry 26 correlation and 16 seed strips.
+     - bench run ``chip_edges``
+   * - 12
+     - Nothing aligned the crossing phase between chips. Two chips whose
+       synchronisers release one edge apart keep their phases one cycle
+       apart, so link words and frames shift and edge stubs are lost.
+     - high
+     - BC0 sets the crossing phase as well as the bunch number, and the
+       interface page gives the capture edge counted from the BC0 symbol. A
+       BC0 that moves the phase counts as one that moved the counter.
+     - bench run ``bc0``
+   * - 13
+     - Fast commands and packet data shared the control symbols with no rule
+       to separate them. A mask byte equal to the trigger code started a
+       false event, or a trigger due during a packet was sent late and read
+       the wrong row.
+     - medium
+     - Bit 7 separates them: fast commands have it clear and are recognised
+       in every cycle, packet symbols have it set, and an open packet
+       continues after a fast command.
+     - bench run ``config``
+
+The review also checked these and found them sound: the SRAM read path
+(about 6.4 ns from clock to data at the slow corner, captured at the pins),
+the write and read slots of the single-port SRAMs, the 36-bit frame, the
+readout load (68 bytes against 120 cycles per trigger), the 3.3 and 5.4 ns
+port budgets with a register at the pin, the one-cycle flights of 2.3 mm, the
+pin pitch on the south edge, the channel widths, the layer directions of the
+grid and the IR-drop split.

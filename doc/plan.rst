@@ -1,0 +1,343 @@
+Gourami-SBR plan
+================
+
+Gourami-SBR is the stub finder and inter-chip boundary router of a
+strip-tracker front-end ASIC. It reads 256 strips in each of two sensor
+layers, finds stubs (a seed-layer cluster with a matching cluster in the
+correlation layer) and sends up to eight of them per bunch crossing on a
+36-bit port. It also exchanges the strips on its two edges with its
+neighbours in a row of eight chips, and keeps every crossing for 512
+crossings in SRAM so that triggered crossings can be read out.
+
+The design is built in IHP SG13G2 on one clock, ``core_clk``, at 120.24 MHz
+(8.316 ns), three times the 40.08 MHz bunch clock, so a crossing arrives every
+third cycle. It has two levels: the top ``gourami_sbr`` and four copies of the
+hardened partition ``stub_finder``. This page is the specification of the
+design's structure, sizes and clocking. What is seen at the ports, cycle by
+cycle, is in the interface page, and the verification plan is in the
+verification page.
+
+Function
+--------
+
+The function is defined once for the whole chip over strips -8 to 263, where
+strips -8 to -1 and 256 to 263 are the outermost strips of the two
+neighbours. A cluster is a run of adjacent masked hits; its centre is its
+first strip plus floor((width - 1) / 2), so that two neighbouring chips and
+two neighbouring partitions always agree on it. Clusters wider than the cut
+(1 to 4 strips) are dropped. A seed centre ``s`` pairs with the correlation
+centre nearest to ``s + offset`` within plus or minus W strips, and the bend
+is their difference. W is ``WINDOW_HALF_WIDTH``, 7, and the offset runs from
+-4 to +3. The exact rule, with its tie-break, is in the interface page.
+
+Each partition owns the seed centres of its 64 strips and reports its three
+best stubs, smallest absolute bend first and then lowest position. Two edge
+windows in the top own the seed centres near the chip ends, where the
+neighbour's strips are needed. The top merges the 18 candidates, sorts the
+best eight into a frame, and counts all stubs found in the frame's header.
+
+Margins and edge ownership
+--------------------------
+
+A partition or edge window must see every strip that can change the stub of a
+seed it owns.
+
+Correlation strips. The window of seed ``s`` spans ``s + offset - W`` to
+``s + offset + W``. A cluster whose centre falls in the window can start one
+strip below its centre, and you must see the strip below its start to know
+where it starts, so the lowest strip needed is ``s + offset - W - 2``. At the
+top of the window, a run that starts one strip below the window's top edge has
+its centre inside the window for widths up to 4, and you need three more
+strips to tell a width of 4 from a width of 5, so the highest strip needed is
+``s + offset + W + 3``. With the offset from -4 to +3 and W = 7, the seeds of
+strips 0 to 63 need correlation strips -13 to 76.
+
+Seed strips. A seed centre lies at most one strip above the first strip of a
+cluster that passes the cut, so the seeds of strips 0 to 63 need seed strips
+-2 to 66, for the same reasons.
+
+Each partition therefore receives 13 correlation strips (W + 6) and 3 seed
+strips from each neighbour partition, at C2.
+
+Edge ownership. At the chip's ends the neighbour's strips arrive over the link
+three cycles after a partition needs its margins, so the end partitions can't
+use them. A seed ``s`` needs the west neighbour when ``s - 4 - 7 - 2 < 0``,
+that is for ``s`` up to 12, and the east neighbour when ``s + 3 + 7 + 3 > 255``,
+that is from 243 up. The west edge window thus owns 13 seed centres, 0 to
+W + 5, and the east edge window 13 centres, 250 - W to 255. Each needs the
+correlation strips up to 12 + 3 + 7 + 3 = 25 (26 strips) and the seed strips up
+to 12 + 3 = 15 (16 strips) from its end partition. That is the 42-bit margin
+output on each side of a partition, of which the next partition reads the 13
+and 3 strips nearest the edge.
+
+A seed centre that needs the neighbour is skipped by the end partition only
+while that edge is enabled. A chip at the end of a row has the edge disabled;
+its partition then keeps those seeds and sees an empty neighbour, as the
+function defines.
+
+Pipeline
+--------
+
+Cycle numbers count from the capture edge of a crossing (C0). Every row is one
+register stage and every stage is a single-cycle path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 12 54
+
+   * - cycle
+     - unit
+     - level
+     - registered at the end of the cycle
+   * - C0
+     - ``strip_input``
+     - partition
+     - the 64 + 64 hits, once per crossing (clock-gated register)
+   * - C1
+     - ``strip_input``
+     - partition
+     - masked hits, margin outputs, SRAM write data
+   * - C2
+     - ``cluster_finder``
+     - partition
+     - the neighbours' margins beside the partition's own hits; SRAM write
+   * - C3
+     - ``cluster_finder``
+     - partition
+     - cluster centres of both layers after the cut
+   * - C4 to C5
+     - ``window_search``
+     - partition
+     - offset shift; nearest correlation centre and bend of every seed
+   * - C6 to C8
+     - ``stub_encoder``
+     - partition
+     - three stubs, one a cycle, in key order, and the count
+   * - C7 to C9
+     - ``stub_merge``
+     - top
+     - the partitions' stubs in the band at each partition's north edge
+   * - C10
+     - ``stub_merge``
+     - top
+     - all candidates at the centre, edge stubs included
+   * - C11
+     - ``stub_sort``
+     - top
+     - the eight best candidates and the header
+   * - C12 to C14
+     - ``stub_sort``
+     - top
+     - the three frame words in the output register
+
+The edge path runs beside it. ``link_tx`` sends the seed word from C2, the
+correlation word from C3 and the tag word from C4, all taken from the end
+partition's C1 margin register. The link between two chips' pin registers is
+planned at two cycles, so the neighbour's strips are complete here at C5 and
+its tag at C6. ``edge_window`` registers clusters at C6, bends at C7 and its
+three stubs at C8, which reach the merge register at C10 after one hop at C9.
+The local edge strips reach ``edge_window`` through a fixed pipeline that
+meets the neighbour's at C5.
+
+The stub latency, from C0 to the edge that drives the frame's last word, is
+14 cycles with the programmed delays at 0. The alignment delay D (0 to 15)
+absorbs clock-phase skew between chips and a longer link; it delays the local
+edge strips and the partitions' stubs alike, and the latency grows by D.
+
+Readout and trigger latency
+---------------------------
+
+An event is 68 bytes: 4 header bytes and the 128 hit bits of each of the four
+partitions. One event takes 68 cycles on the 8-bit port. The readout takes the
+next trigger from the queue no earlier than 68 cycles and no later than 84
+cycles after the last one (the interface page bounds the gap at 16 cycles), so
+it serves up to 1.43 MHz sustained, and a 1 MHz average trigger rate (120
+cycles a trigger) loads it to at most 70%.
+
+The queue holds 8 triggers. A trigger that enters it as the eighth waits for
+the event in progress and seven more, at most 8 x 84 = 672 cycles, and its
+read starts within a few cycles after that, so within 226 crossings of its
+arrival. Its row is written again 512 crossings after its crossing, and the
+trigger arrives L crossings after that crossing. No accepted trigger can
+therefore lose its event while
+
+    L + 226 < 512, that is L <= 285 crossings.
+
+At a 1 MHz average, a trigger is lost only when nine arrive within about
+eight event times (about 600 cycles), which a trigger source with the usual
+spacing rule avoids. The bench's workload uses L = 100 and triggers 80 to 160
+cycles apart.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 10 12 52
+
+   * - mode
+     - clock
+     - port
+     - period
+     - case analysis
+   * - ``func``
+     - ``core_clk``
+     - ``clk_i``
+     - 8.316 ns
+     - ``scan_en_i`` = 0, ``test_mode_i`` = 0
+   * - ``shift``
+     - ``scan_clk``
+     - ``clk_i``
+     - 40 ns
+     - ``scan_en_i`` = 1, ``test_mode_i`` = 1
+
+Uncertainty is 0.25 ns for setup and 0.05 ns for hold in both modes. Setup is
+timed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
+corners, with 5% OCV. There is no other clock: the link words arrive retimed
+to ``core_clk``.
+
+``rst_ni`` enters ``reset_sync`` in the top (two stages, asynchronous
+assertion, synchronous release). The synchronised reset is registered at the
+same depth in the band before every partition, and each partition registers it
+once more at its boundary, so every partition leaves reset in the same cycle.
+In test mode every reset comes straight from ``rst_ni``.
+
+The minimum reset length is two rising edges with ``rst_ni`` low. The
+synchroniser's output then stays low for at least two cycles, the band and
+partition registers pass that pulse on unchanged, and every flip-flop is
+cleared asynchronously by the first cycle of its reset. The crossing timer
+starts after the partitions are out of reset, at R+8.
+
+The resync command clears the data path, queues and counters as a reset
+released four cycles later would, but keeps the configuration. The partitions
+have no resync input: their pipelines empty themselves within nine cycles, and
+the top discards what they send for crossings captured before the resync.
+
+Full scan replaces every flip-flop. Clock gates are ``sg13g2_slgcp_1`` cells
+behind the wrapper ``clock_gate``, with the test enable on ``scan_en_i``. Each
+partition has 4 chains and the top 8, each of at most about 500 flip-flops,
+on ``scan_in_i[23:0]`` and ``scan_out_o[23:0]``.
+
+Floorplan
+---------
+
+The first floorplan is sized from the estimates: 0.265 mm2 of cells per
+partition, 0.150 mm2 per SRAM (784.48 by 191.34 um) and 0.31 mm2 of cells in
+the top, 2.57 mm2 in all. At 52% utilization, counted as every level's
+standard-cell area plus the SRAMs over the die's core area, the core is about
+4.94 mm2. Every region is a whole number of sites (0.48 um) and rows
+(3.78 um), so all four partitions sit on the same tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - region
+     - size (um)
+     - contents
+   * - partitions ``u_part0`` to ``u_part3``
+     - 1,161.60 by 869.40 each (2,420 sites, 230 rows), on a 1,181.76 stride,
+       flush with the south core edge
+     - stub finding and two SRAMs each
+   * - channels
+     - 20.16 between partitions, 24.96 at each chip end, 18.90 under the band
+     - routing and buffers only
+   * - north band
+     - full width, 151.20 tall (40 rows)
+     - ``link_rx``, ``link_tx`` and ``edge_window`` at each end; control,
+       merge, sort, readout and reset at the centre; band registers at each
+       partition's north edge
+   * - core
+     - 4,756.80 by 1,039.50 (4.945 mm2)
+     - 52.0% at the estimates
+   * - die
+     - 4,776.96 by 1,059.66 (4.5 to 1)
+     - 10.08 um from core to die edge for the pins
+
+The widths add up as 4 x 1,161.60 + 3 x 20.16 + 2 x 24.96 = 4,756.80 um, and
+the heights as 869.40 + 18.90 + 151.20 = 1,039.50 um (275 rows).
+
+Inside a partition the strip datapath fills a band along the south edge in
+strip order, under the 128 strip pins (9.1 um apart). ``u_sram_corr`` sits
+above it in R0 with its pins facing south into the datapath, and
+``u_sram_seed`` sits at the north edge mirrored, with its pins facing north
+into the partition's north band. A column of about 350 um beside the SRAMs
+holds the configuration, mask and read registers and carries the seed hits
+north to their SRAM. The SRAMs' Metal4 supply pins run north-south, so the
+partition's Metal5 straps cross them.
+
+Pins. Strip hits are on the south edge under each partition in strip order,
+the west link on the west edge, the east link on the east edge, and the stub,
+readout, control, clock, reset and test ports on the north edge at the
+centre. The partition has its strips on the south edge, its margins on the
+west and east edges facing the next partition across the channel, and
+everything else on its north edge.
+
+The outline is fixed at RTL freeze from the measured areas. Until then it is
+the estimate above, and the die area is not yet a goal.
+
+Partition port budgets
+----------------------
+
+Every partition port is registered inside the partition within about 50 um of
+its pin, and every partner outside is a register in the north band at that
+partition's north edge or in the neighbour partition across a 20.16 um
+channel. The budgets count from the mean clock arrival and split the period
+between the two sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - ports
+     - input
+     - output
+     - reason
+   * - band ports (crossing timing, edge skips, configuration, read request,
+       read byte, reset; stubs, count, read data)
+     - 4.0 ns
+     - 4.0 ns
+     - the band register's clock-to-output and a short wire take under 1 ns;
+       the rest is margin for clock skew between the levels, and the 4.07 ns
+       left inside the partition covers its 50 um
+   * - margins (``margin_*_i``, ``margin_*_o``)
+     - 4.0 ns
+     - 4.0 ns
+     - register to register across a 20.16 um channel; hold is fixed inside
+       the receiving partition
+   * - end partitions' margin outputs into the edge units
+     - same ports
+     - 4.0 ns
+     - the band's first register stands at the partition's corner, and the
+       link transmitter's register at the die edge is one more cycle on
+   * - scan ports (shift mode)
+     - 10 ns
+     - 10 ns
+     - as the top's ports in shift mode
+
+Minimum delays are 0 ns. Each port is driven by ``sg13g2_buf_4`` and loaded
+with 10 fF in the partition's own constraints.
+
+Layers and power
+----------------
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5
+and TopMetal1, with their supply pins on TopMetal1. The top routes signals up
+to TopMetal1, and TopMetal2 carries power only, crossing the partitions'
+TopMetal1 straps. TopMetal2 lines wider than 5 um keep 5 um from any TopMetal2
+line that runs beside them for over 50 um (rule TM2.bR), in straps and rings
+too. The static IR-drop limit of 3% per rail is shared out as 1.5% in the
+partition and 1.5% in the top.
+
+Known risks
+-----------
+
+- The neighbour link leaves 35% of the period. ``link_rx`` registers each word
+  at the pin, and the register's clock arrival is held near the mean.
+- Stubs from the end partitions and the edge windows travel about 2.3 mm to
+  the centre. They get one registered cycle of flight in the band.
+- Margin strips cross every channel each crossing, register to register.
+- The read address reaches all eight SRAMs along the die. It is registered at
+  each partition's north edge and again inside the partition.
+- The SRAM read data arrives 6.4 ns after the clock and is captured at the
+  pins of the SRAM.
