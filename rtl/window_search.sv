@@ -17,7 +17,7 @@ module window_search
   input  logic [SEEDS-1:0]        skip_i,
   input  logic signed [2:0]       offset_i,
 
-  // registered two edges after the centres
+  // centres sampled at edge E give stubs from E+1
   output logic [SEEDS-1:0]        stub_valid_o,
   output logic [SEEDS-1:0][3:0]   bend_o
 );
