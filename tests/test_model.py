@@ -1,0 +1,345 @@
+# Reference model checks
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
+
+from gourami_model import (  # noqa: E402
+    BC0, EMPTY_SLOT, RESYNC, TRIGGER, ChipModel, EdgeInput, Settings, StimulusError, Timeline,
+    cluster_centres, cluster_value, crossing_frame, delays_value, find_stubs, packet_symbols,
+    word_of,
+)
+
+
+def strips(*numbers):
+    return word_of(numbers, 0, 256)
+
+
+def neighbour(*numbers, first):
+    return word_of(numbers, first, 8)
+
+
+def west_edge(seed=(), corr=(), tag_matches=True):
+    return EdgeInput(True, neighbour(*seed, first=-8), neighbour(*corr, first=-8), tag_matches)
+
+
+def east_edge(seed=(), corr=(), tag_matches=True):
+    return EdgeInput(True, neighbour(*seed, first=256), neighbour(*corr, first=256), tag_matches)
+
+
+def stubs_of(result):
+    return [((slot >> 4) & 0xFF, slot & 0xF) for slot in result.slots if slot != EMPTY_SLOT]
+
+
+def signed(bend):
+    return bend - 16 if bend & 8 else bend
+
+
+# Clusters and windows
+
+@pytest.mark.parametrize("hits, cut, centres", [
+    ({5}, 4, [5]),
+    ({5, 6}, 4, [5]),
+    ({5, 6, 7}, 4, [6]),
+    ({5, 6, 7, 8}, 4, [6]),
+    ({5, 6, 7, 8, 9}, 4, []),
+    ({5, 6}, 1, []),
+    ({-8, -7, 20}, 2, [-8, 20]),
+    ({262, 263}, 4, [262]),
+])
+def test_cluster_centres(hits, cut, centres):
+    assert cluster_centres(hits, cut) == centres
+
+
+def test_nearest_correlation_centre():
+    # two at distance 2: the one below wins
+    assert find_stubs({100}, {98, 102}, 4, 0) == {100: -2}
+    assert find_stubs({100}, {99, 103}, 4, 0) == {100: -1}
+
+    # window ends at plus and minus 7
+    assert find_stubs({100}, {107}, 4, 0) == {100: 7}
+    assert find_stubs({100}, {93}, 4, 0) == {100: -7}
+    assert find_stubs({100}, {108, 92}, 4, 0) == {}
+
+    # offset shifts the window
+    assert find_stubs({100}, {96}, 4, -4) == {100: 0}
+    assert find_stubs({100}, {110}, 4, 3) == {100: 7}
+
+
+def test_wide_correlation_cluster_is_dropped():
+    assert find_stubs({100}, {101, 102, 103}, 2, 0) == {}
+    assert find_stubs({100}, {101, 102, 103}, 3, 0) == {100: 2}
+
+
+# Chip edges
+
+def test_seed_11_with_neighbour_run_gives_no_stub():
+    result = crossing_frame(0, strips(11), strips(0, 1), 4, -4, west_edge(corr=(-2, -1)))
+    assert result.count == 0
+    assert result.slots == [EMPTY_SLOT] * 8
+
+
+def test_seed_11_at_end_of_row_sees_empty_neighbour():
+    result = crossing_frame(0, strips(11), strips(0, 1), 4, -4)
+    assert stubs_of(result) == [(11, 0x9)]
+    assert signed(0x9) == -7
+
+
+def test_seed_run_246_to_249_reported_once():
+    result = crossing_frame(0, strips(246, 247, 248, 249), strips(247), 4, 0, east=east_edge())
+    assert result.count == 1
+    assert stubs_of(result) == [(247, 0)]
+    east = [source for source in result.sources if source.name == "east"][0]
+    assert east.stubs == [(247, 0)]
+
+
+def test_seed_5_with_correlation_hit_10():
+    result = crossing_frame(0, strips(5), strips(10), 4, 0, west_edge())
+    assert stubs_of(result) == [(5, 5)]
+    west = [source for source in result.sources if source.name == "west"][0]
+    assert west.count == 1
+
+
+def test_seed_10_matches_neighbour_strip_255():
+    result = crossing_frame(0, strips(10), 0, 4, -4, west_edge(corr=(-1,)))
+    assert result.count == 1
+    assert stubs_of(result) == [(10, 0x9)]
+
+
+def test_tag_mismatch_gives_no_edge_stubs():
+    result = crossing_frame(0, strips(250, 100), strips(250, 100), 4, 0,
+                            east=east_edge(tag_matches=False))
+    assert stubs_of(result) == [(100, 0)]
+    assert result.count == 1
+
+
+def test_west_edge_enabled_moves_ownership():
+    enabled = crossing_frame(0, strips(12, 14), strips(12, 14), 1, 0, west_edge())
+    counts = {source.name: source.count for source in enabled.sources}
+    assert counts["west"] == 1 and counts["u_part0"] == 1
+    disabled = crossing_frame(0, strips(12, 14), strips(12, 14), 1, 0)
+    counts = {source.name: source.count for source in disabled.sources}
+    assert counts["west"] == 0 and counts["u_part0"] == 2
+
+
+# Partition edges
+
+def test_seed_63_with_run_70_to_72_at_offset_0():
+    assert crossing_frame(0, strips(63), strips(70, 71, 72), 4, 0).count == 0
+
+
+def test_seed_63_with_hits_72_and_73_at_offset_3():
+    result = crossing_frame(0, strips(63), strips(72, 73), 4, 3)
+    assert stubs_of(result) == [(63, 6)]
+    assert result.sources[0].count == 1
+
+
+def test_straddling_cluster_owned_by_centre():
+    result = crossing_frame(0, strips(63, 64, 65), strips(64), 4, 0)
+    assert [source.count for source in result.sources[:4]] == [0, 1, 0, 0]
+
+
+# Frames
+
+def test_five_stubs_in_partition_1():
+    seed = strips(66, 81, 95, 110, 120)
+    corr = strips(72, 74, 100, 110, 120)
+    result = crossing_frame(0x12, seed, corr, 4, 0)
+    assert result.sources[1].count == 5
+    assert result.sources[1].stubs == [(110, 0), (120, 0), (95, 5)]
+    assert result.words == (0x1256E0780, 0x5F5008008, 0x008008008)
+
+
+def test_empty_frame():
+    result = crossing_frame(0xAB, 0, 0, 4, 0)
+    assert result.words == (0xAB0008008, 0x008008008, 0x008008008)
+
+
+def test_count_saturates_at_15():
+    positions = range(2, 250, 8)
+    result = crossing_frame(1, strips(*positions), strips(*positions), 4, 0)
+    assert len(positions) == 31
+    assert result.count == 15
+    assert len(stubs_of(result)) == 8
+    assert stubs_of(result) == [(2, 0), (10, 0), (18, 0), (66, 0), (74, 0), (82, 0),
+                                (130, 0), (138, 0)]
+
+
+def test_more_than_eight_stubs_keep_smallest_keys():
+    seed = strips(10, 30, 50, 70, 90, 110, 130, 150, 170, 190)
+    corr = strips(13, 31, 52, 70, 91, 110, 132, 153, 170, 190)
+    result = crossing_frame(0, seed, corr, 4, 0)
+    assert result.count == 10
+    assert stubs_of(result) == [(70, 0), (110, 0), (170, 0), (190, 0), (30, 1), (90, 1),
+                                (50, 2), (130, 2)]
+
+
+def test_mask_drops_hits():
+    settings = Settings().written(0x10 + 8 + 1, 0x0001)
+    assert settings.seed_mask == 1 << 80
+    seed = strips(80, 90) & ~settings.seed_mask
+    assert find_stubs({strip for strip in range(256) if seed >> strip & 1}, {80, 90}, 4, 0) == {90: 0}
+
+
+# Control stream and crossing timer
+
+def stream(length, low=(0, 1), symbols=None):
+    reset_n = [0 if edge in low else 1 for edge in range(length)]
+    control = [0] * length
+    for edge, symbol in (symbols or {}).items():
+        control[edge] = symbol
+    return reset_n, control
+
+
+def place(symbols, edge, values):
+    for step, value in enumerate(values):
+        symbols[edge + step] = value
+
+
+def test_capture_edges_after_reset():
+    timeline = Timeline(*stream(40))
+    release = timeline.epochs[0].release
+    assert release == 2
+    assert [capture.edge for capture in timeline.epochs[0].captures][:3] == [10, 13, 16]
+    assert [capture.bunch for capture in timeline.epochs[0].captures][:3] == [0, 1, 2]
+
+
+def test_symbols_before_r_plus_4_are_ignored():
+    timeline = Timeline(*stream(40, symbols={5: TRIGGER, 6: TRIGGER}))
+    assert [trigger.edge for trigger in timeline.epochs[0].triggers] == [6]
+
+
+def test_bc0_every_orbit_changes_nothing():
+    length = 10 + 3 * 3564 + 40
+    symbols = {10 + 3 * 3564 - 8: BC0}
+    timeline = Timeline(*stream(length, symbols=symbols))
+    epoch = timeline.epochs[0]
+    assert epoch.moving_bc0s == []
+    wrapped = [capture for capture in epoch.captures if capture.edge == 10 + 3 * 3564][0]
+    assert wrapped.bunch == 0 and wrapped.index == 3564
+
+
+def test_bc0_that_moves_the_counter():
+    timeline = Timeline(*stream(60, symbols={20: BC0}))
+    captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
+    assert captures[28].bunch == 0 and captures[31].bunch == 1
+    assert not captures[22].tag_known and not captures[25].tag_known
+    assert captures[28].index == 6
+    assert timeline.epochs[0].moving_bc0s[0].moved_phase is False
+
+
+def test_bc0_that_moves_the_phase():
+    timeline = Timeline(*stream(60, symbols={30: BC0}))
+    captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
+    assert sorted(captures)[:9] == [10, 13, 16, 19, 22, 25, 28, 38, 41]
+    assert captures[38].bunch == 0 and captures[38].index == 7
+    assert captures[16].phase_hazard and not captures[13].phase_hazard
+
+
+def test_packet_with_fast_commands_between_symbols():
+    symbols = {}
+    packet = packet_symbols(0x02, 0x0123)
+    symbols.update({10: packet[0], 11: TRIGGER, 12: packet[1], 13: 0x00, 14: BC0,
+                    16: packet[2], 17: 0x55, 18: packet[3]})
+    timeline = Timeline(*stream(40, symbols=symbols))
+    assert timeline.writes[0].edge == 18
+    assert timeline.writes[0].after.latency == 0x0123
+    assert timeline.settings_at(20).latency == 0x0040
+    assert timeline.settings_at(21).latency == 0x0123
+    assert [trigger.edge for trigger in timeline.epochs[0].triggers] == [11]
+
+
+def test_abandoned_packet_stray_symbol_and_unknown_address():
+    symbols = {}
+    abandoned = packet_symbols(0x02, 0x0011)
+    written = packet_symbols(0x01, cluster_value(2, -3))
+    place(symbols, 10, abandoned[:3] + written)
+    place(symbols, 20, [0x85])
+    place(symbols, 22, packet_symbols(0x07, 0xFFFF))
+    timeline = Timeline(*stream(40, symbols=symbols))
+    assert len(timeline.writes) == 1
+    settings = timeline.writes[0].after
+    assert (settings.cut, settings.offset, settings.latency) == (2, -3, 0x0040)
+
+
+def test_resync_restarts_timer_and_keeps_configuration():
+    symbols = {}
+    place(symbols, 10, packet_symbols(0x00, 0x0003))
+    symbols[30] = RESYNC
+    symbols[35] = TRIGGER
+    symbols[38] = TRIGGER
+    timeline = Timeline(*stream(60, symbols=symbols))
+    second = timeline.epochs[1]
+    assert second.release == 34
+    assert second.captures[0].edge == 42 and second.captures[0].index == 0
+    assert second.captures[0].enables.control == 3
+    assert [trigger.edge for trigger in second.triggers] == [38]
+
+
+def test_delay_change_leaves_a_window_undefined():
+    symbols = {}
+    place(symbols, 100, packet_symbols(0x03, delays_value(0, 0, 1)))
+    timeline = Timeline(*stream(300, symbols=symbols))
+    written = timeline.writes[0].edge
+    by_edge = {capture.edge: capture for capture in timeline.epochs[0].captures}
+    for edge, capture in by_edge.items():
+        if written - 32 <= edge <= written + 32:
+            assert capture.delays is None
+        elif edge > written + 32:
+            assert capture.delays.align_delay == 1
+
+
+# Readout
+
+def run_model(length, symbols, hits_for=lambda edge: (0, 0)):
+    reset_n, control = stream(length, symbols=symbols)
+    timeline = Timeline(reset_n, control)
+    hits = {capture.edge: hits_for(capture.edge)
+            for epoch in timeline.epochs for capture in epoch.captures}
+    links = [0] * length
+    return ChipModel(reset_n, control, links, links, hits)
+
+
+def test_event_header_and_data():
+    symbols = {}
+    place(symbols, 6, packet_symbols(0x02, 3))
+    symbols[100] = TRIGGER
+    model = run_model(300, symbols, lambda edge: (strips(edge % 256), strips(7, 200)))
+    event = model.events[0]
+
+    # edge 100 follows the capture at 100 (bunch 30), latency 3 selects the capture at 91
+    assert event.data[:4] == [0, 27, 0x00, 0x00]
+    assert event.care[:4] == [0xFF] * 4
+    assert event.data[4 + 16 + 3] == 1 << 3
+    assert event.data[12 + 0] == 1 << 7
+    assert event.data[12 + 48 + 1] == 1 << 0
+
+
+def test_trigger_right_after_reset_is_stale():
+    model = run_model(100, {6: TRIGGER})
+    event = model.events[0]
+    assert event.data[2] & 0x02
+    assert event.care[1] == 0
+    assert event.care[4:] == [0] * 64
+
+
+def test_queue_of_eight_drops_the_tenth():
+    symbols = {}
+    for number in range(10):
+        symbols[200 + 3 * number] = TRIGGER
+    symbols[1200] = TRIGGER
+    model = run_model(2000, symbols)
+    assert model.dropped == [227]
+    assert [event.data[0] for event in model.events] == [0, 1, 2, 3, 4, 5, 6, 7, 8, 10]
+    assert model.events[-1].data[2] >> 4 == 1
+
+
+def test_ambiguous_queue_is_refused():
+    symbols = {}
+    for number in range(9):
+        symbols[200 + number] = TRIGGER
+    with pytest.raises(StimulusError):
+        run_model(2000, symbols)
