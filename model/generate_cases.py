@@ -22,7 +22,7 @@ END_RESET = 4
 
 
 class Run:
-    def __init__(self, name, seed, length, summary):
+    def __init__(self, name, seed, length, summary, start_reset=True):
         self.name = name
         self.summary = summary
         self.random = random.Random(seed)
@@ -33,8 +33,9 @@ class Run:
         self.lateness = {"west": 0, "east": 0}
         self.lateness_changes = {"west": [], "east": []}
         self.wrong_tags = {"west": set(), "east": set()}
+        self.silent_from = {"west": length, "east": length}
         self.make_hits = lambda capture: random_crossing(self.random, 6)
-        self.release = self.hold_reset(0, START_RESET)
+        self.release = self.hold_reset(0, START_RESET) if start_reset else None
         self.hold_reset(length - END_RESET, END_RESET)
 
     def hold_reset(self, first, edges):
@@ -51,6 +52,14 @@ class Run:
         for step, symbol in enumerate(packet_symbols(address, data)):
             self.put(edge + step * spacing, symbol)
         return edge + 3 * spacing
+
+    def triggers(self, *edges):
+        for edge in edges:
+            self.put(edge, TRIGGER)
+
+    def capture_edges(self):
+        timeline = Timeline(self.reset_n, self.control)
+        return [capture.edge for epoch in timeline.epochs for capture in epoch.captures]
 
     def late_from(self, side, edge, cycles):
         self.lateness_changes[side].append((edge, cycles))
@@ -106,7 +115,9 @@ def build(run):
         for side, first_strip in (("west", -8), ("east", 256)):
             tag = capture.tag
             if capture.edge in run.wrong_tags[side]:
-                tag ^= 1 + run.random.randrange(255)
+                tag = wrong_tag(run.random, (capture.tag, capture.other_tag))
+            if capture.edge >= run.silent_from[side]:
+                continue
             words = (word_of(seed, first_strip, 8), word_of(corr, first_strip, 8), tag)
             first = capture.edge + 4 + run.lateness_at(side, capture.edge)
             for step, word in enumerate(words):
@@ -119,6 +130,13 @@ def build(run):
                 links[side][edge] = word
 
     return ChipModel(run.reset_n, run.control, links["west"], links["east"], hits), links
+
+
+def wrong_tag(rng, avoided):
+    while True:
+        tag = rng.randrange(256)
+        if tag not in avoided:
+            return tag
 
 
 def hex_lines(values, digits):
@@ -208,7 +226,420 @@ def workload():
     return run
 
 
-RUNS = [workload]
+def settings_of(capture):
+    function = capture.function
+    return (function.cut, function.offset) if function is not None else (4, 0)
+
+
+def cluster_run(rng, first, width):
+    return set(range(first, first + width))
+
+
+def straddling(rng, boundary, width):
+    return cluster_run(rng, boundary - rng.randint(1, max(1, width - 1)), width)
+
+
+def neighbour_noise(rng, seed, corr, density=0.15):
+    for strip in list(range(-8, 0)) + list(range(256, 264)):
+        if rng.random() < density:
+            seed.add(strip)
+        if rng.random() < density:
+            corr.add(strip)
+
+
+def matching_corr(rng, seed_run, offset, cut, reach=8):
+    centre = min(seed_run) + (len(seed_run) - 1) // 2 + offset + rng.randint(-reach, reach)
+    width = rng.randint(1, cut + 1)
+    first = centre - (width - 1) // 2
+    corr = cluster_run(rng, first, width)
+    if rng.random() < 0.2:
+        # equal distance on the other side
+        mirror = 2 * (min(seed_run) + (len(seed_run) - 1) // 2 + offset) - centre
+        corr |= {mirror}
+    return corr
+
+
+# Chip edges
+
+EDGE_CASES = (
+    ({11}, {-2, -1, 0, 1}),
+    ({246, 247, 248, 249}, {247}),
+    ({5}, {10}),
+    ({10}, {-1}),
+)
+
+
+def edge_crossing(rng, cut, offset):
+    seed, corr = set(), set()
+    for low, high, boundaries in ((-3, 17, (11, 13)), (239, 259, (243, 245))):
+        for _ in range(rng.randint(2, 4)):
+            width = rng.choice((1, cut, cut, cut + 1, rng.randint(1, 5)))
+            if rng.random() < 0.4:
+                run = straddling(rng, rng.choice(boundaries), max(width, 2))
+            else:
+                run = cluster_run(rng, rng.randrange(low, high), width)
+            seed |= run
+            corr |= matching_corr(rng, run, offset, cut)
+    neighbour_noise(rng, seed, corr)
+    return seed, corr
+
+
+def chip_edges_hits(rng, capture):
+    cut, offset = settings_of(capture)
+    seed, corr = edge_crossing(rng, cut, offset)
+    if capture.index % 3 == 0:
+        case_seed, case_corr = EDGE_CASES[capture.index // 3 % len(EDGE_CASES)]
+        west_case = min(case_seed) < 128
+        seed = {strip for strip in seed if (strip < 128) != west_case} | case_seed
+        corr = {strip for strip in corr if (strip < 128) != west_case} | case_corr
+    return seed, corr
+
+
+def cluster_blocks(run, first_edge, block_cycles, settings):
+    edge = first_edge
+    for cut, offset in settings:
+        run.write(edge, CLUSTER, cluster_value(cut, offset))
+        edge += block_cycles
+    return edge
+
+
+def chip_edges():
+    blocks = [(4, -4), (4, 0), (4, 3), (1, -4), (1, 0), (1, 3)]
+    block_cycles = 180
+    length = 40 + block_cycles * len(blocks) + 120
+    run = Run("chip_edges", 200, length, "seeds 0 to 12 and 243 to 255, straddling runs, "
+              "offsets -4, 0, +3 and cuts 1 and 4, both edges enabled")
+    run.make_hits = lambda capture: chip_edges_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 12)
+    end = cluster_blocks(run, decode + 8, block_cycles, blocks)
+    run.triggers(*range(decode + 90, end, 150))
+    return run
+
+
+# Partition edges
+
+PARTITION_BOUNDARIES = (64, 128, 192)
+
+
+def partition_edges_hits(rng, capture):
+    cut, offset = settings_of(capture)
+    seed, corr = set(), set()
+    for boundary in PARTITION_BOUNDARIES:
+        # the review cases at offsets 0 and +3
+        if capture.index % 4 == 0 and offset in (0, 3):
+            seed.add(boundary - 1)
+            corr |= {boundary + 6, boundary + 7, boundary + 8} if offset == 0 else {boundary + 8, boundary + 9}
+            continue
+
+        for _ in range(rng.randint(2, 3)):
+            width = rng.choice((cut, cut + 1))
+            if rng.random() < 0.5:
+                run = straddling(rng, boundary, max(width, 2))
+            else:
+                run = cluster_run(rng, boundary + rng.randint(-4, 3), width)
+            seed |= run
+            centre = min(run) + (len(run) - 1) // 2 + offset + rng.randint(-8, 8)
+            corr_width = rng.choice((cut, cut + 1))
+            corr |= cluster_run(rng, centre - rng.randint(0, corr_width - 1), corr_width)
+
+        # strips at the far ends of the margins
+        for far in (boundary - 14, boundary - 13, boundary + 12, boundary + 13):
+            if rng.random() < 0.3:
+                corr.add(far)
+    return seed, corr
+
+
+def partition_edges():
+    blocks = [(cut, offset) for offset in (-4, 0, 3) for cut in (1, 2, 3, 4)]
+    block_cycles = 120
+    length = 40 + block_cycles * len(blocks) + 120
+    run = Run("partition_edges", 300, length, "the three inner partition edges at offsets -4, 0, +3, "
+              "cluster widths at the cut and one over")
+    run.make_hits = lambda capture: partition_edges_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, LATENCY, 12)
+    end = cluster_blocks(run, decode + 4, block_cycles, blocks)
+    run.triggers(*range(decode + 100, end, 170))
+    return run
+
+
+# Dense crossings
+
+FIVE_STUBS = ({66, 81, 95, 110, 120}, {72, 74, 100, 110, 120})
+
+
+def spaced_stubs(rng, low, count, spacing, reach):
+    seed, corr = set(), set()
+    for number in range(count):
+        position = low + spacing * number + rng.randint(0, 1)
+        seed.add(position)
+        corr.add(position + rng.randint(-reach, reach))
+    return seed, corr
+
+
+def dense_hits(rng, capture):
+    kind = capture.index % 8
+    if kind == 0:
+        return set(FIVE_STUBS[0]), set(FIVE_STUBS[1])
+    if kind == 1:
+        return spaced_stubs(rng, 66, 5, 12, 3)
+    if kind == 2:
+        return spaced_stubs(rng, 2, rng.randint(9, 14), 18, 5)
+    if kind == 3:
+        return random_crossing(rng, 60, noise=0.0)
+    if kind == 4:
+        return set(), set()
+    if kind == 5:
+        return spaced_stubs(rng, 0, 4, 3, 1)
+    if kind == 6:
+        seed, corr = spaced_stubs(rng, 243, 4, 3, 1)
+        neighbour_noise(rng, seed, corr, 0.3)
+        return seed, corr
+    return random_crossing(rng, 25)
+
+
+def dense():
+    length = 1000
+    run = Run("dense", 400, length, "five stubs in partition 1, more than eight stubs, "
+              "empty slots, count saturation")
+    run.make_hits = lambda capture: dense_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 7)
+    run.triggers(*range(100, 860, 95))
+    return run
+
+
+# Links
+
+def link_hits(rng, capture):
+    cut, offset = settings_of(capture)
+    if capture.index % 2:
+        return edge_crossing(rng, cut, offset)
+    return random_crossing(rng, 8)
+
+
+def link():
+    length = 1560
+    run = Run("link", 500, length, "wrong tags on each side, an east neighbour one cycle late "
+              "with D - Lk = 1, edge enables changed in traffic, the west edge at the end of a row")
+    run.make_hits = lambda capture: link_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 10)
+
+    # wrong tags with both edges enabled
+    run.wrong_tags["west"] |= {150, 180, 210}
+    run.wrong_tags["east"] |= {300, 303, 330}
+    run.triggers(100, 157, 159, 250, 340, 420)
+
+    # enables changed at the capture edges E+2 and E+3
+    run.write(448, CONTROL, 0x0001)
+    run.wrong_tags["east"] |= {459, 462}
+    run.write(537, CONTROL, 0x0002)
+    run.wrong_tags["west"] |= {555}
+    run.wrong_tags["east"] |= {570}
+    run.write(627, CONTROL, 0x0003)
+    run.triggers(500, 600, 680)
+
+    # east neighbour one cycle late, D = 1, west link delay 1
+    run.write(717, CONTROL, 0x0000)
+    run.write(797, DELAYS, delays_value(1, 0, 1))
+    run.late_from("east", 801, 1)
+    run.write(867, CONTROL, 0x0003)
+    run.wrong_tags["east"] |= {900, 930}
+    run.wrong_tags["west"] |= {915}
+    run.triggers(950, 1000)
+
+    # end of row on the west, east count saturating
+    run.write(1047, CONTROL, 0x0002)
+    run.silent_from["west"] = 1050
+    run.wrong_tags["east"] |= set(range(1098, 1300, 12))
+    run.triggers(1150, 1250, 1350, 1420)
+    return run
+
+
+# Configuration
+
+def config_hits(rng, capture):
+    cut, offset = settings_of(capture)
+    seed, corr = random_crossing(rng, 12, offset)
+    if capture.index % 3 == 0:
+        edge_seed, edge_corr = edge_crossing(rng, cut, offset)
+        seed |= edge_seed
+        corr |= edge_corr
+    return seed, corr
+
+
+def config():
+    length = 1400
+    run = Run("config", 600, length, "packets split by fast commands and idle symbols, BC0 and "
+              "trigger inside a packet, abandoned packet, stray and unknown writes, "
+              "mask, cluster and latency changes in traffic")
+    run.make_hits = lambda capture: config_hits(run.random, capture)
+
+    # latency packet with BC0, trigger and idles inside
+    latency = packet_symbols(LATENCY, 30)
+    for edge, symbol in ((8, latency[0]), (9, BC0), (10, latency[1]), (11, TRIGGER),
+                         (13, 0x55), (14, latency[2]), (16, latency[3])):
+        run.put(edge, symbol)
+    run.write(20, CONTROL, 0x0003, spacing=2)
+
+    # abandoned, stray and unknown
+    for edge, symbol in zip(range(30, 32), packet_symbols(MASK_BASE, 0xFFFF)):
+        run.put(edge, symbol)
+    run.write(32, CLUSTER, cluster_value(3, -1))
+    run.put(40, 0x9F)
+    run.put(41, 0xBF)
+    for edge, address in ((44, 0x04), (48, 0x30), (52, 0xFF), (56, 0x0F)):
+        run.write(edge, address, 0xFFFF)
+    run.write(60, CLUSTER, 0xFF8B)
+
+    # masks in traffic
+    for edge, word, value in ((200, 0, 0xFFFF), (300, 8 + 5, 0x00F0), (400, 24 + 3, 0x8001),
+                              (500, 16 + 1, 0xAAAA), (600, 0, 0x0000), (640, 31, 0x8000)):
+        run.write(edge, MASK_BASE + word, value)
+
+    # cut and offset in traffic
+    for edge, cut, offset in ((700, 2, -2), (800, 3, 3), (900, 1, -4), (1000, 4, 0)):
+        run.write(edge, CLUSTER, cluster_value(cut, offset))
+
+    # latency change between two triggers
+    written = run.write(1100, LATENCY, 50)
+    run.triggers(written + 2, written + 3)
+    run.triggers(155, *range(253, 1100, 100), 1200)
+    return run
+
+
+# Readout
+
+def readout():
+    length = 2800
+    run = Run("readout", 700, length, "queue filled with drops, two triggers in one crossing, "
+              "latency 2 and 511, a trigger right after reset")
+    run.make_hits = lambda capture: random_crossing(run.random, 8)
+
+    decode = run.release + 4
+    run.triggers(decode)
+    run.write(decode + 1, LATENCY, 2)
+    run.triggers(120, 124, 125)
+    run.write(300, LATENCY, 64)
+
+    # two bursts that fill the queue
+    for first, drops in ((400, 3), (1300, 14)):
+        run.triggers(first, *range(first + 17, first + 25), *range(first + 25, first + 25 + drops))
+    run.triggers(1200)
+
+    # latency 511 behind the second burst
+    run.write(1400, LATENCY, 511)
+    run.triggers(1600, 1603, 1606)
+    run.write(2300, LATENCY, 300)
+    run.triggers(2400, 2500)
+    return run
+
+
+# Resets and resyncs
+
+def resets():
+    length = 2250
+    run = Run("resets", 800, length, "rst_ni for two edges in traffic, resync in traffic and "
+              "during an event, BC0 right after, first accepted symbols after each restart, "
+              "rst_ni and resync together")
+    run.make_hits = lambda capture: random_crossing(run.random, 8)
+
+    # first accepted symbols after the start
+    run.triggers(7, 8)
+    run.write(9, CONTROL, 0x0003)
+    run.write(13, LATENCY, 20)
+    run.wrong_tags["west"].add(150)
+    run.wrong_tags["east"].add(153)
+    run.triggers(100, 170)
+
+    # resync during an event with a full queue
+    run.triggers(280, *range(283, 313, 3))
+    run.put(320, RESYNC)
+    run.triggers(327, 328)
+    run.write(329, LATENCY, 21)
+    run.triggers(400, 480)
+
+    # rst_ni low for two edges
+    release = run.hold_reset(580, 2)
+    control = packet_symbols(CONTROL, 0x0003)
+    run.triggers(release + 3)
+    for step, symbol in enumerate((control[0], TRIGGER, control[1], control[2], control[3])):
+        run.put(release + 4 + step, symbol)
+    run.triggers(800, 900)
+
+    # resync and BC0 right after
+    run.put(1000, RESYNC)
+    run.put(1008, BC0)
+    run.triggers(1009, 1300, 1400)
+
+    # resync and rst_ni together
+    run.put(1500, RESYNC)
+    run.hold_reset(1502, 2)
+    run.put(1502, RESYNC)
+    run.put(1507, RESYNC)
+    run.triggers(1508)
+    run.write(1509, CONTROL, 0x0003)
+    run.write(1513, LATENCY, 15)
+    run.triggers(1600, 1700)
+
+    # resync with a packet first
+    run.put(1800, RESYNC)
+    run.write(1808, LATENCY, 12)
+    run.triggers(1812, 1900, 2000, 2100)
+    return run
+
+
+# BC0
+
+def bc0():
+    length = 1400
+    run = Run("bc0", 900, length, "BC0 at the first accepted edge, a BC0 that moves the counter "
+              "with tags wrapping from 3,563 to 0, a BC0 that moves the phase, triggers on both sides")
+    run.make_hits = lambda capture: link_hits(run.random, capture)
+
+    run.put(8, BC0)
+    run.write(9, CONTROL, 0x0001)
+    run.write(13, LATENCY, 30)
+
+    # counter moved, captures 310 and 313 between numberings
+    run.put(308, BC0)
+    run.wrong_tags["west"] |= {310, 313}
+    run.triggers(250, 305, 311, 316, 397, 400, 403, 406, 409)
+
+    # phase moved
+    run.put(1000, BC0)
+    run.triggers(990, 1004, 1020, 1120)
+    return run
+
+
+# Random start
+
+def random_start():
+    length = 1500
+    run = Run("random_start", 1000, length, "random inputs with rst_ni high from the first edge, "
+              "then rst_ni low for two edges and checked traffic", start_reset=False)
+    run.make_hits = lambda capture: random_crossing(run.random, 8)
+
+    symbols = [TRIGGER, BC0, RESYNC, IDLE] + list(range(0x80, 0x100))
+    for edge in range(300):
+        run.control[edge] = run.random.choice(symbols) if run.random.random() < 0.5 else run.random.randrange(256)
+    release = run.hold_reset(300, 2)
+    run.write(release + 4, CONTROL, 0x0003)
+    run.write(release + 8, LATENCY, 10)
+    run.triggers(*range(release + 60, 1380, 97))
+    return run
+
+
+RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, bc0, random_start]
 
 
 def write_readme(runs):
