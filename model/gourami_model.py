@@ -342,6 +342,7 @@ class Capture:
     bunch: int
     enables: Settings
     tag_known: bool = True
+    other_tag: int = None
     phase_hazard: bool = False
     function: Settings = None
     delays: Settings = None
@@ -451,17 +452,17 @@ class Timeline:
     def step_timer(self, epoch, edge):
         if edge != self.next_capture:
             return
-        tag_known = True
+        capture = Capture(edge, epoch, len(epoch.captures), self.next_bunch, self.settings_at(edge))
+        epoch.captures.append(capture)
         if self.preset_edge is not None:
             if edge == self.preset_edge:
-                self.next_bunch = 0
+                capture.bunch = 0
                 self.preset_edge = None
             else:
-                tag_known = False
-        capture = Capture(edge, epoch, len(epoch.captures), self.next_bunch,
-                          self.settings_at(edge), tag_known)
-        epoch.captures.append(capture)
-        self.next_bunch = (self.next_bunch + 1) % ORBIT
+                # old or new numbering, whichever the chip takes
+                capture.tag_known = False
+                capture.other_tag = -((self.preset_edge - edge) // CROSSING_CYCLES) % ORBIT & 0xFF
+        self.next_bunch = (capture.bunch + 1) % ORBIT
         self.next_capture = edge + CROSSING_CYCLES
 
     def bc0(self, epoch, edge):
@@ -625,7 +626,7 @@ class ChipModel:
         enabled = capture.enables.west_enable if side == "west" else capture.enables.east_enable
         if not enabled:
             return EdgeInput()
-        if capture.delays is None or not capture.tag_known or capture.phase_hazard:
+        if capture.delays is None or capture.phase_hazard:
             return None
         delays = capture.delays
         link_delay = delays.west_delay if side == "west" else delays.east_delay
@@ -633,6 +634,12 @@ class ChipModel:
         if first < capture.epoch.decode_from or first + 2 >= self.length:
             return None
         words = self.link_inputs[side][first:first + 3]
+
+        # a tag that fits neither numbering is a mismatch either way
+        if not capture.tag_known:
+            if words[2] in (capture.tag, capture.other_tag):
+                return None
+            return EdgeInput(True, words[0], words[1], False)
         return EdgeInput(True, words[0], words[1], words[2] == capture.tag)
 
     # frame, link words and mismatch counts of one crossing

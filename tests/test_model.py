@@ -343,3 +343,22 @@ def test_ambiguous_queue_is_refused():
         symbols[200 + number] = TRIGGER
     with pytest.raises(StimulusError):
         run_model(2000, symbols)
+
+
+def test_tag_between_numberings_after_bc0():
+    # BC0 at 20 moves the counter; captures 22 and 25 may carry either numbering
+    symbols = {20: BC0}
+    place(symbols, 6, packet_symbols(0x00, 0x0001))
+    reset_n, control = stream(120, symbols=symbols)
+    timeline = Timeline(reset_n, control)
+    captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
+    assert (captures[22].tag, captures[22].other_tag) == (4, 0xFE)
+    assert (captures[25].tag, captures[25].other_tag) == (5, 0xFF)
+
+    links = [0] * 120
+    links[22 + 6] = 0x77
+    links[25 + 6] = 5
+    hits = {edge: (0, 0) for edge in captures}
+    model = ChipModel(reset_n, control, links, [0] * 120, hits)
+    assert model.edge_input(captures[22], "west").tag_matches is False
+    assert model.edge_input(captures[25], "west") is None
