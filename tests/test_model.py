@@ -352,8 +352,8 @@ def test_tag_between_numberings_after_bc0():
     reset_n, control = stream(120, symbols=symbols)
     timeline = Timeline(reset_n, control)
     captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
-    assert (captures[22].tag, captures[22].other_tag) == (4, 0xFE)
-    assert (captures[25].tag, captures[25].other_tag) == (5, 0xFF)
+    assert (captures[22].tag, captures[22].other_tag) == (4, 3562 & 0xFF)
+    assert (captures[25].tag, captures[25].other_tag) == (5, 3563 & 0xFF)
 
     links = [0] * 120
     links[22 + 6] = 0x77
