@@ -1,0 +1,240 @@
+Gourami-SBR verification
+========================
+
+The chip is verified against a Python reference model. The model reads the
+inputs of a run edge by edge, as the chip samples them, and writes what the
+chip must show at its outputs. The testbench ``tb/gourami_sbr_tb.sv`` drives
+the same inputs into ``gourami_sbr`` and compares the outputs with the
+model's lists. Both follow the interface page, and neither looks at the
+other's code.
+
+Reference model
+---------------
+
+``model/gourami_model.py`` holds the whole chip in two parts. The chip-wide
+function takes the hits of one crossing over strips -8 to 263, with the
+settings and the neighbours' words that meet it, and returns the six
+sources' stubs, the count and the three frame words. The timing model
+follows ``rst_ni`` and ``ctrl_i``. It keeps the crossing timer, the control
+decoder, the configuration registers and the trigger queue, and from them it
+lists the frames, link words and events of a run.
+
+The model needs only the standard library. You can import it without side
+effects and call ``crossing_frame`` for a single crossing, or build a
+``ChipModel`` from a run's inputs.
+
+The interface page gives some timings only as bounds, for example the first
+byte of an event and the SRAM read. The model then takes both ends of the
+bound. Where the expected value would depend on where inside the bound the
+chip acts, the value is left out of the check, and where even the number of
+frames or events would depend on it, the model refuses the stimulus with a
+``StimulusError``. The generator is written so that this happens rarely.
+
+Readings
+~~~~~~~~
+
+Where the interface page leaves room, the model takes the readings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - reading
+   * - trigger number
+     - The first trigger after a reset or resync carries number 0.
+   * - event timing
+     - The first byte leaves at the earliest one edge after the trigger. The
+       readout takes a trigger no earlier than 68 cycles after the one
+       before and no later than its first byte. The SRAM read lies between
+       the take and byte 4.
+   * - counters at the trigger edge
+     - A mismatch counter that changes at the trigger's own edge may be read
+       either way, so its nibble is not checked.
+   * - BC0 that moves the counter
+     - Crossings captured between B and B+8 may carry the old or the new
+       bunch number. Their frames are quiet and their link words are not
+       checked. Their mismatch counts only where the neighbour's tag fits
+       neither number. Triggers sampled between B and B+8 have their tag,
+       stale flag and data bytes unchecked.
+   * - BC0 that moves the phase
+     - Crossings captured from B-15 to B have quiet frames, unchecked link
+       words and an unknown mismatch contribution.
+   * - mask, cut or offset written at E
+     - Crossings captured from E-15 to E+7 have quiet frames, unchecked link
+       words and unchecked event data. A write that keeps the old value
+       changes nothing.
+   * - delays written at E
+     - Crossings captured from E-32 to E+32 have quiet frames over both
+       delays, unchecked link words and an unknown mismatch contribution on
+       an enabled side.
+   * - resync at S
+     - Outputs of earlier crossings are quiet at S+1 to S+3. An event is
+       listed only when its last byte leaves by edge S, and an event that
+       cannot end by S+3 is left out.
+   * - reset falling before edge A
+     - Frames and link words from A-1 on are not checked. An event is listed
+       only when its last byte leaves by A-2.
+   * - stale event
+     - The data bytes are not checked. The overwritten flag is not checked
+       when the crossing was captured before the last reset or resync, and
+       the tag is not checked when no crossing has been captured since.
+
+An unknown mismatch contribution widens that side's count to a range, and
+the nibble is checked only while the range holds one value.
+
+Vector sets
+-----------
+
+``model/generate_cases.py`` writes one folder per bench run under
+``tests/cases/``. The files are hex text for ``$readmemh``, one value per
+line, with no comments and no addresses. Edges are numbered from 0, the first
+rising edge of ``clk_i``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 10 52
+
+   * - file
+     - one line per
+     - bits
+     - fields, most significant first
+   * - ``counts.hex``
+     - 7 lines
+     - 32
+     - lines in ``cycles``, ``crossings``, ``links``, ``frames``, ``quiet``
+       and ``events``, and the number of trigger symbols in ``ctrl_i``
+   * - ``cycles.hex``
+     - edge
+     - 25
+     - [24] ``rst_ni``, [23:16] ``ctrl_i``, [15:8] ``link_west_i``, [7:0]
+       ``link_east_i``, as sampled at that edge
+   * - ``crossings.hex``
+     - capture edge
+     - 532
+     - [531:512] capture edge T0, [511:256] ``strip_seed_i``, [255:0]
+       ``strip_corr_i``, sampled at T0
+   * - ``links.hex``
+     - checked crossing
+     - 68
+     - [67:48] T0, then the seed, correlation and tag words of
+       ``link_west_o`` and of ``link_east_o``, driven from T0+2, T0+3 and
+       T0+4
+   * - ``frames.hex``
+     - expected frame
+     - 148
+     - [147:128] edge E0 that drives word 0, [127:108] T0, [107:72] word 0,
+       [71:36] word 1, [35:0] word 2
+   * - ``quiet.hex``
+     - window
+     - 40
+     - [39:20] first and [19:0] last edge not checked on the stub port
+   * - ``events.hex``
+     - expected event
+     - 1108
+     - [1107:1088] trigger edge, [1087:544] the 68 bytes with byte 0 on top,
+       [543:0] care mask of the same layout (1 = checked)
+
+Every quiet window covers whole frames, so a listed frame never lies partly
+in one. Outside the windows the stub port must be 0 in every cycle that holds
+no listed frame word.
+
+The neighbours are played by the generator. Each has its own strips near the
+shared edge, drawn with the chip's own hits as one row, and the same bunch
+numbers. Its three words for a crossing captured at T0 are sampled here at
+T0+4+x to T0+6+x, where x is its lateness (0 when in phase on the planned
+2-cycle link). The link inputs carry random bytes in every other cycle, and
+the bench drives random hits at every edge that is not a capture edge.
+
+Every run starts with ``rst_ni`` low for four edges (except
+``random_start``) and ends with it low for its last four edges. A bench that
+holds the last line after the vectors therefore keeps the chip in reset.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - run
+     - cycles
+     - stimulus and checks
+   * - ``workload``
+     - 7,160
+     - 56 triggers at 1 MHz (80 to 160 cycles apart, 120 on average),
+       latency 100, random hits, both edges enabled, neighbours in phase.
+       The bench prints the figures from this run.
+   * - ``chip_edges``
+     - 1,240
+     - Seeds 0 to 12 and 243 to 255, runs across strips 10/11, 12/13,
+       242/243 and 244/245, offsets -4, 0 and +3 at cuts 4 and 1, both edges
+       enabled. Every third crossing holds one of the review cases: seed 11
+       with correlation hits -2 to 1, seed run 246 to 249, seed 5 with a
+       correlation hit at 10, and seed 10 with the neighbour's strip 255.
+   * - ``dense``
+     - 1,000
+     - Five stubs in partition 1 alone (66 +6, 81 -7, 95 +5, 110 0, 120 0),
+       five with small bends, nine to fourteen in a crossing, four in one
+       edge window, crowded crossings whose count saturates at 15, and
+       empty crossings.
+   * - ``partition_edges``
+     - 1,600
+     - Seed and correlation clusters at the three inner partition edges,
+       with widths at the cut and one over, at offsets -4, 0 and +3 and cuts
+       1 to 4. Every fourth crossing at offsets 0 and +3 holds seed 63 with
+       correlation hits 70 to 72 or 72 to 73 at each edge.
+   * - ``link``
+     - 1,560
+     - Wrong tags on each side, counted and then saturating, edge enables
+       changed with captures at E+2 and E+3, wrong tags on a disabled side,
+       the east neighbour one cycle late with D = 1 and east link delay 0,
+       and the west edge disabled with a silent neighbour.
+   * - ``resets``
+     - 2,250
+     - Triggers and packets at R+3, R+4, S+7 and S+8, a resync while an event
+       leaves and eight wait, ``rst_ni`` low for two edges in traffic, BC0
+       right after a resync, resync followed by ``rst_ni``, and counters and
+       trigger numbers restarting.
+   * - ``config``
+     - 1,400
+     - A packet split by BC0, trigger, idle and reserved symbols, an
+       abandoned packet, stray continuations, unknown addresses and
+       unnamed bits, mask, cut and offset changes in traffic, and a latency
+       change between triggers at E+2 and E+3.
+   * - ``readout``
+     - 2,800
+     - A trigger at R+4, latency 2, two triggers in one crossing, two bursts
+       that fill the queue (3 and then 14 drops, saturating the count at
+       15), latency 511 behind a backlog (overwritten), and latency 300.
+   * - ``bc0``
+     - 1,400
+     - BC0 at the first accepted edge, a BC0 that moves the counter with
+       tags near the wrap (3,561 to 1) on both sides, and a BC0 that moves
+       the phase, with stale flags and suppressed captures.
+   * - ``random_start``
+     - 1,500
+     - Random control symbols and link words for 300 edges with ``rst_ni``
+       high from the start (not checked), then ``rst_ni`` low for two edges
+       and checked traffic.
+
+The design review's five stubs (70 +6, 75 -7, 80 +5, 90 0, 100 0) cannot
+occur in one crossing, because the window of seed 70 also holds the
+correlation centre 68 and gives bend -2. The ``dense`` run keeps the point of
+that case with the set above. A BC0 that changes nothing comes only once an
+orbit (10,692 cycles), which is too long for the bench, so it is checked by
+the model's own tests alone.
+
+Regenerating
+------------
+
+Run these from the repository root::
+
+    python3 -m pytest tests/test_model.py
+    python3 model/generate_cases.py
+
+The model's tests hold it to cases worked by hand from the interface page and
+the design review. The generator prints one line per run as it goes and
+rewrites every folder and ``tests/cases/README.rst``. The seeds are fixed, so
+the files only change when the model or a run changes. Commit the folder
+together with the change that moved it.
