@@ -11,7 +11,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gourami_model import (  # noqa: E402
-    BC0, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, MASK_BASE, ORBIT, RESYNC, TRIGGER,
+    BC0, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, MASK_BASE, RESYNC, TRIGGER,
     ChipModel, StimulusError, Timeline, cluster_value, delays_value, packet_symbols, word_of,
 )
 
@@ -30,7 +30,6 @@ class Run:
         self.length = length
         self.reset_n = [1] * length
         self.control = [IDLE] * length
-        self.lateness = {"west": 0, "east": 0}
         self.lateness_changes = {"west": [], "east": []}
         self.wrong_tags = {"west": set(), "east": set()}
         self.silent_from = {"west": length, "east": length}
@@ -57,15 +56,11 @@ class Run:
         for edge in edges:
             self.put(edge, TRIGGER)
 
-    def capture_edges(self):
-        timeline = Timeline(self.reset_n, self.control)
-        return [capture.edge for epoch in timeline.epochs for capture in epoch.captures]
-
     def late_from(self, side, edge, cycles):
         self.lateness_changes[side].append((edge, cycles))
 
     def lateness_at(self, side, edge):
-        cycles = self.lateness[side]
+        cycles = 0
         for first, value in self.lateness_changes[side]:
             if edge >= first:
                 cycles = value
@@ -98,6 +93,54 @@ def random_crossing(rng, tracks, offset=0, noise=0.004, low=-6, high=262):
     return seed, corr
 
 
+def settings_of(capture):
+    function = capture.function
+    return (function.cut, function.offset) if function is not None else (4, 0)
+
+
+def cluster_run(first, width):
+    return set(range(first, first + width))
+
+
+def straddling(rng, boundary, width):
+    return cluster_run(boundary - rng.randint(1, max(1, width - 1)), width)
+
+
+def neighbour_noise(rng, seed, corr, density=0.15):
+    for strip in list(range(-8, 0)) + list(range(256, 264)):
+        if rng.random() < density:
+            seed.add(strip)
+        if rng.random() < density:
+            corr.add(strip)
+
+
+def matching_corr(rng, seed_cluster, offset, cut, reach=8):
+    target = min(seed_cluster) + (len(seed_cluster) - 1) // 2 + offset
+    centre = target + rng.randint(-reach, reach)
+    width = rng.randint(1, cut + 1)
+    corr = cluster_run(centre - (width - 1) // 2, width)
+
+    # add a tie on the other side now and then
+    if rng.random() < 0.2:
+        corr.add(2 * target - centre)
+    return corr
+
+
+def edge_crossing(rng, cut, offset):
+    seed, corr = set(), set()
+    for low, high, boundaries in ((-3, 17, (11, 13)), (239, 259, (243, 245))):
+        for _ in range(rng.randint(2, 4)):
+            width = rng.choice((1, cut, cut, cut + 1, rng.randint(1, 5)))
+            if rng.random() < 0.4:
+                cluster = straddling(rng, rng.choice(boundaries), max(width, 2))
+            else:
+                cluster = cluster_run(rng.randrange(low, high), width)
+            seed |= cluster
+            corr |= matching_corr(rng, cluster, offset, cut)
+    neighbour_noise(rng, seed, corr)
+    return seed, corr
+
+
 # Neighbours and expected outputs
 
 def build(run):
@@ -113,11 +156,11 @@ def build(run):
 
         # send the neighbours' words
         for side, first_strip in (("west", -8), ("east", 256)):
+            if capture.edge >= run.silent_from[side]:
+                continue
             tag = capture.tag
             if capture.edge in run.wrong_tags[side]:
                 tag = wrong_tag(run.random, (capture.tag, capture.other_tag))
-            if capture.edge >= run.silent_from[side]:
-                continue
             words = (word_of(seed, first_strip, 8), word_of(corr, first_strip, 8), tag)
             first = capture.edge + 4 + run.lateness_at(side, capture.edge)
             for step, word in enumerate(words):
@@ -226,39 +269,6 @@ def workload():
     return run
 
 
-def settings_of(capture):
-    function = capture.function
-    return (function.cut, function.offset) if function is not None else (4, 0)
-
-
-def cluster_run(rng, first, width):
-    return set(range(first, first + width))
-
-
-def straddling(rng, boundary, width):
-    return cluster_run(rng, boundary - rng.randint(1, max(1, width - 1)), width)
-
-
-def neighbour_noise(rng, seed, corr, density=0.15):
-    for strip in list(range(-8, 0)) + list(range(256, 264)):
-        if rng.random() < density:
-            seed.add(strip)
-        if rng.random() < density:
-            corr.add(strip)
-
-
-def matching_corr(rng, seed_run, offset, cut, reach=8):
-    centre = min(seed_run) + (len(seed_run) - 1) // 2 + offset + rng.randint(-reach, reach)
-    width = rng.randint(1, cut + 1)
-    first = centre - (width - 1) // 2
-    corr = cluster_run(rng, first, width)
-    if rng.random() < 0.2:
-        # equal distance on the other side
-        mirror = 2 * (min(seed_run) + (len(seed_run) - 1) // 2 + offset) - centre
-        corr |= {mirror}
-    return corr
-
-
 # Chip edges
 
 EDGE_CASES = (
@@ -267,21 +277,6 @@ EDGE_CASES = (
     ({5}, {10}),
     ({10}, {-1}),
 )
-
-
-def edge_crossing(rng, cut, offset):
-    seed, corr = set(), set()
-    for low, high, boundaries in ((-3, 17, (11, 13)), (239, 259, (243, 245))):
-        for _ in range(rng.randint(2, 4)):
-            width = rng.choice((1, cut, cut, cut + 1, rng.randint(1, 5)))
-            if rng.random() < 0.4:
-                run = straddling(rng, rng.choice(boundaries), max(width, 2))
-            else:
-                run = cluster_run(rng, rng.randrange(low, high), width)
-            seed |= run
-            corr |= matching_corr(rng, run, offset, cut)
-    neighbour_noise(rng, seed, corr)
-    return seed, corr
 
 
 def chip_edges_hits(rng, capture):
@@ -337,13 +332,13 @@ def partition_edges_hits(rng, capture):
         for _ in range(rng.randint(2, 3)):
             width = rng.choice((cut, cut + 1))
             if rng.random() < 0.5:
-                run = straddling(rng, boundary, max(width, 2))
+                cluster = straddling(rng, boundary, max(width, 2))
             else:
-                run = cluster_run(rng, boundary + rng.randint(-4, 3), width)
-            seed |= run
-            centre = min(run) + (len(run) - 1) // 2 + offset + rng.randint(-8, 8)
+                cluster = cluster_run(boundary + rng.randint(-4, 3), width)
+            seed |= cluster
+            centre = min(cluster) + (len(cluster) - 1) // 2 + offset + rng.randint(-8, 8)
             corr_width = rng.choice((cut, cut + 1))
-            corr |= cluster_run(rng, centre - rng.randint(0, corr_width - 1), corr_width)
+            corr |= cluster_run(centre - rng.randint(0, corr_width - 1), corr_width)
 
         # strips at the far ends of the margins
         for far in (boundary - 14, boundary - 13, boundary + 12, boundary + 13):
@@ -644,6 +639,8 @@ RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, read
 
 def write_readme(runs):
     lines = [
+        ".. Generated by model/generate_cases.py, do not edit by hand.",
+        "",
         "Bench vector sets",
         "=================",
         "",
