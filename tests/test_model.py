@@ -303,6 +303,12 @@ def run_model(length, symbols, hits_for=lambda edge: (0, 0)):
     return ChipModel(reset_n, control, links, links, hits)
 
 
+def seed_bytes(strip):
+    data = [0] * 64
+    data[16 * (strip // 64) + strip % 64 // 8] = 1 << strip % 8
+    return data
+
+
 def test_event_header_and_data():
     symbols = {}
     place(symbols, 6, packet_symbols(0x02, 3))
@@ -362,3 +368,44 @@ def test_tag_between_numberings_after_bc0():
     model = ChipModel(reset_n, control, links, [0] * 120, hits)
     assert model.edge_input(captures[22], "west").tag_matches is False
     assert model.edge_input(captures[25], "west") is None
+
+
+def test_bc0_every_orbit_keeps_the_rows():
+    # review case: latency 400, trigger 50 crossings after an orbit BC0
+    orbit_edge = 10 + 3 * 3564
+    trigger_edge = orbit_edge + 3 * 50
+    symbols = {orbit_edge - 8: BC0, trigger_edge: TRIGGER}
+    place(symbols, 6, packet_symbols(0x02, 400))
+    model = run_model(trigger_edge + 200, symbols, lambda edge: (strips((edge - 10) // 3 % 256), 0))
+    event = model.events[0]
+    assert event.data[1] == (50 - 400) % 3564 & 0xFF
+    assert event.data[2] == 0x00
+    assert event.data[4:] == seed_bytes((3564 + 50 - 400) % 256)
+
+
+def test_overwritten_behind_a_backlog():
+    symbols = {}
+    place(symbols, 6, packet_symbols(0x02, 511))
+    first = 10 + 3 * 520
+    for number in range(4):
+        symbols[first + 3 * number] = TRIGGER
+    model = run_model(first + 600, symbols, lambda edge: (strips((edge - 10) // 3 % 256), 0))
+    flags = [(event.data[2] & 1, event.care[2] & 1) for event in model.events]
+
+    # the first read may come before or after the rewrite, the others surely after
+    assert flags == [(0, 0), (1, 1), (1, 1), (1, 1)]
+    assert model.events[1].data[4:] == seed_bytes((520 + 1 - 511 + 512) % 256)
+
+
+def test_mask_write_leaves_crossings_undefined_only_in_its_window():
+    symbols = {}
+    place(symbols, 100, packet_symbols(0x10, 0x0001))
+    timeline = Timeline(*stream(200, symbols=symbols))
+    written = timeline.writes[0].edge
+    for capture in timeline.epochs[0].captures:
+        if capture.edge <= written - 16:
+            assert capture.function.seed_mask == 0
+        elif capture.edge >= written + 8:
+            assert capture.function.seed_mask == 1
+        else:
+            assert capture.function is None
