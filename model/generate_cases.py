@@ -358,7 +358,7 @@ def partition_edges():
     decode = run.release + 4
     run.write(decode, LATENCY, 12)
     end = cluster_blocks(run, decode + 4, block_cycles, blocks)
-    run.triggers(*range(decode + 100, end, 170))
+    run.triggers(*range(decode + 84, end, block_cycles))
     return run
 
 
