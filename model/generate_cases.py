@@ -610,8 +610,10 @@ def bc0():
     run.wrong_tags["west"] |= {310, 313}
     run.triggers(250, 305, 311, 316, 397, 400, 403, 406, 409)
 
-    # phase moved
+    # phase moved, with the west edge off so that its count stays known
+    run.write(940, CONTROL, 0x0000)
     run.put(1000, BC0)
+    run.write(1030, CONTROL, 0x0001)
     run.triggers(990, 1004, 1020, 1120)
     return run
 
