@@ -708,7 +708,7 @@ class ChipModel:
             self.events.append(event)
             return
         if epoch.ended_by == "reset":
-            # the bench closes an event at the first invalid cycle, which must come before the reset
+            # An event ends at its first invalid cycle, which must come before the reset.
             listed = event.last_byte <= epoch.end - 1
             unseen = event.earliest_last_byte >= epoch.end
         else:
