@@ -409,3 +409,56 @@ def test_mask_write_leaves_crossings_undefined_only_in_its_window():
             assert capture.function.seed_mask == 1
         else:
             assert capture.function is None
+
+
+# Partitioned view
+
+def partition_view(seed_hits, corr_hits, cut, offset, west_enabled, east_enabled):
+    """Stubs found as the partitions and edge windows see the strips, margins included."""
+    found = {}
+    for partition in range(4):
+        low = 64 * partition
+        seed_seen = {strip for strip in seed_hits if max(low - 3, 0) <= strip <= min(low + 66, 255)}
+        corr_seen = {strip for strip in corr_hits if max(low - 13, 0) <= strip <= min(low + 76, 255)}
+        skipped = set()
+        if partition == 0 and west_enabled:
+            skipped = set(range(0, 13))
+        if partition == 3 and east_enabled:
+            skipped = set(range(243, 256))
+        for position, bend in find_stubs(seed_seen, corr_seen, cut, offset).items():
+            if low <= position < low + 64 and position not in skipped:
+                found[position] = bend
+
+    # edge windows see the neighbour's eight strips and the end partition's margin
+    windows = []
+    if west_enabled:
+        windows.append((range(-8, 16), range(-8, 26), range(0, 13)))
+    if east_enabled:
+        windows.append((range(240, 264), range(230, 264), range(243, 256)))
+    for seed_range, corr_range, owned in windows:
+        seed_seen = {strip for strip in seed_hits if strip in seed_range}
+        corr_seen = {strip for strip in corr_hits if strip in corr_range}
+        for position, bend in find_stubs(seed_seen, corr_seen, cut, offset).items():
+            if position in owned:
+                found[position] = bend
+    return found
+
+
+def test_partitioned_view_agrees_with_chip_wide_function():
+    import random
+    rng = random.Random(7)
+    for trial in range(400):
+        cut = rng.randint(1, 4)
+        offset = rng.randint(-4, 3)
+        west_enabled, east_enabled = rng.random() < 0.7, rng.random() < 0.7
+        density = rng.choice((0.05, 0.15, 0.3))
+        seed_hits = {strip for strip in range(-8, 264) if rng.random() < density}
+        corr_hits = {strip for strip in range(-8, 264) if rng.random() < density}
+        if not west_enabled:
+            seed_hits -= set(range(-8, 0))
+            corr_hits -= set(range(-8, 0))
+        if not east_enabled:
+            seed_hits -= set(range(256, 264))
+            corr_hits -= set(range(256, 264))
+        chip_wide = find_stubs(seed_hits, corr_hits, cut, offset)
+        assert partition_view(seed_hits, corr_hits, cut, offset, west_enabled, east_enabled) == chip_wide, trial
