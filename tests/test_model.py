@@ -462,3 +462,16 @@ def test_partitioned_view_agrees_with_chip_wide_function():
             corr_hits -= set(range(256, 264))
         chip_wide = find_stubs(seed_hits, corr_hits, cut, offset)
         assert partition_view(seed_hits, corr_hits, cut, offset, west_enabled, east_enabled) == chip_wide, trial
+
+
+# Committed vectors
+
+def test_committed_vectors_match_the_generator(tmp_path):
+    import generate_cases
+
+    generate_cases.main(tmp_path)
+    committed = Path(__file__).resolve().parent / "cases"
+    written = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*") if path.is_file())
+    assert written == sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
+    for name in written:
+        assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), name
