@@ -234,7 +234,10 @@ Run these from the repository root::
     python3 model/generate_cases.py
 
 The model's tests hold it to cases worked by hand from the interface page and
-the design review. The generator prints one line per run as it goes and
-rewrites every folder and ``tests/cases/README.rst``. The seeds are fixed, so
-the files only change when the model or a run changes. Commit the folder
-together with the change that moved it.
+the design review, and compare the chip-wide function with the view of the
+strips that each partition and edge window has. The generator prints one line
+per run as it goes and rewrites every folder and ``tests/cases/README.rst``.
+The seeds are fixed, so the files only change when the model or a run
+changes. One of the tests writes every run to a temporary folder and compares
+it with ``tests/cases``, so it fails until you commit the folder together
+with the change that moved it.
