@@ -1,0 +1,141 @@
+// Stub sort
+
+module stub_sort
+  import gourami_pkg::SOURCE_STUBS;
+  import gourami_pkg::EMPTY_STUB;
+#(
+  localparam int SOURCES = 6,
+  localparam int CANDIDATES = SOURCES * SOURCE_STUBS,
+  localparam int FRAME_STUBS = 8
+) (
+  input  logic                           clk_i,
+  input  logic                           rst_ni,
+
+  // merge register, sources from west to east
+  input  logic                           load_i,
+  input  logic [7:0]                     tag_i,
+  input  logic [3:0]                     partition_count_i,
+  input  logic [3:0]                     west_count_i,
+  input  logic [3:0]                     east_count_i,
+  input  logic [CANDIDATES-1:0]          stub_valid_i,
+  input  logic [CANDIDATES-1:0][11:0]    stub_i,
+
+  output logic [35:0]                    stub_o,
+  output logic                           stub_frame_o
+);
+
+  logic [CANDIDATES-1:0][2:0]            magnitude;
+  logic [CANDIDATES-1:0][CANDIDATES-1:0] beaten;
+  logic [CANDIDATES-1:0][4:0]            rank;
+  logic [FRAME_STUBS-1:0][11:0]          sorted;
+  logic [5:0]                            total;
+  logic [3:0]                            count;
+
+  logic [FRAME_STUBS-1:0][11:0]          sorted_q;
+  logic [11:0]                           header_q;
+  logic [2:0]                            word_q;
+
+  // take absolute bends
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      logic [3:0] bend;
+      bend = stub_i[i][3:0];
+      magnitude[i] = bend[3] ? 3'(-bend) : bend[2:0];
+    end
+  end
+
+  // Compare sources by bend alone. Their positions never overlap and rise
+  // from west to east, because an end partition skips the seeds of its
+  // enabled edge window, so the lower source wins a tie.
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      for (int j = 0; j < CANDIDATES; j++) begin
+        if (j / SOURCE_STUBS == i / SOURCE_STUBS) begin
+          beaten[i][j] = stub_valid_i[j] && j < i;
+        end else if (j < i) begin
+          beaten[i][j] = stub_valid_i[j] && magnitude[j] <= magnitude[i];
+        end else begin
+          beaten[i][j] = stub_valid_i[j] && magnitude[j] < magnitude[i];
+        end
+      end
+    end
+  end
+
+  // Count the stubs that beat each candidate. Every source arrives in key
+  // order, so those of another source form a prefix and its own earlier
+  // slots always count.
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      rank[i] = 5'(i % SOURCE_STUBS);
+      for (int source = 0; source < SOURCES; source++) begin
+        logic [2:0] prefix;
+        prefix = beaten[i][source * SOURCE_STUBS +: SOURCE_STUBS];
+        if (source != i / SOURCE_STUBS) begin
+          rank[i] = rank[i] + {3'b000, prefix[1], ^prefix};
+        end
+      end
+    end
+  end
+
+  // fill slots by rank
+  always_comb begin
+    for (int k = 0; k < FRAME_STUBS; k++) begin
+      logic taken;
+      taken = 1'b0;
+      sorted[k] = '0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (stub_valid_i[i] && rank[i] == 5'(k)) begin
+          taken = 1'b1;
+          sorted[k] = sorted[k] | stub_i[i];
+        end
+      end
+      if (!taken) begin
+        sorted[k] = EMPTY_STUB;
+      end
+    end
+  end
+
+  // saturate the count
+  assign total = 6'(partition_count_i) + 6'(west_count_i) + 6'(east_count_i);
+  assign count = total > 6'd15 ? 4'd15 : total[3:0];
+
+  // hold the sorted frame
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sorted_q <= '0;
+      header_q <= '0;
+    end else if (load_i) begin
+      sorted_q <= sorted;
+      header_q <= {tag_i, count};
+    end
+  end
+
+  // step through the words
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      word_q <= '0;
+    end else begin
+      word_q <= {word_q[1:0], load_i};
+    end
+  end
+
+  // drive the output register
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      stub_o <= '0;
+      stub_frame_o <= 1'b0;
+    end else begin
+      stub_frame_o <= word_q[0];
+      if (word_q[0]) begin
+        stub_o <= {header_q, sorted_q[0], sorted_q[1]};
+      end else if (word_q[1]) begin
+        stub_o <= {sorted_q[2], sorted_q[3], sorted_q[4]};
+      end else if (word_q[2]) begin
+        stub_o <= {sorted_q[5], sorted_q[6], sorted_q[7]};
+      end else begin
+        stub_o <= '0;
+      end
+    end
+  end
+
+endmodule
