@@ -185,23 +185,27 @@ Runs
        1 to 4. Every fourth crossing at offsets 0 and +3 holds seed 63 with
        correlation hits 70 to 72 or 72 to 73 at each edge.
    * - ``link``
-     - 1,560
+     - 1,910
      - Wrong tags on each side, counted and then saturating, edge enables
        changed with captures at E+2 and E+3, wrong tags on a disabled side,
        the east neighbour one cycle late with D = 1 and east link delay 0,
-       and the west edge disabled with a silent neighbour.
+       both neighbours late (west 3, east 2) with D = 15 and link delays 12
+       and 13, and the west edge disabled with a silent neighbour.
    * - ``resets``
      - 2,250
      - Triggers and packets at R+3, R+4, S+7 and S+8, a resync while an event
        leaves and eight wait, ``rst_ni`` low for two edges in traffic, BC0
        right after a resync, resync followed by ``rst_ni``, and counters and
-       trigger numbers restarting.
+       trigger numbers restarting. Delays, cut, offset and a mask word are
+       set before the first resync, which keeps them, and the reset after it
+       clears them.
    * - ``config``
-     - 1,400
+     - 1,750
      - A packet split by BC0, trigger, idle and reserved symbols, an
        abandoned packet, stray continuations, unknown addresses and
-       unnamed bits, mask, cut and offset changes in traffic, and a latency
-       change between triggers at E+2 and E+3.
+       unnamed bits, mask, cut and offset changes in traffic, a latency
+       change between triggers at E+2 and E+3, and all 32 mask words
+       written back to back.
    * - ``readout``
      - 2,800
      - A trigger at R+4, latency 2, two triggers in one crossing, two bursts

@@ -420,7 +420,7 @@ def link_hits(rng, capture):
 
 
 def link():
-    length = 1560
+    length = 1910
     run = Run("link", 500, length, "wrong tags on each side, an east neighbour one cycle late "
               "with D - Lk = 1, edge enables changed in traffic, the west edge at the end of a row")
     run.make_hits = lambda capture: link_hits(run.random, capture)
@@ -452,11 +452,21 @@ def link():
     run.wrong_tags["west"] |= {915}
     run.triggers(950, 1000)
 
+    # neighbours 3 and 2 cycles late, D = 15, west count saturating
+    run.write(1047, CONTROL, 0x0000)
+    run.write(1097, DELAYS, delays_value(12, 13, 15))
+    run.late_from("west", 1101, 3)
+    run.late_from("east", 1101, 2)
+    run.write(1167, CONTROL, 0x0003)
+    run.wrong_tags["west"] |= set(range(1200, 1300, 9))
+    run.wrong_tags["east"] |= {1230, 1260}
+    run.triggers(1252, 1330)
+
     # end of row on the west, east count saturating
-    run.write(1047, CONTROL, 0x0002)
-    run.silent_from["west"] = 1050
-    run.wrong_tags["east"] |= set(range(1098, 1300, 12))
-    run.triggers(1150, 1250, 1350, 1420)
+    run.write(1397, CONTROL, 0x0002)
+    run.silent_from["west"] = 1400
+    run.wrong_tags["east"] |= set(range(1448, 1650, 12))
+    run.triggers(1500, 1600, 1700, 1770)
     return run
 
 
@@ -473,7 +483,7 @@ def config_hits(rng, capture):
 
 
 def config():
-    length = 1400
+    length = 1750
     run = Run("config", 600, length, "packets split by fast commands and idle symbols, BC0 and "
               "trigger inside a packet, abandoned packet, stray and unknown writes, "
               "mask, cluster and latency changes in traffic")
@@ -509,6 +519,12 @@ def config():
     written = run.write(1100, LATENCY, 50)
     run.triggers(written + 2, written + 3)
     run.triggers(155, *range(253, 1100, 100), 1200)
+
+    # every mask word, back to back
+    for word in range(32):
+        value = 1 << (5 * word) % 16 | 1 << (5 * word + 7) % 16
+        run.write(1210 + 4 * word, MASK_BASE + word, value)
+    run.triggers(1500, 1600)
     return run
 
 
@@ -548,10 +564,13 @@ def resets():
               "rst_ni and resync together")
     run.make_hits = lambda capture: random_crossing(run.random, 8)
 
-    # first accepted symbols after the start
+    # first accepted symbols after the start, then settings that resync keeps
     run.triggers(7, 8)
-    run.write(9, CONTROL, 0x0003)
+    run.write(9, DELAYS, delays_value(2, 2, 2))
     run.write(13, LATENCY, 20)
+    run.write(17, CLUSTER, cluster_value(2, 1))
+    run.write(21, MASK_BASE + 5, 0x0F0F)
+    run.write(48, CONTROL, 0x0003)
     run.wrong_tags["west"].add(150)
     run.wrong_tags["east"].add(153)
     run.triggers(100, 170)
