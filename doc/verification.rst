@@ -5,8 +5,8 @@ The chip is verified against a Python reference model. The model reads the
 inputs of a run edge by edge, as the chip samples them, and writes what the
 chip must show at its outputs. The testbench ``tb/gourami_sbr_tb.sv`` drives
 the same inputs into ``gourami_sbr`` and compares the outputs with the
-model's lists. Both follow the interface page, and neither looks at the
-other's code.
+model's lists. The model is written from the page Gourami-SBR interface
+alone, called the interface page below.
 
 Reference model
 ---------------
