@@ -400,7 +400,7 @@ and bunch number (modulo 3,564).
 The trigger queue holds up to 8 triggers that are waiting for their read. A
 trigger sampled while 8 are waiting is dropped and counted. The trigger number
 counts every trigger sampled since the last reset or resync, dropped ones
-included, modulo 256. Two triggers in one crossing give two events of the same
+included, modulo 256; the first trigger after a reset or resync has number 0. Two triggers in one crossing give two events of the same
 crossing.
 
 Events leave in trigger order on ``readout_o``, 68 bytes in 68 consecutive
