@@ -438,17 +438,19 @@ module gourami_sbr_tb;
   function automatic void close_run(int edge_number, bit cut);
     int index;
     int reference;
+    int previous_last_byte;
     logic [EVENT_BITS-1:0] difference;
 
+    previous_last_byte = last_byte_edge;
     last_activity_edge = edge_number;
+    last_byte_edge = edge_number - 1;
+    if (cut) begin
+      runs_cut++;
+      $display("edge %0d: readout run of %0d bytes from edge %0d cut by the resync at edge %0d", edge_number, run_length, run_start, resync_edge);
+      return;
+    end
     if (run_length != EVENT_BYTES) begin
-      last_byte_edge = edge_number - 1;
-      if (cut) begin
-        runs_cut++;
-        $display("edge %0d: readout run of %0d bytes from edge %0d cut by the resync at edge %0d", edge_number, run_length, run_start, resync_edge);
-      end else begin
-        miss(EVENTS, $sformatf("valid run of %0d cycles from edge %0d, %0d expected", run_length, run_start, EVENT_BYTES));
-      end
+      miss(EVENTS, $sformatf("valid run of %0d cycles from edge %0d, %0d expected", run_length, run_start, EVENT_BYTES));
       return;
     end
 
@@ -456,15 +458,13 @@ module gourami_sbr_tb;
     events_received++;
     if (index >= event_trigger.size()) begin
       miss(EVENTS, $sformatf("extra event from edge %0d: %h", run_start, run_bytes));
-      last_byte_edge = edge_number - 1;
       return;
     end
 
     reference = event_trigger[index];
-    if (last_byte_edge > reference) begin
-      reference = last_byte_edge;
+    if (previous_last_byte > reference) begin
+      reference = previous_last_byte;
     end
-    last_byte_edge = edge_number - 1;
     last_event_edge = edge_number - 1;
 
     difference = (run_bytes ^ event_bytes[index]) & event_care[index];
@@ -522,7 +522,7 @@ module gourami_sbr_tb;
       miss(EVENTS, $sformatf("edge %0d: readout_valid_o is %b", edge_number, readout_valid_o));
     end
     if (run_length > 0) begin
-      close_run(edge_number, run_in_resync || resync_window);
+      close_run(edge_number, run_in_resync || (resync_window && run_length != EVENT_BYTES));
       run_length = 0;
     end
     if (readout_idle && !resync_window && readout_o !== 8'h0) begin
