@@ -84,7 +84,7 @@ module stub_sort
       taken = 1'b0;
       sorted[k] = '0;
       for (int i = 0; i < CANDIDATES; i++) begin
-        if (stub_valid_i[i] && rank[i] == 5'(k)) begin
+        if (stub_valid_i[i] && rank[i] == 5'(k) && i % SOURCE_STUBS <= k) begin
           taken = 1'b1;
           sorted[k] = sorted[k] | stub_i[i];
         end
