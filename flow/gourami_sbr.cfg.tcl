@@ -1,0 +1,114 @@
+# gourami_sbr settings
+
+source [file join [file dirname [info script]] ihp_sg13g2.tcl]
+
+# design
+set design(top) gourami_sbr
+set design(level) top
+set design(modes) {func shift}
+set design(sdc,func) constraints/gourami_sbr.func.sdc
+set design(sdc,shift) constraints/gourami_sbr.shift.sdc
+set design(clock_port) clk_i
+set design(supplies) {VDD VSS}
+set design(blocks) {stub_finder}
+set design(block_dir) build/stub_finder
+foreach corner $kit(corners) {
+    set design(macro_libs,$corner) {}
+}
+
+# synthesis
+set synth(clock_period_ps) 8316
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_area.script
+set synth(abc_driver) sg13g2_buf_2
+set synth(abc_load_ff) 20
+set synth(blackboxes) $design(blocks)
+# The partition's RTL is read too, black box or not, so its SRAM must be known.
+set synth(macro_libs) [list $kit(sram_lib,slow)]
+
+# partitions
+set floorplan(partitions) 4
+set floorplan(partition_sites) 2420
+set floorplan(partition_rows) 230
+set floorplan(partition_width_um) [um [expr {$floorplan(partition_sites) * $kit(site_um)}]]
+set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(row_um)}]]
+
+# channels and band
+set floorplan(channel_sites) 42
+set floorplan(end_channel_sites) 52
+set floorplan(band_channel_rows) 5
+set floorplan(band_rows) 40
+set floorplan(channel_um) [um [expr {$floorplan(channel_sites) * $kit(site_um)}]]
+set floorplan(end_channel_um) [um [expr {$floorplan(end_channel_sites) * $kit(site_um)}]]
+set floorplan(band_channel_um) [um [expr {$floorplan(band_channel_rows) * $kit(row_um)}]]
+set floorplan(band_um) [um [expr {$floorplan(band_rows) * $kit(row_um)}]]
+set floorplan(stride_um) [um [expr {($floorplan(partition_sites) + $floorplan(channel_sites)) * $kit(site_um)}]]
+
+# core and die
+set floorplan(sites) [expr {$floorplan(partitions) * $floorplan(partition_sites) \
+    + ($floorplan(partitions) - 1) * $floorplan(channel_sites) + 2 * $floorplan(end_channel_sites)}]
+set floorplan(rows) [expr {$floorplan(partition_rows) + $floorplan(band_channel_rows) + $floorplan(band_rows)}]
+set floorplan(pin_margin_um) 10.08
+set floorplan(core_um) [list $floorplan(pin_margin_um) $floorplan(pin_margin_um) \
+    [um [expr {$floorplan(pin_margin_um) + $floorplan(sites) * $kit(site_um)}]] \
+    [um [expr {$floorplan(pin_margin_um) + $floorplan(rows) * $kit(row_um)}]]]
+set floorplan(die_um) [list [um [expr {[lindex $floorplan(core_um) 2] + $floorplan(pin_margin_um)}]] \
+    [um [expr {[lindex $floorplan(core_um) 3] + $floorplan(pin_margin_um)}]]]
+set floorplan(partition_x_um) {}
+for {set index 0} {$index < $floorplan(partitions)} {incr index} {
+    lappend floorplan(partition_x_um) \
+        [um [expr {$floorplan(pin_margin_um) + $floorplan(end_channel_um) + $index * $floorplan(stride_um)}]]
+}
+set floorplan(partition_y_um) $floorplan(pin_margin_um)
+set floorplan(utilization_pct) 52
+# Stop above this at placement, because repair and the clock tree add 15 to 20 points of area here.
+set floorplan(utilization_max_pct) 65
+
+# pins
+set floorplan(pin_layer,vertical) Metal4
+set floorplan(pin_layer,horizontal) Metal3
+set floorplan(pin_size_um) {0.3 1.0}
+set floorplan(strips) 64
+set floorplan(strip_pins) {strip_seed_i 0.25 strip_corr_i 0.75}
+set floorplan(north_pins) {
+    scan_out_o[23:0] readout_valid_o readout_o[7:0] stub_frame_o stub_o[35:0]
+    clk_i rst_ni ctrl_i[7:0] test_mode_i scan_en_i scan_in_i[23:0]
+}
+set floorplan(north_pitch_um) 3.84
+set floorplan(north_centre_um) [um [expr {[lindex $floorplan(die_um) 0] / 2.0}]]
+set floorplan(west_pins) {link_west_i[7:0] link_west_o[7:0]}
+set floorplan(east_pins) {link_east_i[7:0] link_east_o[7:0]}
+set floorplan(side_pitch_um) 6.72
+set floorplan(band_centre_um) [um [expr {[lindex $floorplan(core_um) 3] - $floorplan(band_um) / 2.0}]]
+
+# power grid
+# TopMetal2 straps stay at 5 um wide or less, so that rule TM2.bR never asks for the wider spacing.
+set pdn(rail_width_um) 0.44
+set pdn(tm1_width_um) 2.2
+set pdn(tm1_pitch_um) 50.4
+set pdn(tm1_offset_um) 12.6
+set pdn(tm2_width_um) 4.0
+set pdn(tm2_pitch_um) 50.4
+set pdn(tm2_offset_um) 12.6
+set pdn(pin_layer) TopMetal2
+
+# scan
+set scan(chains) 8
+set scan(in_port) scan_in_i
+set scan(out_port) scan_out_o
+set scan(enable_port) scan_en_i
+set scan(async_ports) {rst_ni}
+set scan(max_length) 500
+set scan(bucket_um) 15.12
+set scan(out_buffer) {sg13g2_buf_2 A X}
+
+# placement
+set place(density) 0.62
+set place(padding_sites) 1
+set place(min_layer) Metal2
+set place(max_layer) TopMetal1
+set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# timing repair
+set repair(setup_margin_ns) 0.0
+set repair(hold_margin_ns) 0.03
+set repair(max_utilization_pct) 80

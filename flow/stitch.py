@@ -1,0 +1,121 @@
+# Scan chain stitching
+import os
+import sys
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+out = os.environ["FLOW_OUT"]
+design.readDb(f"{out}/5_global_place.unstitched.odb")
+block = design.getBlock()
+tcl = design.evalTclString
+tcl(f"source {os.environ['FLOW_CFG']}")
+
+chains = int(tcl("set scan(chains)"))
+in_port = tcl("set scan(in_port)")
+out_port = tcl("set scan(out_port)")
+enable_port = tcl("set scan(enable_port)")
+async_ports = tcl("join $scan(async_ports) { }").split()
+bucket = design.micronToDBU(float(tcl("set scan(bucket_um)")))
+buffer_name, buffer_in, buffer_out = tcl("join $scan(out_buffer) { }").split()
+buffer_master = design.getDb().findMaster(buffer_name)
+
+
+def port_net(name):
+    bterm = block.findBTerm(name)
+    if bterm is None:
+        sys.exit(f"stitch: no port {name}")
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, name)
+        bterm.connect(net)
+    return net
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+# scan flops, and the synchroniser stages that an asynchronous input reaches directly
+flops = [inst for inst in block.getInsts()
+         if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None]
+first_stages = set()
+for name in async_ports:
+    for iterm in port_net(name).getITerms():
+        if iterm.getInst() in flops and iterm.getMTerm().getName() != "CLK":
+            first_stages.add(iterm.getInst().getName())
+print(f"stitch: {len(flops)} scan flops into {chains} chains, {len(first_stages)} synchroniser stages kept off chain ends")
+if not flops:
+    sys.exit("stitch: no scan flops")
+
+
+# Go down the west half of a stripe and back up the east half, in serpentine rows, so that a chain starts and
+# ends near the scan ports on the north edge.
+def order(stripe):
+    stripe = sorted(stripe, key=lambda inst: centre(inst)[0])
+    west, east = stripe[:len(stripe) // 2], stripe[len(stripe) // 2:]
+    route = []
+    for half, downward in ((west, True), (east, False)):
+        rows = {}
+        for inst in half:
+            rows.setdefault(centre(inst)[1] // bucket, []).append(inst)
+        for index, key in enumerate(sorted(rows, reverse=downward)):
+            route += sorted(rows[key], key=lambda inst: centre(inst)[0], reverse=bool(index % 2))
+    return route
+
+
+# Cut west to east into stripes of equal count.
+flops.sort(key=lambda inst: centre(inst)[0])
+enable = port_net(enable_port)
+report = open(f"{out}/scan_chains.rpt", "w")
+for chain in range(chains):
+    route = order(flops[chain * len(flops) // chains:(chain + 1) * len(flops) // chains])
+
+    # Keep the synchroniser stages off the chain's end.
+    if route[-1].getName() in first_stages:
+        for index in range(len(route) - 2, -1, -1):
+            if route[index].getName() not in first_stages:
+                route.append(route.pop(index))
+                break
+
+    previous = port_net(f"{in_port}[{chain}]")
+    for inst in route:
+        inst.findITerm("SCE").connect(enable)
+        inst.findITerm("SCD").connect(previous)
+        q = inst.findITerm("Q")
+        if q.getNet() is None:
+            q.connect(odb.dbNet_create(block, f"scan_{chain}_{inst.getId()}"))
+        previous = q.getNet()
+
+    # Free the scan output from the constant that the RTL drives it with, then drive it through a buffer.
+    bterm = block.findBTerm(f"{out_port}[{chain}]")
+    tied = bterm.getNet()
+    bterm.disconnect()
+    if tied is not None:
+        drivers = [i for i in tied.getITerms() if i.isOutputSignal()]
+        if not tied.getBTerms() and len(tied.getITerms()) == len(drivers):
+            for driver in drivers:
+                odb.dbInst_destroy(driver.getInst())
+            odb.dbNet_destroy(tied)
+        else:
+            tied.rename(f"scan_tie_{chain}")
+    out_net = odb.dbNet_create(block, bterm.getName())
+    bterm.connect(out_net)
+    buffer = odb.dbInst_create(block, buffer_master, f"scan_out_buffer_{chain}")
+    buffer.setLocation(*route[-1].getLocation())
+    buffer.setPlacementStatus("PLACED")
+    buffer.findITerm(buffer_in).connect(previous)
+    buffer.findITerm(buffer_out).connect(out_net)
+
+    print(f"  chain {chain}: {len(route)} flops, {route[0].getName()} to {route[-1].getName()}")
+    report.write(f"{chain} {len(route)} {in_port}[{chain}] {out_port}[{chain}] {route[0].getName()} {route[-1].getName()}\n")
+report.close()
+
+# Legalize and power the new buffers.
+tcl("detailed_placement")
+tcl("global_connect")
+design.writeDb(f"{out}/5_global_place.odb")
+print("stitch: saved")

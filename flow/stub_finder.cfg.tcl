@@ -1,0 +1,127 @@
+# stub_finder settings
+
+source [file join [file dirname [info script]] ihp_sg13g2.tcl]
+
+# design
+set design(top) stub_finder
+set design(level) partition
+set design(blocks) {}
+set design(block_dir) {}
+foreach corner $kit(corners) {
+    set design(macro_libs,$corner) build/stub_finder/views/$kit(sram)_$corner.lib
+}
+set design(modes) {func shift}
+set design(sdc,func) constraints/stub_finder.func.sdc
+set design(sdc,shift) constraints/stub_finder.shift.sdc
+set design(clock_port) clk_i
+set design(supplies) {VDD VSS}
+
+# synthesis
+set synth(clock_period_ps) 8316
+set synth(abc_script) $::env(FLOW_HOME)/scripts/abc_area.script
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 10
+set synth(blackboxes) {}
+set synth(macro_libs) [list $kit(sram_lib,slow)]
+
+# floorplan outline
+set floorplan(sites) 2420
+set floorplan(rows) 230
+set floorplan(die_um) [list [um [expr {$floorplan(sites) * $kit(site_um)}]] [um [expr {$floorplan(rows) * $kit(row_um)}]]]
+
+# Keep the rows a whole row and 8 sites inside the outline, so that no rail or via stack crosses the partition edge.
+set floorplan(core_inset_sites) 8
+set floorplan(core_inset_rows) 1
+set floorplan(core_um) [list \
+    [um [expr {$floorplan(core_inset_sites) * $kit(site_um)}]] \
+    [um [expr {$floorplan(core_inset_rows) * $kit(row_um)}]] \
+    [um [expr {($floorplan(sites) - $floorplan(core_inset_sites)) * $kit(site_um)}]] \
+    [um [expr {($floorplan(rows) - $floorplan(core_inset_rows)) * $kit(row_um)}]]]
+set floorplan(utilization_pct) 52
+# Stop above this at placement, because repair and the clock tree add 15 to 20 points of area here.
+set floorplan(utilization_max_pct) 65
+
+# SRAM stack
+# The corr SRAM faces its pins south into the strip datapath and the seed SRAM faces north to the partition edge.
+set floorplan(sram_size_um) {784.48 191.34}
+set floorplan(sram_x_um) [lindex $floorplan(core_um) 0]
+set floorplan(north_band_rows) 10
+set floorplan(sram_gap_rows) 2
+set floorplan(pin_halo_rows) 3
+set floorplan(side_halo_sites) 10
+set floorplan(seed_row) [rows_floor [expr {($floorplan(rows) - $floorplan(north_band_rows)) * $kit(row_um) \
+    - [lindex $floorplan(sram_size_um) 1]}]]
+set floorplan(corr_row) [rows_floor [expr {($floorplan(seed_row) - $floorplan(sram_gap_rows)) * $kit(row_um) \
+    - [lindex $floorplan(sram_size_um) 1]}]]
+set floorplan(datapath_rows) [expr {$floorplan(corr_row) - $floorplan(pin_halo_rows)}]
+set floorplan(srams) [list \
+    u_sram_corr R0 $floorplan(sram_x_um) [um [expr {$floorplan(corr_row) * $kit(row_um)}]] south \
+    u_sram_seed MX $floorplan(sram_x_um) [um [expr {$floorplan(seed_row) * $kit(row_um)}]] north]
+set floorplan(column_x_um) [um [expr {$floorplan(sram_x_um) + [lindex $floorplan(sram_size_um) 0] \
+    + $floorplan(side_halo_sites) * $kit(site_um)}]]
+
+# pins
+set floorplan(pin_layer,vertical) Metal4
+set floorplan(pin_layer,horizontal) Metal3
+set floorplan(pin_size_um) {0.3 1.0}
+set floorplan(north_pins) {
+    scan_out_o[3:0] scan_in_i[3:0] test_mode_i scan_en_i rst_ni clk_i
+    crossing_i write_addr_i[8:0] edge_skip_west_i edge_skip_east_i
+    cfg_we_i cfg_addr_i[3:0] cfg_data_i[15:0]
+    read_req_i read_addr_i[8:0] read_byte_i[3:0] read_data_o[7:0]
+    stub_valid_o stub_o[9:0] stub_count_o[5:0]
+}
+set floorplan(north_pitch_um) 3.84
+set floorplan(north_centre_um) [um [expr {($floorplan(column_x_um) + [lindex $floorplan(die_um) 0]) / 2.0}]]
+
+# Strip n has its seed pin a quarter and its corr pin three quarters along its own 1/64 of the south edge.
+set floorplan(strips) 64
+set floorplan(strip_pins) {strip_seed_i 0.25 strip_corr_i 0.75}
+
+# Each pair shares one height on the west and east edges, so that a margin crosses the channel straight.
+set floorplan(margin_pairs) {}
+for {set bit 0} {$bit < 13} {incr bit} {
+    lappend floorplan(margin_pairs) "margin_west_i\[$bit\]" "margin_east_o\[[expr {13 + $bit}]\]"
+    lappend floorplan(margin_pairs) "margin_west_o\[$bit\]" "margin_east_i\[$bit\]"
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+    lappend floorplan(margin_pairs) "margin_west_i\[[expr {13 + $bit}]\]" "margin_east_o\[[expr {39 + $bit}]\]"
+    lappend floorplan(margin_pairs) "margin_west_o\[[expr {26 + $bit}]\]" "margin_east_i\[[expr {13 + $bit}]\]"
+}
+set floorplan(margin_bottom_um) 18.9
+set floorplan(margin_pitch_um) 6.72
+
+# power grid
+set pdn(rail_width_um) 0.44
+set pdn(tm1_width_um) 2.2
+set pdn(tm1_pitch_um) 50.4
+set pdn(tm1_offset_um) 12.6
+set pdn(sram_m5_width_um) 2.0
+set pdn(sram_m5_pitch_um) 15.12
+set pdn(sram_m5_offset_um) 4.0
+set pdn(pin_layer) TopMetal1
+
+# scan
+set scan(chains) 4
+set scan(in_port) scan_in_i
+set scan(out_port) scan_out_o
+set scan(enable_port) scan_en_i
+set scan(async_ports) {}
+set scan(max_length) 500
+set scan(bucket_um) 15.12
+set scan(out_buffer) {sg13g2_buf_2 A X}
+
+# placement
+set place(density) 0.62
+set place(padding_sites) 1
+set place(min_layer) Metal2
+set place(max_layer) Metal5
+set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# timing repair
+set repair(setup_margin_ns) 0.0
+set repair(hold_margin_ns) 0.03
+set repair(max_utilization_pct) 80
+
+# abstract
+set abstract(corners) {slow typ fast}
