@@ -154,7 +154,8 @@ module stub_merge
     end
   end
 
-  // merge register
+  // Load the merge register in every cycle. Only load_q tells a crossing
+  // from the cycles between crossings.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       load_q <= 1'b0;
@@ -170,22 +171,20 @@ module stub_merge
       east_stub_q <= '0;
     end else begin
       load_q <= hop_valid_q;
-      if (hop_valid_q) begin
-        tag_q <= hop_tag_q;
-        partition_count_q <= store_count_q[hop_slot_q];
-        west_count_q <= hop_west_count_q;
-        east_count_q <= hop_east_count_q;
-        for (int j = 0; j < SOURCE_STUBS; j++) begin
-          for (int k = 0; k < PARTITIONS; k++) begin
-            partition_valid_q[j][k] <= stored[j][k][3:0] != NO_BEND;
-          end
+      tag_q <= hop_tag_q;
+      partition_count_q <= store_count_q[hop_slot_q];
+      west_count_q <= hop_west_count_q;
+      east_count_q <= hop_east_count_q;
+      for (int j = 0; j < SOURCE_STUBS; j++) begin
+        for (int k = 0; k < PARTITIONS; k++) begin
+          partition_valid_q[j][k] <= stored[j][k][3:0] != NO_BEND;
         end
-        partition_stub_q <= stored;
-        west_valid_q <= hop_west_valid_q;
-        west_stub_q <= hop_west_stub_q;
-        east_valid_q <= hop_east_valid_q;
-        east_stub_q <= hop_east_stub_q;
       end
+      partition_stub_q <= stored;
+      west_valid_q <= hop_west_valid_q;
+      west_stub_q <= hop_west_stub_q;
+      east_valid_q <= hop_east_valid_q;
+      east_stub_q <= hop_east_stub_q;
     end
   end
 
