@@ -236,7 +236,7 @@ module edge_window
     end
   end
 
-  // stub register
+  // register the stubs
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       stub_valid_o <= '0;

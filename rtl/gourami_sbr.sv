@@ -128,7 +128,7 @@ module gourami_sbr (
   logic [17:0] merge_valid;
   logic [17:0][11:0] merge_stub;
 
-  // reset and control
+  // synchronise resets and decode control
   reset_sync u_reset (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
@@ -193,7 +193,7 @@ module gourami_sbr (
   assign skip_ahead[2] = 2'b00;
   assign skip_ahead[3] = {edge_enable_ahead[1], 1'b0};
 
-  // band registers, one set per partition
+  // register everything at the partitions' north edges
   for (genvar k = 0; k < PARTITIONS; k++) begin : g_band
     partition_band u_band (
       .clk_i(clk_i),
@@ -241,7 +241,7 @@ module gourami_sbr (
     assign part_margin_east_in[k] = {part_margin_west[k + 1][28:26], part_margin_west[k + 1][12:0]};
   end
 
-  // partitions
+  // place the partitions
   stub_finder u_part0 (
     .clk_i(clk_i),
     .rst_ni(part_rst_n[0]),
@@ -362,7 +362,7 @@ module gourami_sbr (
   assign scan_out_o[7:0] = '0;
   assign unused_scan_in = scan_in_i[7:0];
 
-  // link transmitters
+  // send the edge strips
   link_tx u_link_tx_west (
     .clk_i(clk_i),
     .rst_ni(restart_n),
@@ -383,7 +383,7 @@ module gourami_sbr (
     .link_o(link_east_o)
   );
 
-  // link receivers
+  // receive the neighbours' words
   link_rx u_link_rx_west (
     .clk_i(clk_i),
     .rst_ni(restart_n),
@@ -410,7 +410,7 @@ module gourami_sbr (
     .mismatch_count_o(east_mismatch_count)
   );
 
-  // edge windows
+  // find the edge stubs
   edge_window #(
     .EAST(1'b0)
   ) u_edge_west (
@@ -465,7 +465,7 @@ module gourami_sbr (
     .record_tag_o(unused_east_tag)
   );
 
-  // merge and sort
+  // merge and sort the stubs
   stub_merge u_merge (
     .clk_i(clk_i),
     .rst_ni(restart_n),
@@ -506,7 +506,7 @@ module gourami_sbr (
     .stub_frame_o(stub_frame_o)
   );
 
-  // trigger queue and readout
+  // queue triggers and read events out
   readout u_readout (
     .clk_i(clk_i),
     .rst_ni(restart_n),

@@ -92,7 +92,7 @@ module readout #(
     arriving.mismatch = {east_mismatch_i, west_mismatch_i};
   end
 
-  // queue
+  // update the queue
   assign take = waiting_q != 4'd0 && (!busy_q || step_q == 7'(LAST_STEP));
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
