@@ -144,10 +144,13 @@ edge from there. The pipeline row is not touched.
 - If B+8 is a capture edge of the current phase but the bunch number moves,
   captures go on as before with the new numbers. This BC0 has moved the
   counter.
-- If B+8 is not a capture edge of the current phase, no capture takes place
-  at edges B+1 to B+7, and the phase restarts at B+8. This BC0 has moved the
-  phase and the counter. Crossings captured in the 15 edges before B may give
-  wrong or missing frames, and their events are flagged as stale anyway.
+- If B+8 is not a capture edge of the current phase, the phase restarts at
+  B+8, and hits sampled at edges B+1 to B+7 are dropped: they give no frame
+  and no link words, and they advance neither the bunch number nor the row.
+  The partitions may still write such hits into the next row, which the
+  capture at B+8 writes again. This BC0 has moved the phase and the counter.
+  Crossings captured in the 15 edges before B may give wrong or missing
+  frames, and their events are flagged as stale anyway.
 
 Control stream
 --------------
