@@ -31,7 +31,7 @@ $(1)_or := flow/openroad.tcl
 build/$(1):
 	mkdir -p $$@
 
-# synthesis
+# synthesise
 build/$(1)/1_synth.v.stamp: FORCE | build/$(1)
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit design synth" "" $$($(1)_cfg) flow/synth.tcl flow/sources.tcl \
 	    $$(shell tclsh flow/sources.tcl $(1))
@@ -45,7 +45,7 @@ build/$(1)/1_synth.stamp: build/$(1)/1_synth.v.stamp FORCE
 build/$(1)/1_synth.odb: build/$(1)/1_synth.stamp build/$(1)/1_synth.v $$(macro_views_$(1))
 	$$(call run,$(1),1_synth,$(OPENROAD) flow/synth_odb.tcl)
 
-# floorplan, scan flops and grid
+# floorplan, scan flops, grid
 build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.stamp FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "floorplan" build/$(1)/1_synth.stamp flow/floorplan.py
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp build/$(1)/1_synth.odb
@@ -62,7 +62,7 @@ build/$(1)/4_pdn.stamp: build/$(1)/3_scan.stamp FORCE
 build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp build/$(1)/3_scan.odb
 	$$(call run,$(1),4_pdn,$(OPENROAD) flow/pdn.tcl)
 
-# placement
+# place
 build/$(1)/5_global_place.stamp: build/$(1)/4_pdn.stamp FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "place scan" build/$(1)/4_pdn.stamp flow/global_place.tcl flow/stitch.py \
 	    flow/checks.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
@@ -114,17 +114,17 @@ abstract_gourami_sbr := $(stub_finder_views)
 $(eval $(call level_rules,stub_finder))
 $(eval $(call level_rules,gourami_sbr))
 
-# partition abstract, one corner a session
+# write partition abstract
 build/stub_finder/abstract.stamp: build/stub_finder/6_detail_place.stamp FORCE
 	@$(STAMP) $@ flow/stub_finder.cfg.tcl "abstract" build/stub_finder/6_detail_place.stamp flow/abstract.tcl \
 	    flow/openroad.tcl
-$(stub_finder_views) &: build/stub_finder/abstract.stamp build/stub_finder/6_detail_place.odb
+$(stub_finder_views) &: build/stub_finder/abstract.stamp build/stub_finder/6_detail_place.odb $(macro_views_stub_finder)
 	$(call run,stub_finder,abstract_slow,env FLOW_CORNER=slow $(OPENROAD) flow/abstract.tcl)
 	$(call run,stub_finder,abstract_typ,env FLOW_CORNER=typ $(OPENROAD) flow/abstract.tcl)
 	$(call run,stub_finder,abstract_fast,env FLOW_CORNER=fast $(OPENROAD) flow/abstract.tcl)
 .PHONY: stub_finder-abstract
 stub_finder-abstract: $(stub_finder_views)
 
-# continuous integration: the partition through global placement, then its floorplan check
+# run partition checks for CI
 ci-flow:
 	$(MAKE) stub_finder-check

@@ -6,3 +6,4 @@ read_constraints $::env(FLOW_MODE)
 check_constrained
 check_macros
 check_supplies
+check_grid

@@ -7,13 +7,13 @@ set_dont_use $kit(dont_use)
 set_routing_layers -signal $place(min_layer)-$place(max_layer)
 estimate_wires
 
-# ports and electrical limits
+# buffer ports, repair limits
 buffer_ports
 repair_design -max_utilization $repair(max_utilization_pct)
 detailed_placement
 estimate_parasitics -placement
 
-# setup, then hold
+# repair setup, then hold
 repair_timing -setup -setup_margin $repair(setup_margin_ns) -max_utilization $repair(max_utilization_pct)
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
 detailed_placement

@@ -52,7 +52,7 @@ for index in range(rows):
 block.setCoreArea(odb.Rect(dbu(core[0]), dbu(core[1]), dbu(core[2]), dbu(core[3])))
 print(f"  {rows} rows of {columns} sites")
 
-# tracks
+# make tracks
 tracks = {}
 for layer, x_offset, x_pitch, y_offset, y_pitch in re.findall(
         r"(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", setting("kit", "tracks")):
@@ -82,7 +82,7 @@ def blockage(x0, y0, x1, y1, soft=False):
     return box
 
 
-# SRAMs by master, told apart by their wrapper's instance name
+# place SRAMs by wrapper
 if level == "partition":
     plan = words("floorplan", "srams")
     sram_w, sram_h = numbers("floorplan", "sram_size_um")
@@ -103,7 +103,7 @@ if level == "partition":
     blockage(x0, min(ys) - pin_halo, x0 + sram_w + side_halo, max(ys) + sram_h + pin_halo)
     print(f"  keep-out: {pin_halo:.2f} um on the pin edges, {side_halo:.2f} um beside, the gap filled")
 
-# partitions by master, west to east by their index
+# place partitions west to east
 if level == "top":
     part_w = number("floorplan", "partition_width_um")
     part_h = number("floorplan", "partition_height_um")
@@ -129,7 +129,7 @@ if level == "top":
 
 tcl("cut_rows")
 
-# pins
+# place pins
 vertical = setting("floorplan", "pin_layer,vertical")
 horizontal = setting("floorplan", "pin_layer,horizontal")
 across, along = numbers("floorplan", "pin_size_um")
@@ -168,7 +168,7 @@ def row_of_pins(names, edge, centre_um, pitch_um):
         pin(name, edge, start + index * pitch_um)
 
 
-# strips in order, partition by partition
+# place strips in order
 strips = int(number("floorplan", "strips"))
 strip_pins = words("floorplan", "strip_pins")
 if level == "top":
@@ -181,7 +181,7 @@ for k, origin in enumerate(origins):
             pin(f"{bus}[{k * strips + strip}]", "south", origin + (strip + float(fraction)) * part_w / strips)
 print(f"  south: {len(origins) * strips} strips, seed and corr pins side by side, strip 0 at the west end")
 
-# margins level across the channels, or links at the band
+# place side pins
 if level == "partition":
     pairs = words("floorplan", "margin_pairs")
     bottom = number("floorplan", "margin_bottom_um")

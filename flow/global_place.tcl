@@ -2,7 +2,7 @@
 source flow/openroad.tcl
 load 4_pdn
 
-# routing resources
+# set routing resources
 set_routing_layers -signal $place(min_layer)-$place(max_layer)
 foreach {layer adjustment} $place(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -105,6 +105,17 @@ proc check_supplies {} {
     puts "supplies: every supply pin connected"
 }
 
+# Stop on a supply net whose grid leaves a shape or an instance pin unconnected.
+proc check_grid {} {
+    global design
+    foreach net $design(supplies) {
+        tee -variable messages [list check_power_grid -net $net]
+        if {[regexp -line {(WARNING|ERROR) PSM} $messages] || ![regexp "All shapes on net $net are connected" $messages]} {
+            error "the $net grid is not fully connected"
+        }
+    }
+}
+
 proc save {stage} {
     global out
     write_db $out/$stage.odb

@@ -2,7 +2,7 @@
 source flow/openroad.tcl
 load 3_scan
 
-# supply nets
+# connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -14,7 +14,5 @@ source flow/pdn_$design(level).tcl
 pdngen
 
 check_supplies
-foreach net $design(supplies) {
-    check_power_grid -net $net
-}
+check_grid
 save 4_pdn

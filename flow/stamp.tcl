@@ -8,7 +8,7 @@ set input_files [lrange $argv 4 end]
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) "" }
 source $settings_file
 
-# hash this stage's settings
+# hash stage settings
 set text ""
 foreach array_name $stage_arrays {
     if {![array exists $array_name]} {
@@ -20,7 +20,7 @@ foreach array_name $stage_arrays {
     }
 }
 
-# hash the upstream stamp and the files
+# hash upstream stamp, files
 if {$upstream_stamp ne ""} { set input_files [linsert $input_files 0 $upstream_stamp] }
 foreach path $input_files {
     if {![file readable $path]} {

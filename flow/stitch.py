@@ -39,7 +39,7 @@ def centre(inst):
     return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
 
 
-# scan flops, and the synchroniser stages that an asynchronous input reaches directly
+# find scan flops, synchroniser stages
 flops = [inst for inst in block.getInsts()
          if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None]
 first_stages = set()
@@ -67,7 +67,7 @@ def order(stripe):
     return route
 
 
-# Cut west to east into stripes of equal count.
+# cut stripes of equal count
 flops.sort(key=lambda inst: centre(inst)[0])
 enable = port_net(enable_port)
 report = open(f"{out}/scan_chains.rpt", "w")

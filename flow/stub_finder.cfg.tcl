@@ -124,4 +124,4 @@ set repair(hold_margin_ns) 0.03
 set repair(max_utilization_pct) 80
 
 # abstract
-set abstract(corners) {slow typ fast}
+set abstract(source) 6_detail_place

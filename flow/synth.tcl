@@ -4,13 +4,13 @@ source $::env(FLOW_CFG)
 source flow/sources.tcl
 set out $::env(FLOW_OUT)
 
-# kit cells and macros as black boxes
+# read cells and macros
 set libs [concat [list $kit(lib,slow)] $synth(macro_libs)]
 foreach lib $libs {
     read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# RTL
+# read RTL
 lassign [level_sources $design(top)] files includes
 set slang [list -D SYNTHESIS --keep-hierarchy --compat=vcs --ignore-assertions --top $design(top)]
 foreach dir $includes { lappend slang -I$dir }
@@ -22,7 +22,7 @@ read_slang {*}$slang {*}$files
 setattr -unset init
 hierarchy -check -top $design(top)
 
-# generic synthesis, hierarchy kept for the unit count
+# synthesise with hierarchy
 synth -top $design(top) -run :fine
 opt_clean -purge
 synth -top $design(top) -noabc -run fine:check
@@ -31,7 +31,7 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
-# flops and logic
+# map flops and logic
 set dont_use {}
 foreach cell $kit(dont_use) { lappend dont_use -dont_use $cell }
 dfflibmap -liberty $kit(lib,slow) {*}$dont_use
@@ -47,12 +47,12 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit(tie_hi) -locell {*}$kit(tie_lo)
 
-# cells per unit
+# count cells per unit
 set stat_libs {}
 foreach lib $libs { lappend stat_libs -liberty $lib }
 tee -o $out/cells_by_unit.rpt stat -top $design(top) {*}$stat_libs
 
-# one flat netlist below the level
+# flatten below the level
 flatten
 opt_clean -purge
 splitnets

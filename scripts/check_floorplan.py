@@ -6,7 +6,7 @@ import sys
 import odb
 import openroad
 
-# Floorplan targets from the plan (Floorplan, Layers and power, Clocks, resets and modes).
+# floorplan and scan targets
 SITE_UM = 0.48
 ROW_UM = 3.78
 PARTITION_SITES, PARTITION_ROWS = 2420, 230
@@ -47,7 +47,7 @@ for path in (database, settings):
     if not os.path.isfile(path):
         sys.exit(f"check_floorplan: cannot read {path}")
 
-# design and settings
+# read design, settings
 tech = openroad.Tech()
 design = openroad.Design(tech)
 design.readDb(database)
@@ -88,7 +88,7 @@ core_w, core_h = um(core.dx()), um(core.dy())
 insts = list(block.getInsts())
 macros = [inst for inst in insts if inst.getMaster().isBlock()]
 
-# regions
+# check regions
 print("regions")
 die_w, die_h = um(die.dx()), um(die.dy())
 if level == "partition":
@@ -108,7 +108,7 @@ built = [um(die.dx()), um(die.dy())], [um(v) for v in (core.xMin(), core.yMin(),
 planned = [float(v) for v in words("floorplan.die_um")], [float(v) for v in words("floorplan.core_um")]
 check(all(near(a, b) for a, b in zip(built[0] + built[1], planned[0] + planned[1])), "settings give the die and core as built")
 
-# partitions, channels and band
+# check partitions, channels
 if level == "top":
     print("partitions and channels")
     parts = sorted((inst for inst in macros if inst.getMaster().getName() in words("design.blocks")),
@@ -134,7 +134,7 @@ if level == "top":
               f"channel under the band {band_gap:.2f} um, planned {BAND_CHANNEL_UM}")
         check(near(float(setting("floorplan.band_um")), BAND_ROWS * ROW_UM), f"band {BAND_ROWS} rows tall")
 
-# SRAMs, their orientation, pin edges and keep-outs
+# check SRAMs and keep-outs
 if level == "partition":
     print("SRAMs")
     srams = [inst for inst in macros if inst.getMaster().getName() == setting("kit.sram")]
@@ -174,7 +174,7 @@ if level == "partition":
                 break
     check(inside == 0, f"{inside} cells in the keep-outs")
 
-# utilization
+# check utilization
 print("utilization")
 
 
@@ -209,7 +209,7 @@ check(utilization <= ceiling, f"utilization {utilization:.1f}% (cells {cell_area
 unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
 check(not unplaced, f"{len(unplaced)} instances unplaced")
 
-# pins
+# check pin edges
 print("pins")
 pins = {}
 for bterm in block.getBTerms():
@@ -252,7 +252,7 @@ check(not wrong, f"{len(expected)} pins on their edges, {len(wrong)} wrong {' '.
 unplanned = sorted(set(pins) - set(expected))
 check(not unplanned, f"{len(unplanned)} pins outside the plan {' '.join(unplanned[:5])}")
 
-# strip order: seed and corr of one strip side by side, strip 0 at the west end
+# check strip order
 strips = sorted({int(re.search(r"\[(\d+)\]", n).group(1)) for n in pins if n.split("[")[0] in strip_buses})
 order = sorted((pins[n][1], n) for n in pins if n.split("[")[0] in strip_buses and pins[n])
 ranks = [int(re.search(r"\[(\d+)\]", n).group(1)) for _, n in order]
@@ -273,7 +273,7 @@ else:
     centre = um(die.xMin() + die.xMax()) / 2
     check(north and min(north) < centre < max(north), "north pins at the centre")
 
-# routing layers
+# check routing layers
 print("layers")
 top_signal = TOP_SIGNAL_LAYER[level]
 check(setting("place.max_layer") == top_signal, f"signals routed up to {setting('place.max_layer')}, planned {top_signal}")
@@ -299,7 +299,7 @@ for b in wide:
 check(close == 0, f"TopMetal2: {len(tm2)} lines, {len(wide)} wider than {TM2_WIDE_UM} um, {close} closer than "
       f"{TM2_WIDE_SPACING_UM} um over {TM2_PARALLEL_UM} um (TM2.bR)")
 
-# scan chains, traced from each scan input through SCD and Q
+# trace scan chains
 print("scan")
 scan_flops = {inst.getName() for inst in insts
               if inst.getMaster().findMTerm("SCD") is not None and inst.getMaster().findMTerm("SCE") is not None}
