@@ -9,7 +9,7 @@ OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 ORPYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
 STAMP := tclsh flow/stamp.tcl
 
-.PHONY: help ci-flow FORCE
+.PHONY: help ci ci-flow FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -17,13 +17,13 @@ help:
 	@echo "  LEVEL-synth LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
 	@echo "  stub_finder-abstract, LEVEL-check, LEVEL-clean"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
+	@echo "  ci: the tests under tests/, then ci-flow"
 
 FORCE:
 
 # Stage rules for one level: $(1) is the level. Each stage has a stamp holding the hash of its inputs, and is
 # redone only when that hash moves.
 define level_rules
-$(1)_dir := build/$(1)
 $(1)_env := FLOW_CFG=flow/$(1).cfg.tcl FLOW_OUT=build/$(1)
 $(1)_cfg := flow/$(1).cfg.tcl flow/ihp_sg13g2.tcl
 $(1)_or := flow/openroad.tcl
@@ -39,7 +39,7 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.v.stamp
 	$$($(1)_env) /usr/bin/time -f "%e s" -o build/$(1)/1_synth.v.time yosys -q -c flow/synth.tcl -l build/$(1)/1_synth.yosys.log >/dev/null
 	@echo "$(1) synth: $$$$(cat build/$(1)/1_synth.v.time)"
 
-build/$(1)/1_synth.stamp: build/$(1)/1_synth.v.stamp FORCE
+build/$(1)/1_synth.stamp: build/$(1)/1_synth.v.stamp $$(abstract_$(1)) FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "design" build/$(1)/1_synth.v.stamp flow/synth_odb.tcl $$($(1)_or) \
 	    flow/macro_views.tcl $$(wildcard constraints/$(1).*.sdc) $$(abstract_$(1))
 build/$(1)/1_synth.odb: build/$(1)/1_synth.stamp build/$(1)/1_synth.v $$(macro_views_$(1))
@@ -128,3 +128,8 @@ stub_finder-abstract: $(stub_finder_views)
 # run partition checks for CI
 ci-flow:
 	$(MAKE) stub_finder-check
+
+# run the CI entry
+ci:
+	python3 -m pytest -q tests
+	$(MAKE) ci-flow

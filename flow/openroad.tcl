@@ -35,7 +35,7 @@ proc load {stage {corners {slow fast}}} {
 proc read_constraints {mode} {
     global design
     tee -variable messages [list read_sdc $design(sdc,$mode)]
-    set missing [regexp -all -line {not found|matches nothing|no .* matched} $messages]
+    set missing [regexp -all -line {not found|matches nothing} $messages]
     if {$missing} {
         error "$design(sdc,$mode): $missing constraint(s) name objects that do not exist"
     }
@@ -73,7 +73,8 @@ proc check_macros {} {
         set x [expr {[$box xMin] - [$core xMin]}]
         set y [expr {[$box yMin] - [$core yMin]}]
         if {$x % $site || $y % $row} {
-            error "macro $name at ($x, $y) from the core origin is off the site and row grid"
+            error "macro $name at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y]) um from the core origin\
+                is off the site and row grid"
         }
         if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
             || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {

@@ -20,15 +20,20 @@ CHAINS = {"partition": 4, "top": 8}
 MAX_CHAIN = 500
 TOP_SIGNAL_LAYER = {"partition": "Metal5", "top": "TopMetal1"}
 SUPPLY_PIN_LAYER = {"partition": "TopMetal1", "top": "TopMetal2"}
+GRID_LAYERS = {"partition": {"Metal1", "Metal5", "TopMetal1"}, "top": {"Metal1", "TopMetal1", "TopMetal2"}}
 TM2_WIDE_UM, TM2_WIDE_SPACING_UM, TM2_PARALLEL_UM = 5.0, 5.0, 50.0
 PIN_FACING = {"u_sram_corr": "south", "u_sram_seed": "north"}
 
 misses = []
+passed = 0
 
 
 def check(ok, what):
+    global passed
     print(f"  {'ok  ' if ok else 'MISS'} {what}")
-    if not ok:
+    if ok:
+        passed += 1
+    else:
         misses.append(what)
 
 
@@ -283,6 +288,10 @@ check(not high, f"{len(high)} signal pins above {top_signal}")
 supply_layers = {box.getTechLayer().getName() for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")
                  for bpin in bterm.getBPins() for box in bpin.getBoxes()}
 check(supply_layers == {SUPPLY_PIN_LAYER[level]}, f"supply pins on {' '.join(sorted(supply_layers)) or 'nothing'}")
+grid_layers = {box.getTechLayer().getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
+               for swire in net.getSWires() for box in swire.getWires()
+               if not box.isVia() and box.getWireShapeType() != "DRCFILL"}
+check(grid_layers == GRID_LAYERS[level], f"grid on {' '.join(sorted(grid_layers)) or 'nothing'}")
 tm2 = [box for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")
        for swire in net.getSWires() for box in swire.getWires()
        if not box.isVia() and box.getTechLayer().getName() == "TopMetal2"]
@@ -362,7 +371,7 @@ check(lengths and max(lengths) - min(lengths) <= 1, "chains balanced within one 
 plain = [inst.getName() for inst in insts if inst.getMaster().getName() in words("kit.scan_pairs")[0::2]]
 check(not plain, f"{len(plain)} flops without scan")
 
-if misses:
-    print(f"check_floorplan: FAIL, {len(misses)} misses")
-    sys.exit(1)
-print("check_floorplan: PASS")
+print(f"check_floorplan: {passed} passed, {len(misses)} failed", flush=True)
+
+# Leave without finalization, where SWIG would warn about database rectangles that it cannot free.
+os._exit(1 if misses else 0)
