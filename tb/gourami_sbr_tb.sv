@@ -65,16 +65,16 @@ module gourami_sbr_tb;
   );
 
   // run settings
-  string test_name;
-  string case_dir;
+  string test_name = "";
+  string case_dir = "";
   real period_ns = 8.316;
 
   // vectors
   int unsigned counts[$];
   logic [24:0] cycles[$];
-  int cycle_count;
-  int crossing_count;
-  int trigger_symbols;
+  int cycle_count = 0;
+  int crossing_count = 0;
+  int trigger_symbols = 0;
   logic [511:0] hits_at[int];
   logic [15:0] link_words_at[int];
   int link_t0[$];
@@ -91,37 +91,37 @@ module gourami_sbr_tb;
   logic [EVENT_BITS-1:0] event_care[$];
 
   // check results
-  int errors[CHECKS];
+  int errors[CHECKS] = '{default: 0};
   string check_names[CHECKS] = '{"vectors", "reset", "frames", "links", "events"};
-  int reset_cycles_checked;
-  int stub_cycles_checked;
-  int link_words_checked;
-  int frames_correct;
-  int frame_words_unchecked;
+  int reset_cycles_checked = 0;
+  int stub_cycles_checked = 0;
+  int link_words_checked = 0;
+  int frames_correct = 0;
+  int frame_words_unchecked = 0;
 
   // chip state seen from the ports
-  bit reset_seen;
-  bit reset_low;
+  bit reset_seen = 1'b0;
+  bit reset_low = 1'b0;
   int release_edge = -1;
   int resync_edge = -1000;
-  int resync_count;
-  bit readout_idle;
+  int resync_count = 0;
+  bit readout_idle = 1'b0;
 
   // readout runs
-  int run_length;
-  int run_start;
-  bit run_in_resync;
-  logic [EVENT_BITS-1:0] run_bytes;
-  int events_received;
-  int events_correct;
-  int runs_cut;
+  int run_length = 0;
+  int run_start = 0;
+  bit run_in_resync = 1'b0;
+  logic [EVENT_BITS-1:0] run_bytes = '0;
+  int events_received = 0;
+  int events_correct = 0;
+  int runs_cut = 0;
   int last_byte_edge = -1;
-  int last_activity_edge;
+  int last_activity_edge = 0;
 
   // figures
   int last_frame_edge = -1;
-  int frame_gap_sum;
-  int frame_gap_count;
+  int frame_gap_sum = 0;
+  int frame_gap_count = 0;
   int largest_latency = -1;
   int first_trigger_edge = -1;
   int last_event_edge = -1;
