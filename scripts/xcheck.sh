@@ -20,6 +20,8 @@ fail() {
 # read the file list
 listed=$(python3 -c 'import json; print("\n".join(json.load(open("designs/gourami_sbr.json"))["files"]))') \
   || fail "cannot read the file list in designs/gourami_sbr.json"
+folders=$(python3 -c 'import json; print("\n".join(json.load(open("designs/gourami_sbr.json"))["inc"]))') \
+  || fail "cannot read the include folders in designs/gourami_sbr.json"
 sources=()
 missing=()
 while read -r file; do
@@ -32,6 +34,10 @@ done <<< "$listed"
 if (( ${#missing[@]} > 0 )); then
   fail "missing sources: ${missing[*]}"
 fi
+includes=()
+while read -r folder; do
+  [[ -n "$folder" ]] && includes+=("-I$source_root/$folder")
+done <<< "$folders"
 echo "xcheck: ${#sources[@]} sources from $source_root"
 
 # add the kit models
@@ -51,9 +57,9 @@ done
 # FUNCTIONAL selects the SRAM model without its timing-check wrapper.
 command -v iverilog > /dev/null || fail "iverilog not found"
 echo "xcheck: building with $(iverilog -V 2>&1 | head -n 1)"
-if ! iverilog -g2012 -DFUNCTIONAL -s xcheck_tb -o "$out/xcheck.vvp" tb/xcheck_tb.sv "${sources[@]}" "${models[@]}" \
-    > "$out/build.log" 2>&1; then
-  grep -v "sorry: ifnone" "$out/build.log" | grep -E "error|syntax|sorry" | head -n 40 || true
+if ! iverilog -g2012 -DFUNCTIONAL "${includes[@]}" -s xcheck_tb -o "$out/xcheck.vvp" tb/xcheck_tb.sv "${sources[@]}" \
+    "${models[@]}" > "$out/build.log" 2>&1; then
+  grep -E "error|syntax|sorry" "$out/build.log" | grep -v -E "sorry: (ifnone|constant selects)" | head -n 40 || true
   fail "Icarus could not build the bench, see $out/build.log"
 fi
 

@@ -5,7 +5,7 @@
 module xcheck_tb;
 
   localparam real PERIOD_NS = 8.316;
-  localparam int RELEASE_EDGE = 4;
+  localparam int RELEASE_EDGE = 2;
   localparam int IDLE_CYCLES = 60;
   localparam int LAST_OFFSET = 800;
   localparam int PROGRESS_CYCLES = 100;
@@ -199,13 +199,15 @@ module xcheck_tb;
       strip_corr_i[corr_strips[i]] = 1'b1;
     end
 
-    // leave rst_ni unknown at edges 0 and 1
-    repeat (2) @(negedge clk_i);
+    // Take rst_ni from unknown to low before the first edge. An edge that
+    // sampled it unknown would run the else branch of every reset test and
+    // clear registers that a missing reset leaves unknown.
+    #(PERIOD_NS / 4.0);
     rst_ni = 1'b0;
-    $display("edge %0d: rst_ni low", edge_number + 1);
+    $display("rst_ni low from %0.3f ns", PERIOD_NS / 4.0);
 
     // Hold the reset for two edges, the minimum. The outputs are defined as 0
-    // while it is low, so they are checked from the first edge that sampled it.
+    // while it is low, so they are checked from the first edge.
     repeat (2) begin
       @(negedge clk_i);
       check_outputs();
