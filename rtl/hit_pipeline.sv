@@ -1,0 +1,137 @@
+// Hit pipeline SRAMs
+
+module hit_pipeline (
+  input  logic        clk_i,
+  input  logic        rst_ni,
+  input  logic        scan_en_i,
+
+  // write_i and write_addr_i sampled at edge E write the data held at E+1
+  input  logic        write_i,
+  input  logic [8:0]  write_addr_i,
+  input  logic [63:0] write_seed_i,
+  input  logic [63:0] write_corr_i,
+
+  input  logic        read_req_i,
+  input  logic [8:0]  read_addr_i,
+  input  logic [3:0]  read_byte_i,
+  output logic [7:0]  read_data_o
+);
+
+  logic         read_req_q;
+  logic [8:0]   read_addr_q;
+  logic [3:0]   read_byte_q;
+  logic         pending_q;
+  logic [8:0]   pending_addr_q;
+  logic         sram_enable_q;
+  logic         sram_write_q;
+  logic         sram_read_q;
+  logic [8:0]   sram_addr_q;
+  logic         read_done_q;
+  logic [63:0]  seed_data;
+  logic [63:0]  corr_data;
+  logic         hold_clk;
+  logic [127:0] hold_q;
+
+  // register the read port
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      read_req_q <= 1'b0;
+      read_addr_q <= '0;
+      read_byte_q <= '0;
+    end else begin
+      read_req_q <= read_req_i;
+      read_addr_q <= read_addr_i;
+      read_byte_q <= read_byte_i;
+    end
+  end
+
+  // Give the write its slot and hold back a read that meets it. A read
+  // request overrides one that is still waiting.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      pending_q <= 1'b0;
+      pending_addr_q <= '0;
+      sram_enable_q <= 1'b0;
+      sram_write_q <= 1'b0;
+      sram_read_q <= 1'b0;
+      sram_addr_q <= '0;
+    end else begin
+      pending_q <= write_i && (read_req_q || pending_q);
+
+      if (read_req_q) begin
+        pending_addr_q <= read_addr_q;
+      end
+
+      if (write_i) begin
+        sram_enable_q <= 1'b1;
+        sram_write_q <= 1'b1;
+        sram_read_q <= 1'b0;
+        sram_addr_q <= write_addr_i;
+      end else if (read_req_q || pending_q) begin
+        sram_enable_q <= 1'b1;
+        sram_write_q <= 1'b0;
+        sram_read_q <= 1'b1;
+        sram_addr_q <= read_req_q ? read_addr_q : pending_addr_q;
+      end else begin
+        sram_enable_q <= 1'b0;
+        sram_write_q <= 1'b0;
+        sram_read_q <= 1'b0;
+      end
+    end
+  end
+
+  sram_512x64 u_sram_seed (
+    .clk_i(clk_i),
+    .enable_i(sram_enable_q),
+    .write_i(sram_write_q),
+    .read_i(sram_read_q),
+    .addr_i(sram_addr_q),
+    .data_i(write_seed_i),
+    .data_o(seed_data)
+  );
+
+  sram_512x64 u_sram_corr (
+    .clk_i(clk_i),
+    .enable_i(sram_enable_q),
+    .write_i(sram_write_q),
+    .read_i(sram_read_q),
+    .addr_i(sram_addr_q),
+    .data_i(write_corr_i),
+    .data_o(corr_data)
+  );
+
+  // Capture the read data on a gated clock, with no logic between the SRAM
+  // outputs and the register, because the data arrives 6.4 ns after the edge.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      read_done_q <= 1'b0;
+    end else begin
+      read_done_q <= sram_read_q;
+    end
+  end
+
+  clock_gate u_hold_gate (
+    .clk_i(clk_i),
+    .enable_i(read_done_q),
+    .test_enable_i(scan_en_i),
+    .clk_o(hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      hold_q <= '0;
+    end else begin
+      hold_q <= {corr_data, seed_data};
+    end
+  end
+
+  // select the byte
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      read_data_o <= '0;
+    end else begin
+      read_data_o <= hold_q[8*read_byte_q +: 8];
+    end
+  end
+
+endmodule
