@@ -7,10 +7,13 @@ module cluster_finder #(
 ) (
   input  logic               clk_i,
   input  logic               rst_ni,
+  input  logic               scan_en_i,
 
-  // One layer. Strips beyond either end of strip_i read as empty, and
-  // centre_o[k] is the centre at strip_i[FIRST_CENTRE + k]. A centre is only
-  // exact when strip_i reaches 2 strips below it and 3 above it.
+  // One layer, sampled at the edges where load_i is high. Strips beyond
+  // either end of strip_i read as empty, and centre_o[k] is the centre at
+  // strip_i[FIRST_CENTRE + k]. A centre is only exact when strip_i reaches
+  // 2 strips below it and 3 above it.
+  input  logic               load_i,
   input  logic [STRIPS-1:0]  strip_i,
   input  logic [2:0]         cut_i,
 
@@ -18,13 +21,21 @@ module cluster_finder #(
   output logic [CENTRES-1:0] centre_o
 );
 
+  logic               load_clk;
   logic [STRIPS-1:0]  strip_q;
   logic [STRIPS+4:0]  padded;
   logic [4:1]         allowed;
   logic [CENTRES-1:0] centre;
 
   // register the strips
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  clock_gate u_load_gate (
+    .clk_i(clk_i),
+    .enable_i(load_i),
+    .test_enable_i(scan_en_i),
+    .clk_o(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       strip_q <= '0;
     end else begin
