@@ -66,13 +66,12 @@ module stub_encoder
   endfunction
 
   // split the bends into magnitude and sign
-  always_comb begin
-    for (int i = 0; i < SEEDS; i++) begin
-      for (int m = 0; m < MAGNITUDES; m++) begin
-        magnitude_is[m][i] = bend_i[i] == 4'(m) || bend_i[i] == -4'(m);
-      end
-      sign[i] = bend_i[i][3];
+  for (genvar i = 0; i < SEEDS; i++) begin : g_bend
+    for (genvar m = 0; m < MAGNITUDES; m++) begin : g_magnitude
+      assign magnitude_is[m][i] = bend_i[i] == 4'(m) || bend_i[i] == -4'(m);
     end
+
+    assign sign[i] = bend_i[i][3];
   end
 
   // pick the smallest key, lane after lane
