@@ -1,31 +1,38 @@
 // Strip input
 
-module strip_input (
-  input  logic        clk_i,
-  input  logic        rst_ni,
-  input  logic        scan_en_i,
+module strip_input
+  import gourami_pkg::WINDOW_HALF_WIDTH;
+#(
+  parameter int HALF_WIDTH = WINDOW_HALF_WIDTH,
+  localparam int EDGE_CORR = 2 * HALF_WIDTH + 12,
+  localparam int EDGE_SEED = HALF_WIDTH + 9,
+  localparam int MARGIN_BITS = EDGE_CORR + EDGE_SEED
+) (
+  input  logic                   clk_i,
+  input  logic                   rst_ni,
+  input  logic                   scan_en_i,
 
-  input  logic [63:0] strip_seed_i,
-  input  logic [63:0] strip_corr_i,
-  input  logic        crossing_i,
-  input  logic [8:0]  write_addr_i,
-  input  logic        edge_skip_west_i,
-  input  logic        edge_skip_east_i,
+  input  logic [63:0]            strip_seed_i,
+  input  logic [63:0]            strip_corr_i,
+  input  logic                   crossing_i,
+  input  logic [8:0]             write_addr_i,
+  input  logic                   edge_skip_west_i,
+  input  logic                   edge_skip_east_i,
 
-  input  logic [63:0] seed_mask_i,
-  input  logic [63:0] corr_mask_i,
+  input  logic [63:0]            seed_mask_i,
+  input  logic [63:0]            corr_mask_i,
 
   // captured_o is high in the cycle after the capture edge
-  output logic        captured_o,
-  output logic [8:0]  write_addr_o,
-  output logic        skip_west_o,
-  output logic        skip_east_o,
+  output logic                   captured_o,
+  output logic [8:0]             write_addr_o,
+  output logic                   skip_west_o,
+  output logic                   skip_east_o,
 
   // masked hits, from the capture edge plus 1
-  output logic [63:0] seed_hits_o,
-  output logic [63:0] corr_hits_o,
-  output logic [41:0] margin_west_o,
-  output logic [41:0] margin_east_o
+  output logic [63:0]            seed_hits_o,
+  output logic [63:0]            corr_hits_o,
+  output logic [MARGIN_BITS-1:0] margin_west_o,
+  output logic [MARGIN_BITS-1:0] margin_east_o
 );
 
   logic        crossing_q;
@@ -109,8 +116,8 @@ module strip_input (
       margin_west_o <= '0;
       margin_east_o <= '0;
     end else begin
-      margin_west_o <= {seed_masked[15:0], corr_masked[25:0]};
-      margin_east_o <= {seed_masked[63:48], corr_masked[63:38]};
+      margin_west_o <= {seed_masked[EDGE_SEED-1:0], corr_masked[EDGE_CORR-1:0]};
+      margin_east_o <= {seed_masked[63 -: EDGE_SEED], corr_masked[63 -: EDGE_CORR]};
     end
   end
 
