@@ -92,9 +92,10 @@ set floorplan(margin_bottom_um) 18.9
 set floorplan(margin_pitch_um) 6.72
 
 # power grid
+# Feed the rails from TopMetal1 every 10 rows, since every 20 rows left too little of the 1.5% drop budget.
 set pdn(rail_width_um) 0.44
 set pdn(tm1_width_um) 2.2
-set pdn(tm1_pitch_um) 50.4
+set pdn(tm1_pitch_um) 37.8
 set pdn(tm1_offset_um) 12.6
 set pdn(sram_m5_width_um) 2.0
 set pdn(sram_m5_pitch_um) 15.12
