@@ -114,7 +114,7 @@ module edge_window
     end else begin
       stored_q <= capture_i;
       if (stored_q) begin
-        store_q[slot_i] <= '{margin: margin_i, tag: tag_i, enable: enable_i};
+        store_q[slot_i] <= {margin_i, tag_i, enable_i};
       end
     end
   end
@@ -126,9 +126,8 @@ module edge_window
       cluster_record_q <= '0;
     end else begin
       local_q <= store_q[aligned_slot_i].margin;
-      cluster_record_q <= '{valid: aligned_valid_i, slot: aligned_slot_i,
-                            tag: store_q[aligned_slot_i].tag,
-                            enable: store_q[aligned_slot_i].enable};
+      cluster_record_q <= {aligned_valid_i, aligned_slot_i, store_q[aligned_slot_i].tag,
+                           store_q[aligned_slot_i].enable};
     end
   end
 
@@ -198,11 +197,13 @@ module edge_window
   always_comb begin
     for (int p = 0; p < PAIRS; p++) begin
       logic upper;
+      logic [3:0] pair_bend;
       upper = 2 * p + 1 < EDGE_SEEDS && found[(2 * p + 1) % EDGE_SEEDS];
       pair_found[p] = found[2 * p] || upper;
       pair_stub[p] = upper ? {8'(FIRST_POSITION + 2 * p + 1), window_bend[(2 * p + 1) % EDGE_SEEDS]}
                            : {8'(FIRST_POSITION + 2 * p), window_bend[2 * p]};
-      magnitude[p] = pair_stub[p][3] ? 3'(-pair_stub[p][3:0]) : pair_stub[p][2:0];
+      pair_bend = 4'(pair_stub[p]);
+      magnitude[p] = pair_bend[3] ? 3'(-pair_bend) : pair_bend[2:0];
     end
   end
 

@@ -109,10 +109,15 @@ module stub_merge
       store_q <= '0;
       store_count_q <= '0;
     end else begin
-      for (int j = 0; j < SOURCE_STUBS; j++) begin
-        if (arrival_q[7 + j]) begin
-          store_q[write_slot_q][j] <= arriving;
+      begin : merge_entry
+        crossing_stubs_t entry;
+        entry = store_q[write_slot_q];
+        for (int j = 0; j < SOURCE_STUBS; j++) begin
+          if (arrival_q[7 + j]) begin
+            entry[j] = arriving;
+          end
         end
+        store_q[write_slot_q] <= entry;
       end
       if (arrival_q[7]) begin
         store_count_q[write_slot_q] <= count_sum > 8'd15 ? 4'd15 : count_sum[3:0];
@@ -176,9 +181,13 @@ module stub_merge
       west_count_q <= hop_west_count_q;
       east_count_q <= hop_east_count_q;
       for (int j = 0; j < SOURCE_STUBS; j++) begin
+        logic [PARTITIONS-1:0][9:0] slot_stubs;
+        logic [PARTITIONS-1:0] slot_valid;
+        slot_stubs = stored[j];
         for (int k = 0; k < PARTITIONS; k++) begin
-          partition_valid_q[j][k] <= stored[j][k][3:0] != NO_BEND;
+          slot_valid[k] = 4'(slot_stubs[k]) != NO_BEND;
         end
+        partition_valid_q[j] <= slot_valid;
       end
       partition_stub_q <= stored;
       west_valid_q <= hop_west_valid_q;
@@ -193,9 +202,15 @@ module stub_merge
     for (int j = 0; j < SOURCE_STUBS; j++) begin
       stub_valid_o[j] = west_valid_q[j];
       stub_o[j] = west_stub_q[j];
-      for (int k = 0; k < PARTITIONS; k++) begin
-        stub_valid_o[(k + 1) * SOURCE_STUBS + j] = partition_valid_q[j][k];
-        stub_o[(k + 1) * SOURCE_STUBS + j] = {2'(k), partition_stub_q[j][k]};
+      begin
+        logic [PARTITIONS-1:0] slot_valid;
+        logic [PARTITIONS-1:0][9:0] slot_stubs;
+        slot_valid = partition_valid_q[j];
+        slot_stubs = partition_stub_q[j];
+        for (int k = 0; k < PARTITIONS; k++) begin
+          stub_valid_o[(k + 1) * SOURCE_STUBS + j] = slot_valid[k];
+          stub_o[(k + 1) * SOURCE_STUBS + j] = {2'(k), slot_stubs[k]};
+        end
       end
       stub_valid_o[(PARTITIONS + 1) * SOURCE_STUBS + j] = east_valid_q[j];
       stub_o[(PARTITIONS + 1) * SOURCE_STUBS + j] = east_stub_q[j];

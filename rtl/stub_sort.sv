@@ -39,7 +39,7 @@ module stub_sort
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       logic [3:0] bend;
-      bend = stub_i[i][3:0];
+      bend = 4'(stub_i[i]);
       magnitude[i] = bend[3] ? 3'(-bend) : bend[2:0];
     end
   end
@@ -49,15 +49,17 @@ module stub_sort
   // enabled edge window, so the lower source wins a tie.
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
+      logic [CANDIDATES-1:0] row;
       for (int j = 0; j < CANDIDATES; j++) begin
         if (j / SOURCE_STUBS == i / SOURCE_STUBS) begin
-          beaten[i][j] = stub_valid_i[j] && j < i;
+          row[j] = stub_valid_i[j] && j < i;
         end else if (j < i) begin
-          beaten[i][j] = stub_valid_i[j] && magnitude[j] <= magnitude[i];
+          row[j] = stub_valid_i[j] && magnitude[j] <= magnitude[i];
         end else begin
-          beaten[i][j] = stub_valid_i[j] && magnitude[j] < magnitude[i];
+          row[j] = stub_valid_i[j] && magnitude[j] < magnitude[i];
         end
       end
+      beaten[i] = row;
     end
   end
 
@@ -69,7 +71,9 @@ module stub_sort
       rank[i] = 5'(i % SOURCE_STUBS);
       for (int source = 0; source < SOURCES; source++) begin
         logic [2:0] prefix;
-        prefix = beaten[i][source * SOURCE_STUBS +: SOURCE_STUBS];
+        logic [CANDIDATES-1:0] row;
+        row = beaten[i];
+        prefix = row[source * SOURCE_STUBS +: SOURCE_STUBS];
         if (source != i / SOURCE_STUBS) begin
           rank[i] = rank[i] + {3'b000, prefix[1], ^prefix};
         end
