@@ -102,10 +102,9 @@ endef
 
 # The partition reads its SRAM through a run-time copy of the kit's views.
 sram := RM_IHPSG13_1P_512x64_c2_bm_bist
-sram_corners := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C
 macro_views_stub_finder := $(foreach corner,slow typ fast,build/stub_finder/views/$(sram)_$(corner).lib)
-build/stub_finder/views/$(sram)_%.lib: flow/macro_views.tcl
-	tclsh flow/macro_views.tcl $(FLOW_HOME)/platforms/ihp-sg13g2/lib/$(sram)_$(filter $*_%,$(sram_corners)).lib $@
+build/stub_finder/views/$(sram)_%.lib: flow/macro_views.tcl flow/ihp_sg13g2.tcl
+	tclsh flow/macro_views.tcl flow/stub_finder.cfg.tcl $* $@
 
 # The top reads the partition's abstract from the placed partition.
 stub_finder_views := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib)

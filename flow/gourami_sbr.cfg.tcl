@@ -5,7 +5,6 @@ source [file join [file dirname [info script]] ihp_sg13g2.tcl]
 # design
 set design(top) gourami_sbr
 set design(level) top
-set design(modes) {func shift}
 set design(sdc,func) constraints/gourami_sbr.func.sdc
 set design(sdc,shift) constraints/gourami_sbr.shift.sdc
 set design(clock_port) clk_i

@@ -8,7 +8,6 @@ set kit(sram_lef) $kit(platform)/lef/$kit(sram).lef
 set kit(site) CoreSite
 set kit(site_um) 0.48
 set kit(row_um) 3.78
-set kit(manufacturing_grid_um) 0.005
 
 # corners
 set kit(corners) {slow typ fast}
@@ -25,7 +24,6 @@ set kit(tie_hi) {sg13g2_tiehi L_HI}
 set kit(tie_lo) {sg13g2_tielo L_LO}
 set kit(min_buffer) {sg13g2_buf_1 A X}
 set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-set kit(fill) {sg13g2_fill_1 sg13g2_fill_2}
 set kit(scan_pairs) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 

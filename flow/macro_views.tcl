@@ -1,7 +1,10 @@
 # Run-time SRAM Liberty
 
-# usage: tclsh flow/macro_views.tcl SOURCE TARGET
-lassign $argv source_lib target_lib
+# usage: tclsh flow/macro_views.tcl SETTINGS CORNER TARGET
+lassign $argv settings_file corner target_lib
+if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) "" }
+source $settings_file
+set source_lib $kit(sram_lib,$corner)
 set handle [open $source_lib]
 set text [read $handle]
 close $handle

@@ -19,6 +19,7 @@ out_port = tcl("set scan(out_port)")
 enable_port = tcl("set scan(enable_port)")
 async_ports = tcl("join $scan(async_ports) { }").split()
 bucket = design.micronToDBU(float(tcl("set scan(bucket_um)")))
+max_length = int(tcl("set scan(max_length)"))
 buffer_name, buffer_in, buffer_out = tcl("join $scan(out_buffer) { }").split()
 buffer_master = design.getDb().findMaster(buffer_name)
 
@@ -110,7 +111,8 @@ for chain in range(chains):
     buffer.findITerm(buffer_in).connect(previous)
     buffer.findITerm(buffer_out).connect(out_net)
 
-    print(f"  chain {chain}: {len(route)} flops, {route[0].getName()} to {route[-1].getName()}")
+    over = f", over the {max_length} planned" if len(route) > max_length else ""
+    print(f"  chain {chain}: {len(route)} flops{over}, {route[0].getName()} to {route[-1].getName()}")
     report.write(f"{chain} {len(route)} {in_port}[{chain}] {out_port}[{chain}] {route[0].getName()} {route[-1].getName()}\n")
 report.close()
 

@@ -10,7 +10,6 @@ set design(block_dir) {}
 foreach corner $kit(corners) {
     set design(macro_libs,$corner) build/stub_finder/views/$kit(sram)_$corner.lib
 }
-set design(modes) {func shift}
 set design(sdc,func) constraints/stub_finder.func.sdc
 set design(sdc,shift) constraints/stub_finder.shift.sdc
 set design(clock_port) clk_i
@@ -53,7 +52,6 @@ set floorplan(seed_row) [rows_floor [expr {($floorplan(rows) - $floorplan(north_
     - [lindex $floorplan(sram_size_um) 1]}]]
 set floorplan(corr_row) [rows_floor [expr {($floorplan(seed_row) - $floorplan(sram_gap_rows)) * $kit(row_um) \
     - [lindex $floorplan(sram_size_um) 1]}]]
-set floorplan(datapath_rows) [expr {$floorplan(corr_row) - $floorplan(pin_halo_rows)}]
 set floorplan(srams) [list \
     u_sram_corr R0 $floorplan(sram_x_um) [um [expr {$floorplan(corr_row) * $kit(row_um)}]] south \
     u_sram_seed MX $floorplan(sram_x_um) [um [expr {$floorplan(seed_row) * $kit(row_um)}]] north]
