@@ -90,6 +90,9 @@ module gourami_sbr_tb;
   logic [EVENT_BITS-1:0] event_bytes[$];
   logic [EVENT_BITS-1:0] event_care[$];
 
+  // Gate-level runs fill uninitialised variables with random bits, so every
+  // piece of bench state below starts from an explicit value.
+
   // check results
   int errors[CHECKS] = '{default: 0};
   string check_names[CHECKS] = '{"vectors", "reset", "frames", "links", "events"};
@@ -337,7 +340,8 @@ module gourami_sbr_tb;
     end
   endtask
 
-  // follow resets and resyncs
+  // Follow resets and accepted resyncs from the inputs, because both cut an
+  // event in progress and restart the idle checks on the outputs.
   function automatic void track_state(int edge_number);
     logic [24:0] cycle;
 
@@ -550,6 +554,8 @@ module gourami_sbr_tb;
     check_readout(edge_number);
   endfunction
 
+  // Run on past the vectors until every event is out, and some edges longer
+  // so that an extra event can show.
   function automatic bit run_done(int edge_number);
     if (edge_number < cycle_count - 1 || run_length > 0) begin
       return 1'b0;
