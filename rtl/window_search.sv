@@ -29,7 +29,7 @@ module window_search
   logic [SHIFTED-1:0] shifted;
   logic [2:0]         offset_index;
 
-  // shift by the offset
+  // Shift by the offset. Inverting its sign bit maps -4 to +3 onto 0 to 7.
   assign offset_index = {~offset_i[2], offset_i[1:0]};
 
   always_comb begin
