@@ -31,16 +31,21 @@ module partition_config (
     end
   end
 
-  // write the mask words
+  // Write the mask words by a decoded word index, because Yosys reads a
+  // part-select write with a variable base into wrong shift logic.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       seed_mask_o <= '0;
       corr_mask_o <= '0;
     end else if (we_q && !addr_q[3]) begin
-      if (addr_q[2]) begin
-        corr_mask_o[16*addr_q[1:0] +: 16] <= data_q;
-      end else begin
-        seed_mask_o[16*addr_q[1:0] +: 16] <= data_q;
+      for (int word = 0; word < 4; word++) begin
+        if (addr_q[1:0] == 2'(word)) begin
+          if (addr_q[2]) begin
+            corr_mask_o[16*word +: 16] <= data_q;
+          end else begin
+            seed_mask_o[16*word +: 16] <= data_q;
+          end
+        end
       end
     end
   end
