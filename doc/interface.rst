@@ -403,14 +403,15 @@ and bunch number (modulo 3,564).
 The trigger queue holds up to 8 triggers that are waiting for their read. A
 trigger sampled while 8 are waiting is dropped and counted. The trigger number
 counts every trigger sampled since the last reset or resync, dropped ones
-included, modulo 256; the first trigger after a reset or resync has number 0. Two triggers in one crossing give two events of the same
-crossing.
+included, modulo 256, and the first trigger after a reset or resync has
+number 0. Two triggers in one crossing give two events of the same crossing.
 
 Events leave in trigger order on ``readout_o``, 68 bytes in 68 consecutive
 cycles, with ``readout_valid_o`` high on each byte and low for at least one
-cycle between events. When the readout is idle, the first byte leaves at most
-16 cycles after the trigger is sampled; when triggers wait, the next event's
-first byte leaves at most 16 cycles after the last byte of the one before.
+cycle between events. While ``readout_valid_o`` is low, ``readout_o`` is 0.
+When the readout is idle, the first byte leaves at most 16 cycles after the
+trigger is sampled. When triggers wait, the next event's first byte leaves at
+most 16 cycles after the last byte of the one before.
 The readout takes a trigger from the queue no earlier than 68 cycles after it
 took the one before.
 
