@@ -108,7 +108,6 @@ module gourami_sbr_tb;
   int release_edge = -1;
   int resync_edge = -1000;
   int resync_count = 0;
-  bit readout_idle = 1'b0;
 
   // readout runs
   int run_length = 0;
@@ -355,7 +354,6 @@ module gourami_sbr_tb;
     if (reset_low) begin
       reset_low = 1'b0;
       release_edge = edge_number;
-      readout_idle = 1'b1;
       last_frame_edge = -1;
     end
     if (reset_seen && edge_number >= release_edge + RESYNC_DELAY && edge_number > resync_edge + RESYNC_BLIND && cycle[23:16] == RESYNC) begin
@@ -507,7 +505,6 @@ module gourami_sbr_tb;
         run_length = 0;
         return;
       end
-      readout_idle = 1'b1;
     end
 
     if (readout_valid_o === 1'b1) begin
@@ -518,7 +515,6 @@ module gourami_sbr_tb;
       run_bytes = {run_bytes[EVENT_BITS-9:0], readout_o};
       run_length++;
       run_in_resync |= resync_window;
-      readout_idle = 1'b0;
       return;
     end
 
@@ -529,8 +525,8 @@ module gourami_sbr_tb;
       close_run(edge_number, run_in_resync || (resync_window && run_length != EVENT_BYTES));
       run_length = 0;
     end
-    if (readout_idle && !resync_window && readout_o !== 8'h0) begin
-      miss(EVENTS, $sformatf("edge %0d: readout_o %h before the first event after a restart", edge_number, readout_o));
+    if (!resync_window && readout_o !== 8'h0) begin
+      miss(EVENTS, $sformatf("edge %0d: readout_o %h while readout_valid_o is low", edge_number, readout_o));
     end
   endfunction
 
