@@ -110,5 +110,6 @@ set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 Top
 # timing repair
 set repair(setup_margin_ns) 0.0
 set repair(hold_margin_ns) 0.03
+set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.
 set repair(max_utilization_pct) 95

@@ -120,6 +120,7 @@ set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # timing repair
 set repair(setup_margin_ns) 0.0
 set repair(hold_margin_ns) 0.03
+set repair(unit_slack_ns) 0.5
 set repair(max_utilization_pct) 80
 
 # abstract
