@@ -39,10 +39,10 @@ build/$(1)/1_synth.v: build/$(1)/1_synth.v.stamp
 	$$($(1)_env) /usr/bin/time -f "%e s" -o build/$(1)/1_synth.v.time yosys -q -c flow/synth.tcl -l build/$(1)/1_synth.yosys.log >/dev/null
 	@echo "$(1) synth: $$$$(cat build/$(1)/1_synth.v.time)"
 
-build/$(1)/1_synth.stamp: build/$(1)/1_synth.v.stamp $$(abstract_$(1)) FORCE
+build/$(1)/1_synth.stamp: build/$(1)/1_synth.v.stamp $$(abstract_$(1)) $$(macro_views_$(1)) FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "design" build/$(1)/1_synth.v.stamp flow/synth_odb.tcl $$($(1)_or) \
-	    flow/macro_views.tcl $$(wildcard constraints/$(1).*.sdc) $$(abstract_$(1))
-build/$(1)/1_synth.odb: build/$(1)/1_synth.stamp build/$(1)/1_synth.v $$(macro_views_$(1))
+	    $$(wildcard constraints/$(1).*.sdc) $$(abstract_$(1)) $$(macro_views_$(1))
+build/$(1)/1_synth.odb: build/$(1)/1_synth.stamp build/$(1)/1_synth.v
 	$$(call run,$(1),1_synth,$(OPENROAD) flow/synth_odb.tcl)
 
 # floorplan, scan flops, grid

@@ -11,9 +11,9 @@ set design(clock_port) clk_i
 set design(supplies) {VDD VSS}
 set design(blocks) {stub_finder}
 set design(block_dir) build/stub_finder
-foreach corner $kit(corners) {
-    set design(macro_libs,$corner) {}
-}
+set design(macro_libs,slow) {}
+set design(macro_libs,typ) {}
+set design(macro_libs,fast) {}
 
 # synthesis
 set synth(clock_period_ps) 8316
@@ -52,11 +52,11 @@ set floorplan(core_um) [list $floorplan(pin_margin_um) $floorplan(pin_margin_um)
     [um [expr {$floorplan(pin_margin_um) + $floorplan(rows) * $kit(row_um)}]]]
 set floorplan(die_um) [list [um [expr {[lindex $floorplan(core_um) 2] + $floorplan(pin_margin_um)}]] \
     [um [expr {[lindex $floorplan(core_um) 3] + $floorplan(pin_margin_um)}]]]
-set floorplan(partition_x_um) {}
-for {set index 0} {$index < $floorplan(partitions)} {incr index} {
-    lappend floorplan(partition_x_um) \
-        [um [expr {$floorplan(pin_margin_um) + $floorplan(end_channel_um) + $index * $floorplan(stride_um)}]]
-}
+set floorplan(partition_x_um) [apply {{count first stride} {
+    set places {}
+    for {set index 0} {$index < $count} {incr index} { lappend places [um [expr {$first + $index * $stride}]] }
+    return $places
+}} $floorplan(partitions) [expr {$floorplan(pin_margin_um) + $floorplan(end_channel_um)}] $floorplan(stride_um)]
 set floorplan(partition_y_um) $floorplan(pin_margin_um)
 set floorplan(utilization_pct) 52
 # Stop above this at placement, because repair and the clock tree add 15 to 20 points of area here.

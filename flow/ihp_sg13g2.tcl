@@ -41,5 +41,4 @@ set kit(tracks) {
 
 # grid snapping
 proc rows_floor {um} { expr {int(floor($um / $::kit(row_um) + 1e-6))} }
-proc sites_floor {um} { expr {int(floor($um / $::kit(site_um) + 1e-6))} }
 proc um {value} { expr {round($value * 1000.0) / 1000.0} }

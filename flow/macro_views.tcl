@@ -1,9 +1,9 @@
 # Run-time SRAM Liberty
 
 # usage: tclsh flow/macro_views.tcl SETTINGS CORNER TARGET
-lassign $argv settings_file corner target_lib
 if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) "" }
-source $settings_file
+source [lindex $argv 0]
+lassign $argv settings_file corner target_lib
 set source_lib $kit(sram_lib,$corner)
 set handle [open $source_lib]
 set text [read $handle]

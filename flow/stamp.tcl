@@ -3,10 +3,10 @@
 package require sha256
 
 # usage: tclsh flow/stamp.tcl STAMP SETTINGS ARRAYS UPSTREAM FILE...
+if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) "" }
+source [lindex $argv 1]
 lassign $argv stamp_file settings_file stage_arrays upstream_stamp
 set input_files [lrange $argv 4 end]
-if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) "" }
-source $settings_file
 
 # hash stage settings
 set text ""

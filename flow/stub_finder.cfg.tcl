@@ -7,9 +7,9 @@ set design(top) stub_finder
 set design(level) partition
 set design(blocks) {}
 set design(block_dir) {}
-foreach corner $kit(corners) {
-    set design(macro_libs,$corner) build/stub_finder/views/$kit(sram)_$corner.lib
-}
+set design(macro_libs,slow) build/stub_finder/views/$kit(sram)_slow.lib
+set design(macro_libs,typ) build/stub_finder/views/$kit(sram)_typ.lib
+set design(macro_libs,fast) build/stub_finder/views/$kit(sram)_fast.lib
 set design(sdc,func) constraints/stub_finder.func.sdc
 set design(sdc,shift) constraints/stub_finder.shift.sdc
 set design(clock_port) clk_i
@@ -77,15 +77,18 @@ set floorplan(strips) 64
 set floorplan(strip_pins) {strip_seed_i 0.25 strip_corr_i 0.75}
 
 # Each pair shares one height on the west and east edges, so that a margin crosses the channel straight.
-set floorplan(margin_pairs) {}
-for {set bit 0} {$bit < 13} {incr bit} {
-    lappend floorplan(margin_pairs) "margin_west_i\[$bit\]" "margin_east_o\[[expr {13 + $bit}]\]"
-    lappend floorplan(margin_pairs) "margin_west_o\[$bit\]" "margin_east_i\[$bit\]"
-}
-for {set bit 0} {$bit < 3} {incr bit} {
-    lappend floorplan(margin_pairs) "margin_west_i\[[expr {13 + $bit}]\]" "margin_east_o\[[expr {39 + $bit}]\]"
-    lappend floorplan(margin_pairs) "margin_west_o\[[expr {26 + $bit}]\]" "margin_east_i\[[expr {13 + $bit}]\]"
-}
+set floorplan(margin_pairs) [apply {{} {
+    set pairs {}
+    for {set bit 0} {$bit < 13} {incr bit} {
+        lappend pairs "margin_west_i\[$bit\]" "margin_east_o\[[expr {13 + $bit}]\]"
+        lappend pairs "margin_west_o\[$bit\]" "margin_east_i\[$bit\]"
+    }
+    for {set bit 0} {$bit < 3} {incr bit} {
+        lappend pairs "margin_west_i\[[expr {13 + $bit}]\]" "margin_east_o\[[expr {39 + $bit}]\]"
+        lappend pairs "margin_west_o\[[expr {26 + $bit}]\]" "margin_east_i\[[expr {13 + $bit}]\]"
+    }
+    return $pairs
+}}]
 set floorplan(margin_bottom_um) 18.9
 set floorplan(margin_pitch_um) 6.72
 
