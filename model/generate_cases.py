@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
 # Gourami-SBR vector sets
-#
-# Writes the hex files of every bench run to tests/cases/<run>/ and the folder's
-# README.rst, from the reference model in gourami_model.py. Seeds are fixed.
 
 import random
 import sys
@@ -138,6 +135,22 @@ def edge_crossing(rng, cut, offset):
             seed |= cluster
             corr |= matching_corr(rng, cluster, offset, cut)
     neighbour_noise(rng, seed, corr)
+    return seed, corr
+
+
+def edge_probe_hits(rng, capture):
+    _, offset = settings_of(capture)
+    seed, corr = random_crossing(rng, 6, offset, noise=0.0, low=40, high=200)
+
+    # seeds that pair only with a neighbour's strip
+    seed |= {3 - offset, 251 - offset}
+    corr |= {-3, 258}
+    return seed, corr
+
+
+def all_hits(rng, capture):
+    seed, corr = set(range(256)), set(range(256))
+    neighbour_noise(rng, seed, corr, 0.5)
     return seed, corr
 
 
@@ -347,18 +360,54 @@ def partition_edges_hits(rng, capture):
     return seed, corr
 
 
+def partition_ends_hits(rng, capture):
+    cut, offset = settings_of(capture)
+    seed, corr = set(), set()
+    for partition in range(4):
+        low = 64 * partition
+        for _ in range(rng.randint(1, 2)):
+            width = rng.randint(1, cut)
+            centre = low + rng.choice((rng.randint(43, 63), rng.randint(55, 63)))
+            seed |= cluster_run(centre - (width - 1) // 2, width)
+
+            # one centre in the window, another 64 strips lower
+            for shift in (0, -64):
+                if rng.random() < 0.8:
+                    corr_width = rng.randint(1, cut)
+                    corr_centre = centre + offset + rng.choice((rng.randint(-7, 7), rng.choice((-7, 7))))
+                    corr |= cluster_run(corr_centre + shift - (corr_width - 1) // 2, corr_width)
+    return seed, corr
+
+
 def partition_edges():
     blocks = [(cut, offset) for offset in (-4, 0, 3) for cut in (1, 2, 3, 4)]
     block_cycles = 120
-    length = 40 + block_cycles * len(blocks) + 120
+    end_blocks = [(4 - offset % 4, offset, control) for offset in range(-4, 4) for control in (0x0000, 0x0002)]
+    length = 40 + block_cycles * (len(blocks) + len(end_blocks)) + 120
     run = Run("partition_edges", 300, length, "the three inner partition edges at offsets -4, 0, +3, "
-              "cluster widths at the cut and one over")
-    run.make_hits = lambda capture: partition_edges_hits(run.random, capture)
+              "cluster widths at the cut and one over, then seeds 43 to 63 of every partition at "
+              "every offset with the east edge off and on")
 
     decode = run.release + 4
+    ends_from = decode + 4 + block_cycles * len(blocks)
+
+    def hits(capture):
+        if capture.edge >= ends_from:
+            return partition_ends_hits(run.random, capture)
+        return partition_edges_hits(run.random, capture)
+
+    run.make_hits = hits
+
     run.write(decode, LATENCY, 12)
     end = cluster_blocks(run, decode + 4, block_cycles, blocks)
     run.triggers(*range(decode + 84, end, block_cycles))
+
+    # partition ends, east edge off and on
+    for cut, offset, control in end_blocks:
+        run.write(end, CONTROL, control)
+        run.write(end + 4, CLUSTER, cluster_value(cut, offset))
+        run.triggers(end + 84)
+        end += block_cycles
     return run
 
 
@@ -423,7 +472,13 @@ def link():
     length = 1910
     run = Run("link", 500, length, "wrong tags on each side, an east neighbour one cycle late "
               "with D - Lk = 1, edge enables changed in traffic, the west edge at the end of a row")
-    run.make_hits = lambda capture: link_hits(run.random, capture)
+
+    def hits(capture):
+        if 445 <= capture.edge <= 640:
+            return edge_probe_hits(run.random, capture)
+        return link_hits(run.random, capture)
+
+    run.make_hits = hits
 
     decode = run.release + 4
     run.write(decode, CONTROL, 0x0003)
@@ -434,7 +489,7 @@ def link():
     run.wrong_tags["east"] |= {300, 303, 330}
     run.triggers(100, 157, 159, 250, 340, 420)
 
-    # enables changed at the capture edges E+2 and E+3
+    # enables changed at the capture edges E+2 and E+3, with seeds that pair only across the edge
     run.write(448, CONTROL, 0x0001)
     run.wrong_tags["east"] |= {459, 462}
     run.write(537, CONTROL, 0x0002)
@@ -483,11 +538,20 @@ def config_hits(rng, capture):
 
 
 def config():
-    length = 1750
+    length = 3500
     run = Run("config", 600, length, "packets split by fast commands and idle symbols, BC0 and "
               "trigger inside a packet, abandoned packet, stray and unknown writes, "
-              "mask, cluster and latency changes in traffic")
-    run.make_hits = lambda capture: config_hits(run.random, capture)
+              "mask, cluster and latency changes in traffic, packets cut at S3, "
+              "stray continuations after a packet, random mask words under dense hits")
+    phases = [(1840, 2500, edge_probe_hits), (2500, length, all_hits)]
+
+    def hits(capture):
+        for first, last, make in phases:
+            if first <= capture.edge < last:
+                return make(run.random, capture)
+        return config_hits(run.random, capture)
+
+    run.make_hits = hits
 
     # latency packet with BC0, trigger and idles inside
     latency = packet_symbols(LATENCY, 30)
@@ -525,6 +589,55 @@ def config():
         value = 1 << (5 * word) % 16 | 1 << (5 * word + 7) % 16
         run.write(1210 + 4 * word, MASK_BASE + word, value)
     run.triggers(1500, 1600)
+
+    # Cut packets at S3 with the start of a MASK write. The start symbol's low
+    # bits would give a visible LATENCY, CLUSTER or CTRL value if taken as S3,
+    # and the MASK word is written with the value it holds, to open no window.
+    cut_packets = ((1700, LATENCY, 0x0105, MASK_BASE + 4, 0x0810),
+                   (1780, CLUSTER, cluster_value(2, -3), MASK_BASE + 4, 0x0810),
+                   (1860, CONTROL, 0x0000, MASK_BASE + 5, 0x0201))
+    for edge, address, data, next_address, next_data in cut_packets:
+        for step, symbol in enumerate(packet_symbols(address, data)[:3]):
+            run.put(edge + step, symbol)
+        run.write(edge + 3, next_address, next_data)
+    run.triggers(1760, 1840)
+
+    # latency packet with idles, triggers and a reserved symbol before S3
+    latency = packet_symbols(LATENCY, 74)
+    for edge, symbol in ((1950, latency[0]), (1951, latency[1]), (1952, latency[2]), (1957, TRIGGER),
+                         (1959, 0x55), (1960, TRIGGER), (1962, latency[3])):
+        run.put(edge, symbol)
+
+    # control packet with idles before S3
+    control = packet_symbols(CONTROL, 0x0002)
+    for edge, symbol in ((2050, control[0]), (2051, control[1]), (2052, control[2]), (2062, control[3])):
+        run.put(edge, symbol)
+    run.triggers(2080)
+
+    # cluster packet with a long wait and a trigger before S3
+    cluster = packet_symbols(CLUSTER, cluster_value(3, -1))
+    for edge, symbol in ((2150, cluster[0]), (2151, cluster[1]), (2152, cluster[2]), (2170, TRIGGER),
+                         (2200, cluster[3])):
+        run.put(edge, symbol)
+
+    # four stray continuations right after a packet
+    run.write(2250, LATENCY, 40)
+    for edge, symbol in zip(range(2254, 2258), (0x80, 0xA0, 0x81, 0x85)):
+        run.put(edge, symbol)
+    run.write(2320, CONTROL, 0x0003)
+    for edge in range(2324, 2328):
+        run.put(edge, 0x80)
+    run.triggers(2300, 2380)
+
+    # random mask words under dense hits, then again with every clear bit set
+    rng = random.Random(601)
+    first_masks = [rng.randrange(1 << 16) for _ in range(32)]
+    second_masks = [~value & 0xFFFF | rng.randrange(1 << 16) for value in first_masks]
+    run.write(2500, LATENCY, 6)
+    for first, masks in ((2510, first_masks), (2900, second_masks)):
+        for word, value in enumerate(masks):
+            run.write(first + 4 * word, MASK_BASE + word, value)
+        run.triggers(*range(first + 180, first + 380, 72))
     return run
 
 

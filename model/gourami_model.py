@@ -566,6 +566,7 @@ class Event:
     take_last: int = 0
     start_first: int = 0
     start_last: int = 0
+    source_edge: int = None
 
     @property
     def last_byte(self):
@@ -752,6 +753,7 @@ class ChipModel:
         # data bytes
         if source is not None and source.function is not None:
             event.data[FIRST_DATA_BYTE:] = event_data_bytes(*self.masked_hits(source))
+            event.source_edge = source.edge
         else:
             event.care[FIRST_DATA_BYTE:] = [0] * (EVENT_BYTES - FIRST_DATA_BYTE)
         return event
