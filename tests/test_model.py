@@ -1,5 +1,7 @@
 # Reference model checks
 
+import dataclasses
+import functools
 import sys
 from pathlib import Path
 
@@ -252,6 +254,31 @@ def test_packet_with_fast_commands_between_symbols():
     assert [trigger.edge for trigger in timeline.epochs[0].triggers] == [11]
 
 
+def test_start_symbol_at_s3_abandons_the_packet():
+    symbols = {}
+    cut = packet_symbols(0x02, 0x0105)[:3]
+    place(symbols, 10, cut + packet_symbols(0x14, 0x0810))
+    timeline = Timeline(*stream(40, symbols=symbols))
+    assert [(write.edge, write.after.latency, write.after.masks[4]) for write in timeline.writes] == [
+        (16, 0x0040, 0x0810)]
+
+
+def test_symbols_between_s2_and_s3_write_nothing():
+    symbols = {}
+    packet = packet_symbols(0x00, 0x0002)
+    place(symbols, 10, packet[:3] + [0x00, TRIGGER, 0x55, 0x00] + packet[3:])
+    timeline = Timeline(*stream(40, symbols=symbols))
+    assert [(write.edge, write.after.control) for write in timeline.writes] == [(17, 0x0002)]
+    assert [trigger.edge for trigger in timeline.epochs[0].triggers] == [14]
+
+
+def test_stray_continuations_after_a_packet_write_nothing():
+    symbols = {}
+    place(symbols, 10, packet_symbols(0x02, 40) + [0x80, 0xA0, 0x81, 0x85])
+    timeline = Timeline(*stream(40, symbols=symbols))
+    assert [(write.edge, write.after.latency) for write in timeline.writes] == [(13, 40)]
+
+
 def test_abandoned_packet_stray_symbol_and_unknown_address():
     symbols = {}
     abandoned = packet_symbols(0x02, 0x0011)
@@ -465,6 +492,72 @@ def test_partitioned_view_agrees_with_chip_wide_function():
 
 
 # Committed vectors
+
+@functools.lru_cache(maxsize=None)
+def generated(name):
+    import generate_cases
+
+    chip, _ = generate_cases.build(getattr(generate_cases, name)())
+    return chip
+
+
+def test_config_sets_every_mask_bit_under_a_checked_hit():
+    chip = generated("config")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    covered = [0, 0]
+    for event in chip.events:
+        if event.source_edge is None:
+            continue
+        assert event.care[4:] == [0xFF] * 64
+        source = captures[event.source_edge]
+        seed, corr = chip.hits_at(source.edge)
+        covered[0] |= seed & source.function.seed_mask
+        covered[1] |= corr & source.function.corr_mask
+    missing = [(layer, strip) for layer in range(2) for strip in range(256) if not covered[layer] >> strip & 1]
+    assert missing == []
+
+
+def test_link_enable_writes_change_the_frames_at_e_plus_2_and_e_plus_3():
+    chip = generated("link")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    checked = {frame.capture_edge for frame in chip.frames}
+    seen = set()
+    for write in chip.timeline.writes:
+        if write.before.control == write.after.control:
+            continue
+        for step, used, other in ((2, write.before, write.after), (3, write.after, write.before)):
+            capture = captures.get(write.edge + step)
+            if capture is None or capture.edge not in checked:
+                continue
+            assert capture.enables.control == used.control
+
+            # the frame with the other enables must differ
+            swapped = dataclasses.replace(capture, enables=other)
+            sides = [chip.edge_input(swapped, side) for side in ("west", "east")]
+            seed, corr = chip.masked_hits(capture)
+            function = capture.function
+            result = crossing_frame(capture.tag, seed, corr, function.cut, function.offset, *sides)
+            if result.words != chip.frame_results[capture.edge].words:
+                seen.add(step)
+    assert seen == {2, 3}
+
+
+def test_partition_ends_reach_the_top_correlation_centres():
+    chip = generated("partition_edges")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    found = set()
+    for frame in chip.frames:
+        capture = captures[frame.capture_edge]
+        offset = capture.function.offset
+        result = chip.frame_results[capture.edge]
+        for partition in range(4):
+            for position, bend in result.sources[partition].stubs:
+                seed = position - 64 * partition
+                sent = (position << 4 | bend & 0xF) in result.slots
+                if seed >= 43 and seed + offset + bend >= 53 and sent:
+                    found.add((partition, offset))
+    assert found == {(partition, offset) for partition in range(4) for offset in range(-4, 4)}
+
 
 def test_committed_vectors_match_the_generator(tmp_path):
     import generate_cases
