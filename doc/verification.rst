@@ -179,18 +179,28 @@ Runs
        edge window, crowded crossings whose count saturates at 15, and
        empty crossings.
    * - ``partition_edges``
-     - 1,600
+     - 3,520
      - Seed and correlation clusters at the three inner partition edges,
        with widths at the cut and one over, at offsets -4, 0 and +3 and cuts
        1 to 4. Every fourth crossing at offsets 0 and +3 holds seed 63 with
-       correlation hits 70 to 72 or 72 to 73 at each edge.
+       correlation hits 70 to 72 or 72 to 73 at each edge. Then 16 blocks,
+       one for each offset from -4 to +3 with the east edge disabled and
+       enabled, hold one or two seed clusters at local strips 43 to 63 of
+       every partition. Each seed has a correlation cluster in its window,
+       often at bend -7 or +7, and another 64 strips lower, so a partition
+       that reads its upper correlation centres from the wrong place sends
+       a wrong frame.
    * - ``link``
      - 1,910
      - Wrong tags on each side, counted and then saturating, edge enables
        changed with captures at E+2 and E+3, wrong tags on a disabled side,
        the east neighbour one cycle late with D = 1 and east link delay 0,
        both neighbours late (west 3, east 2) with D = 15 and link delays 12
-       and 13, and the west edge disabled with a silent neighbour.
+       and 13, and the west edge disabled with a silent neighbour. Around the
+       enable changes, every crossing holds a seed on each side that pairs
+       only with a strip of the neighbour (seed 3 minus the offset with strip
+       -3, seed 251 minus the offset with strip 258), so the frames at E+2
+       and E+3 show which enable each crossing used.
    * - ``resets``
      - 2,250
      - Triggers and packets at R+3, R+4, S+7 and S+8, a resync while an event
@@ -200,12 +210,23 @@ Runs
        set before the first resync, which keeps them, and the reset after it
        clears them.
    * - ``config``
-     - 1,750
+     - 3,500
      - A packet split by BC0, trigger, idle and reserved symbols, an
        abandoned packet, stray continuations, unknown addresses and
        unnamed bits, mask, cut and offset changes in traffic, a latency
        change between triggers at E+2 and E+3, and all 32 mask words
-       written back to back.
+       written back to back. Then LATENCY, CLUSTER and CTRL packets cut at
+       S3 by the start of a MASK write, packets with idle, trigger and
+       reserved symbols between S2 and S3 (LATENCY with triggers in the gap,
+       CTRL with 9 idle symbols, CLUSTER with 47 cycles before its S3), and
+       four stray continuations right after a LATENCY and a CTRL packet.
+       Each of these would give a visible wrong value if the chip wrote it:
+       an event tag, a frame with another cut or offset, or an edge seed of
+       the ``link`` kind that loses its stub. Last, all 32 mask words are
+       written with random values and then again with every bit that the
+       first round left clear set, under crossings where every strip is hit.
+       Three events after each round read crossings captured after the
+       settle window, so every mask bit is checked under a hit.
    * - ``readout``
      - 2,800
      - A trigger at R+4, latency 2, two triggers in one crossing, two bursts
@@ -239,9 +260,19 @@ Run these from the repository root::
 
 The model's tests hold it to cases worked by hand from the interface page and
 the design review, and compare the chip-wide function with the view of the
-strips that each partition and edge window has. The generator prints one line
-per run as it goes and rewrites every folder and ``tests/cases/README.rst``.
-The seeds are fixed, so the files only change when the model or a run
-changes. One of the tests writes every run to a temporary folder and compares
+strips that each partition and edge window has. Three more tests check that
+the vectors still reach what they were written for:
+
+- every mask bit is set under a hit in the data of a checked ``config``
+  event,
+- the frames captured at E+2 and E+3 after the ``link`` run's CTRL writes
+  would differ with the other edge enable,
+- in ``partition_edges``, every partition at every offset sends a stub from
+  a seed at local strip 43 or above whose correlation centre lies at local
+  strip 53 or above.
+
+The generator prints one line per run as it goes and rewrites every folder
+and ``tests/cases/README.rst``. The seeds are fixed, so the files only change
+when the model or a run changes. One of the tests writes every run to a temporary folder and compares
 it with ``tests/cases``, so it fails until you commit the folder together
 with the change that moved it.
