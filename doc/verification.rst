@@ -217,8 +217,8 @@ Runs
        change between triggers at E+2 and E+3, and all 32 mask words
        written back to back. Then LATENCY, CLUSTER and CTRL packets cut at
        S3 by the start of a MASK write, packets with idle, trigger and
-       reserved symbols between S2 and S3 (LATENCY with triggers in the gap,
-       CTRL with 9 idle symbols, CLUSTER with 47 cycles before its S3), and
+       reserved symbols between S2 and S3 (LATENCY with two triggers among
+       them, CTRL with 9 idle symbols, CLUSTER with a trigger among 47), and
        four stray continuations right after a LATENCY and a CTRL packet.
        Each of these would give a visible wrong value if the chip wrote it:
        an event tag, a frame with another cut or offset, or an edge seed of
