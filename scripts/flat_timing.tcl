@@ -1,0 +1,328 @@
+# Flat timing across the levels
+
+# settings
+proc setting {name default} {
+    if {[info exists ::env(FLAT_$name)]} { return $::env(FLAT_$name) }
+    return $default
+}
+
+set mode [setting MODE func]
+set corner [setting CORNER slow]
+set clocks [setting CLOCKS propagated]
+set top_netlist [setting TOP_NETLIST build/gourami_sbr/final.v]
+set part_netlist [setting PART_NETLIST build/stub_finder/final.v]
+set top_spef [setting TOP_SPEF build/gourami_sbr/final_$corner.spef]
+set part_spef [setting PART_SPEF build/stub_finder/final_$corner.spef]
+set sdc [setting SDC constraints/gourami_sbr.$mode.sdc]
+set report_file [setting REPORT build/signoff_scripts/flat_${mode}_$corner.rpt]
+set partitions {u_part0 u_part1 u_part2 u_part3}
+
+# checks by corner
+set checks [dict get {slow {max min} fast {min}} $corner]
+
+# partition port budgets
+set budget [dict get {func 4.0 shift 10.0} $mode]
+
+# report helpers
+set lines {}
+set problems {}
+
+proc say {text} {
+    global lines
+    lappend lines $text
+    puts $text
+}
+
+proc fail {text} {
+    global problems
+    lappend problems $text
+    say "FAIL: $text"
+}
+
+proc finish {} {
+    global lines problems report_file
+    say [expr {[llength $problems] ? "FLAT FAIL" : "FLAT PASS"}]
+    file mkdir [file dirname $report_file]
+    set handle [open $report_file w]
+    puts $handle [join $lines \n]
+    close $handle
+    exit [expr {[llength $problems] ? 1 : 0}]
+}
+
+proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
+
+# check inputs
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set libs [dict get {
+    slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+    fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
+} $corner]
+say "flat timing: mode $mode, corner $corner, [join [lmap check $checks {dict get {max setup min hold} $check}] { and }]"
+say "netlists: $top_netlist, $part_netlist at [join $partitions {, }]"
+set needed [list $top_netlist $part_netlist $sdc {*}[lmap lib $libs {file join $kit $lib}]]
+foreach spef [list $top_spef $part_spef] {
+    if {$spef ne ""} { lappend needed $spef }
+}
+foreach file $needed {
+    if {![file readable $file]} { fail "cannot read $file" }
+}
+
+# Run in sta, because openroad's link_design builds a database and wants the LEF of every cell first.
+if {[info commands ::ord::get_db] ne ""} { fail "run this script with sta, not openroad" }
+if {[llength $problems]} finish
+
+# read the design
+foreach lib $libs {
+    read_liberty [file join $kit $lib]
+}
+read_verilog $top_netlist
+read_verilog $part_netlist
+sta::redirect_string_begin
+set broken [catch {link_design gourami_sbr} message]
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+if {$broken} {
+    fail "link_design: $message"
+    finish
+}
+
+# check the link
+set boxes [lmap {line instance} [regexp -all -inline -line {black box for (\S+?)\.?$} $messages] { set instance }]
+if {[llength $boxes]} { fail "link_design made black boxes of unknown modules, the first at [join $boxes {, }]" }
+set linked {}
+foreach name $partitions {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+        fail "$name is missing from $top_netlist"
+    } elseif {![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "stub_finder"} {
+        fail "$name is not linked to the stub_finder netlist"
+    } else {
+        lappend linked $name
+    }
+}
+set unlinked {}
+set leaves 0
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell is_hierarchical]} continue
+    incr leaves
+    if {[get_property $cell liberty_cell] eq ""} { lappend unlinked [get_full_name $cell] }
+}
+say "link: $leaves leaf cells, [llength $unlinked] without Liberty [lrange $unlinked 0 4]"
+if {[llength $unlinked]} { fail "[llength $unlinked] leaf cells have no Liberty cell" }
+
+# read parasitics
+if {$top_spef eq "" || $part_spef eq ""} {
+    say "**********************************************************************"
+    set bare [lmap {level spef} [list top $top_spef partition $part_spef] {
+        if {$spef ne ""} continue
+        set level
+    }]
+    say "** NO PARASITICS: no SPEF was given for the [join $bare { and the }]."
+    say "** Those nets are timed without wire delay and nothing is estimated. This is no sign-off run."
+    say "**********************************************************************"
+    fail "parasitics missing"
+}
+if {$top_spef ne ""} {
+    read_spef $top_spef
+}
+if {$part_spef ne ""} {
+    foreach name $partitions {
+        read_spef -path $name $part_spef
+    }
+}
+
+# Read the SDC with the tree marked as built, so that its port delays count from the mean arrival as in sign-off.
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+} else {
+    fail "clocks left ideal at the caller's request"
+}
+sta::redirect_string_begin
+set broken [catch {read_sdc $sdc} message]
+set messages [sta::redirect_string_end]
+if {$broken} { fail "read_sdc: $message" }
+set missing [regexp -all -line {not found|matches nothing} $messages]
+if {$missing} { fail "$sdc: $missing constraints name objects that do not exist" }
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# check annotation
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    fail "report_parasitic_annotation printed nothing that could be read: [string trim $annotation]"
+} else {
+    say "annotation: $unannotated drivers unannotated, $partial partially"
+    if {$unannotated || $partial} { fail "[expr {$unannotated + $partial}] drivers not fully annotated" }
+}
+
+# report worst slack
+set clock [lindex [all_clocks] 0]
+set period [get_property $clock period]
+set worst {}
+foreach check $checks {
+    set slack [sta::worst_slack_cmd $check]
+    set total [sta::total_negative_slack_cmd $check]
+    dict set worst $check [ns $slack]
+    say "[dict get {max setup min hold} $check]: worst slack [ns $slack] ns, total negative [ns $total] ns"
+    if {$slack < 0} { fail "[dict get {max setup min hold} $check] slack [ns $slack] ns" }
+}
+
+# measure each partition's clock
+# An ideal clock arrives at 0, whatever delay the timer has stored at the pins.
+set registers [all_registers -edge_triggered -clock_pins]
+set arrivals {}
+foreach pin $registers {
+    set name [get_full_name $pin]
+    set owner [lindex [split $name /] 0]
+    if {$owner ni $partitions || [string first / $name] < 0} continue
+    if {$clocks ne "propagated"} {
+        dict lappend arrivals $owner 0.0
+        continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {max min} {
+        set iterator [$vertex path_iterator rise $side]
+        while {[$iterator has_next]} {
+            set path [$iterator next]
+            if {[regexp {\(clock prop\)} [$path tag]]} { lappend times [$path arrival] }
+        }
+        $iterator finish
+    }
+    if {[llength $times]} {
+        dict lappend arrivals $owner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    }
+}
+set mean {}
+set means {}
+foreach name $linked {
+    if {![dict exists $arrivals $name]} {
+        fail "no clock reaches the flip-flops of $name"
+        dict set mean $name 0.0
+        continue
+    }
+    set times [dict get $arrivals $name]
+    dict set mean $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend means "$name [ns [dict get $mean $name]] ns ([llength $times])"
+}
+say "clock at the partitions' flip-flops, mean of early and late: [join $means {, }]"
+
+# Bound each crossing at the pin by its partition's mean clock arrival M, as the partition's own constraints do.
+# An input must arrive between M and M + budget, and an output must leave between M and M + period - budget.
+# The clock uncertainty is left out here, because the flat slack already charges it at the capturing flip-flop.
+set bound(in,max) $budget
+set bound(in,min) 0.0
+set bound(out,max) [expr {$period - $budget}]
+set bound(out,min) 0.0
+say [format "bounds at the pin: inputs M to M + %.3f ns, outputs M to M + %.3f ns, period %.3f ns" \
+    $bound(in,max) $bound(out,max) $period]
+
+# An input's arrival is taken at its first cells inside the partition, an output's at its driver inside, so the
+# wire of under 50 um between that cell and the pin is counted on the partition's side.
+set ports {}
+set pins {}
+set untimed {}
+set counts [dict create crossing 0 constant 0 clock 0 unconnected 0 over 0]
+foreach name $linked {
+    set reference [dict get $mean $name]
+    foreach hpin [get_pins $name/*] {
+        set port [regsub {\[\d+\]$} [string range [get_full_name $hpin] [string length $name/] end] ""]
+        set direction [dict get {input in output out} [get_property $hpin direction]]
+        set inside {}
+        set iterator [$hpin connected_pin_iterator]
+        while {[$iterator has_next]} {
+            set pin [$iterator next]
+            if {[$pin is_hierarchical] || ![string match $name/* [get_full_name $pin]]} continue
+            if {($direction eq "in" && [$pin is_load]) || ($direction eq "out" && [$pin is_driver])} {
+                lappend inside $pin
+            }
+        }
+        $iterator finish
+        if {![llength $inside]} {
+            dict incr counts unconnected
+            continue
+        }
+        if {[lsearch -exact [lmap pin $inside {sta::is_clock $pin}] 1] >= 0} {
+            dict incr counts clock
+            continue
+        }
+        if {[sta::pin_sim_logic_value [lindex $inside 0]] in {0 1}} {
+            dict incr counts constant
+            continue
+        }
+        dict incr counts crossing
+        dict incr pins [list $port $direction]
+        foreach check $checks {
+            set latest {}
+            set least {}
+            foreach pin $inside {
+                # Take the arrival from the worst path, because get_property's arrival crashes OpenSTA on a constant pin.
+                set vertex [lindex [$pin vertices] 0]
+                set path [sta::vertex_worst_arrival_path $vertex $check]
+                if {$path ne "NULL"} {
+                    set time [expr {([$path arrival] - $reference) * 1e9}]
+                    set latest [expr {$latest eq "" ? $time : ($check eq "max" ? max($latest, $time) : min($latest, $time))}]
+                }
+                set slack [get_property $pin slack_$check]
+                if {[string is double -strict $slack]} {
+                    set least [expr {$least eq "" ? $slack : min($least, $slack)}]
+                }
+            }
+            if {$latest eq ""} {
+                lappend untimed [get_full_name $hpin]
+                continue
+            }
+            set margin [expr {$check eq "max" ? $bound($direction,max) - $latest : $latest - $bound($direction,min)}]
+            if {$margin < 0} { dict incr counts over }
+            set key [list $port $direction $check]
+            if {![dict exists $ports $key]} {
+                dict set ports $key [list $margin $latest [get_full_name $hpin] $least]
+                continue
+            }
+            lassign [dict get $ports $key] worst_margin worst_time where worst_slack
+            if {$margin < $worst_margin} {
+                lassign [list $margin $latest [get_full_name $hpin]] worst_margin worst_time where
+            }
+            if {$least ne "" && ($worst_slack eq "" || $least < $worst_slack)} { set worst_slack $least }
+            dict set ports $key [list $worst_margin $worst_time $where $worst_slack]
+        }
+    }
+}
+
+# report crossings by port
+set header [format "%-16s %-3s %5s" port dir pins]
+foreach check $checks {
+    append header [format " | %-5s %8s %8s %8s %-28s" [dict get {max setup min hold} $check] slack at-M margin "worst pin"]
+}
+say ""
+say $header
+foreach key [lsort -unique [lmap key [dict keys $ports] {lrange $key 0 1}]] {
+    lassign $key port direction
+    set row [format "%-16s %-3s %5d" $port $direction [dict get $pins $key]]
+    foreach check $checks {
+        if {![dict exists $ports [list $port $direction $check]]} {
+            append row [format " | %-5s %8s %8s %8s %-28s" "" - - - -]
+            continue
+        }
+        lassign [dict get $ports [list $port $direction $check]] margin latest where least
+        set slack [expr {$least eq "" ? "-" : [format %.3f $least]}]
+        append row [format " | %-5s %8s %8.3f %8.3f %-28s" [expr {$margin < 0 ? "OVER" : "ok"}] $slack $latest $margin $where]
+    }
+    say $row
+}
+say ""
+if {[dict get $counts over]} { fail "[dict get $counts over] crossing checks over their bound" }
+if {[llength $untimed]} { fail "[llength $untimed] crossing checks without an arrival: [lrange [lsort -unique $untimed] 0 4]" }
+
+# summarise
+set figures [lmap check $checks {format "%s WNS %s ns" [dict get {max setup min hold} $check] [dict get $worst $check]}]
+say [format "summary %s %s: %s; %d crossing pins, %d checks over their bound, %d untimed; left out %d constant, %d clock, %d unconnected" \
+    $mode $corner [join $figures {, }] [dict get $counts crossing] [dict get $counts over] [llength $untimed] \
+    [dict get $counts constant] [dict get $counts clock] [dict get $counts unconnected]]
+finish
