@@ -128,7 +128,6 @@ stub_finder-abstract: $(stub_finder_views)
 ci-flow:
 	$(MAKE) stub_finder-check
 
-# run the CI entry
+# run the CI entry, every part even after a failure
 ci:
-	python3 -m pytest -q tests
-	$(MAKE) ci-flow
+	@status=0; python3 -m pytest -q tests || status=1; $(MAKE) ci-flow || status=1; exit $$status
