@@ -39,6 +39,6 @@ set kit(tracks) {
     TopMetal2 2.0 4.0 2.0 4.0
 }
 
-# grid snapping
+# snap to the site and row grid
 proc rows_floor {um} { expr {int(floor($um / $::kit(row_um) + 1e-6))} }
 proc um {value} { expr {round($value * 1000.0) / 1000.0} }

@@ -27,7 +27,7 @@ proc report_timing_summary {file {paths 30}} {
             [get_full_name $start] [get_full_name [$path_end pin]]]
     }
 
-    # worst path per pair of units
+    # find worst path per unit pair
     set worst {}
     foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 5000 \
         -endpoint_path_count 1 -sort_by_slack -slack_max $::repair(unit_slack_ns)] {
