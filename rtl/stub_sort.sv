@@ -31,7 +31,9 @@ module stub_sort
   logic [5:0]                            total;
   logic [3:0]                            count;
 
-  logic [FRAME_STUBS-1:0][11:0]          sorted_q;
+  logic [CANDIDATES-1:0]                 valid_q;
+  logic [CANDIDATES-1:0][11:0]           stub_q;
+  logic [CANDIDATES-1:0][4:0]            rank_q;
   logic [11:0]                           header_q;
   logic [2:0]                            word_q;
 
@@ -81,6 +83,28 @@ module stub_sort
     end
   end
 
+  // saturate the count
+  assign total = 6'(partition_count_i) + 6'(west_count_i) + 6'(east_count_i);
+  assign count = total > 6'd15 ? 4'd15 : total[3:0];
+
+  // Hold the ranks and the stubs, and fill the slots of each word in the
+  // cycle before it is sent, so that the rank sum and the slot select fall in
+  // different cycles. Word 0 needs only slots 0 and 1, one cycle after the
+  // ranks.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      valid_q <= '0;
+      stub_q <= '0;
+      rank_q <= '0;
+      header_q <= '0;
+    end else if (load_i) begin
+      valid_q <= stub_valid_i;
+      stub_q <= stub_i;
+      rank_q <= rank;
+      header_q <= {tag_i, count};
+    end
+  end
+
   // fill slots by rank
   always_comb begin
     for (int k = 0; k < FRAME_STUBS; k++) begin
@@ -88,29 +112,14 @@ module stub_sort
       taken = 1'b0;
       sorted[k] = '0;
       for (int i = 0; i < CANDIDATES; i++) begin
-        if (stub_valid_i[i] && rank[i] == 5'(k) && i % SOURCE_STUBS <= k) begin
+        if (valid_q[i] && rank_q[i] == 5'(k) && i % SOURCE_STUBS <= k) begin
           taken = 1'b1;
-          sorted[k] = sorted[k] | stub_i[i];
+          sorted[k] = sorted[k] | stub_q[i];
         end
       end
       if (!taken) begin
         sorted[k] = EMPTY_STUB;
       end
-    end
-  end
-
-  // saturate the count
-  assign total = 6'(partition_count_i) + 6'(west_count_i) + 6'(east_count_i);
-  assign count = total > 6'd15 ? 4'd15 : total[3:0];
-
-  // hold the sorted frame
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      sorted_q <= '0;
-      header_q <= '0;
-    end else if (load_i) begin
-      sorted_q <= sorted;
-      header_q <= {tag_i, count};
     end
   end
 
@@ -131,11 +140,11 @@ module stub_sort
     end else begin
       stub_frame_o <= word_q[0];
       if (word_q[0]) begin
-        stub_o <= {header_q, sorted_q[0], sorted_q[1]};
+        stub_o <= {header_q, sorted[0], sorted[1]};
       end else if (word_q[1]) begin
-        stub_o <= {sorted_q[2], sorted_q[3], sorted_q[4]};
+        stub_o <= {sorted[2], sorted[3], sorted[4]};
       end else if (word_q[2]) begin
-        stub_o <= {sorted_q[5], sorted_q[6], sorted_q[7]};
+        stub_o <= {sorted[5], sorted[6], sorted[7]};
       end else begin
         stub_o <= '0;
       end
