@@ -281,42 +281,51 @@ Partition port budgets
 
 Every partition port is registered inside the partition within about 50 um of
 its pin, and every partner outside is a register in the north band at that
-partition's north edge or in the neighbour partition across a 20.16 um
-channel. The budgets count from the mean clock arrival and split the period
-between the two sides.
+partition's north edge, the neighbour partition's register across a 20.16 um
+channel, or a die pin. The budgets count from the mean clock arrival and split
+the period between the two sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 42
+   :widths: 30 12 12 46
 
    * - ports
      - input
      - output
      - reason
+   * - strips (``strip_seed_i``, ``strip_corr_i``)
+     - 4.5 ns
+     - none
+     - they come straight from the die's south pins, 10 um away, with the
+       chip's 3.75 ns budget; 3.57 ns is left inside for 50 um
    * - band ports (crossing timing, edge skips, configuration, read request,
        read byte, reset; stubs, count, read data)
+     - 4.5 ns
      - 4.0 ns
-     - 4.0 ns
-     - the band register's clock-to-output and a short wire take under 1 ns;
-       the rest is margin for clock skew between the levels, and the 4.07 ns
-       left inside the partition covers its 50 um
+     - the band register's clock-to-output and a short wire take under 1 ns,
+       and the rest is margin for clock skew between the levels
    * - margins (``margin_*_i``, ``margin_*_o``)
+     - 4.5 ns
      - 4.0 ns
+     - register to register across a 20.16 um channel: the sender leaves by
+       4.07 ns, which leaves 0.43 ns for the channel inside the receiver's
+       4.5 ns; hold is fixed inside the receiving partition
+   * - scan ports in ``func``
+     - 4.5 ns
      - 4.0 ns
-     - register to register across a 20.16 um channel; hold is fixed inside
-       the receiving partition
-   * - end partitions' margin outputs into the edge units
-     - same ports
-     - 4.0 ns
-     - the band's first register stands at the partition's corner, and the
-       link transmitter's register at the die edge is one more cycle on
-   * - scan ports (shift mode)
-     - 10 ns
-     - 10 ns
-     - as the top's ports in shift mode
+     - they come from the die's scan pins, which the top constrains like the
+       control input (4.2 ns in, 3.3 ns out)
+   * - every port in ``shift``
+     - 12 ns
+     - 12 ns
+     - the top's ports get 10 ns outside the chip in shift, and the top's
+       wiring to a partition pin takes at most 2 ns
 
 Minimum delays are 0 ns. Each port is driven by ``sg13g2_buf_4`` and loaded
-with 10 fF in the partition's own constraints.
+with 10 fF in the partition's own constraints. A margin that leaves one
+partition within its output budget reaches the next within its input budget
+as long as the channel adds less than 0.43 ns, and the flat timing report
+checks every such path.
 
 Layers and power
 ----------------

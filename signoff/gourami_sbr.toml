@@ -27,6 +27,14 @@ lef = "build/stub_finder/stub_finder.lef"
 gds = "build/stub_finder/final.gds"
 lib = { slow = "build/stub_finder/stub_finder_slow.lib", typical = "build/stub_finder/stub_finder_typ.lib", fast = "build/stub_finder/stub_finder_fast.lib" }
 
+# Scan ports carry no functional data, but their paths are still timed in
+# func mode: give them the control input's and the stub output's budgets.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 3.3]
+
 # asynchronous reset
 [[crossing]]
 scheme = "other"

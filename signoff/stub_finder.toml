@@ -21,26 +21,29 @@ sdc = ["constraints/stub_finder.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Every signal port is registered within about 50 um of its pin and faces a
-# band register or the next partition's register, so half the period is
-# given to each side. The plan's table of partition port budgets gives the
-# reason for each group.
+# Every signal port is registered within about 50 um of its pin. Inputs get
+# 4.5 ns, because the strips come straight from the die's south pins with
+# the chip's 3.75 ns budget and about 10 um of wire. Outputs get 4.0 ns, so
+# that a margin leaves by 4.07 ns and a band or partition register across the
+# channel still sees it within its own 4.5 ns. The plan's table of partition
+# port budgets gives the reason for each group.
 [[timing.port]]
 name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
 
-# Scan data moves at 40 ns, so every port gets the top's shift budget.
+# Shift runs at 40 ns, and every top port has 10 ns outside the chip, so the
+# partition's ports get those 10 ns and 2 ns for the top's wiring.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [0.0, 12.0]
+output_ns = [0.0, 12.0]
 
 # scan
 [[inserted]]
