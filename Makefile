@@ -17,7 +17,7 @@ help:
 	@echo "  LEVEL-synth LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
 	@echo "  stub_finder-abstract, LEVEL-check, LEVEL-clean"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
-	@echo "  ci: the tests under tests/, then ci-flow"
+	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
 
 FORCE:
 
@@ -130,4 +130,5 @@ ci-flow:
 
 # run the CI entry, every part even after a failure
 ci:
-	@status=0; python3 -m pytest -q tests || status=1; $(MAKE) ci-flow || status=1; exit $$status
+	@status=0; python3 -m pytest -q tests || status=1; $(MAKE) ci-flow || status=1; \
+	    bash scripts/ci_signoff.sh || status=1; exit $$status
