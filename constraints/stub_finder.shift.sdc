@@ -23,9 +23,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # tester ports
+# Give every port 12 ns, which is the top's 10 ns outside the chip and 2 ns for the top's wiring to the partition.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
-set_input_delay {*}$outside -max 10.0 $inputs
+set_input_delay {*}$outside -max 12.0 $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 10.0 $outputs
+set_output_delay {*}$outside -max 12.0 $outputs
 set_output_delay {*}$outside -min 0.0 $outputs
