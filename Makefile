@@ -3,19 +3,24 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export TMPDIR := /tmp
 export FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
 export PYTHONDONTWRITEBYTECODE := 1
 
 OPENROAD := openroad -no_splash -exit -threads $(FLOW_THREADS)
 ORPYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
+ROUTER := openroad -no_splash -exit -threads $(ROUTE_THREADS)
 STAMP := tclsh flow/stamp.tcl
 
-.PHONY: help ci ci-flow FORCE
+.PHONY: help ci ci-flow views FORCE
 .DELETE_ON_ERROR:
 
 help:
 	@echo "targets per level (stub_finder, gourami_sbr):"
-	@echo "  LEVEL-synth LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
-	@echo "  stub_finder-abstract, LEVEL-check, LEVEL-clean"
+	@echo "  LEVEL-synth (netlist) LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
+	@echo "  LEVEL-cts LEVEL-global_route LEVEL-route LEVEL-final LEVEL-gds LEVEL-views LEVEL-check LEVEL-clean"
+	@echo "  views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/views"
+	@echo "  the top reads the routed partition's views, so gourami_sbr-floorplan and later build stub_finder first"
+	@echo "  FLOW_THREADS (default 4) for every step, ROUTE_THREADS (default 8) for detailed routing"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
 	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
 
@@ -25,7 +30,6 @@ FORCE:
 # redone only when that hash moves.
 define level_rules
 $(1)_env := FLOW_CFG=flow/$(1).cfg.tcl FLOW_OUT=build/$(1)
-$(1)_cfg := flow/$(1).cfg.tcl flow/ihp_sg13g2.tcl
 $(1)_or := flow/openroad.tcl
 
 build/$(1):
@@ -33,7 +37,7 @@ build/$(1):
 
 # synthesise
 build/$(1)/1_synth.v.stamp: FORCE | build/$(1)
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit design synth" "" $$($(1)_cfg) flow/synth.tcl flow/sources.tcl \
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit design synth" "" flow/synth.tcl flow/sources.tcl \
 	    $$(shell tclsh flow/sources.tcl $(1))
 build/$(1)/1_synth.v: build/$(1)/1_synth.v.stamp
 	$$($(1)_env) /usr/bin/time -f "%e s" -o build/$(1)/1_synth.v.time yosys -q -c flow/synth.tcl -l build/$(1)/1_synth.yosys.log >/dev/null
@@ -73,19 +77,64 @@ build/$(1)/5_global_place.odb: build/$(1)/5_global_place.stamp build/$(1)/4_pdn.
 	$$(call run,$(1),5_check_shift,env FLOW_STAGE=5_global_place FLOW_MODE=shift $(OPENROAD) flow/checks.tcl)
 
 build/$(1)/6_detail_place.stamp: build/$(1)/5_global_place.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "repair" build/$(1)/5_global_place.stamp flow/detail_place.tcl flow/reports.tcl \
-	    flow/report_mode.tcl $$($(1)_or)
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "place repair" build/$(1)/5_global_place.stamp flow/detail_place.tcl flow/reports.tcl \
+	    flow/detours.tcl flow/report_mode.tcl $$($(1)_or)
 build/$(1)/6_detail_place.odb: build/$(1)/6_detail_place.stamp build/$(1)/5_global_place.odb
 	$$(call run,$(1),6_detail_place,$(OPENROAD) flow/detail_place.tcl)
 	$$(call run,$(1),6_report_shift,env FLOW_MODE=shift $(OPENROAD) flow/report_mode.tcl)
 
+# clock tree
+build/$(1)/7_cts.stamp: build/$(1)/6_detail_place.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "cts repair place" build/$(1)/6_detail_place.stamp flow/cts.tcl flow/reports.tcl \
+	    flow/detours.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
+build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp build/$(1)/6_detail_place.odb
+	$$(call run,$(1),7_cts,$(OPENROAD) flow/cts.tcl)
+
+# route
+build/$(1)/8_global_route.stamp: build/$(1)/7_cts.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "route repair" build/$(1)/7_cts.stamp flow/global_route.tcl flow/block_diodes.tcl \
+	    flow/reports.tcl $$($(1)_or)
+build/$(1)/8_global_route.odb: build/$(1)/8_global_route.stamp build/$(1)/7_cts.odb
+	$$(call run,$(1),8_global_route,$(OPENROAD) flow/global_route.tcl)
+
+build/$(1)/9_detail_route.stamp: build/$(1)/8_global_route.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit route repair" build/$(1)/8_global_route.stamp flow/detail_route.tcl \
+	    flow/extract.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
+build/$(1)/9_detail_route.odb: build/$(1)/9_detail_route.stamp build/$(1)/8_global_route.odb
+	$$(call run,$(1),9_detail_route,$(ROUTER) flow/detail_route.tcl)
+
+# fill, database, DEF, netlist
+build/$(1)/final.stamp: build/$(1)/9_detail_route.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/9_detail_route.stamp flow/finish.tcl $$($(1)_or)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.stamp build/$(1)/9_detail_route.odb
+	$$(call run,$(1),10_finish,$(OPENROAD) flow/finish.tcl)
+
+build/$(1)/final.gds: build/$(1)/final.def flow/gds.tcl flow/stream.py $$(gds_$(1))
+	$$(call run,$(1),11_gds,tclsh flow/gds.tcl)
+
+# views, one corner a session
+build/$(1)/views.stamp: build/$(1)/final.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/final.stamp flow/views.tcl $$($(1)_or) \
+	    $$(wildcard constraints/$(1).*.sdc)
+$$($(1)_views) &: build/$(1)/views.stamp build/$(1)/final.odb
+	$$(call run,$(1),12_views_slow,env FLOW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),12_views_typ,env FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
+	$$(call run,$(1),12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global_place $(1)-detail_place $(1)-check $(1)-clean
-$(1)-synth: build/$(1)/1_synth.odb
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-views
+$(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
 $(1)-pdn: build/$(1)/4_pdn.odb
 $(1)-global_place: build/$(1)/5_global_place.odb
 $(1)-detail_place: build/$(1)/6_detail_place.odb
+$(1)-cts: build/$(1)/7_cts.odb
+$(1)-global_route: build/$(1)/8_global_route.odb
+$(1)-route: build/$(1)/9_detail_route.odb
+$(1)-final: build/$(1)/final.odb
+$(1)-gds: build/$(1)/final.gds
+$(1)-views: $$($(1)_views) build/$(1)/final.gds
 $(1)-check: build/$(1)/5_global_place.odb
 	$(ORPYTHON) scripts/check_floorplan.py build/$(1)/5_global_place.odb flow/$(1).cfg.tcl
 $(1)-clean:
@@ -106,23 +155,27 @@ macro_views_stub_finder := $(foreach corner,slow typ fast,build/stub_finder/view
 build/stub_finder/views/$(sram)_%.lib: flow/macro_views.tcl flow/ihp_sg13g2.tcl
 	tclsh flow/macro_views.tcl flow/stub_finder.cfg.tcl $* $@
 
-# The top reads the partition's abstract from the placed partition.
-stub_finder_views := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib)
-abstract_gourami_sbr := $(stub_finder_views)
+# The top reads the routed partition's views and merges its GDS.
+stub_finder_views := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib) \
+    $(foreach corner,slow typ fast,build/stub_finder/final_$(corner).spef)
+gourami_sbr_views := $(foreach corner,slow typ fast,build/gourami_sbr/final_$(corner).spef)
+abstract_gourami_sbr := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib)
+gds_gourami_sbr := build/stub_finder/final.gds
 
 $(eval $(call level_rules,stub_finder))
 $(eval $(call level_rules,gourami_sbr))
 
-# write partition abstract
-build/stub_finder/abstract.stamp: build/stub_finder/6_detail_place.stamp FORCE
-	@$(STAMP) $@ flow/stub_finder.cfg.tcl "abstract" build/stub_finder/6_detail_place.stamp flow/abstract.tcl \
-	    flow/openroad.tcl
-$(stub_finder_views) &: build/stub_finder/abstract.stamp build/stub_finder/6_detail_place.odb $(macro_views_stub_finder)
-	$(call run,stub_finder,abstract_slow,env FLOW_CORNER=slow $(OPENROAD) flow/abstract.tcl)
-	$(call run,stub_finder,abstract_typ,env FLOW_CORNER=typ $(OPENROAD) flow/abstract.tcl)
-	$(call run,stub_finder,abstract_fast,env FLOW_CORNER=fast $(OPENROAD) flow/abstract.tcl)
-.PHONY: stub_finder-abstract
-stub_finder-abstract: $(stub_finder_views)
+# collect hand-off views
+views: stub_finder-views gourami_sbr-views
+	@for level in stub_finder gourami_sbr; do \
+	    mkdir -p build/views/$$level; \
+	    cp build/$$level/final.gds build/views/$$level/$$level.gds; \
+	    cp build/$$level/final.v build/views/$$level/$$level.v; \
+	    for corner in slow typ fast; do cp build/$$level/final_$$corner.spef build/views/$$level/$${level}_$$corner.spef; done; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
+	done
+	cp build/stub_finder/stub_finder.lef build/stub_finder/stub_finder_*.lib build/views/stub_finder/
+	@ls -l build/views/*
 
 # run partition checks for CI
 ci-flow:

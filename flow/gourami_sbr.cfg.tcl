@@ -106,6 +106,27 @@ set place(padding_sites) 1
 set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Wire the strips straight from their die pins to the partitions 10 um above, because no row lies between them
+# for a port buffer.
+set place(unbuffered_ports) {strip_seed_i[*] strip_corr_i[*]}
+set place(case_ports) {scan_en_i test_mode_i}
+set place(case_port_buffer) sg13g2_buf_4
+set place(tie_separation_um) 2.0
+set place(detour_buffer) {}
+
+# clock tree
+# Keep clusters at 8 sinks and buffers at most 100 um apart, because the kit's fanout limit of 8 binds clock nets too.
+set cts(cluster_size) 8
+set cts(cluster_diameter_um) 50
+set cts(buffer_distance_um) 100
+set cts(macro_cluster_size) 4
+set cts(macro_cluster_diameter_um) 1200
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
+# bounds for a level with macros.
+set cts(arrival_limit_ns) 0.25
+set cts(detour_buffer) {}
 
 # timing repair
 set repair(setup_margin_ns) 0.0
@@ -113,3 +134,16 @@ set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.
 set repair(max_utilization_pct) 95
+
+# routing
+set route(min_layer) Metal2
+set route(max_layer) TopMetal1
+set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set route(congestion_iterations) 50
+set route(cugr) 1
+set route(allow_congestion) 1
+set route(diode) $kit(diode)
+set route(antenna_iterations) 5
+set route(antenna_margin_pct) 10
+set route(end_iteration) 64
+set route(repair_rounds) 2

@@ -18,12 +18,27 @@ set kit(sram_lib,slow) $kit(platform)/lib/$kit(sram)_slow_1p08V_125C.lib
 set kit(sram_lib,typ) $kit(platform)/lib/$kit(sram)_typ_1p20V_25C.lib
 set kit(sram_lib,fast) $kit(platform)/lib/$kit(sram)_fast_1p32V_m55C.lib
 set kit(rc) $kit(platform)/setRC.tcl
+set kit(rcx_rules) $kit(platform)/rcx_patterns.rules
+# Scale the extracted RC by 11% up at the slow corner and down at the fast one, as sign-off does ('signoff help
+# timing', corners and parasitics), since the rules hold the nominal values only.
+set kit(rc_factor,slow) 1.11
+set kit(rc_factor,typ) 1.0
+set kit(rc_factor,fast) 0.89
+
+# layout
+set kit(lyt) $kit(platform)/sg13g2.lyt
+set kit(lyp) $kit(platform)/sg13g2.lyp
+set kit(cell_gds) $kit(platform)/gds/sg13g2_stdcell.gds
+set kit(sram_gds) $kit(platform)/gds/$kit(sram).gds
 
 # cells
 set kit(tie_hi) {sg13g2_tiehi L_HI}
 set kit(tie_lo) {sg13g2_tielo L_LO}
 set kit(min_buffer) {sg13g2_buf_1 A X}
 set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set kit(diode) {sg13g2_antennanp A}
+# Fill with plain fill cells only, because the decap cells break rule M1.b.
+set kit(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set kit(scan_pairs) {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 \
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 

@@ -61,3 +61,93 @@ proc unit_of {pin} {
     set name [get_full_name [$pin instance]]
     return [expr {[regexp {^([^./]+)[./]} $name -> unit] ? $unit : "top"}]
 }
+
+# Write each register's clock arrival against the mean at each corner, and stop when a register on a port path lies
+# further from the mean than the limit.
+proc report_clock_arrivals {file limit_ns} {
+    global design
+    sta::worst_slack_cmd max
+    set clock_pins {}
+    foreach pin [sta::all_registers -clock_pins] {
+        dict set clock_pins [get_full_name [$pin instance]] $pin
+    }
+
+    # find mid arrivals per corner
+    set arrivals {}
+    dict for {name pin} $clock_pins {
+        foreach side {min max} {
+            set paths [[lindex [$pin vertices] 0] path_iterator [sta::parse_rise_fall_arg rise] $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> corner]} continue
+                dict lappend arrivals $name,$corner [$path arrival]
+            }
+            $paths finish
+        }
+    }
+    set corners [lsort -unique [lmap key [dict keys $arrivals] {lindex [split $key ,] 1}]]
+    if {![llength $corners]} { error "report_clock_arrivals: no propagated clock reaches a register" }
+    set mid {}
+    set means {}
+    foreach corner $corners {
+        set sum 0.0
+        set count 0
+        dict for {name pin} $clock_pins {
+            if {![dict exists $arrivals $name,$corner]} continue
+            set values [dict get $arrivals $name,$corner]
+            set time [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2e-9}]
+            dict set mid $name $corner $time
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+        dict set means $corner [expr {$sum / $count}]
+    }
+
+    # collect registers on port paths
+    set on_ports {}
+    foreach port [all_inputs -no_clocks] {
+        foreach pin [get_fanout -from $port -endpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $mid $name]} { dict set on_ports $name [get_full_name $port] }
+        }
+    }
+    foreach port [all_outputs] {
+        foreach pin [get_fanin -to $port -startpoints_only -flat] {
+            if {[$pin is_top_level_port]} continue
+            set name [get_full_name [$pin instance]]
+            if {[dict exists $mid $name]} { dict set on_ports $name [get_full_name $port] }
+        }
+    }
+
+    # rank by distance from the mean
+    set report [open $file w]
+    set worst 0.0
+    foreach corner $corners {
+        set mean [dict get $means $corner]
+        set rows {}
+        set spread {}
+        dict for {name times} $mid {
+            if {![dict exists $times $corner]} continue
+            set off [expr {[dict get $times $corner] - $mean}]
+            lappend spread $off
+            if {[dict exists $on_ports $name]} { lappend rows [list $off $name [dict get $on_ports $name]] }
+        }
+        set rows [lsort -real -decreasing -index 0 [lmap row $rows {linsert $row 0 [expr {abs([lindex $row 0])}]}]]
+        set port_worst [expr {[llength $rows] ? [lindex $rows 0 0] : 0.0}]
+        set worst [expr {max($worst, $port_worst)}]
+        puts $report [format "%s: mean %.3f ns over %d registers, from %+.3f to %+.3f ns; %d on port paths, worst %.3f ns" \
+            $corner $mean [llength $spread] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] \
+            [llength $rows] $port_worst]
+        foreach row [lrange $rows 0 9] {
+            lassign $row distance off name port
+            puts $report [format "  %+8.3f  %-60s %s" $off $name $port]
+        }
+    }
+    puts $report [format "limit %.3f ns" $limit_ns]
+    close $report
+    puts [exec cat $file]
+    if {$worst > $limit_ns} {
+        error [format "a register on a port path lies %.3f ns from the mean clock arrival, over %.3f ns" $worst $limit_ns]
+    }
+}

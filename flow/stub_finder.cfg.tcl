@@ -44,7 +44,7 @@ set floorplan(utilization_max_pct) 65
 # The corr SRAM faces its pins south into the strip datapath and the seed SRAM faces north to the partition edge.
 set floorplan(sram_size_um) {784.48 191.34}
 set floorplan(sram_x_um) [lindex $floorplan(core_um) 0]
-set floorplan(north_band_rows) 10
+set floorplan(north_band_rows) 20
 set floorplan(sram_gap_rows) 2
 set floorplan(pin_halo_rows) 3
 set floorplan(side_halo_sites) 10
@@ -119,6 +119,28 @@ set place(padding_sites) 1
 set place(min_layer) Metal2
 set place(max_layer) Metal5
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(unbuffered_ports) {}
+set place(case_ports) {scan_en_i test_mode_i}
+set place(case_port_buffer) sg13g2_buf_4
+set place(tie_separation_um) 2.0
+set place(detour_buffer) {sg13g2_buf_4 A}
+set place(detour_offset_um) 15
+set place(detour_lanes) 16
+set place(detour_lane_um) 7.2
+
+# clock tree
+# Keep clusters at 8 sinks and buffers at most 100 um apart, because the kit's fanout limit of 8 binds clock nets too.
+set cts(cluster_size) 8
+set cts(cluster_diameter_um) 50
+set cts(buffer_distance_um) 100
+set cts(macro_cluster_size) 2
+set cts(macro_cluster_diameter_um) 400
+set cts(root_buffer) sg13g2_buf_16
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
+# bounds for a level with macros.
+set cts(arrival_limit_ns) 0.25
+set cts(detour_buffer) {sg13g2_buf_8 A}
 
 # timing repair
 set repair(setup_margin_ns) 0.0
@@ -126,5 +148,15 @@ set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 set repair(max_utilization_pct) 80
 
-# abstract
-set abstract(source) 6_detail_place
+# routing
+set route(min_layer) Metal2
+set route(max_layer) Metal5
+set route(layer_adjustments) {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set route(congestion_iterations) 50
+set route(cugr) 1
+set route(allow_congestion) 1
+set route(diode) $kit(diode)
+set route(antenna_iterations) 5
+set route(antenna_margin_pct) 10
+set route(end_iteration) 64
+set route(repair_rounds) 2

@@ -1,0 +1,52 @@
+# Clock tree
+source flow/openroad.tcl
+source flow/reports.tcl
+source flow/detours.tcl
+load 6_detail_place
+read_constraints func
+set_dont_use $kit(dont_use)
+set_routing_layers -signal $place(min_layer)-$place(max_layer)
+estimate_wires
+
+# build tree
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter_um) -distance_between_buffers $cts(buffer_distance_um) \
+    -macro_clustering_size $cts(macro_cluster_size) -macro_clustering_max_diameter $cts(macro_cluster_diameter_um) \
+    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Lead the tree's nets across the SRAM stack round it, so that repair sees the skew that the router will give.
+if {[llength $cts(detour_buffer)]} {
+    buffer_around_macros $cts(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um) 1
+}
+detailed_placement
+
+# Read the SDC again now that the tree exists, so that the port delays count from the mean clock arrival.
+set ::clock_tree_built 1
+read_constraints func
+estimate_wires
+
+# repair limits, lead new long nets round the stack
+repair_design -max_utilization $repair(max_utilization_pct)
+if {[llength $place(detour_buffer)]} {
+    detailed_placement
+    buffer_around_macros $place(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um)
+    estimate_wires
+    repair_design -max_utilization $repair(max_utilization_pct)
+}
+
+# repair setup, then hold
+# Keep every buffer, because removing one can undo a detour round the SRAM stack.
+repair_timing -setup -skip_buffer_removal -setup_margin $repair(setup_margin_ns) -max_utilization $repair(max_utilization_pct)
+repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
+detailed_placement
+check_placement -verbose
+
+estimate_wires
+report_timing_summary $out/7_timing.rpt
+report_clock_arrivals $out/7_clock.rpt $cts(arrival_limit_ns)
+report_design_area
+global_connect
+check_constrained
+check_supplies
+save 7_cts

@@ -1,0 +1,71 @@
+# GDS stream
+# usage: klayout -zz -rd tech=LYT -rd def=DEF -rd lefs="LEF..." -rd gds="GDS..." -rd blocks="GDS..." -rd out=GDS
+#        flow/stream.py
+import os
+import sys
+
+import pya
+
+
+def fail(message):
+    print(f"stream: {message}")
+    sys.exit(1)
+
+
+def paths(name):
+    found = globals().get(name, "").split()
+    for path in found:
+        if not os.path.isfile(path):
+            fail(f"cannot read {path}")
+    return [os.path.abspath(path) for path in found]
+
+
+# Read the technology in place and give it absolute LEF paths, since the .lyt counts them from the DEF's folder.
+technology = pya.Technology()
+technology.load(tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = paths("lefs")
+options.lefdef_config.map_file = os.path.join(os.path.dirname(os.path.abspath(tech)), options.lefdef_config.map_file)
+options.lefdef_config.read_lef_with_def = False
+
+# read DEF
+layout = pya.Layout()
+layout.technology_name = technology.name
+layout.read(os.path.abspath(globals()["def"]), options)
+top = layout.top_cell()
+print(f"stream: {top.name} from the DEF, {layout.cells()} cells")
+
+# Empty the cells that stand for LEF macros, so that the kit's and the partition's GDS fill them.
+placeholders = {cell.name for cell in layout.each_cell() if cell.cell_index() != top.cell_index()
+                and not cell.name.startswith("VIA")}
+for cell in layout.each_cell():
+    if cell.name in placeholders:
+        cell.clear()
+
+# merge cell GDS
+for path in paths("gds"):
+    layout.read(path)
+    print(f"stream: merged {os.path.basename(path)}")
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for path in paths("blocks"):
+    layout.read(path, block_options)
+    print(f"stream: merged {os.path.basename(path)}, its cells replacing the kit's")
+
+# Stop on a placed cell that no GDS filled, or on vias that the DEF reader could not build.
+empty = sorted(name for name in placeholders
+               if layout.cell(name) is not None and layout.cell(name).is_empty()
+               and not layout.cell(name).is_top())
+used = {layout.cell(inst.cell_index).name for inst in top.each_inst()}
+missing = [name for name in empty if name in used]
+if missing:
+    fail(f"{len(missing)} placed cells have no layout: {' '.join(missing[:10])}")
+via_cells = [cell for cell in layout.each_cell() if cell.name.startswith("VIA")]
+if via_cells and all(cell.is_empty() for cell in via_cells):
+    fail("every via cell is empty")
+for cell in [c for c in layout.each_cell() if c.is_top() and c.cell_index() != top.cell_index()]:
+    cell.prune_cell()
+
+# write
+layout.write(os.path.abspath(out))
+print(f"stream: {out} written, top cell {top.name}")

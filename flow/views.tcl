@@ -1,0 +1,41 @@
+# Level views, one corner a session
+source flow/openroad.tcl
+set corner $::env(FLOW_CORNER)
+
+# Load one corner only, because with several loaded every view gets the slow corner's clock-to-output.
+load final [list $corner]
+
+# Keep the clock port's driving cell out of the model, which would count it into every arc.
+rename set_driving_cell set_driving_cell_on_all
+proc set_driving_cell {args} {
+    global design
+    set ports {}
+    foreach port [lindex $args end] {
+        if {[get_full_name $port] ne $design(clock_port)} { lappend ports $port }
+    }
+    set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports
+}
+set ::clock_tree_built 1
+read_constraints func
+
+# extract parasitics
+extract_parasitics -ext_model_file $kit(rcx_rules)
+adjust_rc -res_factor $kit(rc_factor,$corner) -cc_factor $kit(rc_factor,$corner) \
+    -gndc_factor $kit(rc_factor,$corner)
+write_spef $out/final_$corner.spef
+read_spef $out/final_$corner.spef
+report_wns
+report_tns
+report_worst_slack -min
+
+# write views
+if {$design(level) eq "partition"} {
+    write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $out/$design(top)_$corner.lib
+}
+if {$corner eq "slow"} {
+    write_sdc -no_timestamp $out/final.sdc
+    if {$design(level) eq "partition"} {
+        write_abstract_lef -bloat_occupied_layers $out/$design(top).lef
+    }
+}
+puts "views: $design(top) $corner from final.odb"
