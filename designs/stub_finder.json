@@ -23,7 +23,7 @@
   "reset": {
     "port": "rst_ni",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "gourami_sbr_tb",

@@ -45,6 +45,12 @@ load_ff = 10
 input_ns = [0.0, 12.0]
 output_ns = [0.0, 12.0]
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["margin_west_i[13]"]
+reason = "seed strip -3 changes no seed centre of 0 to 63, which needs strips from -2 on; the port keeps both margins 16 bits wide"
+
 # scan
 [[inserted]]
 hold = { scan_en_i = 0, test_mode_i = 0 }
