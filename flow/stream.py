@@ -2,6 +2,7 @@
 # usage: klayout -zz -rd tech=LYT -rd def=DEF -rd lefs="LEF..." -rd gds="GDS..." -rd blocks="GDS..." -rd out=GDS
 #        flow/stream.py
 import os
+import re
 import sys
 
 import pya
@@ -60,11 +61,30 @@ used = {layout.cell(inst.cell_index).name for inst in top.each_inst()}
 missing = [name for name in empty if name in used]
 if missing:
     fail(f"{len(missing)} placed cells have no layout: {' '.join(missing[:10])}")
-via_cells = [cell for cell in layout.each_cell() if cell.name.startswith("VIA")]
-if via_cells and all(cell.is_empty() for cell in via_cells):
-    fail("every via cell is empty")
+with open(globals()["def"]) as handle:
+    routes = re.split(r"\n(?:SPECIALNETS|NETS) ", handle.read(), maxsplit=1)[-1]
+used_vias = set(re.findall(r"\) ([A-Za-z_]\w*)", routes)) - {"RECT", "MASK", "NEW", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+lost_vias = sorted(name for name in used_vias
+                   if layout.cell(f"VIA_{name}") is None or layout.cell(f"VIA_{name}").is_empty())
+if lost_vias:
+    fail(f"{len(lost_vias)} vias of the DEF have no shapes: {' '.join(lost_vias[:10])}")
+print(f"stream: {len(used_vias)} vias of the DEF drawn")
 for cell in [c for c in layout.each_cell() if c.is_top() and c.cell_index() != top.cell_index()]:
     cell.prune_cell()
+
+# Copy each pin label from the text datatype (25) to the pin datatype (2), so that Magic reads the pins as ports.
+copied = 0
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype != 25:
+        continue
+    pin_layer = layout.layer(info.layer, 2)
+    for shape in list(top.shapes(index).each(pya.Shapes.STexts)):
+        top.shapes(pin_layer).insert(shape.text)
+        copied += 1
+if not copied:
+    fail("the DEF gave no pin labels")
+print(f"stream: {copied} pin labels copied to the pin datatype")
 
 # write
 layout.write(os.path.abspath(out))
