@@ -45,7 +45,10 @@ for {set round 1} {1} {incr round} {
         [expr {$hold * 1e9}]]
     if {($setup >= 0 && $hold >= 0) || $round > $route(repair_rounds)} break
 
+    # Estimate the nets that repair changes from placement, because their old routes no longer reach their pins.
     global_route -start_incremental
+    estimate_parasitics -placement
+    foreach corner {slow fast} { read_spef -corner $corner $out/9_detail_route.unrepaired_$corner.spef }
     set before [cell_places]
     repair_timing -setup -skip_buffer_removal -setup_margin $repair(setup_margin_ns) \
         -max_utilization $repair(max_utilization_pct)
