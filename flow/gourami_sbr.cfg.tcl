@@ -134,6 +134,7 @@ set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.
 set repair(max_utilization_pct) 95
+set repair(max_wire_um) 400
 
 # routing
 set route(min_layer) Metal2

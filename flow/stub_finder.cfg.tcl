@@ -147,6 +147,9 @@ set repair(setup_margin_ns) 0.0
 set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 set repair(max_utilization_pct) 80
+# Buffer every wire longer than this, because the read-data select's unbuffered wires came out twice their
+# estimate once routed round the SRAMs.
+set repair(max_wire_um) 200
 
 # routing
 set route(min_layer) Metal2
