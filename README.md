@@ -8,18 +8,20 @@ with its two row neighbours, and keeps 512 crossings in eight 512x64 SRAMs for
 triggered readout. The top level `gourami_sbr` holds four copies of the
 hardened partition `stub_finder`.
 
-![Placed top level](runs/gourami_sbr.png)
+![Routed stub_finder partition, with its two SRAMs stacked at the west side](runs/stub_finder.png)
 
 ## Targets and results
 
-Figures come from commit 31a2ead (placement) and the bench and mutant runs of
-commit 628e02a, unless the row says otherwise. Timing at placement uses ideal
-clocks and estimated wires; nothing is routed yet.
+Placement figures come from commit 31a2ead, the partition's routed figures
+and its sign-off run from commit 734b04f, and the bench and mutant figures
+from the CI run of commit 5852a77. Placement timing uses ideal clocks and
+estimated wires. The top level is placed but not yet routed.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 8.316 ns, slow corner, 5% OCV, 0.25 ns setup uncertainty | WNS -0.076 ns (`stub_finder`), -0.068 ns (`gourami_sbr`) at placement | `place-2` |
-| hold | met at slow and fast | 0 violations at placement | `place-2` |
+| clock, partition | 8.316 ns, slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS -0.494 ns on 4 endpoints (read byte select) | `signoff-1` |
+| hold, partition | met at slow and fast | -0.066 ns at fast on 4 endpoints (corr SRAM data inputs) | `signoff-1` |
+| clock, top | as above | WNS -0.068 ns at placement | `place-2` |
 | stub latency | at most 14 cycles | 14 cycles | bench `workload` |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | bench `workload` |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | bench `workload` |
@@ -28,9 +30,9 @@ clocks and estimated wires; nothing is routed yet.
 | outline | about 4.5:1 | die 4,776.96 x 1,059.66 um, core 4,756.80 x 1,039.50 um | `place-2` |
 | channels | at most 25 um | 20.16 between partitions, 24.96 at the ends, 18.90 under the band | `place-2` |
 | scan | 4 chains a partition, 8 in the top, about 500 flops each | 4 x 389 to 390, 8 x 464 to 465; all 24 shift | `place-2` |
-| static IR drop | 3% per rail, 1.5% a level | not measured yet | |
-| setup and hold with extracted parasitics | met at both corners, both modes | not run yet | |
-| DRC and LVS | clean | not run yet | |
+| static IR drop | 1.5% in each level, 3% in all | partition passes its 1.5%; top not measured | `signoff-1` |
+| DRC and LVS | clean with the kit's decks | partition clean; top not run | `signoff-1` |
+| clock-pin slew | 150 ps at the typical corner | partition 164 ps on 4 pins | `signoff-1` |
 | bench mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | CI |
 | coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | CI |
 
@@ -39,18 +41,20 @@ clocks and estimated wires; nothing is routed yet.
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/verification.rst`), the Python reference model
 and its vector sets, the full RTL of both levels at W = 7, the self-checking
-testbench with its ten runs, the constraints of both modes, and the flow
-through detailed placement of both levels with the floorplan and scan check.
-Both levels are placed within 5% of the period.
+testbench with its ten runs, the constraints of both modes, the flow through
+detailed placement of both levels with the floorplan and scan check, and the
+partition's clock tree, routing, GDS and views.
 
-Open: clock trees, routing, GDS, the hand-off views from routed databases,
-the full sign-off of both levels, flat timing across the levels with
-extracted parasitics, IR drop, and RTL freeze. The design is not signed off.
+Open, and listed in `signoff/pending`: the partition's last setup, hold,
+clock-slew and capacitance misses; the top's clock tree, routing and GDS;
+the full sign-off of the top; flat timing across the levels with extracted
+parasitics; and RTL freeze with the outline from the measured areas. The
+design is not signed off.
 
 Known weaknesses:
 
-- The partition's worst placed paths (-0.076 ns) are in the stub encoder's
-  first pick, where the start select and the 64-seed search share a cycle.
+- The partition's read byte select crosses the SRAM stack in one cycle and
+  misses by 0.49 ns after routing.
 - Five mutants survive the bench. Two show only in test mode or after a reset
   pulse that spans no clock edge (`stub_finder` reset in test mode,
   `crossing_q` never reset), and three change nothing visible at the pins in
@@ -61,6 +65,7 @@ Known weaknesses:
   tests, since a full orbit of 3,564 crossings is too long for a bench run.
 - Yosys (`read_slang`) reads a part-select write with a variable base into
   wrong logic; the RTL avoids that form (see `runs/sign-off-yosys-reading.rst`).
+- The scan shift simulation ran on the placed netlists, before the clock tree.
 
 ## Tools
 
@@ -84,6 +89,7 @@ reset check. `.ci/run` installs pytest and calls it.
 | `make gourami_sbr-detail_place` | the top, placed with the partition's abstract |
 | `make LEVEL-check` | the floorplan and scan check of a placed level |
 | `bash scripts/xcheck.sh` | the four-state reset check in Icarus |
+| `bash scripts/signoff_all.sh` | the full sign-off: both levels to GDS, `signoff` at both levels and the project's own checks |
 | `python3 scripts/scan_shift.py LEVEL NETLIST [PARTITION_NETLIST]` | the scan shift simulation through every chain |
 | `bash scripts/flat_timing.sh` | flat timing across both levels from final netlists and SPEF |
 | `openroad -python scripts/check_layout.py` | utilization, channels, pins, IR split and TM2.bR on the final layout |
