@@ -23,6 +23,7 @@ help:
 	@echo "  FLOW_THREADS (default 4) for every step, ROUTE_THREADS (default 8) for detailed routing"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
 	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
+	@echo "  signoff: both levels to GDS and views, signoff at both levels and the project's own checks"
 
 FORCE:
 
@@ -176,6 +177,10 @@ views: stub_finder-views gourami_sbr-views
 	done
 	cp build/stub_finder/stub_finder.lef build/stub_finder/stub_finder_*.lib build/views/stub_finder/
 	@ls -l build/views/*
+
+# rebuild both levels and run the full sign-off
+signoff:
+	bash scripts/signoff_all.sh
 
 # run partition checks for CI
 ci-flow:
