@@ -11,7 +11,7 @@ ORPYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
 ROUTER := openroad -no_splash -exit -threads $(ROUTE_THREADS)
 STAMP := tclsh flow/stamp.tcl
 
-.PHONY: help ci ci-flow views FORCE
+.PHONY: help ci ci-flow views signoff FORCE
 .DELETE_ON_ERROR:
 
 help:
