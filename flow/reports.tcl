@@ -65,10 +65,12 @@ proc unit_of {pin} {
 # Write each register's clock arrival against the mean at each corner, and stop when a register on a port path lies
 # further from the mean than the limit.
 proc report_clock_arrivals {file limit_ns} {
-    global design
+    global design kit
     sta::worst_slack_cmd max
     set clock_pins {}
     foreach pin [sta::all_registers -clock_pins] {
+        # Leave out the macros, whose clock pins are reached ahead of their registers by design.
+        if {[[[$pin instance] cell] name] in [concat $design(blocks) $kit(sram)]} continue
         dict set clock_pins [get_full_name [$pin instance]] $pin
     }
 
