@@ -15,6 +15,17 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(cluster_
     -root_buf $cts(root_buffer) -buf_list $cts(buffers) -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# Buffer the clock port at its pin, so that the level above drives one buffer and not the wire to the tree's root.
+if {[llength $cts(port_buffer)]} {
+    set pin [[[ord::get_db_block] findBTerm $design(clock_port)] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    set core [[ord::get_db_block] getCoreArea]
+    set y [expr {min(max($y, [ord::dbu_to_microns [$core yMin]]), [ord::dbu_to_microns [$core yMax]] - 4.0)}]
+    insert_buffer -net $design(clock_port) -buffer_cell $cts(port_buffer) -location [list $x $y] \
+        -buffer_name clock_port_buffer -net_name clock_port_buffered
+}
+
 # Lead the tree's nets across the SRAM stack round it, so that repair sees the skew that the router will give.
 if {[llength $cts(detour_buffer)]} {
     buffer_around_macros $cts(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um) 1

@@ -140,11 +140,14 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
+set cts(port_buffer) sg13g2_buf_16
 set cts(detour_buffer) {sg13g2_buf_8 A}
 
 # timing repair
 set repair(setup_margin_ns) 0.0
-set repair(hold_margin_ns) 0.03
+# Repair hold to 0.1 ns, because the top missed hold by up to 0.09 ns at the partitions' strip inputs at the fast
+# corner, where no buffer can stand between the die pin and the partition.
+set repair(hold_margin_ns) 0.1
 set repair(unit_slack_ns) 0.5
 set repair(max_utilization_pct) 80
 # Buffer every wire longer than this, because the read-data select's unbuffered wires came out twice their
