@@ -35,7 +35,9 @@ set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(
 set floorplan(channel_sites) 42
 set floorplan(end_channel_sites) 52
 set floorplan(band_channel_rows) 5
-set floorplan(band_rows) 40
+# Give the band 56 rows, because the top's cells came to 0.48 mm2 against the 0.31 mm2 estimate, and 40 rows left
+# global routing with 12,648 overflows at the centre of the band.
+set floorplan(band_rows) 56
 set floorplan(channel_um) [um [expr {$floorplan(channel_sites) * $kit(site_um)}]]
 set floorplan(end_channel_um) [um [expr {$floorplan(end_channel_sites) * $kit(site_um)}]]
 set floorplan(band_channel_um) [um [expr {$floorplan(band_channel_rows) * $kit(row_um)}]]
@@ -126,6 +128,7 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
+set cts(port_buffer) {}
 set cts(detour_buffer) {}
 
 # timing repair
@@ -139,9 +142,10 @@ set repair(max_wire_um) 400
 # routing
 set route(min_layer) Metal2
 set route(max_layer) TopMetal1
-set route(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Derate Metal2 and Metal3 less than in the partition, because the band's horizontal tracks bind at the centre.
+set route(layer_adjustments) {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route(congestion_iterations) 50
-set route(cugr) 1
+set route(cugr) 0
 set route(allow_congestion) 1
 set route(diode) $kit(diode)
 set route(antenna_iterations) 5
