@@ -17,7 +17,8 @@ STAMP := tclsh flow/stamp.tcl
 help:
 	@echo "targets per level (stub_finder, gourami_sbr):"
 	@echo "  LEVEL-synth (netlist) LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
-	@echo "  LEVEL-cts LEVEL-global_route LEVEL-route LEVEL-final LEVEL-gds LEVEL-views LEVEL-check LEVEL-clean"
+	@echo "  LEVEL-cts LEVEL-global_route LEVEL-route LEVEL-final LEVEL-gds LEVEL-views LEVEL-picture LEVEL-check"
+	@echo "  LEVEL-clean"
 	@echo "  views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/views"
 	@echo "  the top reads the routed partition's views, so gourami_sbr-floorplan and later build stub_finder first"
 	@echo "  FLOW_THREADS (default 4) for every step, ROUTE_THREADS (default 8) for detailed routing"
@@ -113,6 +114,10 @@ build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.tcl flow/stream.py $$(gds_$(1))
 	$$(call run,$(1),11_gds,tclsh flow/gds.tcl)
 
+build/$(1)/final.png: build/$(1)/final.gds flow/picture.py
+	$$(call run,$(1),13_picture,klayout -zz -rd gds=build/$(1)/final.gds \
+	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=build/$(1)/final.png -rd width=900 -r flow/picture.py)
+
 # views, one corner a session
 build/$(1)/views.stamp: build/$(1)/final.stamp FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/final.stamp flow/views.tcl $$($(1)_or) \
@@ -123,7 +128,7 @@ $$($(1)_views) &: build/$(1)/views.stamp build/$(1)/final.odb
 	$$(call run,$(1),12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global_place $(1)-detail_place $(1)-check $(1)-clean
-.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-views
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -135,6 +140,7 @@ $(1)-global_route: build/$(1)/8_global_route.odb
 $(1)-route: build/$(1)/9_detail_route.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
+$(1)-picture: build/$(1)/final.png
 $(1)-views: $$($(1)_views) build/$(1)/final.gds
 $(1)-check: build/$(1)/5_global_place.odb
 	$(ORPYTHON) scripts/check_floorplan.py build/$(1)/5_global_place.odb flow/$(1).cfg.tcl
