@@ -7,3 +7,4 @@ route-1,2026-12-25,stub_finder,final,-0.458,-0.800,-0.050,447,0,250374,21ecd06
 signoff-1,2026-12-25,stub_finder,sign-off,-0.494,-0.922,-0.066,,0,250370,734b04f
 top-route-1,2026-12-25,gourami_sbr,global_route,-6.588,,0.000,11151,,480000,21ecd06
 route-3,2026-12-25,stub_finder,final,-0.373,-1.840,0.100,633,0,284424,2ff983b
+top-route-2,2026-12-25,gourami_sbr,final,-0.001,-0.000,0.060,0,0,519572,7afdc9d
