@@ -78,12 +78,12 @@ end partitions' scan inputs. In ``top-route-1`` they read::
     u_part0/scan_in_i[0] (stub_finder)      9.87   10.19   -0.31 (VIOLATED)
 
 The scan pins stand at the centre of the north edge, as the plan places the
-test ports, and a partition expects its scan inputs by 4.5 ns while the top
-gives the same ports 4.2 ns outside the chip. That leaves 0.3 ns for up to
-2 mm of wire from the centre to ``u_part0`` and ``u_part3``, which no repair
-could meet without long buffer chains. Repair met them here, at -0.001 ns,
-with no margin. Moving the pins of each partition's chains above that
-partition, or changing the budgets, would give it back.
+test ports. The top gives them 4.2 ns outside the chip, and a partition was
+built for 4.5 ns at its own pin, so these paths live on the partition's slack
+behind its scan pins and whatever the up to 2 mm of wire from the centre to
+``u_part0`` and ``u_part3`` leaves. Repair met them here with no margin
+(-0.001 ns). Moving the pins of each partition's chains above that
+partition, or changing the budgets, would give the margin back.
 
 The other path near the limit runs from ``u_link_rx_east.mismatch_o`` to
 ``u_edge_east.stub_o[22]``, 23 cells deep, at -0.230 ns after global
