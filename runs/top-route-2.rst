@@ -62,8 +62,10 @@ placement,macros,grid,routing,antenna -j 4``)::
     PASS  macros       7 of 7 items passed, 88 s
 
 The partition's inputs are protected by the 591 diodes beside its pins and
-the gates it drives, which the check does not see, and the kit's stricter
-antenna deck was not run on the top's GDS.
+the gates it drives, which the check does not see. The kit's antenna deck,
+made stricter so that only a diode counts as protection (the copy that the
+closing notes of the sign-off help give), ran on the top's GDS in 26 minutes
+and found no marker in any of its 31 rules.
 The tree put the top's 3,716 registers within -0.051 to +0.076 ns of their
 mean at the slow corner, and the strip inputs of the partitions, which
 missed hold by 0.09 ns in ``top-route-1``, now meet it.
