@@ -64,7 +64,7 @@ placement,macros,grid,routing,antenna -j 4``)::
 The partition's inputs are protected by the 591 diodes beside its pins and
 the gates it drives, which the check does not see. The kit's antenna deck,
 made stricter so that only a diode counts as protection (the copy that the
-closing notes of the sign-off help give), ran on the top's GDS in 26 minutes
+closing notes of the sign-off help give), ran on the top's GDS in 13 minutes
 and found no marker in any of its 31 rules.
 The tree put the top's 3,716 registers within -0.051 to +0.076 ns of their
 mean at the slow corner, and the strip inputs of the partitions, which
