@@ -276,6 +276,14 @@ everything else on its north edge.
 The outline is fixed at RTL freeze from the measured areas. Until then it is
 the estimate above, and the die area is not yet a goal.
 
+The first routed build departs from the table in two places. The top's cells
+came to 0.48 mm2 after repair against the 0.31 mm2 estimate, and the 40-row
+band overflowed at its centre in global routing, so the flow gives the band
+56 rows (211.68 um) and the die grows to 4,776.96 by 1,120.14 um (4.26 to 1).
+The partition's own north band, between the seed SRAM and its north pins, has
+20 rows. RTL freeze must settle the outline from these areas, and the table,
+the floorplan check and the die-area goal will then move together.
+
 Partition port budgets
 ----------------------
 
