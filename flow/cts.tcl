@@ -38,12 +38,12 @@ read_constraints func
 estimate_wires
 
 # repair limits, lead new long nets round the stack
-repair_design -max_wire_length $repair(max_wire_um) -max_utilization $repair(max_utilization_pct)
+repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 if {[llength $place(detour_buffer)]} {
     detailed_placement
     buffer_around_macros $place(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um)
     estimate_wires
-    repair_design -max_wire_length $repair(max_wire_um) -max_utilization $repair(max_utilization_pct)
+    repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 }
 
 # repair setup, then hold

@@ -24,7 +24,7 @@ estimate_wires
 
 # Repair the test ports' trees with their case analysis lifted, because repair_design skips constant nets.
 unset_case_analysis [get_ports $place(case_ports)]
-repair_design -max_wire_length $repair(max_wire_um) -max_utilization $repair(max_utilization_pct)
+repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 read_constraints func
 
 # Lead the nets across the SRAM stack round it, then repair the longer wires. Legalize first, so that repair's
@@ -33,7 +33,7 @@ if {[llength $place(detour_buffer)]} {
     detailed_placement
     buffer_around_macros $place(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um)
     estimate_wires
-    repair_design -max_wire_length $repair(max_wire_um) -max_utilization $repair(max_utilization_pct)
+    repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 }
 
 # legalize

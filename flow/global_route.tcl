@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 report_timing_summary $out/8_timing_before_repair.rpt 10
 
 # repair limits and timing on routed parasitics
-repair_design -max_wire_length $repair(max_wire_um) -max_utilization $repair(max_utilization_pct)
+repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 # Keep every buffer, because removing one can undo a detour round the SRAM stack.
 repair_timing -setup -skip_buffer_removal -setup_margin $repair(setup_margin_ns) -max_utilization $repair(max_utilization_pct)
 repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)

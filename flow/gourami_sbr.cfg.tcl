@@ -136,6 +136,8 @@ set repair(setup_margin_ns) 0.0
 set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.
+# Repair capacitance to 75% of the limit before routing, because routed wires add up to 25% to long nets' loads.
+set repair(cap_margin_pct) 25
 set repair(max_utilization_pct) 95
 set repair(max_wire_um) 400
 

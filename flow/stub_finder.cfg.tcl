@@ -149,6 +149,9 @@ set repair(setup_margin_ns) 0.0
 # corner, where no buffer can stand between the die pin and the partition.
 set repair(hold_margin_ns) 0.1
 set repair(unit_slack_ns) 0.5
+# Repair capacitance to 75% of the limit before routing, because routed wires added up to 25% to the seed cluster
+# centres' loads (374 fF against 300 fF in run signoff-1).
+set repair(cap_margin_pct) 25
 set repair(max_utilization_pct) 80
 # Buffer every wire longer than this, because the read-data select's unbuffered wires came out twice their
 # estimate once routed round the SRAMs.

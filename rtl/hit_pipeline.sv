@@ -29,8 +29,13 @@ module hit_pipeline (
   logic         read_done_q;
   logic [63:0]  seed_data;
   logic [63:0]  corr_data;
-  logic         hold_clk;
-  logic [127:0] hold_q;
+  logic         seed_hold_clk;
+  logic         corr_hold_clk;
+  logic [63:0]  seed_hold_q;
+  logic [63:0]  corr_hold_q;
+  logic         corr_pick_q;
+  logic [7:0]   seed_byte_q;
+  logic [7:0]   corr_byte_q;
 
   // register the read port
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -102,6 +107,7 @@ module hit_pipeline (
 
   // Capture the read data on a gated clock, with no logic between the SRAM
   // outputs and the register, because the data arrives 6.4 ns after the edge.
+  // Each SRAM has its own gate, so that each branch stays beside its pins.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       read_done_q <= 1'b0;
@@ -110,27 +116,55 @@ module hit_pipeline (
     end
   end
 
-  clock_gate u_hold_gate (
+  clock_gate u_seed_hold_gate (
     .clk_i(clk_i),
     .enable_i(read_done_q),
     .test_enable_i(scan_en_i),
-    .clk_o(hold_clk)
+    .clk_o(seed_hold_clk)
   );
 
-  always_ff @(posedge hold_clk or negedge rst_ni) begin
+  clock_gate u_corr_hold_gate (
+    .clk_i(clk_i),
+    .enable_i(read_done_q),
+    .test_enable_i(scan_en_i),
+    .clk_o(corr_hold_clk)
+  );
+
+  always_ff @(posedge seed_hold_clk or negedge rst_ni) begin
     if (!rst_ni) begin
-      hold_q <= '0;
+      seed_hold_q <= '0;
     end else begin
-      hold_q <= {corr_data, seed_data};
+      seed_hold_q <= seed_data;
     end
   end
 
-  // select the byte
+  always_ff @(posedge corr_hold_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      corr_hold_q <= '0;
+    end else begin
+      corr_hold_q <= corr_data;
+    end
+  end
+
+  // Select the byte in two stages, first inside each SRAM's held row and then
+  // between the two, because the rows sit at opposite ends of the SRAM stack.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      corr_pick_q <= 1'b0;
+      seed_byte_q <= '0;
+      corr_byte_q <= '0;
+    end else begin
+      corr_pick_q <= read_byte_q[3];
+      seed_byte_q <= seed_hold_q[8*read_byte_q[2:0] +: 8];
+      corr_byte_q <= corr_hold_q[8*read_byte_q[2:0] +: 8];
+    end
+  end
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       read_data_o <= '0;
     end else begin
-      read_data_o <= hold_q[8*read_byte_q +: 8];
+      read_data_o <= corr_pick_q ? corr_byte_q : seed_byte_q;
     end
   end
 
