@@ -2,6 +2,7 @@
 source flow/openroad.tcl
 source flow/reports.tcl
 source flow/detours.tcl
+source flow/scan_ends.tcl
 load 6_detail_place
 read_constraints func
 set_dont_use $kit(dont_use)
@@ -35,6 +36,11 @@ detailed_placement
 # Read the SDC again now that the tree exists, so that the port delays count from the mean clock arrival.
 set ::clock_tree_built 1
 read_constraints func
+estimate_wires
+
+# Move chain ends off registers whose clock comes far from the mean, because the scan ports' registers count as
+# port registers. Stitching by place cannot see the tree.
+move_scan_ends [expr {$cts(arrival_limit_ns) / 2}]
 estimate_wires
 
 # repair limits, lead new long nets round the stack

@@ -35,6 +35,9 @@ set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(
 set floorplan(channel_sites) 42
 set floorplan(end_channel_sites) 52
 set floorplan(band_channel_rows) 5
+# Give the strip inputs two rows under the partitions for their port buffers, because sign-off wants a buffer at
+# every port and the partitions otherwise sit flush with the south core edge.
+set floorplan(strip_buffer_rows) 2
 # Give the band 56 rows, because the top's cells came to 0.48 mm2 against the 0.31 mm2 estimate, and 40 rows left
 # global routing with 12,648 overflows at the centre of the band.
 set floorplan(band_rows) 56
@@ -47,7 +50,8 @@ set floorplan(stride_um) [um [expr {($floorplan(partition_sites) + $floorplan(ch
 # core and die
 set floorplan(sites) [expr {$floorplan(partitions) * $floorplan(partition_sites) \
     + ($floorplan(partitions) - 1) * $floorplan(channel_sites) + 2 * $floorplan(end_channel_sites)}]
-set floorplan(rows) [expr {$floorplan(partition_rows) + $floorplan(band_channel_rows) + $floorplan(band_rows)}]
+set floorplan(rows) [expr {$floorplan(strip_buffer_rows) + $floorplan(partition_rows) + $floorplan(band_channel_rows) \
+    + $floorplan(band_rows)}]
 set floorplan(pin_margin_um) 10.08
 set floorplan(core_um) [list $floorplan(pin_margin_um) $floorplan(pin_margin_um) \
     [um [expr {$floorplan(pin_margin_um) + $floorplan(sites) * $kit(site_um)}]] \
@@ -59,7 +63,7 @@ set floorplan(partition_x_um) [apply {{count first stride} {
     for {set index 0} {$index < $count} {incr index} { lappend places [um [expr {$first + $index * $stride}]] }
     return $places
 }} $floorplan(partitions) [expr {$floorplan(pin_margin_um) + $floorplan(end_channel_um)}] $floorplan(stride_um)]
-set floorplan(partition_y_um) $floorplan(pin_margin_um)
+set floorplan(partition_y_um) [um [expr {$floorplan(pin_margin_um) + $floorplan(strip_buffer_rows) * $kit(row_um)}]]
 set floorplan(utilization_pct) 52
 # Stop above this at placement, because repair and the clock tree add 15 to 20 points of area here.
 set floorplan(utilization_max_pct) 65
@@ -108,9 +112,7 @@ set place(padding_sites) 1
 set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
-# Wire the strips straight from their die pins to the partitions 10 um above, because no row lies between them
-# for a port buffer.
-set place(unbuffered_ports) {strip_seed_i[*] strip_corr_i[*]}
+set place(unbuffered_ports) {}
 set place(case_ports) {scan_en_i test_mode_i}
 set place(case_port_buffer) sg13g2_buf_4
 set place(tie_separation_um) 2.0
@@ -132,7 +134,8 @@ set cts(port_buffer) {}
 set cts(detour_buffer) {}
 
 # timing repair
-set repair(setup_margin_ns) 0.0
+# Repair setup to 0.05 ns, because sign-off's extraction read up to 0.036 ns worse than the flow's.
+set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.03
 set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.

@@ -62,9 +62,8 @@ proc unit_of {pin} {
     return [expr {[regexp {^([^./]+)[./]} $name -> unit] ? $unit : "top"}]
 }
 
-# Write each register's clock arrival against the mean at each corner, and stop when a register on a port path lies
-# further from the mean than the limit.
-proc report_clock_arrivals {file limit_ns} {
+# Give the middle of each register's early and late clock arrival at every corner, and each corner's mean.
+proc clock_mid_arrivals {} {
     global design kit
     sta::worst_slack_cmd max
     set clock_pins {}
@@ -88,7 +87,7 @@ proc report_clock_arrivals {file limit_ns} {
         }
     }
     set corners [lsort -unique [lmap key [dict keys $arrivals] {lindex [split $key ,] 1}]]
-    if {![llength $corners]} { error "report_clock_arrivals: no propagated clock reaches a register" }
+    if {![llength $corners]} { error "clock_mid_arrivals: no propagated clock reaches a register" }
     set mid {}
     set means {}
     foreach corner $corners {
@@ -104,6 +103,14 @@ proc report_clock_arrivals {file limit_ns} {
         }
         dict set means $corner [expr {$sum / $count}]
     }
+    return [list $mid $means]
+}
+
+# Write each register's clock arrival against the mean at each corner, and stop when a register on a port path lies
+# further from the mean than the limit.
+proc report_clock_arrivals {file limit_ns} {
+    lassign [clock_mid_arrivals] mid means
+    set corners [dict keys $means]
 
     # collect registers on port paths
     set on_ports {}

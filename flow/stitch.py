@@ -17,6 +17,7 @@ chains = int(tcl("set scan(chains)"))
 in_port = tcl("set scan(in_port)")
 out_port = tcl("set scan(out_port)")
 enable_port = tcl("set scan(enable_port)")
+clock_port = tcl("set design(clock_port)")
 async_ports = tcl("join $scan(async_ports) { }").split()
 bucket = design.micronToDBU(float(tcl("set scan(bucket_um)")))
 max_length = int(tcl("set scan(max_length)"))
@@ -49,6 +50,13 @@ for name in async_ports:
         if iterm.getInst() in flops and iterm.getMTerm().getName() != "CLK":
             first_stages.add(iterm.getInst().getName())
 print(f"stitch: {len(flops)} scan flops into {chains} chains, {len(first_stages)} synchroniser stages kept off chain ends")
+
+# Keep flops behind a clock gate off both chain ends, because their clock comes late and the scan ports' registers
+# must stay near the mean arrival.
+root = port_net(clock_port).getName()
+gated = {inst.getName() for inst in flops
+         if inst.findITerm("CLK").getNet() is None or inst.findITerm("CLK").getNet().getName() != root}
+print(f"stitch: {len(gated)} flops behind clock gates kept off chain ends")
 if not flops:
     sys.exit("stitch: no scan flops")
 
@@ -75,11 +83,16 @@ report = open(f"{out}/scan_chains.rpt", "w")
 for chain in range(chains):
     route = order(flops[chain * len(flops) // chains:(chain + 1) * len(flops) // chains])
 
-    # Keep the synchroniser stages off the chain's end.
-    if route[-1].getName() in first_stages:
+    # Keep the synchroniser stages and gated flops off the chain's end, and gated flops off its start.
+    if route[-1].getName() in first_stages | gated:
         for index in range(len(route) - 2, -1, -1):
-            if route[index].getName() not in first_stages:
+            if route[index].getName() not in first_stages | gated:
                 route.append(route.pop(index))
+                break
+    if route[0].getName() in gated:
+        for index in range(1, len(route) - 1):
+            if route[index].getName() not in gated:
+                route.insert(0, route.pop(index))
                 break
 
     previous = port_net(f"{in_port}[{chain}]")

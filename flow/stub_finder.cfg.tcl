@@ -144,7 +144,8 @@ set cts(port_buffer) sg13g2_buf_16
 set cts(detour_buffer) {sg13g2_buf_8 A}
 
 # timing repair
-set repair(setup_margin_ns) 0.0
+# Repair setup to 0.05 ns, because sign-off's extraction read up to 0.036 ns worse than the flow's.
+set repair(setup_margin_ns) 0.05
 # Repair hold to 0.1 ns, because the top missed hold by up to 0.09 ns at the partitions' strip inputs at the fast
 # corner, where no buffer can stand between the die pin and the partition.
 set repair(hold_margin_ns) 0.1

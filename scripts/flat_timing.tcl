@@ -20,8 +20,11 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 # checks by corner
 set checks [dict get {slow {max min} fast {min}} $corner]
 
-# partition port budgets
-set budget [dict get {func 4.0 shift 10.0} $mode]
+# partition port budgets: input and output delay outside the partition
+set budget(in) [dict get {func 4.5 shift 12.0} $mode]
+set budget(out) [dict get {func 4.0 shift 12.0} $mode]
+# In func the scan ports carry no data, so only their flat slack is judged there.
+set budget_free [dict get {func {scan_in_i scan_out_o} shift {}} $mode]
 
 # report helpers
 set lines {}
@@ -151,14 +154,18 @@ if {$clocks eq "propagated"} {
 
 # check annotation
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "report_parasitic_annotation printed nothing that could be read: [string trim $annotation]"
 } else {
     say "annotation: $unannotated drivers unannotated, $partial partially"
-    if {$unannotated || $partial} { fail "[expr {$unannotated + $partial}] drivers not fully annotated" }
+    if {$unannotated || $partial} {
+        fail "[expr {$unannotated + $partial}] drivers not fully annotated"
+        set listed [lrange [regexp -all -inline -line {^\s+\S+$} $annotation] 0 9]
+        say "first unannotated: [join [lmap line $listed {string trim $line}] {, }]"
+    }
 }
 
 # report worst slack
@@ -171,6 +178,15 @@ foreach check $checks {
     dict set worst $check [ns $slack]
     say "[dict get {max setup min hold} $check]: worst slack [ns $slack] ns, total negative [ns $total] ns"
     if {$slack < 0} { fail "[dict get {max setup min hold} $check] slack [ns $slack] ns" }
+}
+
+# list the worst endpoints
+foreach check $checks {
+    foreach path [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1] {
+        say [format "  worst %s: %s ns at %s from %s" [dict get {max setup min hold} $check] \
+            [ns [get_property $path slack]] [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]]
+    }
 }
 
 # measure each partition's clock
@@ -216,9 +232,9 @@ say "clock at the partitions' flip-flops, mean of early and late: [join $means {
 # Bound each crossing at the pin by its partition's mean clock arrival M, as the partition's own constraints do.
 # An input must arrive between M and M + budget, and an output must leave between M and M + period - budget.
 # The clock uncertainty is left out here, because the flat slack already charges it at the capturing flip-flop.
-set bound(in,max) $budget
+set bound(in,max) $budget(in)
 set bound(in,min) 0.0
-set bound(out,max) [expr {$period - $budget}]
+set bound(out,max) [expr {$period - $budget(out)}]
 set bound(out,min) 0.0
 say [format "bounds at the pin: inputs M to M + %.3f ns, outputs M to M + %.3f ns, period %.3f ns" \
     $bound(in,max) $bound(out,max) $period]
@@ -279,7 +295,7 @@ foreach name $linked {
                 continue
             }
             set margin [expr {$check eq "max" ? $bound($direction,max) - $latest : $latest - $bound($direction,min)}]
-            if {$margin < 0} { dict incr counts over }
+            if {$margin < 0 && $port ni $budget_free} { dict incr counts over }
             set key [list $port $direction $check]
             if {![dict exists $ports $key]} {
                 dict set ports $key [list $margin $latest [get_full_name $hpin] $least]
@@ -312,11 +328,13 @@ foreach key [lsort -unique [lmap key [dict keys $ports] {lrange $key 0 1}]] {
         }
         lassign [dict get $ports [list $port $direction $check]] margin latest where least
         set slack [expr {$least eq "" ? "-" : [format %.3f $least]}]
-        append row [format " | %-5s %8s %8.3f %8.3f %-28s" [expr {$margin < 0 ? "OVER" : "ok"}] $slack $latest $margin $where]
+        set verdict [expr {$port in $budget_free ? "free" : ($margin < 0 ? "OVER" : "ok")}]
+        append row [format " | %-5s %8s %8.3f %8.3f %-28s" $verdict $slack $latest $margin $where]
     }
     say $row
 }
 say ""
+if {[llength $budget_free]} { say "free: [join $budget_free {, }] carry no data in $mode, so only their slack is judged" }
 if {[dict get $counts over]} { fail "[dict get $counts over] crossing checks over their bound" }
 if {[llength $untimed]} { fail "[llength $untimed] crossing checks without an arrival: [lrange [lsort -unique $untimed] 0 4]" }
 
