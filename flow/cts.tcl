@@ -3,6 +3,7 @@ source flow/openroad.tcl
 source flow/reports.tcl
 source flow/detours.tcl
 source flow/scan_ends.tcl
+source flow/balance_blocks.tcl
 load 6_detail_place
 read_constraints func
 set_dont_use $kit(dont_use)
@@ -32,6 +33,13 @@ if {[llength $cts(detour_buffer)]} {
     buffer_around_macros $cts(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um) 1
 }
 detailed_placement
+
+# Delay the partitions' clock pins, because the tree builder's own balance leaves their flops early against the
+# top's registers.
+if {[llength $design(blocks)]} {
+    balance_blocks $cts(block_delay_buffer) $cts(block_balance_ns)
+    detailed_placement
+}
 
 # Read the SDC again now that the tree exists, so that the port delays count from the mean clock arrival.
 set ::clock_tree_built 1

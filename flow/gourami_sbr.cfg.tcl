@@ -132,6 +132,9 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts(arrival_limit_ns) 0.25
 set cts(port_buffer) {}
 set cts(detour_buffer) {}
+# Bring each partition's flops within 0.05 ns of the top's registers at the slow corner, by buffers at its clock pin.
+set cts(block_delay_buffer) sg13g2_buf_8
+set cts(block_balance_ns) 0.05
 
 # timing repair
 # Repair setup to 0.05 ns, because sign-off's extraction read up to 0.036 ns worse than the flow's.

@@ -163,7 +163,8 @@ set route(min_layer) Metal2
 set route(max_layer) Metal5
 set route(layer_adjustments) {Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set route(congestion_iterations) 50
-set route(cugr) 1
+# Route globally with FastRoute, because it left no overflow on the tree database where CUGR left 548.
+set route(cugr) 0
 set route(allow_congestion) 1
 set route(diode) $kit(diode)
 set route(antenna_iterations) 5

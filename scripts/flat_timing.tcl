@@ -153,6 +153,7 @@ if {$clocks eq "propagated"} {
 }
 
 # check annotation
+# A driver whose net reaches no load, such as the tree builder's dummy loads, carries no parasitics and is left out.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -160,11 +161,23 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "report_parasitic_annotation printed nothing that could be read: [string trim $annotation]"
 } else {
-    say "annotation: $unannotated drivers unannotated, $partial partially"
-    if {$unannotated || $partial} {
-        fail "[expr {$unannotated + $partial}] drivers not fully annotated"
-        set listed [lrange [regexp -all -inline -line {^\s+\S+$} $annotation] 0 9]
-        say "first unannotated: [join [lmap line $listed {string trim $line}] {, }]"
+    set listed [lmap line [regexp -all -inline -line {^\s+\S+$} $annotation] {string trim $line}]
+    if {[llength $listed] != $unannotated + $partial} {
+        fail "report_parasitic_annotation listed [llength $listed] drivers for $unannotated + $partial"
+    }
+    set loaded {}
+    set dangling 0
+    foreach name $listed {
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr dangling
+        } else {
+            lappend loaded $name
+        }
+    }
+    say "annotation: $unannotated drivers unannotated, $partial partially; $dangling of them drive no load"
+    if {[llength $loaded]} {
+        fail "[llength $loaded] loaded drivers not fully annotated, the first [join [lrange $loaded 0 9] {, }]"
     }
 }
 
@@ -183,8 +196,8 @@ foreach check $checks {
 # list the worst endpoints
 foreach check $checks {
     foreach path [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1] {
-        say [format "  worst %s: %s ns at %s from %s" [dict get {max setup min hold} $check] \
-            [ns [get_property $path slack]] [get_full_name [get_property $path endpoint]] \
+        say [format "  worst %s: %.3f ns at %s from %s" [dict get {max setup min hold} $check] \
+            [get_property $path slack] [get_full_name [get_property $path endpoint]] \
             [get_full_name [get_property $path startpoint]]]
     }
 }
@@ -196,7 +209,8 @@ set arrivals {}
 foreach pin $registers {
     set name [get_full_name $pin]
     set owner [lindex [split $name /] 0]
-    if {$owner ni $partitions || [string first / $name] < 0} continue
+    if {$owner ni $partitions} { set owner top }
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     if {$clocks ne "propagated"} {
         dict lappend arrivals $owner 0.0
         continue
@@ -227,7 +241,11 @@ foreach name $linked {
     dict set mean $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
     lappend means "$name [ns [dict get $mean $name]] ns ([llength $times])"
 }
-say "clock at the partitions' flip-flops, mean of early and late: [join $means {, }]"
+if {[dict exists $arrivals top]} {
+    set times [dict get $arrivals top]
+    lappend means "top [ns [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] ns ([llength $times])"
+}
+say "clock at the flip-flops, mean of early and late: [join $means {, }]"
 
 # Bound each crossing at the pin by its partition's mean clock arrival M, as the partition's own constraints do.
 # An input must arrive between M and M + budget, and an output must leave between M and M + period - budget.
