@@ -304,8 +304,9 @@ the period between the two sides.
    * - strips (``strip_seed_i``, ``strip_corr_i``)
      - 4.5 ns
      - none
-     - they come straight from the die's south pins, 10 um away, with the
-       chip's 3.75 ns budget; 3.57 ns is left inside for 50 um
+     - they come from the die's south pins with the chip's 3.75 ns budget
+       through one port buffer in the two rows under the partition, 18 um
+       away; 3.57 ns is left inside for 50 um
    * - band ports (crossing timing, edge skips, configuration, read request,
        read byte, reset; stubs, count, read data)
      - 4.5 ns
@@ -321,8 +322,9 @@ the period between the two sides.
    * - scan ports in ``func``
      - 4.5 ns
      - 4.0 ns
-     - they come from the die's scan pins, which the top constrains like the
-       control input (4.2 ns in, 3.3 ns out)
+     - they carry no data in ``func``; the partition times its own paths with
+       these budgets, and flat timing judges only the slack of the paths from
+       the die's scan pins at the centre, up to 2.4 mm away
    * - every port in ``shift``
      - 12 ns
      - 12 ns

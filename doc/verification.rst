@@ -250,6 +250,47 @@ that case with the set above. A BC0 that changes nothing comes only once an
 orbit (10,692 cycles), which is too long for the bench, so it is checked by
 the model's own tests alone.
 
+Checks on netlists and layout
+-----------------------------
+
+The sign-off command judges the bench, coverage, mutants, equivalence,
+timing, electrical limits, routing, power, IR drop, DRC and LVS of each
+level. Four scripts of the project cover what it does not, and
+``make signoff`` runs them after it. Each prints its progress and ends with
+a line of PASS or FAIL, and each fails when a tool, file or report section
+it needs is missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - script
+     - what it checks
+   * - ``scripts/xcheck.sh``
+     - Icarus runs ``gourami_sbr`` in four-state logic from unknown
+       flip-flops. After a reset of the minimum length, no bit of
+       ``stub_o``, ``stub_frame_o``, ``readout_o``, ``readout_valid_o`` or
+       the link outputs may be unknown.
+   * - ``scripts/scan_shift.py``
+     - Verilator shifts a pattern through every chain of a level's final
+       netlist, all 24 at the top (8 of its own and 4 in each partition),
+       and fails on a chain whose length differs from the chain report or
+       that does not shift.
+   * - ``scripts/flat_timing.sh``
+     - OpenSTA reads the top's and the four partitions' final netlists with
+       their extracted parasitics (``read_spef -path`` for each copy), in
+       both modes at the slow and fast corners. It reports the flat setup
+       and hold slack, the worst endpoints and every partition port against
+       the partition's budget, counted from that partition's mean clock
+       arrival. It fails on negative slack, a port over its budget, or a
+       loaded net without parasitics.
+   * - ``scripts/check_layout.py``
+     - On the final databases and GDS: utilization over both levels (every
+       standard cell of each level and the eight SRAMs over the die's core),
+       channel widths, pin sides and strip order at both levels, the static
+       IR drop of each level from the sign-off reports (1.5% each, 3% in
+       all), and the TopMetal2 spacing of rule TM2.bR in the top's GDS.
+
 Regenerating
 ------------
 

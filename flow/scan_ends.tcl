@@ -90,7 +90,7 @@ proc move_scan_ends {limit_ns} {
     }
 
     set moved 0
-    for {set index 0} {[$block findBTerm "$scan(in_port)\[$index\]"] ne "NULL"} {incr index} {
+    for {set index 0} {$index < $scan(chains)} {incr index} {
         set chain [scan_chain "$scan(in_port)\[$index\]"]
         set count [llength $chain]
         if {$count < 6} { error "move_scan_ends: chain $index has $count flops" }
