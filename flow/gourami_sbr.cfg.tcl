@@ -35,9 +35,9 @@ set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(
 set floorplan(channel_sites) 42
 set floorplan(end_channel_sites) 52
 set floorplan(band_channel_rows) 5
-# Give the strip inputs two rows under the partitions for their port buffers, because sign-off wants a buffer at
-# every port and the partitions otherwise sit flush with the south core edge.
-set floorplan(strip_buffer_rows) 2
+# Give the strip inputs four rows under the partitions for their port buffers, because sign-off wants a buffer at
+# every port. Fewer rows leave the grid's TopMetal1 straps no room to reach the rails there (PDN-0179).
+set floorplan(strip_buffer_rows) 4
 # Give the band 56 rows, because the top's cells came to 0.48 mm2 against the 0.31 mm2 estimate, and 40 rows left
 # global routing with 12,648 overflows at the centre of the band.
 set floorplan(band_rows) 56

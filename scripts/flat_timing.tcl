@@ -195,7 +195,7 @@ foreach check $checks {
 
 # list the worst endpoints
 foreach check $checks {
-    foreach path [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1] {
+    foreach path [lrange [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
         say [format "  worst %s: %.3f ns at %s from %s" [dict get {max setup min hold} $check] \
             [get_property $path slack] [get_full_name [get_property $path endpoint]] \
             [get_full_name [get_property $path startpoint]]]
