@@ -572,7 +572,7 @@ partition at its boundary and every output comes straight from a register.
      - byte select sampled at edge t: 0 to 7 seed bytes, 8 to 15 corr bytes
    * - ``read_data_o[7:0]``
      - out
-     - the selected byte of the held row, driven from edge t+2
+     - the selected byte of the held row, driven from edge t+3
 
 The top wires the margins across each channel with no register:
 ``u_part<k+1>.margin_west_i`` takes bits 25:13 and 41:39 of

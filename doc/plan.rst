@@ -326,10 +326,11 @@ the period between the two sides.
        these budgets, and flat timing judges only the slack of the paths from
        the die's scan pins at the centre, up to 2.4 mm away
    * - every port in ``shift``
-     - 12 ns
-     - 12 ns
+     - 20 ns
+     - 20 ns
      - the top's ports get 10 ns outside the chip in shift, and the top's
-       wiring to a partition pin takes at most 2 ns
+       wiring takes up to 10 ns, because in test mode the reset and the scan
+       inputs run up to 2.4 mm from the centre of the north edge
 
 Minimum delays are 0 ns. Each port is driven by ``sg13g2_buf_4`` and loaded
 with 10 fF in the partition's own constraints. A margin that leaves one

@@ -26,21 +26,21 @@ set synth(macro_libs) [list $kit(sram_lib,slow)]
 
 # partitions
 set floorplan(partitions) 4
-set floorplan(partition_sites) 2420
-set floorplan(partition_rows) 230
+set floorplan(partition_sites) 2540
+set floorplan(partition_rows) 228
 set floorplan(partition_width_um) [um [expr {$floorplan(partition_sites) * $kit(site_um)}]]
 set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(row_um)}]]
 
 # channels and band
 set floorplan(channel_sites) 42
-set floorplan(end_channel_sites) 52
+set floorplan(end_channel_sites) 51
 set floorplan(band_channel_rows) 5
 # Give the strip inputs two rows under the partitions for their port buffers, because sign-off wants a buffer at
 # every port and the partitions otherwise sit flush with the south core edge.
 set floorplan(strip_buffer_rows) 2
-# Give the band 56 rows, because the top's cells came to 0.48 mm2 against the 0.31 mm2 estimate, and 40 rows left
-# global routing with 12,648 overflows at the centre of the band.
-set floorplan(band_rows) 56
+# The band has 54 rows of the frozen outline, because the top's cells came to 0.52 mm2 against the 0.31 mm2 estimate,
+# and 40 rows left global routing with 12,648 overflows at the centre of the band.
+set floorplan(band_rows) 54
 set floorplan(channel_um) [um [expr {$floorplan(channel_sites) * $kit(site_um)}]]
 set floorplan(end_channel_um) [um [expr {$floorplan(end_channel_sites) * $kit(site_um)}]]
 set floorplan(band_channel_um) [um [expr {$floorplan(band_channel_rows) * $kit(row_um)}]]

@@ -24,8 +24,9 @@ set synth(blackboxes) {}
 set synth(macro_libs) [list $kit(sram_lib,slow)]
 
 # floorplan outline
-set floorplan(sites) 2420
-set floorplan(rows) 230
+# The outline frozen at RTL freeze; the plan derives it from the measured areas.
+set floorplan(sites) 2540
+set floorplan(rows) 228
 set floorplan(die_um) [list [um [expr {$floorplan(sites) * $kit(site_um)}]] [um [expr {$floorplan(rows) * $kit(row_um)}]]]
 
 # Keep the rows a whole row and 8 sites inside the outline, so that no rail or via stack crosses the partition edge.

@@ -19,7 +19,7 @@ module hit_pipeline (
 
   logic         read_req_q;
   logic [8:0]   read_addr_q;
-  logic [3:0]   read_byte_q;
+  logic [15:0]  byte_select_q;
   logic         pending_q;
   logic [8:0]   pending_addr_q;
   logic         sram_enable_q;
@@ -33,7 +33,12 @@ module hit_pipeline (
   logic         corr_hold_clk;
   logic [63:0]  seed_hold_q;
   logic [63:0]  corr_hold_q;
+  logic [7:0]   seed_select_q;
+  logic [7:0]   corr_select_q;
   logic         corr_pick_q;
+  logic         corr_pick_d;
+  logic [7:0]   seed_byte;
+  logic [7:0]   corr_byte;
   logic [7:0]   seed_byte_q;
   logic [7:0]   corr_byte_q;
 
@@ -42,11 +47,11 @@ module hit_pipeline (
     if (!rst_ni) begin
       read_req_q <= 1'b0;
       read_addr_q <= '0;
-      read_byte_q <= '0;
+      byte_select_q <= '0;
     end else begin
       read_req_q <= read_req_i;
       read_addr_q <= read_addr_i;
-      read_byte_q <= read_byte_i;
+      byte_select_q <= 16'(1) << read_byte_i;
     end
   end
 
@@ -148,15 +153,38 @@ module hit_pipeline (
 
   // Select the byte in two stages, first inside each SRAM's held row and then
   // between the two, because the rows sit at opposite ends of the SRAM stack.
+  // Each half registers its own one-hot select beside its row, so that the
+  // halves share no decoding logic and no path crosses the stack twice.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
+      seed_select_q <= '0;
+      corr_select_q <= '0;
       corr_pick_q <= 1'b0;
+    end else begin
+      seed_select_q <= byte_select_q[7:0];
+      corr_select_q <= byte_select_q[15:8];
+      corr_pick_q <= |byte_select_q[15:8];
+    end
+  end
+
+  always_comb begin
+    seed_byte = '0;
+    corr_byte = '0;
+    for (int j = 0; j < 8; j++) begin
+      seed_byte = seed_byte | (seed_hold_q[8*j +: 8] & {8{seed_select_q[j]}});
+      corr_byte = corr_byte | (corr_hold_q[8*j +: 8] & {8{corr_select_q[j]}});
+    end
+  end
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      corr_pick_d <= 1'b0;
       seed_byte_q <= '0;
       corr_byte_q <= '0;
     end else begin
-      corr_pick_q <= read_byte_q[3];
-      seed_byte_q <= seed_hold_q[8*read_byte_q[2:0] +: 8];
-      corr_byte_q <= corr_hold_q[8*read_byte_q[2:0] +: 8];
+      corr_pick_d <= corr_pick_q;
+      seed_byte_q <= seed_byte;
+      corr_byte_q <= corr_byte;
     end
   end
 
@@ -164,7 +192,7 @@ module hit_pipeline (
     if (!rst_ni) begin
       read_data_o <= '0;
     end else begin
-      read_data_o <= corr_pick_q ? corr_byte_q : seed_byte_q;
+      read_data_o <= corr_pick_d ? corr_byte_q : seed_byte_q;
     end
   end
 

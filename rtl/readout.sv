@@ -114,7 +114,7 @@ module readout #(
   end
 
   // Take a trigger every 69 cycles at most. The request leaves at step 0,
-  // the select of byte n at step n and byte n itself at step n + 6.
+  // the select of byte n at step n - 1 and byte n itself at step n + 6.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       busy_q <= 1'b0;
@@ -154,7 +154,7 @@ module readout #(
     if (!rst_ni) begin
       read_byte_q <= '0;
     end else begin
-      read_byte_q <= 4'(step_q - 7'd3);
+      read_byte_q <= 4'(step_q - 7'd2);
     end
   end
 

@@ -9,12 +9,13 @@ import openroad
 # floorplan and scan targets
 SITE_UM = 0.48
 ROW_UM = 3.78
-PARTITION_SITES, PARTITION_ROWS = 2420, 230
-CHANNEL_UM, END_CHANNEL_UM, BAND_CHANNEL_UM = 20.16, 24.96, 18.90
+PARTITION_SITES, PARTITION_ROWS = 2540, 228
+CHANNEL_UM, END_CHANNEL_UM, BAND_CHANNEL_UM = 20.16, 24.48, 18.90
 MAX_CHANNEL_UM = 25.0
-BAND_ROWS = 40
-TOP_CORE_UM = (4756.80, 1039.50)
-TOP_DIE_UM = (4776.96, 1059.66)
+BAND_ROWS = 54
+STRIP_BUFFER_ROWS = 2
+TOP_CORE_UM = (4986.24, 1092.42)
+TOP_DIE_UM = (5006.40, 1112.58)
 PARTITION_COUNT = 4
 CHAINS = {"partition": 4, "top": 8}
 MAX_CHAIN = 500
@@ -126,7 +127,7 @@ if level == "top":
         check(on_grid(x, SITE_UM) and on_grid(y, ROW_UM), f"{inst.getName()} origin ({x:.2f}, {y:.2f}) on site and row grid")
         check(near(um(box.getDX()), PARTITION_SITES * SITE_UM) and near(um(box.getDY()), PARTITION_ROWS * ROW_UM),
               f"{inst.getName()} is {um(box.getDX()):.2f} x {um(box.getDY()):.2f} um")
-        check(y == 0, f"{inst.getName()} flush with the south core edge")
+        check(near(y, STRIP_BUFFER_ROWS * ROW_UM), f"{inst.getName()} {STRIP_BUFFER_ROWS} rows above the south core edge")
         check(inst.getOrient() == "R0", f"{inst.getName()} in {inst.getOrient()}")
     if len(parts) == PARTITION_COUNT:
         edges = [(um(p.getBBox().xMin() - core.xMin()), um(p.getBBox().xMax() - core.xMin())) for p in parts]

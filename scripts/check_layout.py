@@ -12,7 +12,7 @@ import odb
 # plan targets
 UTILIZATION_PCT = 52.0
 MAX_CHANNEL_UM = 25.0
-BAND_UM = 151.20
+BAND_UM = 204.12
 PARTITIONS = 4
 SRAMS = 8
 STRIPS_PER_PARTITION = 64
@@ -101,7 +101,7 @@ def check_channels():
     widths += [(f"{names[k]}-{names[k + 1]}", edges[k + 1][0] - edges[k][1]) for k in range(len(edges) - 1)]
     widths.append(("east end", core.xMax() - edges[-1][1]))
 
-    # The band has no outline of its own, so take it as the top 151.20 um of the core.
+    # The band has no outline of its own, so take it as the top 204.12 um of the core.
     band_bottom = core.yMax() - round(BAND_UM * unit)
     widths.append(("under the band", band_bottom - max(i.getBBox().yMax() for i in parts)))
     wide = [f"{where} {gap / unit:.2f} um" for where, gap in widths if not 0 <= gap / unit <= MAX_CHANNEL_UM]

@@ -21,8 +21,8 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 set checks [dict get {slow {max min} fast {min}} $corner]
 
 # partition port budgets: input and output delay outside the partition
-set budget(in) [dict get {func 4.5 shift 12.0} $mode]
-set budget(out) [dict get {func 4.0 shift 12.0} $mode]
+set budget(in) [dict get {func 4.5 shift 20.0} $mode]
+set budget(out) [dict get {func 4.0 shift 20.0} $mode]
 # In func the scan ports carry no data, so only their flat slack is judged there.
 set budget_free [dict get {func {scan_in_i scan_out_o} shift {}} $mode]
 
@@ -195,7 +195,7 @@ foreach check $checks {
 
 # list the worst endpoints
 foreach check $checks {
-    foreach path [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1] {
+    foreach path [lrange [find_timing_paths -path_delay $check -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
         say [format "  worst %s: %.3f ns at %s from %s" [dict get {max setup min hold} $check] \
             [get_property $path slack] [get_full_name [get_property $path endpoint]] \
             [get_full_name [get_property $path startpoint]]]

@@ -36,14 +36,15 @@ input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
 
 # Shift runs at 40 ns, and every top port has 10 ns outside the chip, so the
-# partition's ports get those 10 ns and 2 ns for the top's wiring.
+# partition's ports get those 10 ns and up to 10 ns for the top's wiring, which
+# carries the reset and the scan inputs up to 2.4 mm in test mode.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 driver = "sg13g2_buf_4"
 load_ff = 10
-input_ns = [0.0, 12.0]
-output_ns = [0.0, 12.0]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
 
 # structure
 [[allow]]
