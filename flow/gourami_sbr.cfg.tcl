@@ -27,7 +27,7 @@ set synth(macro_libs) [list $kit(sram_lib,slow)]
 # partitions
 set floorplan(partitions) 4
 set floorplan(partition_sites) 2540
-set floorplan(partition_rows) 228
+set floorplan(partition_rows) 226
 set floorplan(partition_width_um) [um [expr {$floorplan(partition_sites) * $kit(site_um)}]]
 set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(row_um)}]]
 
@@ -35,9 +35,9 @@ set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(
 set floorplan(channel_sites) 42
 set floorplan(end_channel_sites) 51
 set floorplan(band_channel_rows) 5
-# Give the strip inputs two rows under the partitions for their port buffers, because sign-off wants a buffer at
-# every port and the partitions otherwise sit flush with the south core edge.
-set floorplan(strip_buffer_rows) 2
+# Give the strip inputs four rows under the partitions for their port buffers, because sign-off wants a buffer at
+# every port. Fewer rows leave the grid's TopMetal1 straps no room to reach the rails there (PDN-0179).
+set floorplan(strip_buffer_rows) 4
 # The band has 54 rows of the frozen outline, because the top's cells came to 0.52 mm2 against the 0.31 mm2 estimate,
 # and 40 rows left global routing with 12,648 overflows at the centre of the band.
 set floorplan(band_rows) 54

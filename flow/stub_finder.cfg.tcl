@@ -26,7 +26,7 @@ set synth(macro_libs) [list $kit(sram_lib,slow)]
 # floorplan outline
 # The outline frozen at RTL freeze; the plan derives it from the measured areas.
 set floorplan(sites) 2540
-set floorplan(rows) 228
+set floorplan(rows) 226
 set floorplan(die_um) [list [um [expr {$floorplan(sites) * $kit(site_um)}]] [um [expr {$floorplan(rows) * $kit(row_um)}]]]
 
 # Keep the rows a whole row and 8 sites inside the outline, so that no rail or via stack crosses the partition edge.
