@@ -221,12 +221,39 @@ on ``scan_in_i[23:0]`` and ``scan_out_o[23:0]``.
 Floorplan
 ---------
 
-The first floorplan is sized from the estimates: 0.265 mm2 of cells per
-partition, 0.150 mm2 per SRAM (784.48 by 191.34 um) and 0.31 mm2 of cells in
-the top, 2.57 mm2 in all. At 52% utilization, counted as every level's
-standard-cell area plus the SRAMs over the die's core area, the core is about
-4.94 mm2. Every region is a whole number of sites (0.48 um) and rows
-(3.78 um), so all four partitions sit on the same tracks.
+The first floorplan was sized from the estimates (0.265 mm2 of cells per
+partition, 0.31 mm2 in the top, 2.57 mm2 in all), which put the die at
+4,776.96 by 1,059.66 um. The top's cells came to 0.52 mm2 after repair, so
+the first routed builds needed a taller band. At RTL freeze the outline was
+fixed from the measured areas below, and it is now a goal of the top's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - area
+     - measured
+     - run
+   * - standard cells of one partition
+     - 0.2789 mm2 (278,908 um2)
+     - ``route-4``
+   * - standard cells of the top
+     - 0.5196 mm2 (519,572 um2)
+     - ``top-route-2``
+   * - one SRAM (784.48 by 191.34 um)
+     - 0.1501 mm2
+     - the kit's LEF
+   * - all: 4 partitions, 8 SRAMs and the top
+     - 2.8360 mm2
+     -
+
+At 52% utilization, counted as every level's standard-cell area plus the
+SRAMs over the die's core area, the core must hold 5.454 mm2. With 10.08 um
+between core and die for the pins and a 4.5 to 1 die, the core is 1,092.4 um
+tall, which rounds to 289 rows (1,092.42 um), and 4,986.45 um wide, which
+rounds to 10,388 sites (4,986.24 um). Every region is a whole number of sites
+(0.48 um) and rows (3.78 um), so all four partitions sit on the same tracks.
 
 .. list-table::
    :header-rows: 1
@@ -236,35 +263,40 @@ standard-cell area plus the SRAMs over the die's core area, the core is about
      - size (um)
      - contents
    * - partitions ``u_part0`` to ``u_part3``
-     - 1,161.60 by 869.40 each (2,420 sites, 230 rows), on a 1,181.76 stride,
-       flush with the south core edge
+     - 1,219.20 by 854.28 each (2,540 sites, 226 rows), on a 1,239.36 stride,
+       15.12 above the south core edge
      - stub finding and two SRAMs each
+   * - strip buffer rows
+     - full width, 15.12 tall (4 rows), under the partitions
+     - one port buffer for each of the 512 strip inputs
    * - channels
-     - 20.16 between partitions, 24.96 at each chip end, 18.90 under the band
+     - 20.16 between partitions, 24.48 at each chip end, 18.90 under the band
      - routing and buffers only
    * - north band
-     - full width, 151.20 tall (40 rows)
+     - full width, 204.12 tall (54 rows)
      - ``link_rx``, ``link_tx`` and ``edge_window`` at each end; control,
        merge, sort, readout and reset at the centre; band registers at each
        partition's north edge
    * - core
-     - 4,756.80 by 1,039.50 (4.945 mm2)
-     - 52.0% at the estimates
+     - 4,986.24 by 1,092.42 (5.447 mm2)
+     - 52.1% at the measured areas
    * - die
-     - 4,776.96 by 1,059.66 (4.5 to 1)
+     - 5,006.40 by 1,112.58 (4.50 to 1)
      - 10.08 um from core to die edge for the pins
 
-The widths add up as 4 x 1,161.60 + 3 x 20.16 + 2 x 24.96 = 4,756.80 um, and
-the heights as 869.40 + 18.90 + 151.20 = 1,039.50 um (275 rows).
+The widths add up as 4 x 1,219.20 + 3 x 20.16 + 2 x 24.48 = 4,986.24 um, and
+the heights as 15.12 + 854.28 + 18.90 + 204.12 = 1,092.42 um (289 rows). The
+strip buffer rows need four rows, because with fewer the grid's TopMetal1
+straps find no room to reach their rails.
 
 Inside a partition the strip datapath fills a band along the south edge in
-strip order, under the 128 strip pins (9.1 um apart). ``u_sram_corr`` sits
+strip order, under the 128 strip pins (9.5 um apart). ``u_sram_corr`` sits
 above it in R0 with its pins facing south into the datapath, and
 ``u_sram_seed`` sits at the north edge mirrored, with its pins facing north
-into the partition's north band. A column of about 350 um beside the SRAMs
-holds the configuration, mask and read registers and carries the seed hits
-north to their SRAM. The SRAMs' Metal4 supply pins run north-south, so the
-partition's Metal5 straps cross them.
+into the partition's north band of 20 rows. A column of about 420 um beside
+the SRAMs holds the configuration, mask and read registers and carries the
+seed hits north to their SRAM. The SRAMs' Metal4 supply pins run north-south,
+so the partition's Metal5 straps cross them.
 
 Pins. Strip hits are on the south edge under each partition in strip order,
 the west link on the west edge, the east link on the east edge, and the stub,
@@ -273,16 +305,13 @@ centre. The partition has its strips on the south edge, its margins on the
 west and east edges facing the next partition across the channel, and
 everything else on its north edge.
 
-The outline is fixed at RTL freeze from the measured areas. Until then it is
-the estimate above, and the die area is not yet a goal.
+RTL freeze
+~~~~~~~~~~
 
-The first routed build departs from the table in two places. The top's cells
-came to 0.48 mm2 after repair against the 0.31 mm2 estimate, and the 40-row
-band overflowed at its centre in global routing, so the flow gives the band
-56 rows (211.68 um) and the die grows to 4,776.96 by 1,120.14 um (4.26 to 1).
-The partition's own north band, between the seed SRAM and its north pins, has
-20 rows. RTL freeze must settle the outline from these areas, and the table,
-the floorplan check and the die-area goal will then move together.
+The RTL is frozen with the two-stage read byte select that run ``route-4``
+called for, and the outline above is frozen with it. After the freeze an RTL
+change needs a reason from a report, a review or a failing test, and its
+commit names that reason.
 
 Partition port budgets
 ----------------------

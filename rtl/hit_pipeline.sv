@@ -19,7 +19,7 @@ module hit_pipeline (
 
   logic         read_req_q;
   logic [8:0]   read_addr_q;
-  logic [15:0]  byte_select_q;
+  logic [3:0]   read_byte_q;
   logic         pending_q;
   logic [8:0]   pending_addr_q;
   logic         sram_enable_q;
@@ -47,11 +47,11 @@ module hit_pipeline (
     if (!rst_ni) begin
       read_req_q <= 1'b0;
       read_addr_q <= '0;
-      byte_select_q <= '0;
+      read_byte_q <= '0;
     end else begin
       read_req_q <= read_req_i;
       read_addr_q <= read_addr_i;
-      byte_select_q <= 16'(1) << read_byte_i;
+      read_byte_q <= read_byte_i;
     end
   end
 
@@ -153,17 +153,17 @@ module hit_pipeline (
 
   // Select the byte in two stages, first inside each SRAM's held row and then
   // between the two, because the rows sit at opposite ends of the SRAM stack.
-  // Each half registers its own one-hot select beside its row, so that the
-  // halves share no decoding logic and no path crosses the stack twice.
+  // Each half registers its own one-hot select beside its row, so that no
+  // path that selects a byte crosses the stack twice.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       seed_select_q <= '0;
       corr_select_q <= '0;
       corr_pick_q <= 1'b0;
     end else begin
-      seed_select_q <= byte_select_q[7:0];
-      corr_select_q <= byte_select_q[15:8];
-      corr_pick_q <= |byte_select_q[15:8];
+      seed_select_q <= read_byte_q[3] ? 8'd0 : 8'(1) << read_byte_q[2:0];
+      corr_select_q <= read_byte_q[3] ? 8'(1) << read_byte_q[2:0] : 8'd0;
+      corr_pick_q <= read_byte_q[3];
     end
   end
 

@@ -17,6 +17,15 @@ sdc = ["constraints/gourami_sbr.func.sdc"]
 name = "shift"
 sdc = ["constraints/gourami_sbr.shift.sdc"]
 
+# outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+max = 5006.40
+
+[[goal]]
+figure = "die_height_um"
+max = 1112.58
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
