@@ -70,7 +70,7 @@ build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp build/$(1)/3_scan.odb
 
 # place
 build/$(1)/5_global_place.stamp: build/$(1)/4_pdn.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "place scan" build/$(1)/4_pdn.stamp flow/global_place.tcl flow/stitch.py \
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "place scan" build/$(1)/4_pdn.stamp flow/global_place.tcl flow/port_registers.tcl flow/stitch.py \
 	    flow/checks.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
 build/$(1)/5_global_place.odb: build/$(1)/5_global_place.stamp build/$(1)/4_pdn.odb
 	$$(call run,$(1),5_global_place,$(OPENROAD) flow/global_place.tcl)

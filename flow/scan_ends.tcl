@@ -52,14 +52,17 @@ proc timer_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
-proc distance {first second} {
-    lassign [$first getLocation] x1 y1
-    lassign [$second getLocation] x2 y2
+proc distance {inst bterm} {
+    lassign [$inst getLocation] x1 y1
+    set box [$bterm getBBox]
+    set x2 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y2 [expr {([$box yMin] + [$box yMax]) / 2}]
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Move a chain end whose clock arrives further than the limit from the mean, at any corner, to the nearest flop of
-# the same chain that lies within a quarter of it. A synchroniser's first stage never becomes the last flop.
+# Move a chain end whose clock arrives further than the limit from the mean, at any corner, to the flop of the same
+# chain nearest the end's scan port that lies within a quarter of it. A synchroniser's first stage never becomes the
+# last flop.
 proc move_scan_ends {limit_ns} {
     global scan
     lassign [clock_mid_arrivals] mid means
@@ -94,7 +97,8 @@ proc move_scan_ends {limit_ns} {
         set chain [scan_chain "$scan(in_port)\[$index\]"]
         set count [llength $chain]
         if {$count < 6} { error "move_scan_ends: chain $index has $count flops" }
-        foreach position [list 0 [expr {$count - 1}]] {
+        foreach position [list 0 [expr {$count - 1}]] port [list $scan(in_port) $scan(out_port)] {
+            set pin [$block findBTerm "$port\[$index\]"]
             set end [lindex $chain $position]
             set name [timer_name $end]
             if {![dict exists $off_by $name] || [dict get $off_by $name] <= $limit_ns} continue
@@ -105,7 +109,7 @@ proc move_scan_ends {limit_ns} {
                 set candidate [timer_name $flop]
                 if {![dict exists $off_by $candidate] || [dict get $off_by $candidate] > $limit_ns / 4} continue
                 if {$position > 0 && $candidate in $first_stages} continue
-                set gap [distance $end $flop]
+                set gap [distance $flop $pin]
                 if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $other] }
             }
             if {![llength $best]} { error "move_scan_ends: no flop of chain $index lies near the mean clock arrival" }

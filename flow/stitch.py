@@ -76,24 +76,36 @@ def order(stripe):
     return route
 
 
+# Take each chain's first and last flop from the flops nearest its scan ports, so that the ports' paths stay short,
+# and keep gated flops and synchroniser stages off those ends.
+def pin_centre(name):
+    box = block.findBTerm(name).getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def nearest(point, pool, banned):
+    choices = [inst for inst in pool if inst.getName() not in banned]
+    if not choices:
+        sys.exit("stitch: no flop can end a chain")
+    return min(choices, key=lambda inst: abs(centre(inst)[0] - point[0]) + abs(centre(inst)[1] - point[1]))
+
+
+ends = {}
+taken = set()
+for chain in range(chains):
+    head = nearest(pin_centre(f"{in_port}[{chain}]"), flops, gated | taken)
+    taken.add(head.getName())
+    tail = nearest(pin_centre(f"{out_port}[{chain}]"), flops, gated | first_stages | taken)
+    taken.add(tail.getName())
+    ends[chain] = (head, tail)
+
 # cut stripes of equal count
-flops.sort(key=lambda inst: centre(inst)[0])
+body = sorted((inst for inst in flops if inst.getName() not in taken), key=lambda inst: (centre(inst), inst.getName()))
 enable = port_net(enable_port)
 report = open(f"{out}/scan_chains.rpt", "w")
 for chain in range(chains):
-    route = order(flops[chain * len(flops) // chains:(chain + 1) * len(flops) // chains])
-
-    # Keep the synchroniser stages and gated flops off the chain's end, and gated flops off its start.
-    if route[-1].getName() in first_stages | gated:
-        for index in range(len(route) - 2, -1, -1):
-            if route[index].getName() not in first_stages | gated:
-                route.append(route.pop(index))
-                break
-    if route[0].getName() in gated:
-        for index in range(1, len(route) - 1):
-            if route[index].getName() not in gated:
-                route.insert(0, route.pop(index))
-                break
+    head, tail = ends[chain]
+    route = [head] + order(body[chain * len(body) // chains:(chain + 1) * len(body) // chains]) + [tail]
 
     previous = port_net(f"{in_port}[{chain}]")
     for inst in route:

@@ -117,6 +117,7 @@ set scan(out_buffer) {sg13g2_buf_2 A X}
 # placement
 set place(density) 0.62
 set place(padding_sites) 1
+set place(port_register_inset_um) 2.0
 set place(min_layer) Metal2
 set place(max_layer) Metal5
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
