@@ -48,7 +48,7 @@ estimate_wires
 
 # Move chain ends off registers whose clock comes far from the mean, because the scan ports' registers count as
 # port registers. Stitching by place cannot see the tree.
-move_scan_ends [expr {$cts(arrival_limit_ns) / 2}]
+move_scan_ends [expr {$cts(arrival_limit_ns) / 2}] $cts(scan_end_reach_um)
 estimate_wires
 
 # repair limits, lead new long nets round the stack

@@ -131,6 +131,8 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
+# Move a scan chain end only to a flop within this distance of its scan port.
+set cts(scan_end_reach_um) 300
 set cts(port_buffer) {}
 set cts(detour_buffer) {}
 # Bring each partition's flops within 0.05 ns of the top's registers at the slow corner, by buffers at its clock pin.

@@ -61,9 +61,10 @@ proc distance {inst bterm} {
 }
 
 # Move a chain end whose clock arrives further than the limit from the mean, at any corner, to the flop of the same
-# chain nearest the end's scan port that lies within a quarter of it. A synchroniser's first stage never becomes the
-# last flop.
-proc move_scan_ends {limit_ns} {
+# chain nearest the end's scan port that lies within a quarter of it and within reach of the port. An end with no such
+# flop stays where it is while it lies within twice the limit. A synchroniser's first stage never becomes the last
+# flop.
+proc move_scan_ends {limit_ns reach_um} {
     global scan
     lassign [clock_mid_arrivals] mid means
     set off_by {}
@@ -110,9 +111,15 @@ proc move_scan_ends {limit_ns} {
                 if {![dict exists $off_by $candidate] || [dict get $off_by $candidate] > $limit_ns / 4} continue
                 if {$position > 0 && $candidate in $first_stages} continue
                 set gap [distance $flop $pin]
+                if {$gap > [ord::microns_to_dbu $reach_um]} continue
                 if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $other] }
             }
-            if {![llength $best]} { error "move_scan_ends: no flop of chain $index lies near the mean clock arrival" }
+            if {![llength $best] && [dict get $off_by $name] <= 2 * $limit_ns} {
+                puts [format "scan ends: chain %d, %s (%.3f ns off) kept, no flop within reach" $index $name \
+                    [dict get $off_by $name]]
+                continue
+            }
+            if {![llength $best]} { error "move_scan_ends: no flop of chain $index near its port lies near the mean clock arrival" }
             set other [lindex $best 1]
             set flop [lindex $chain $other]
             puts [format "scan ends: chain %d, %s (%.3f ns off) swapped with %s (%.3f ns off)" $index $name \
