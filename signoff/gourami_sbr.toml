@@ -26,6 +26,12 @@ max = 5006.40
 figure = "die_height_um"
 max = 1112.58
 
+# The kit's extra DRC rules ran for over 75 minutes a deck on the top in run
+# top-signoff-1. Leave them out at this level, as signoff's release does for
+# any design over 10,000 cells; the partition runs them on its own GDS.
+[decks]
+extra_rules = false
+
 # macros
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
