@@ -73,30 +73,31 @@ reason = "the chains are stitched after placement; the RTL declares the scan por
 # supplies
 # The chip's supply ring meets each TopMetal2 strap at the west and east ends of the core, and no other feed
 # reaches the block, so every strap is fed at both of its ends only.
+# written by scripts/supply_feeds.py from the top's grid
 [power]
 sources.VDD = [
-    ["TopMetal2", 12.0, 47.88], ["TopMetal2", 4764.9, 47.88], ["TopMetal2", 12.0, 98.28], ["TopMetal2", 4764.9, 98.28],
-    ["TopMetal2", 12.0, 148.68], ["TopMetal2", 4764.9, 148.68], ["TopMetal2", 12.0, 199.08], ["TopMetal2", 4764.9, 199.08],
-    ["TopMetal2", 12.0, 249.48], ["TopMetal2", 4764.9, 249.48], ["TopMetal2", 12.0, 299.88], ["TopMetal2", 4764.9, 299.88],
-    ["TopMetal2", 12.0, 350.28], ["TopMetal2", 4764.9, 350.28], ["TopMetal2", 12.0, 400.68], ["TopMetal2", 4764.9, 400.68],
-    ["TopMetal2", 12.0, 451.08], ["TopMetal2", 4764.9, 451.08], ["TopMetal2", 12.0, 501.48], ["TopMetal2", 4764.9, 501.48],
-    ["TopMetal2", 12.0, 551.88], ["TopMetal2", 4764.9, 551.88], ["TopMetal2", 12.0, 602.28], ["TopMetal2", 4764.9, 602.28],
-    ["TopMetal2", 12.0, 652.68], ["TopMetal2", 4764.9, 652.68], ["TopMetal2", 12.0, 703.08], ["TopMetal2", 4764.9, 703.08],
-    ["TopMetal2", 12.0, 753.48], ["TopMetal2", 4764.9, 753.48], ["TopMetal2", 12.0, 803.88], ["TopMetal2", 4764.9, 803.88],
-    ["TopMetal2", 12.0, 854.28], ["TopMetal2", 4764.9, 854.28], ["TopMetal2", 12.0, 904.68], ["TopMetal2", 4764.9, 904.68],
-    ["TopMetal2", 12.0, 955.08], ["TopMetal2", 4764.9, 955.08], ["TopMetal2", 12.0, 1005.48], ["TopMetal2", 4764.9, 1005.48],
-    ["TopMetal2", 12.0, 1055.88], ["TopMetal2", 4764.9, 1055.88], ["TopMetal2", 12.0, 1106.28], ["TopMetal2", 4764.9, 1106.28],
+    ["TopMetal2", 12.08, 14.0], ["TopMetal2", 4986.18, 14.0], ["TopMetal2", 12.08, 47.88], ["TopMetal2", 4994.32, 47.88],
+    ["TopMetal2", 12.08, 98.28], ["TopMetal2", 4994.32, 98.28], ["TopMetal2", 12.08, 148.68], ["TopMetal2", 4994.32, 148.68],
+    ["TopMetal2", 12.08, 199.08], ["TopMetal2", 4994.32, 199.08], ["TopMetal2", 12.08, 249.48], ["TopMetal2", 4994.32, 249.48],
+    ["TopMetal2", 12.08, 299.88], ["TopMetal2", 4994.32, 299.88], ["TopMetal2", 12.08, 350.28], ["TopMetal2", 4994.32, 350.28],
+    ["TopMetal2", 12.08, 400.68], ["TopMetal2", 4994.32, 400.68], ["TopMetal2", 12.08, 451.08], ["TopMetal2", 4994.32, 451.08],
+    ["TopMetal2", 12.08, 501.48], ["TopMetal2", 4994.32, 501.48], ["TopMetal2", 12.08, 551.88], ["TopMetal2", 4994.32, 551.88],
+    ["TopMetal2", 12.08, 602.28], ["TopMetal2", 4994.32, 602.28], ["TopMetal2", 12.08, 652.68], ["TopMetal2", 4994.32, 652.68],
+    ["TopMetal2", 12.08, 703.08], ["TopMetal2", 4994.32, 703.08], ["TopMetal2", 12.08, 753.48], ["TopMetal2", 4994.32, 753.48],
+    ["TopMetal2", 12.08, 803.88], ["TopMetal2", 4994.32, 803.88], ["TopMetal2", 12.08, 854.28], ["TopMetal2", 4994.32, 854.28],
+    ["TopMetal2", 12.08, 904.68], ["TopMetal2", 4994.32, 904.68], ["TopMetal2", 12.08, 955.08], ["TopMetal2", 4994.32, 955.08],
+    ["TopMetal2", 12.08, 1005.48], ["TopMetal2", 4994.32, 1005.48], ["TopMetal2", 12.08, 1055.88], ["TopMetal2", 4994.32, 1055.88],
 ]
 sources.VSS = [
-    ["TopMetal2", 12.0, 22.68], ["TopMetal2", 4764.9, 22.68], ["TopMetal2", 12.0, 73.08], ["TopMetal2", 4764.9, 73.08],
-    ["TopMetal2", 12.0, 123.48], ["TopMetal2", 4764.9, 123.48], ["TopMetal2", 12.0, 173.88], ["TopMetal2", 4764.9, 173.88],
-    ["TopMetal2", 12.0, 224.28], ["TopMetal2", 4764.9, 224.28], ["TopMetal2", 12.0, 274.68], ["TopMetal2", 4764.9, 274.68],
-    ["TopMetal2", 12.0, 325.08], ["TopMetal2", 4764.9, 325.08], ["TopMetal2", 12.0, 375.48], ["TopMetal2", 4764.9, 375.48],
-    ["TopMetal2", 12.0, 425.88], ["TopMetal2", 4764.9, 425.88], ["TopMetal2", 12.0, 476.28], ["TopMetal2", 4764.9, 476.28],
-    ["TopMetal2", 12.0, 526.68], ["TopMetal2", 4764.9, 526.68], ["TopMetal2", 12.0, 577.08], ["TopMetal2", 4764.9, 577.08],
-    ["TopMetal2", 12.0, 627.48], ["TopMetal2", 4764.9, 627.48], ["TopMetal2", 12.0, 677.88], ["TopMetal2", 4764.9, 677.88],
-    ["TopMetal2", 12.0, 728.28], ["TopMetal2", 4764.9, 728.28], ["TopMetal2", 12.0, 778.68], ["TopMetal2", 4764.9, 778.68],
-    ["TopMetal2", 12.0, 829.08], ["TopMetal2", 4764.9, 829.08], ["TopMetal2", 12.0, 879.48], ["TopMetal2", 4764.9, 879.48],
-    ["TopMetal2", 12.0, 929.88], ["TopMetal2", 4764.9, 929.88], ["TopMetal2", 12.0, 980.28], ["TopMetal2", 4764.9, 980.28],
-    ["TopMetal2", 12.0, 1030.68], ["TopMetal2", 4764.9, 1030.68], ["TopMetal2", 12.0, 1081.08], ["TopMetal2", 4764.9, 1081.08],
+    ["TopMetal2", 12.08, 22.68], ["TopMetal2", 4994.32, 22.68], ["TopMetal2", 12.08, 73.08], ["TopMetal2", 4994.32, 73.08],
+    ["TopMetal2", 12.08, 123.48], ["TopMetal2", 4994.32, 123.48], ["TopMetal2", 12.08, 173.88], ["TopMetal2", 4994.32, 173.88],
+    ["TopMetal2", 12.08, 224.28], ["TopMetal2", 4994.32, 224.28], ["TopMetal2", 12.08, 274.68], ["TopMetal2", 4994.32, 274.68],
+    ["TopMetal2", 12.08, 325.08], ["TopMetal2", 4994.32, 325.08], ["TopMetal2", 12.08, 375.48], ["TopMetal2", 4994.32, 375.48],
+    ["TopMetal2", 12.08, 425.88], ["TopMetal2", 4994.32, 425.88], ["TopMetal2", 12.08, 476.28], ["TopMetal2", 4994.32, 476.28],
+    ["TopMetal2", 12.08, 526.68], ["TopMetal2", 4994.32, 526.68], ["TopMetal2", 12.08, 577.08], ["TopMetal2", 4994.32, 577.08],
+    ["TopMetal2", 12.08, 627.48], ["TopMetal2", 4994.32, 627.48], ["TopMetal2", 12.08, 677.88], ["TopMetal2", 4994.32, 677.88],
+    ["TopMetal2", 12.08, 728.28], ["TopMetal2", 4994.32, 728.28], ["TopMetal2", 12.08, 778.68], ["TopMetal2", 4994.32, 778.68],
+    ["TopMetal2", 12.08, 829.08], ["TopMetal2", 4994.32, 829.08], ["TopMetal2", 12.08, 879.48], ["TopMetal2", 4994.32, 879.48],
+    ["TopMetal2", 12.08, 929.88], ["TopMetal2", 4994.32, 929.88], ["TopMetal2", 12.08, 980.28], ["TopMetal2", 4994.32, 980.28],
+    ["TopMetal2", 12.08, 1030.68], ["TopMetal2", 4994.32, 1030.68], ["TopMetal2", 12.08, 1081.08], ["TopMetal2", 4994.32, 1081.08],
 ]
