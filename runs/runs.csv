@@ -8,3 +8,8 @@ signoff-1,2026-12-25,stub_finder,sign-off,-0.494,-0.922,-0.066,,0,250370,734b04f
 top-route-1,2026-12-25,gourami_sbr,global_route,-6.588,,0.000,11151,,480000,21ecd06
 route-3,2026-12-25,stub_finder,final,-0.373,-1.840,0.100,633,0,284424,2ff983b
 top-route-2,2026-12-25,gourami_sbr,final,-0.001,-0.000,0.060,0,0,519572,7afdc9d
+route-4,2026-12-25,stub_finder,final,-0.113,-0.230,0.096,0,0,278908,795465f
+signoff-2,2026-12-25,stub_finder,sign-off,-0.131,-0.282,0.099,,0,278908,795465f
+flat-1,2026-12-25,both,flat timing,-0.440,-16.016,-0.131,,,,2ff983b+7afdc9d
+top-route-3,2026-12-25,gourami_sbr,detail_route (stopped),-1.299,,0.032,,,,1908f74
+route-5,2026-12-25,stub_finder,final,0.125,0.000,0.060,0,0,278260,56cccc9
