@@ -334,8 +334,8 @@ the period between the two sides.
      - 4.5 ns
      - none
      - they come from the die's south pins with the chip's 3.75 ns budget
-       through one port buffer in the two rows under the partition, 18 um
-       away; 3.57 ns is left inside for 50 um
+       through one port buffer in the four rows under the partition, about
+       25 um away; 3.57 ns is left inside for 50 um
    * - band ports (crossing timing, edge skips, configuration, read request,
        read byte, reset; stubs, count, read data)
      - 4.5 ns
@@ -376,7 +376,9 @@ to TopMetal1, and TopMetal2 carries power only, crossing the partitions'
 TopMetal1 straps. TopMetal2 lines wider than 5 um keep 5 um from any TopMetal2
 line that runs beside them for over 50 um (rule TM2.bR), in straps and rings
 too. The static IR-drop limit of 3% per rail is shared out as 1.5% in the
-partition and 1.5% in the top.
+partition and 1.5% in the top. The chip's supply ring meets every TopMetal2
+strap of the top at the west and east ends of its core, so the top's
+sign-off feeds each strap at both ends and nowhere else.
 
 Known risks
 -----------

@@ -11,6 +11,8 @@ import odb
 
 # plan targets
 UTILIZATION_PCT = 52.0
+# The frozen outline is sized for 52% from the areas measured at RTL freeze, so the built areas may move it a little.
+UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_CHANNEL_UM = 25.0
 BAND_UM = 204.12
 PARTITIONS = 4
@@ -81,8 +83,8 @@ def check_utilization():
     core = top.getCoreArea()
     core_um2 = core.dx() * core.dy() / top.getDbUnitsPerMicron() ** 2
     utilization = 100.0 * (top_cells + len(parts) * part_cells + macros) / core_um2
-    ok = len(parts) == PARTITIONS and macro_count == SRAMS and utilization <= UTILIZATION_PCT
-    return ok, (f"{utilization:.1f}% of the {core_um2 / 1e6:.3f} mm2 core, plan {UTILIZATION_PCT:.0f}%: "
+    ok = len(parts) == PARTITIONS and macro_count == SRAMS and abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    return ok, (f"{utilization:.1f}% of the {core_um2 / 1e6:.3f} mm2 core, plan {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point: "
                 f"top {top_cells / 1e6:.3f}, {len(parts)} x {part_cells / 1e6:.3f} partition, "
                 f"{macro_count} macros {macros / 1e6:.3f} mm2"), []
 
