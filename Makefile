@@ -17,7 +17,7 @@ STAMP := tclsh flow/stamp.tcl
 help:
 	@echo "targets per level (stub_finder, gourami_sbr):"
 	@echo "  LEVEL-synth (netlist) LEVEL-floorplan LEVEL-scan LEVEL-pdn LEVEL-global_place LEVEL-detail_place"
-	@echo "  LEVEL-cts LEVEL-global_route LEVEL-route LEVEL-final LEVEL-gds LEVEL-views LEVEL-picture LEVEL-check"
+	@echo "  LEVEL-cts LEVEL-global_route LEVEL-route LEVEL-eco LEVEL-final LEVEL-gds LEVEL-views LEVEL-picture LEVEL-check"
 	@echo "  LEVEL-clean"
 	@echo "  views: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/views"
 	@echo "  the top reads the routed partition's views, so gourami_sbr-floorplan and later build stub_finder first"
@@ -101,14 +101,21 @@ build/$(1)/8_global_route.odb: build/$(1)/8_global_route.stamp build/$(1)/7_cts.
 
 build/$(1)/9_detail_route.stamp: build/$(1)/8_global_route.stamp FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit route repair" build/$(1)/8_global_route.stamp flow/detail_route.tcl \
-	    flow/extract.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
+	    flow/route_repair.tcl flow/extract.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
 build/$(1)/9_detail_route.odb: build/$(1)/9_detail_route.stamp build/$(1)/8_global_route.odb
 	$$(call run,$(1),9_detail_route,$(ROUTER) flow/detail_route.tcl)
 
+# repair the last violations on the routed database
+build/$(1)/9_eco.stamp: build/$(1)/9_detail_route.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit route repair eco" build/$(1)/9_detail_route.stamp flow/eco.tcl \
+	    flow/route_repair.tcl flow/extract.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
+build/$(1)/9_eco.odb: build/$(1)/9_eco.stamp build/$(1)/9_detail_route.odb
+	$$(call run,$(1),9_eco,$(ROUTER) flow/eco.tcl)
+
 # fill, database, DEF, netlist
-build/$(1)/final.stamp: build/$(1)/9_detail_route.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/9_detail_route.stamp flow/finish.tcl $$($(1)_or)
-build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.stamp build/$(1)/9_detail_route.odb
+build/$(1)/final.stamp: build/$(1)/9_eco.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/9_eco.stamp flow/finish.tcl $$($(1)_or)
+build/$(1)/final.odb build/$(1)/final.def build/$(1)/final.v &: build/$(1)/final.stamp build/$(1)/9_eco.odb
 	$$(call run,$(1),10_finish,$(OPENROAD) flow/finish.tcl)
 
 build/$(1)/final.gds: build/$(1)/final.def flow/gds.tcl flow/stream.py $$(gds_$(1))
@@ -128,7 +135,7 @@ $$($(1)_views) &: build/$(1)/views.stamp build/$(1)/final.odb
 	$$(call run,$(1),12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global_place $(1)-detail_place $(1)-check $(1)-clean
-.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-picture
+.PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -138,6 +145,7 @@ $(1)-detail_place: build/$(1)/6_detail_place.odb
 $(1)-cts: build/$(1)/7_cts.odb
 $(1)-global_route: build/$(1)/8_global_route.odb
 $(1)-route: build/$(1)/9_detail_route.odb
+$(1)-eco: build/$(1)/9_eco.odb
 $(1)-final: build/$(1)/final.odb
 $(1)-gds: build/$(1)/final.gds
 $(1)-picture: build/$(1)/final.png

@@ -1,86 +1,18 @@
 # Detailed route
 source flow/openroad.tcl
+source flow/route_repair.tcl
 load 8_global_route
 set_routing_layers -signal $route(min_layer)-$route(max_layer)
 if {![grt::have_routes]} { error "8_global_route.odb holds no global routes" }
-
-# Route, then repair antennas and route again while any are left.
-proc route {} {
-    global out route
-    file delete -force $out/9_route_drc.rpt
-    detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-    set rounds 0
-    while {[check_antennas] && $rounds < $route(antenna_iterations)} {
-        repair_antennas [lindex $route(diode) 0]
-        detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
-        incr rounds
-    }
-    puts "detail route: $rounds antenna rounds"
-}
 route
 
-# Note each cell's master and place, to find the nets that an edit touches.
-proc cell_places {} {
-    set places {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $places
-}
-
-# Repair timing on the extracted wires, then route the nets whose cells changed or moved. Extract in a session of
-# its own, because extract_parasitics rewrites the router's wires.
+# repair on extracted wires
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $kit(dont_use)
 source $kit(rc)
-for {set round 1} {1} {incr round} {
-    save 9_detail_route.unrepaired
-    exec env FLOW_STAGE=9_detail_route.unrepaired openroad -no_splash -exit -threads $::env(FLOW_THREADS) \
-        flow/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {slow fast} { read_spef -corner $corner $out/9_detail_route.unrepaired_$corner.spef }
-    set setup [sta::worst_slack_cmd max]
-    set hold [sta::worst_slack_cmd min]
-    puts [format "route repair %d: setup %.3f ns, hold %.3f ns on extracted wires" $round [expr {$setup * 1e9}] \
-        [expr {$hold * 1e9}]]
-    if {($setup >= 0 && $hold >= 0) || $round > $route(repair_rounds)} break
-
-    # Estimate the nets that repair changes from placement, because their old routes no longer reach their pins.
-    global_route -start_incremental
-    estimate_parasitics -placement
-    foreach corner {slow fast} { read_spef -corner $corner $out/9_detail_route.unrepaired_$corner.spef }
-    set before [cell_places]
-    repair_timing -setup -skip_buffer_removal -setup_margin $repair(setup_margin_ns) \
-        -max_utilization $repair(max_utilization_pct)
-    repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
-    detailed_placement
-    set touched {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
-            {*}[$inst getLocation]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "route repair $round: [dict size $touched] nets to route again"
-    global_route -end_incremental
-    route
-}
+repair_routed 9_detail_route $route(repair_rounds) $repair(setup_margin_ns)
 check_antennas -report_file $out/9_antennas.rpt
-
-# Stop on any marker left, because sign-off allows none.
-set markers 0
-if {[file exists $out/9_route_drc.rpt]} {
-    set handle [open $out/9_route_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-    close $handle
-}
-puts "detail route: $markers markers left"
-if {$markers} { error "$markers router markers left, see $out/9_route_drc.rpt" }
+check_markers
 global_connect
 save 9_detail_route

@@ -1,7 +1,7 @@
 # Fill and final views
 source flow/openroad.tcl
 source flow/reports.tcl
-load 9_detail_route
+load 9_eco
 
 # fill rows
 filler_placement $kit(fill_cells)

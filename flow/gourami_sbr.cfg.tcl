@@ -163,3 +163,9 @@ set route(antenna_iterations) 5
 set route(antenna_margin_pct) 10
 set route(end_iteration) 64
 set route(repair_rounds) 2
+
+# routed ECO
+# Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours took back
+# 0.4 to 1.0 ns of what each round's placement estimate promised in run top-route-4.
+set eco(rounds) 3
+set eco(setup_margin_ns) 0.4

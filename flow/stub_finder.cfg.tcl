@@ -175,3 +175,9 @@ set route(antenna_iterations) 5
 set route(antenna_margin_pct) 10
 set route(end_iteration) 64
 set route(repair_rounds) 2
+
+# routed ECO
+# Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours take back
+# much of what a round's placement estimate promises.
+set eco(rounds) 3
+set eco(setup_margin_ns) 0.4
