@@ -4,13 +4,24 @@ source flow/route_repair.tcl
 load 9_detail_route
 set_routing_layers -signal $route(min_layer)-$route(max_layer)
 
+# Rebuild the global routes, because repair builds the trees of the nets it changes from them.
+foreach {layer adjustment} $route(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set options {}
+if {$route(cugr)} { lappend options -use_cugr }
+if {$route(allow_congestion)} { lappend options -allow_congestion }
+pin_access
+global_route -congestion_iterations $route(congestion_iterations) {*}$options
+
 # Repair again on extracted wires with a wider margin, because the router's detours take back much of what each
-# round's placement estimate promises.
+# round's placement estimate promises. Size, swap and clone only: rebuffering a routed net stopped with RSZ-0074 when
+# it rebuilt the net's tree from the global routes.
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $kit(dont_use)
 source $kit(rc)
-repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns)
+repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering
 check_antennas -report_file $out/9_eco_antennas.rpt
 check_markers
 global_connect

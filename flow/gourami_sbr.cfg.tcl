@@ -91,8 +91,10 @@ set pdn(rail_width_um) 0.44
 set pdn(tm1_width_um) 2.2
 set pdn(tm1_pitch_um) 50.4
 set pdn(tm1_offset_um) 12.6
-set pdn(tm2_width_um) 4.0
-set pdn(tm2_pitch_um) 50.4
+# Put a TopMetal2 strap of each supply every 25.2 um, 4.8 um wide so that rule TM2.bR does not apply, because with one
+# every 50.4 um the band's centre dropped 1.65% in run top-signoff-2, fed only from the ring at the core's ends.
+set pdn(tm2_width_um) 4.8
+set pdn(tm2_pitch_um) 25.2
 set pdn(tm2_offset_um) 12.6
 set pdn(pin_layer) TopMetal2
 
@@ -162,7 +164,8 @@ set route(diode) $kit(diode)
 set route(antenna_iterations) 5
 set route(antenna_margin_pct) 10
 set route(end_iteration) 64
-set route(repair_rounds) 2
+# Allow four rounds of repair on extracted wires, because in run top-route-4 three rounds went from -1.149 to -0.332 ns.
+set route(repair_rounds) 4
 
 # routed ECO
 # Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours took back

@@ -25,7 +25,7 @@ proc cell_places {} {
 
 # Repair timing on the extracted wires, then route the nets whose cells changed or moved, for up to the given rounds.
 # Extract in a session of its own, because extract_parasitics rewrites the router's wires.
-proc repair_routed {stage rounds setup_margin_ns} {
+proc repair_routed {stage rounds setup_margin_ns {options {}}} {
     global out repair kit
     for {set round 1} {1} {incr round} {
         save $stage.unrepaired
@@ -44,7 +44,7 @@ proc repair_routed {stage rounds setup_margin_ns} {
         foreach corner {slow fast} { read_spef -corner $corner $out/$stage.unrepaired_$corner.spef }
         set before [cell_places]
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
-            -max_utilization $repair(max_utilization_pct)
+            -max_utilization $repair(max_utilization_pct) {*}$options
         repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
         detailed_placement
         set touched {}
