@@ -255,7 +255,7 @@ Checks on netlists and layout
 
 The sign-off command judges the bench, coverage, mutants, equivalence,
 timing, electrical limits, routing, power, IR drop, DRC and LVS of each
-level. Five scripts of the project cover what it does not, and
+level. Four scripts of the project cover what it does not, and
 ``make signoff`` runs them after it. Each prints its progress and ends with
 a line of PASS or FAIL, and each fails when a tool, file or report section
 it needs is missing.
@@ -290,13 +290,6 @@ it needs is missing.
        channel widths, pin sides and strip order at both levels, the static
        IR drop of each level from the sign-off reports (1.5% each, 3% in
        all), and the TopMetal2 spacing of rule TM2.bR in the top's GDS.
-   * - ``scripts/check_offgrid.py``
-     - In the top's GDS, every vertex of every cell but the kit's SRAM lies
-       on the 5 nm drawing grid, and every cell is placed on it. It stands in
-       for the sign-off DRC's grid rule, which at the top also reads the
-       SRAM's own layout inside the partition, where the kit draws 1,024
-       metal1_pin vertices 1 nm off the grid (4 in its ``RM_IHPSG13_1P_BLDRV``
-       cell, placed 256 times).
 
 Regenerating
 ------------

@@ -39,12 +39,10 @@ Causes and fixes
   ``RM_IHPSG13_1P_512x64_c2_bm_bist`` layout draws 4 metal1_pin vertices
   1 nm off the 5 nm grid in its cell ``RM_IHPSG13_1P_BLDRV``, which it places
   256 times (1,024 a SRAM, 8,192 in the eight). At the partition's own level
-  the SRAM is a black box and the rule finds nothing; at the top the
-  partition's GDS is read whole, SRAMs included. The design cannot change the
-  kit's layout, so the item stays open as a fault of the command, and
-  ``scripts/check_offgrid.py`` stands in: it finds no vertex off the grid in
-  any cell but the SRAM's (1,907,638 vertices in 75 cells of this GDS), and
-  the 4 in ``RM_IHPSG13_1P_BLDRV`` when the SRAM is not left out.
+  the SRAM is a black box and the rule finds nothing. This run had no
+  sign-off of the partition to lean on, so it read the partition's GDS whole,
+  SRAMs included. Once the partition has passed its own run, the top reads it
+  as a black box (``top-signoff-2``), and the markers are gone.
 - The kit's extra rules took most of the DRC time (one deck ran for
   95 minutes on one core) and found nothing. The top now leaves them out, as
   a release run does for a design of over 10,000 cells; the partition still

@@ -39,7 +39,6 @@ step "stub_finder floorplan" \
 step "gourami_sbr floorplan" \
     openroad -python -no_splash -exit scripts/check_floorplan.py build/gourami_sbr/final.odb flow/gourami_sbr.cfg.tcl
 step "layout targets" openroad -python -no_splash -exit scripts/check_layout.py
-step "drawing grid outside the SRAMs" "${PYTHON_EXE:-python3}" scripts/check_offgrid.py
 
 if [[ $status -eq 0 ]]; then
     echo "signoff: every step passed"
