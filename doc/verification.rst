@@ -286,7 +286,8 @@ it needs is missing.
        loaded net without parasitics.
    * - ``scripts/check_layout.py``
      - On the final databases and GDS: utilization over both levels (every
-       standard cell of each level and the eight SRAMs over the die's core),
+       standard cell of each level and the eight SRAMs over the die's core,
+       within a point of the 52% that the frozen outline was sized for),
        channel widths, pin sides and strip order at both levels, the static
        IR drop of each level from the sign-off reports (1.5% each, 3% in
        all), and the TopMetal2 spacing of rule TM2.bR in the top's GDS.
