@@ -26,21 +26,21 @@ set synth(macro_libs) [list $kit(sram_lib,slow)]
 
 # partitions
 set floorplan(partitions) 4
-set floorplan(partition_sites) 2420
-set floorplan(partition_rows) 230
+set floorplan(partition_sites) 2540
+set floorplan(partition_rows) 226
 set floorplan(partition_width_um) [um [expr {$floorplan(partition_sites) * $kit(site_um)}]]
 set floorplan(partition_height_um) [um [expr {$floorplan(partition_rows) * $kit(row_um)}]]
 
 # channels and band
 set floorplan(channel_sites) 42
-set floorplan(end_channel_sites) 52
+set floorplan(end_channel_sites) 51
 set floorplan(band_channel_rows) 5
 # Give the strip inputs four rows under the partitions for their port buffers, because sign-off wants a buffer at
 # every port. Fewer rows leave the grid's TopMetal1 straps no room to reach the rails there (PDN-0179).
 set floorplan(strip_buffer_rows) 4
-# Give the band 56 rows, because the top's cells came to 0.48 mm2 against the 0.31 mm2 estimate, and 40 rows left
-# global routing with 12,648 overflows at the centre of the band.
-set floorplan(band_rows) 56
+# The band has 54 rows of the frozen outline, because the top's cells came to 0.52 mm2 against the 0.31 mm2 estimate,
+# and 40 rows left global routing with 12,648 overflows at the centre of the band.
+set floorplan(band_rows) 54
 set floorplan(channel_um) [um [expr {$floorplan(channel_sites) * $kit(site_um)}]]
 set floorplan(end_channel_um) [um [expr {$floorplan(end_channel_sites) * $kit(site_um)}]]
 set floorplan(band_channel_um) [um [expr {$floorplan(band_channel_rows) * $kit(row_um)}]]
@@ -91,8 +91,10 @@ set pdn(rail_width_um) 0.44
 set pdn(tm1_width_um) 2.2
 set pdn(tm1_pitch_um) 50.4
 set pdn(tm1_offset_um) 12.6
-set pdn(tm2_width_um) 4.0
-set pdn(tm2_pitch_um) 50.4
+# Put a TopMetal2 strap of each supply every 25.2 um, 4.8 um wide so that rule TM2.bR does not apply, because with one
+# every 50.4 um the band's centre dropped 1.65% in run top-signoff-2, fed only from the ring at the core's ends.
+set pdn(tm2_width_um) 4.8
+set pdn(tm2_pitch_um) 25.2
 set pdn(tm2_offset_um) 12.6
 set pdn(pin_layer) TopMetal2
 
@@ -109,6 +111,7 @@ set scan(out_buffer) {sg13g2_buf_2 A X}
 # placement
 set place(density) 0.62
 set place(padding_sites) 1
+set place(port_register_inset_um) 2.0
 set place(min_layer) Metal2
 set place(max_layer) TopMetal1
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
@@ -130,6 +133,8 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
+# Move a scan chain end only to a flop within this distance of its scan port.
+set cts(scan_end_reach_um) 300
 set cts(port_buffer) {}
 set cts(detour_buffer) {}
 # Bring each partition's flops within 0.05 ns of the top's registers at the slow corner, by buffers at its clock pin.
@@ -159,4 +164,11 @@ set route(diode) $kit(diode)
 set route(antenna_iterations) 5
 set route(antenna_margin_pct) 10
 set route(end_iteration) 64
-set route(repair_rounds) 2
+# Allow four rounds of repair on extracted wires, because in run top-route-4 three rounds went from -1.149 to -0.332 ns.
+set route(repair_rounds) 4
+
+# routed ECO
+# Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours took back
+# 0.4 to 1.0 ns of what each round's placement estimate promised in run top-route-4.
+set eco(rounds) 3
+set eco(setup_margin_ns) 0.4

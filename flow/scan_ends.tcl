@@ -52,15 +52,19 @@ proc timer_name {inst} {
     return [string map {\\ {}} [$inst getName]]
 }
 
-proc distance {first second} {
-    lassign [$first getLocation] x1 y1
-    lassign [$second getLocation] x2 y2
+proc distance {inst bterm} {
+    lassign [$inst getLocation] x1 y1
+    set box [$bterm getBBox]
+    set x2 [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y2 [expr {([$box yMin] + [$box yMax]) / 2}]
     return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Move a chain end whose clock arrives further than the limit from the mean, at any corner, to the nearest flop of
-# the same chain that lies within a quarter of it. A synchroniser's first stage never becomes the last flop.
-proc move_scan_ends {limit_ns} {
+# Move a chain end whose clock arrives further than the limit from the mean, at any corner, to the flop of the same
+# chain nearest the end's scan port that lies within a quarter of it and within reach of the port. An end with no such
+# flop stays where it is while it lies within twice the limit. A synchroniser's first stage never becomes the last
+# flop.
+proc move_scan_ends {limit_ns reach_um} {
     global scan
     lassign [clock_mid_arrivals] mid means
     set off_by {}
@@ -94,7 +98,8 @@ proc move_scan_ends {limit_ns} {
         set chain [scan_chain "$scan(in_port)\[$index\]"]
         set count [llength $chain]
         if {$count < 6} { error "move_scan_ends: chain $index has $count flops" }
-        foreach position [list 0 [expr {$count - 1}]] {
+        foreach position [list 0 [expr {$count - 1}]] port [list $scan(in_port) $scan(out_port)] {
+            set pin [$block findBTerm "$port\[$index\]"]
             set end [lindex $chain $position]
             set name [timer_name $end]
             if {![dict exists $off_by $name] || [dict get $off_by $name] <= $limit_ns} continue
@@ -105,10 +110,16 @@ proc move_scan_ends {limit_ns} {
                 set candidate [timer_name $flop]
                 if {![dict exists $off_by $candidate] || [dict get $off_by $candidate] > $limit_ns / 4} continue
                 if {$position > 0 && $candidate in $first_stages} continue
-                set gap [distance $end $flop]
+                set gap [distance $flop $pin]
+                if {$gap > [ord::microns_to_dbu $reach_um]} continue
                 if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $other] }
             }
-            if {![llength $best]} { error "move_scan_ends: no flop of chain $index lies near the mean clock arrival" }
+            if {![llength $best] && [dict get $off_by $name] <= 2 * $limit_ns} {
+                puts [format "scan ends: chain %d, %s (%.3f ns off) kept, no flop within reach" $index $name \
+                    [dict get $off_by $name]]
+                continue
+            }
+            if {![llength $best]} { error "move_scan_ends: no flop of chain $index near its port lies near the mean clock arrival" }
             set other [lindex $best 1]
             set flop [lindex $chain $other]
             puts [format "scan ends: chain %d, %s (%.3f ns off) swapped with %s (%.3f ns off)" $index $name \

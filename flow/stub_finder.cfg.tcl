@@ -24,8 +24,9 @@ set synth(blackboxes) {}
 set synth(macro_libs) [list $kit(sram_lib,slow)]
 
 # floorplan outline
-set floorplan(sites) 2420
-set floorplan(rows) 230
+# The outline frozen at RTL freeze; the plan derives it from the measured areas.
+set floorplan(sites) 2540
+set floorplan(rows) 226
 set floorplan(die_um) [list [um [expr {$floorplan(sites) * $kit(site_um)}]] [um [expr {$floorplan(rows) * $kit(row_um)}]]]
 
 # Keep the rows a whole row and 8 sites inside the outline, so that no rail or via stack crosses the partition edge.
@@ -116,6 +117,7 @@ set scan(out_buffer) {sg13g2_buf_2 A X}
 # placement
 set place(density) 0.62
 set place(padding_sites) 1
+set place(port_register_inset_um) 2.0
 set place(min_layer) Metal2
 set place(max_layer) Metal5
 set place(layer_adjustments) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -140,6 +142,8 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
+# Move a scan chain end only to a flop within this distance of its scan port.
+set cts(scan_end_reach_um) 300
 set cts(port_buffer) sg13g2_buf_16
 set cts(detour_buffer) {sg13g2_buf_8 A}
 
@@ -171,3 +175,9 @@ set route(antenna_iterations) 5
 set route(antenna_margin_pct) 10
 set route(end_iteration) 64
 set route(repair_rounds) 2
+
+# routed ECO
+# Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours take back
+# much of what a round's placement estimate promises.
+set eco(rounds) 3
+set eco(setup_margin_ns) 0.4

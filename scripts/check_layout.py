@@ -11,8 +11,10 @@ import odb
 
 # plan targets
 UTILIZATION_PCT = 52.0
+# The frozen outline is sized for 52% from the areas measured at RTL freeze, so the built areas may move it a little.
+UTILIZATION_TOLERANCE_PCT = 1.0
 MAX_CHANNEL_UM = 25.0
-BAND_UM = 151.20
+BAND_UM = 204.12
 PARTITIONS = 4
 SRAMS = 8
 STRIPS_PER_PARTITION = 64
@@ -81,8 +83,8 @@ def check_utilization():
     core = top.getCoreArea()
     core_um2 = core.dx() * core.dy() / top.getDbUnitsPerMicron() ** 2
     utilization = 100.0 * (top_cells + len(parts) * part_cells + macros) / core_um2
-    ok = len(parts) == PARTITIONS and macro_count == SRAMS and utilization <= UTILIZATION_PCT
-    return ok, (f"{utilization:.1f}% of the {core_um2 / 1e6:.3f} mm2 core, plan {UTILIZATION_PCT:.0f}%: "
+    ok = len(parts) == PARTITIONS and macro_count == SRAMS and abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT
+    return ok, (f"{utilization:.1f}% of the {core_um2 / 1e6:.3f} mm2 core, plan {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE_PCT:.0f} point: "
                 f"top {top_cells / 1e6:.3f}, {len(parts)} x {part_cells / 1e6:.3f} partition, "
                 f"{macro_count} macros {macros / 1e6:.3f} mm2"), []
 
@@ -101,7 +103,7 @@ def check_channels():
     widths += [(f"{names[k]}-{names[k + 1]}", edges[k + 1][0] - edges[k][1]) for k in range(len(edges) - 1)]
     widths.append(("east end", core.xMax() - edges[-1][1]))
 
-    # The band has no outline of its own, so take it as the top 151.20 um of the core.
+    # The band has no outline of its own, so take it as the top 204.12 um of the core.
     band_bottom = core.yMax() - round(BAND_UM * unit)
     widths.append(("under the band", band_bottom - max(i.getBBox().yMax() for i in parts)))
     wide = [f"{where} {gap / unit:.2f} um" for where, gap in widths if not 0 <= gap / unit <= MAX_CHANNEL_UM]

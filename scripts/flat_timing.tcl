@@ -21,8 +21,8 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 set checks [dict get {slow {max min} fast {min}} $corner]
 
 # partition port budgets: input and output delay outside the partition
-set budget(in) [dict get {func 4.5 shift 12.0} $mode]
-set budget(out) [dict get {func 4.0 shift 12.0} $mode]
+set budget(in) [dict get {func 4.5 shift 20.0} $mode]
+set budget(out) [dict get {func 4.0 shift 20.0} $mode]
 # In func the scan ports carry no data, so only their flat slack is judged there.
 set budget_free [dict get {func {scan_in_i scan_out_o} shift {}} $mode]
 
