@@ -18,7 +18,11 @@ With the rows removed, the run with ``--record`` wrote ``runs/signoff.csv``::
 
 ``lock`` read as not applicable because that run was made from a second
 working tree of the repository, beside which the locked limits do not lie.
-The limits themselves are the ones committed in ``signoff/``.
+Run ``signoff-4`` repeated the full run on the same database from the main
+working tree, where the lock is compared and the record is read back::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS stub_finder: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
 
 .. list-table::
    :header-rows: 1

@@ -10,55 +10,61 @@ hardened partition `stub_finder`.
 
 ![Routed top level gourami_sbr with its four partitions and the north band](runs/gourami_sbr.png)
 
+The RTL is frozen, and so is the outline (5,006.40 by 1,112.58 um), as the
+plan's floorplan section derives it. Both levels pass `signoff`
+(`SIGNOFF PASS` in runs `signoff-4` and `top-signoff-4`). The flat timing
+script still fails, so the design as a whole is not signed off; the miss is
+listed below and in `signoff/pending`.
+
 ## Targets and results
 
-Placement figures come from commit 31a2ead, the routed figures from runs
-`route-3` (partition) and `top-route-2` (top) of commit 17b211c, the
-partition's sign-off run from commit 734b04f, and the bench and mutant
-figures from CI. The routed timing is the flow's own, on wires extracted with
-the kit's rules; the top's full sign-off has not been run.
+The partition's figures come from run `route-5` and its sign-off
+`signoff-4`, the top's from run `top-route-5` and its sign-off `top-signoff-4`,
+and the flat figures from `flat-3`. The partition was built at commit
+56cccc9 and the top at 6d186a1, both were signed off at 066bab1 and after,
+and every run is recorded in `runs/`. The bench, coverage and mutant figures
+come from CI on the same RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 8.316 ns, slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS -0.373 ns on the read byte select | `route-3` |
-| hold, partition | met at slow and fast | met (+0.10 ns at fast) | `route-3` |
-| clock, top | as above | WNS -0.001 ns | `top-route-2` |
-| hold, top | met at slow and fast | met (+0.06 ns at fast) | `top-route-2` |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.103 ns | `signoff-4` |
+| hold, partition | met at slow and fast | +0.067 ns | `signoff-4` |
+| clock, top | as above | WNS +0.035 ns | `top-signoff-4` |
+| hold, top | met at slow and fast | +0.074 ns | `top-signoff-4` |
+| flat timing, both levels | every partition-crossing path within its budget at both corners | every partition-crossing path has positive slack at both corners; the strip inputs arrive up to 0.143 ns before the partitions' mean clock (minimum 0 ns), and 5 paths inside the top miss setup by up to 0.114 ns | `flat-3` |
 | stub latency | at most 14 cycles | 14 cycles | bench `workload` |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | bench `workload` |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | bench `workload` |
-| size | about 77,000 cells | 4 x 13,921 + 26,125 = 81,809 after synthesis (75,189 without ABC buffers) | `place-2` |
-| starting utilization | 52% | 49.9% at placement | `place-2` |
-| outline | about 4.5:1 | planned die 4,776.96 x 1,059.66 um; routed with a 56-row band, 4,776.96 x 1,120.14 um (4.26:1) | `top-route-2` |
-| channels | at most 25 um | 20.16 between partitions, 24.96 at the ends, 18.90 under the band | `place-2` |
-| scan | 4 chains a partition, 8 in the top, about 500 flops each | 4 x 389 to 390, 8 x 464 to 465; all 24 shift | `place-2` |
-| static IR drop | 1.5% in each level, 3% in all | partition passes its 1.5%; top not measured | `signoff-1` |
-| DRC and LVS | clean with the kit's decks | partition clean; top not run | `signoff-1` |
-| routing | no router violation, antennas clean | 0 markers at both levels; placement, macros, grid, routing and antenna checks pass at both | `route-3`, `top-route-2` |
-| clock-pin slew | 150 ps at the typical corner | partition 176 ps on 8 pins | `route-3` |
-| bench mutants | 26 of 30, and 14 of 20 in control logic | 28 of 30, 17 of 20 | CI |
+| size | about 77,000 cells | 4 x 13,881 + 26,148 = 81,672 after synthesis | `signoff-4`, `top-signoff-4` |
+| utilization | 52% at the start | 52.3% (check_layout) | `top-signoff-3` |
+| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1), frozen and built | `top-signoff-4` |
+| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | `top-signoff-3` |
+| scan | 4 chains a partition, 8 in the top | 4 x 397 to 398, 8 x 464 to 465; all 24 shift on the final netlists | `top-signoff-3` |
+| static IR drop | 1.5% in each level, 3% in all | partition 0.074%, top 0.81% | `signoff-4`, `top-signoff-4` |
+| DRC and LVS | clean with the kit's decks | both levels clean (the top without the kit's extra rules) | `signoff-4`, `top-signoff-4` |
+| routing, antennas | no router violation | 0 markers at both levels | `route-5`, `top-route-5` |
+| clock-pin slew | 150 ps at the typical corner | met at both levels | `signoff-4`, `top-signoff-4` |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | 93% (28 of 30), 85% (17 of 20) | CI |
 | coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | CI |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/verification.rst`), the Python reference model
-and its vector sets, the full RTL of both levels at W = 7, the self-checking
-testbench with its ten runs, the constraints of both modes, and the flow of
-both levels through clock tree, routing, GDS and views.
+and its vector sets, the RTL of both levels at W = 7 (frozen), the
+self-checking testbench with its ten runs, the constraints of both modes, and
+the flow of both levels from synthesis to GDS and hand-off views under make.
+The partition is signed off (`SIGNOFF PASS`).
 
-Open, and listed in `signoff/pending`: the partition's read byte select
-(-0.373 ns) and clock-pin slew; the full sign-off of the top; flat timing
-across the levels with extracted parasitics; the layout targets on the routed
-top; and RTL freeze with the outline from the measured areas, since the top's
-band had to grow from 40 to 56 rows. The design is not signed off.
+Open, and listed in `signoff/pending` with its figures: flat timing across
+the levels, which finds 5 paths inside the top 0.114 ns short of setup (the
+top's own sign-off reads them met) and the strip inputs reaching the
+partitions up to 0.143 ns before their mean clock, under the 0 ns minimum of
+the partitions' input budget. Until `make signoff` passes with every project
+script, the design as a whole is not signed off.
 
 Known weaknesses:
 
-- The partition's read byte select crosses the SRAM stack in one cycle and
-  misses by 0.37 ns after routing; it needs a second register stage.
-- The top meets setup with no margin, and the scan inputs of the end
-  partitions run about 2 mm from the scan pins at the centre.
 - Five mutants survive the bench. Two show only in test mode or after a reset
   pulse that spans no clock edge (`stub_finder` reset in test mode,
   `crossing_q` never reset), and three change nothing visible at the pins in
@@ -69,7 +75,12 @@ Known weaknesses:
   tests, since a full orbit of 3,564 crossings is too long for a bench run.
 - Yosys (`read_slang`) reads a part-select write with a variable base into
   wrong logic; the RTL avoids that form (see `runs/sign-off-yosys-reading.rst`).
-- The scan shift simulation ran on the placed netlists, before the clock tree.
+- The top's DRC runs without the kit's extra rules, as `signoff` does at a
+  release for any design over 10,000 cells; on the top they ran for over
+  75 minutes a deck in `top-signoff-1` and found nothing. The partition runs
+  them.
+- The top's supply feeds assume that the chip's ring meets each TopMetal2
+  strap at both ends of the core and nowhere else.
 
 ## Tools
 
@@ -89,14 +100,17 @@ reset check. `.ci/run` installs pytest and calls it.
 | command | what it does |
 |---|---|
 | `make stub_finder-detail_place` | partition from synthesis to detailed placement |
-| `make stub_finder-abstract` | the partition's LEF and one Liberty view per corner |
-| `make gourami_sbr-detail_place` | the top, placed with the partition's abstract |
+| `make stub_finder-views` | the partition to GDS, with its LEF, netlist, SDC, and SPEF and Liberty for each corner |
+| `make gourami_sbr-views` | the top to GDS with its views, on the routed partition's views |
+| `make views` | the hand-off views of both levels in `build/views` |
 | `make LEVEL-check` | the floorplan and scan check of a placed level |
+| `make signoff` | the full sign-off (`scripts/signoff_all.sh`): both levels to GDS, `signoff` at both levels and the project's own checks |
 | `bash scripts/xcheck.sh` | the four-state reset check in Icarus |
-| `bash scripts/signoff_all.sh` | the full sign-off: both levels to GDS, `signoff` at both levels and the project's own checks |
 | `python3 scripts/scan_shift.py LEVEL NETLIST [PARTITION_NETLIST]` | the scan shift simulation through every chain |
 | `bash scripts/flat_timing.sh` | flat timing across both levels from final netlists and SPEF |
 | `openroad -python scripts/check_layout.py` | utilization, channels, pins, IR split and TM2.bR on the final layout |
+| `$PYTHON_EXE scripts/check_offgrid.py` | the 5 nm drawing grid in the top's GDS, the kit's SRAM left out |
+| `openroad -python scripts/supply_feeds.py DATABASE` | prints the top's supply feed points for `signoff/gourami_sbr.toml` |
 | `python3 model/generate_cases.py` | regenerates the vector sets in `tests/cases/` |
 
 Results go to `build/`, which you can make a link to a cache folder.
