@@ -18,8 +18,10 @@ partition's own run ``signoff-4`` had passed on the same GDS::
 
 Setup slack is +0.035 ns and hold slack +0.074 ns; power on the workload is
 137.0 mW. With the pending row for the record removed, run
-``top-signoff-4`` repeated the full run with ``--record`` and wrote the top's
-row of ``runs/signoff.csv``.
+``top-signoff-4`` repeated the full run with ``--record`` at commit a51a9ce
+and wrote the top's row of ``runs/signoff.csv``::
+
+    SIGNOFF PASS gourami_sbr: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 The project's own checks on the same databases::
 
