@@ -54,7 +54,8 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 and its vector sets, the RTL of both levels at W = 7 (frozen), the
 self-checking testbench with its ten runs, the constraints of both modes, and
 the flow of both levels from synthesis to GDS and hand-off views under make.
-The partition is signed off (`SIGNOFF PASS`).
+Both levels pass `signoff` (`SIGNOFF PASS`), and the layout-target check,
+the scan shift through all 24 chains and the four-state check pass.
 
 Open, and listed in `signoff/pending` with its figures: flat timing across
 the levels, which finds 5 paths inside the top 0.114 ns short of setup (the
@@ -81,6 +82,16 @@ Known weaknesses:
   them.
 - The top's supply feeds assume that the chip's ring meets each TopMetal2
   strap at both ends of the core and nowhere else.
+- `make signoff` has not yet been run end to end from a clean checkout. The
+  figures above come from the same stages run one at a time; the
+  partition's routed database was kept while the repair loop of its
+  detailed-route script moved, unchanged, into `flow/route_repair.tcl`.
+- After routing, the partitions' flops are clocked 0.12 to 0.31 ns before
+  the top's registers at the slow corner, although the balance after the
+  tree left them within 0.065 ns.
+- The top's setup rests on the routed ECO stage: the repair rounds in
+  detailed routing stop at -0.30 ns, because their placement estimates miss
+  the router's detours at the band's centre.
 
 ## Tools
 
