@@ -1,6 +1,8 @@
 # gourami_sbr: the top level, with four stub_finder partitions
 kind = "block"
 kit = "ihp-sg13g2"
+# planned cells of the top, without its partitions, as the first synthesis at
+# a window half-width of 7 strips measured them
 cells = 26000
 
 [limits]
@@ -77,3 +79,8 @@ max = 0
 [[goal]]
 figure = "bench_stub_latency_cycles"
 max = 14
+
+# outline frozen at RTL freeze: 5,006.40 by 1,112.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 5570021

@@ -1,7 +1,8 @@
 # stub_finder: the hardened stub-finding partition, placed four times
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+# planned cells of one partition
+cells = 16000
 
 [limits]
 ir_drop_pct = 1.5
