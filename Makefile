@@ -32,7 +32,7 @@ FORCE:
 # redone only when that hash moves.
 define level_rules
 $(1)_env := FLOW_CFG=flow/$(1).cfg.tcl FLOW_OUT=build/$(1)
-$(1)_or := flow/openroad.tcl
+$(1)_or := flow/openroad.tcl $$(wildcard flow/$(1).rc.tcl)
 
 build/$(1):
 	mkdir -p $$@
@@ -107,8 +107,9 @@ build/$(1)/9_detail_route.odb: build/$(1)/9_detail_route.stamp build/$(1)/8_glob
 
 # repair the last violations on the routed database
 build/$(1)/9_eco.stamp: build/$(1)/9_detail_route.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit route repair eco" build/$(1)/9_detail_route.stamp flow/eco.tcl \
-	    flow/route_repair.tcl flow/extract.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit route repair eco cts" build/$(1)/9_detail_route.stamp flow/eco.tcl \
+	    flow/route_repair.tcl flow/extract.tcl flow/reports.tcl flow/balance_blocks.tcl $$($(1)_or) \
+	    $$(wildcard constraints/$(1).*.sdc)
 build/$(1)/9_eco.odb: build/$(1)/9_eco.stamp build/$(1)/9_detail_route.odb
 	$$(call run,$(1),9_eco,$(ROUTER) flow/eco.tcl)
 
@@ -170,11 +171,17 @@ macro_views_stub_finder := $(foreach corner,slow typ fast,build/stub_finder/view
 build/stub_finder/views/$(sram)_%.lib: flow/macro_views.tcl flow/ihp_sg13g2.tcl
 	tclsh flow/macro_views.tcl flow/stub_finder.cfg.tcl $* $@
 
+# The top balances its tree against the partition's own mean flop clock arrival.
+build/stub_finder/stub_finder_%.clock: build/stub_finder/final_%.spef flow/block_clock.tcl flow/reports.tcl
+	$(call run,stub_finder,12_clock_$*,env FLOW_CORNER=$* $(OPENROAD) flow/block_clock.tcl)
+
 # The top reads the routed partition's views and merges its GDS.
 stub_finder_views := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib) \
     $(foreach corner,slow typ fast,build/stub_finder/final_$(corner).spef)
-gourami_sbr_views := $(foreach corner,slow typ fast,build/gourami_sbr/final_$(corner).spef)
-abstract_gourami_sbr := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib)
+gourami_sbr_views := build/gourami_sbr/gourami_sbr.lef $(foreach corner,slow typ fast,build/gourami_sbr/gourami_sbr_$(corner).lib) \
+    $(foreach corner,slow typ fast,build/gourami_sbr/final_$(corner).spef)
+abstract_gourami_sbr := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib) \
+    $(foreach corner,slow fast,build/stub_finder/stub_finder_$(corner).clock)
 gds_gourami_sbr := build/stub_finder/final.gds
 
 $(eval $(call level_rules,stub_finder))
@@ -186,11 +193,15 @@ views: stub_finder-views gourami_sbr-views
 	    mkdir -p build/views/$$level; \
 	    cp build/$$level/final.gds build/views/$$level/$$level.gds; \
 	    cp build/$$level/final.v build/views/$$level/$$level.v; \
-	    for corner in slow typ fast; do cp build/$$level/final_$$corner.spef build/views/$$level/$${level}_$$corner.spef; done; \
+	    cp build/$$level/$$level.lef build/views/$$level/; \
+	    for corner in slow typ fast; do \
+	        cp build/$$level/final_$$corner.spef build/views/$$level/$${level}_$$corner.spef; \
+	        cp build/$$level/$${level}_$$corner.lib build/views/$$level/; \
+	    done; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
 	done
-	cp build/stub_finder/stub_finder.lef build/stub_finder/stub_finder_*.lib build/views/stub_finder/
 	@ls -l build/views/*
+	$(ORPYTHON) scripts/check_views.py build/views
 
 # rebuild both levels and run the full sign-off
 signoff:
@@ -204,3 +215,20 @@ ci-flow:
 ci:
 	@status=0; python3 -m pytest -q tests || status=1; $(MAKE) ci-flow || status=1; \
 	    bash scripts/ci_signoff.sh || status=1; exit $$status
+
+# These run on the final databases as they stand and rebuild no stage.
+.PHONY: pins check-views picture
+
+# write the pin page, checking pins and the partition's budgets
+pins:
+	$(ORPYTHON) scripts/pin_assignment.py --top build/gourami_sbr/final.odb --partition build/stub_finder/final.odb \
+	    --out doc/pins.rst
+
+# check the hand-off views
+check-views:
+	$(ORPYTHON) scripts/check_views.py build/views
+
+# draw the top's floorplan without its grid
+picture:
+	klayout -zz -rd gds=build/gourami_sbr/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=runs/gourami_sbr_floorplan.png -rd width=2000 -rd power=hide -r flow/picture.py

@@ -23,8 +23,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # partition ports
-# Every port is registered near its pin on both sides. Inputs get 4.5 ns, because the strips come from the die pins
-# with the chip's 3.75 ns budget, and outputs 4.0 ns, so that a margin reaches the next partition within its 4.5 ns.
+# Budgets and their reasons are in the Gourami-SBR plan, Partition port budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -max 4.5 $inputs

@@ -23,8 +23,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
 # tester ports
-# Give every port 20 ns, which is the top's 10 ns outside the chip and up to 10 ns for the top's wiring, because in test
-# mode the reset and the scan inputs run from the centre of the north edge to partitions up to 2.4 mm away.
+# Budgets and their reasons are in the Gourami-SBR plan, Partition port budgets.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival scan_clk]
 set_input_delay {*}$outside -max 20.0 $inputs

@@ -320,52 +320,121 @@ Every partition port is registered inside the partition within about 50 um of
 its pin, and every partner outside is a register in the north band at that
 partition's north edge, the neighbour partition's register across a 20.16 um
 channel, or a die pin. The budgets count from the mean clock arrival and split
-the period between the two sides.
+the period between the two sides. This table is the one statement of the
+numbers, and the partition's constraints and sign-off settings must equal it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 12 46
+   :widths: 20 7 7 7 7 7 20 25
 
    * - ports
-     - input
-     - output
+     - func input
+     - func output
+     - shift input
+     - shift output
+     - minimum
+     - partner and distance
      - reason
-   * - strips (``strip_seed_i``, ``strip_corr_i``)
+   * - strips: ``strip_seed_i``, ``strip_corr_i``
      - 4.5 ns
      - none
-     - they come from the die's south pins with the chip's 3.75 ns budget
-       through one port buffer in the four rows under the partition, about
-       25 um away; 3.57 ns is left inside for 50 um
-   * - band ports (crossing timing, edge skips, configuration, read request,
-       read byte, reset; stubs, count, read data)
+     - 20 ns
+     - none
+     - 0 ns
+     - the strip's die pin on the south edge, through one port buffer in the
+       four rows under the partition, about 25 um
+     - they arrive with the chip's 3.75 ns budget and the port buffer's delay,
+       and 3.57 ns is left inside for about 50 um of wire
+   * - band ports: ``crossing_i``, ``write_addr_i``, ``edge_skip_west_i``,
+       ``edge_skip_east_i``, ``cfg_we_i``, ``cfg_addr_i``, ``cfg_data_i``,
+       ``read_req_i``, ``read_addr_i``, ``read_byte_i``, ``rst_ni``,
+       ``stub_valid_o``, ``stub_o``, ``stub_count_o``, ``read_data_o``
      - 4.5 ns
      - 4.0 ns
+     - 20 ns
+     - 20 ns
+     - 0 ns
+     - the partition's band register in the north band, across the 18.90 um
+       channel under the band
      - the band register's clock-to-output and a short wire take under 1 ns,
        and the rest is margin for clock skew between the levels
-   * - margins (``margin_*_i``, ``margin_*_o``)
+   * - margins: ``margin_west_i``, ``margin_east_i``, ``margin_west_o``,
+       ``margin_east_o``
      - 4.5 ns
      - 4.0 ns
-     - register to register across a 20.16 um channel: the sender leaves by
-       4.07 ns, which leaves 0.43 ns for the channel inside the receiver's
-       4.5 ns; hold is fixed inside the receiving partition
-   * - scan ports in ``func``
+     - 20 ns
+     - 20 ns
+     - 0 ns
+     - the neighbour partition's margin register across the 20.16 um channel;
+       at the chip's ends the outer outputs feed the edge window and the link
+       transmitter in the band, and the outer inputs are tied to 0
+     - the sender leaves by 4.07 ns, which leaves 0.43 ns for the channel
+       inside the receiver's 4.5 ns; hold is fixed inside the receiving
+       partition
+   * - scan and test: ``scan_in_i``, ``scan_out_o``, ``scan_en_i``,
+       ``test_mode_i``
      - 4.5 ns
      - 4.0 ns
-     - they carry no data in ``func``; the partition times its own paths with
+     - 20 ns
+     - 20 ns
+     - 0 ns
+     - the die's scan and test pins at the centre of the north edge, up to
+       2.4 mm
+     - they carry no data in ``func``, where ``scan_en_i`` and
+       ``test_mode_i`` are held at 0; the partition times its own paths with
        these budgets, and flat timing judges only the slack of the paths from
-       the die's scan pins at the centre, up to 2.4 mm away
-   * - every port in ``shift``
-     - 20 ns
-     - 20 ns
-     - the top's ports get 10 ns outside the chip in shift, and the top's
-       wiring takes up to 10 ns, because in test mode the reset and the scan
-       inputs run up to 2.4 mm from the centre of the north edge
+       the die's pins
 
-Minimum delays are 0 ns. Each port is driven by ``sg13g2_buf_4`` and loaded
-with 10 fF in the partition's own constraints. A margin that leaves one
-partition within its output budget reaches the next within its input budget
-as long as the channel adds less than 0.43 ns, and the flat timing report
-checks every such path.
+``clk_i`` has no budget. In ``shift`` every port gets 20 ns in each direction,
+because the top's ports get 10 ns outside the chip and the top's wiring takes
+up to 10 ns more, since in test mode the reset and the scan inputs run up to
+2.4 mm from the centre of the north edge. Each port is driven by
+``sg13g2_buf_4`` and loaded with 10 fF in the partition's own constraints. A
+margin that leaves one partition within its output budget reaches the next
+within its input budget as long as the channel adds less than 0.43 ns, and the
+flat timing report checks every such path.
+
+Flat margins
+~~~~~~~~~~~~
+
+The flat timing of the final netlists of both levels measures every
+partition-crossing path against the budget of its group. The table holds each
+group's worst margin at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 14 14 14 24
+
+   * - ports
+     - setup, slow
+     - setup, fast
+     - hold, slow
+     - hold, fast
+     - run
+   * - strips
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+   * - band ports
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+   * - margins
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+   * - scan and test
+     - pending run
+     - pending run
+     - pending run
+     - pending run
+     - pending run
 
 Layers and power
 ----------------

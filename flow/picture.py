@@ -1,10 +1,21 @@
 # Layout picture
-# usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS flow/picture.py
+# usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS [-rd power=fade|hide] flow/picture.py
 import os
+import re
 import sys
 
 import pya
 
+POWER_LAYERS = ("TopMetal1", "TopMetal2", "TopVia1", "TopVia2")
+FADED = 0xd8d8d8
+FRAME_LAYER = 10000
+UNIT_COLOURS = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0x9a6324, 0x800000,
+                0x469990, 0x000075, 0xbfef45]
+
+power = globals().get("power", "show")
+if power not in ("show", "fade", "hide"):
+    print(f"picture: power must be show, fade or hide, not {power}")
+    sys.exit(1)
 if not os.path.isfile(gds):
     print(f"picture: cannot read {gds}")
     sys.exit(1)
@@ -17,6 +28,78 @@ view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+
+
+def add_layer(layout, number, colour, fill, width=1):
+    index = layout.layer(pya.LayerInfo(number, 0))
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/0"
+    properties.frame_color = colour
+    properties.fill_color = colour
+    properties.dither_pattern = 0 if fill else 1
+    properties.width = width
+    view.insert_layer(view.end_layers(), properties)
+    return index
+
+
+if power != "show":
+    # Fade the signal layers with the grid, because the rails and the partitions' Metal5 straps share them.
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        name = properties.name or ""
+        if (power == "hide" and name.startswith(POWER_LAYERS)) or name.endswith((".text", ".label", ".pin")) \
+                or name.startswith("TEXT."):
+            properties.visible = False
+        elif not name.startswith("SRAM."):
+            properties.frame_color = FADED
+            properties.fill_color = FADED
+            properties.dither_pattern = 1
+        view.set_layer_properties(layer, properties)
+        layer.next()
+
+    # frame the partitions and SRAMs
+    layout = view.cellview(0).layout()
+    top = layout.top_cell()
+    frames = add_layer(layout, FRAME_LAYER, 0x000000, False, 2)
+    names = add_layer(layout, FRAME_LAYER + 1, 0x000000, False)
+
+    def is_macro(cell):
+        return not cell.name.startswith(("sg13g2_", "VIA", "via"))
+
+    for inst in top.each_inst():
+        if not is_macro(inst.cell):
+            continue
+        box = inst.bbox()
+        top.shapes(frames).insert(box)
+        top.shapes(names).insert(pya.Text(str(inst.property(1) or inst.cell.name), box.left + round(10 / layout.dbu),
+                                            box.top - round(30 / layout.dbu)))
+        for inner in inst.cell.each_inst():
+            if is_macro(inner.cell):
+                top.shapes(frames).insert(inner.bbox().transformed(inst.cplx_trans))
+
+    # Colour the top's cells by the unit in their instance name, so that the band's units show.
+    units = {}
+    for inst in top.each_inst():
+        name = inst.property(1)
+        match = re.match(r"(u_\w+?)(_west|_east|\d+)?\.", str(name or ""))
+        if match and not is_macro(inst.cell):
+            units.setdefault(match.group(1), []).append(inst.bbox())
+    # Put a legend of the units in a row under the die.
+    die = top.bbox()
+    step = die.width() // max(1, len(units))
+    key = max(1, die.width() // 200)
+    for index, (unit, boxes) in enumerate(sorted(units.items())):
+        colour = UNIT_COLOURS[index % len(UNIT_COLOURS)]
+        shapes = top.shapes(add_layer(layout, FRAME_LAYER + 2 + index, colour, True))
+        for box in boxes:
+            shapes.insert(box.enlarged(round(1 / layout.dbu), 0))
+        left = die.left + index * step
+        shapes.insert(pya.Box(left, die.bottom - 4 * key, left + 2 * key, die.bottom - 3 * key))
+        top.shapes(names).insert(pya.Text(unit, left + 3 * key, die.bottom - 4 * key))
+    view.set_config("text-visible", "true")
+    print(f"picture: power layers {power}, {len(units)} units coloured: {' '.join(sorted(units))}")
+
 view.zoom_fit()
 
 # Size the picture to the layout's aspect, so that a wide die keeps its shape.

@@ -20,22 +20,20 @@ read_constraints func
 
 # extract parasitics
 extract_parasitics -ext_model_file $kit(rcx_rules)
-adjust_rc -res_factor $kit(rc_factor,$corner) -cc_factor $kit(rc_factor,$corner) \
-    -gndc_factor $kit(rc_factor,$corner)
+adjust_rc -res_factor $kit(res_factor,$corner) -cc_factor $kit(cap_factor,$corner) \
+    -gndc_factor $kit(cap_factor,$corner)
 write_spef $out/final_$corner.spef
 read_spef $out/final_$corner.spef
 report_wns
 report_tns
 report_worst_slack -min
 
-# write views
-if {$design(level) eq "partition"} {
-    write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $out/$design(top)_$corner.lib
-}
+# write Liberty
+write_timing_model -library_name $design(top)_$corner -cell_name $design(top) $out/$design(top)_$corner.lib
+
+# write SDC and LEF once
 if {$corner eq "slow"} {
     write_sdc -no_timestamp $out/final.sdc
-    if {$design(level) eq "partition"} {
-        write_abstract_lef -bloat_occupied_layers $out/$design(top).lef
-    }
+    write_abstract_lef -bloat_occupied_layers $out/$design(top).lef
 }
 puts "views: $design(top) $corner from final.odb"

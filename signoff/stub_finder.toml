@@ -21,12 +21,7 @@ sdc = ["constraints/stub_finder.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Every signal port is registered within about 50 um of its pin. Inputs get
-# 4.5 ns, because the strips come straight from the die's south pins with
-# the chip's 3.75 ns budget and about 10 um of wire. Outputs get 4.0 ns, so
-# that a margin leaves by 4.07 ns and a band or partition register across the
-# channel still sees it within its own 4.5 ns. The plan's table of partition
-# port budgets gives the reason for each group.
+# port budgets in func, as in the Gourami-SBR plan, Partition port budgets
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -35,9 +30,7 @@ load_ff = 10
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 4.0]
 
-# Shift runs at 40 ns, and every top port has 10 ns outside the chip, so the
-# partition's ports get those 10 ns and up to 10 ns for the top's wiring, which
-# carries the reset and the scan inputs up to 2.4 mm in test mode.
+# port budgets in shift, as in the Gourami-SBR plan, Partition port budgets
 [[timing.port]]
 name = "*"
 modes = ["shift"]

@@ -1,0 +1,345 @@
+Gourami-SBR integration notes
+=============================
+
+Gourami-SBR is delivered to the chip as one hard block, ``gourami_sbr``, which
+holds four copies of the hardened partition ``stub_finder`` and their eight
+512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
+IHP SG13G2. This page tells you what the hand-off contains and what the chip
+must provide around the block. Every figure names the run it comes from. The
+clock and supply figures come from the sign-off run ``top-signoff-4`` of the
+top and ``signoff-4`` of the partition, on the databases of runs
+``top-route-5`` and ``route-5``, and will be replaced by those of the release
+run.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of both levels from their final databases and
+copies them into ``build/views/gourami_sbr/`` and ``build/views/stub_finder/``.
+``make check-views`` then checks that every file below exists and is not
+empty, and that the pins of both LEF abstracts lie on the edges that the plan
+gives them. You integrate the top. The partition's views are included so that
+you can run flat timing yourself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file (``LEVEL`` is ``gourami_sbr`` or ``stub_finder``)
+     - contents
+   * - ``LEVEL.gds``
+     - the layout, with the kit's cells and SRAMs and, for the top, the
+       partition's layout merged in
+   * - ``LEVEL.lef``
+     - abstract with the outline, the signal and supply pins, and an
+       obstruction over the whole outline on every layer that the level uses
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model of the boundary at 1.08 V and 125 C, 1.20 V and 25 C, and
+       1.32 V and -40 C, in the functional mode
+   * - ``LEVEL.v``
+     - the final netlist, with the partitions as instances of ``stub_finder``
+       in the top
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics at each corner
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of the functional and the scan shift mode
+
+The top's SPEF covers the top's own nets only. For flat timing, read it with
+the partition's SPEF once for each instance (``read_spef -path u_part<k>``) on
+the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
+``at_mean_arrival``, which gives the mean clock arrival at the level's
+registers that every budget counts from. Outside this project you must
+provide that file or replace ``{*}$outside`` with the clock and that arrival.
+
+The top's LEF and Liberty are new in this hand-off. They were written from the
+``top-route-5`` database (the views of ``top-route-5`` below). The view check
+read the LEF back and OpenSTA read the three Liberty files, but no sign-off
+run and no chip-level timing has used them yet.
+
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - outline (die of the block)
+     - 5,006.40 by 1,112.58 um, origin at the lower left corner
+   * - core
+     - 10.08 um inside the outline on every side (4,986.24 by 1,092.42 um)
+   * - obstruction
+     - Metal1 to TopMetal2 over the whole outline
+   * - signal routing inside the block
+     - Metal2 to TopMetal1
+   * - supply grid of the top
+     - Metal1 rails, TopMetal1 and TopMetal2
+
+You cannot route anything of the chip over the block. Keep your own cells and
+wires outside the outline, since the pins sit on its edge.
+
+Pins and layers
+---------------
+
+The page "Gourami-SBR pin assignment" lists every bus with its edge, layer,
+pitch, order and end coordinates. In short, the strips are on the south edge
+in strip order, the west link on the west edge and the east link on the east
+edge at the height of the north band, and every other port at the centre of
+the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - edge
+     - layer
+     - pins
+   * - south
+     - Metal4
+     - ``strip_seed_i[255:0]``, ``strip_corr_i[255:0]``, seed and corr pin of
+       each strip side by side, under the partition that owns the strip
+   * - west, east
+     - Metal3
+     - ``link_west_i``, ``link_west_o`` and ``link_east_i``,
+       ``link_east_o``, 6.72 um apart
+   * - north
+     - Metal4
+     - control, stub, readout, clock, reset and scan ports, 3.84 um apart
+   * - supply
+     - TopMetal2
+     - ``VDD`` and ``VSS`` straps across the core
+
+Every signal pin is 0.3 by 1.0 um.
+
+Supply
+------
+
+The top's grid ends in horizontal TopMetal2 straps, 4.8 um wide, one of each
+supply every 25.2 um, 44 of ``VDD`` and 43 of ``VSS``. They cross the
+partitions' TopMetal1 straps and are the block's only supply pins. Each strap
+runs from the west edge of the core (x = 10.08 um) to its east edge
+(x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
+at x = 4,988.18 um. Your ring must meet every strap at both its ends.
+
+The static IR drop of run ``top-signoff-4`` assumes exactly that. It puts an
+ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
+of ``VSS``) and no other feed, and takes the activity of the bench's workload
+in the functional mode at the typical corner (137 mW, each partition counted
+with the 21.66 mW of its own run). Any drop in your ring or pads adds to the
+figures below, which share the 3% limit of a rail between the two levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - level
+     - rail
+     - static drop
+     - run
+   * - top
+     - ``VSS``
+     - 0.81% (9.73 mV)
+     - ``top-signoff-4``
+   * - top
+     - ``VDD``
+     - 0.74% (8.86 mV)
+     - ``top-signoff-4``
+   * - partition
+     - worst rail
+     - 0.074%
+     - ``signoff-4``
+
+Clock
+-----
+
+``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
+buffers, the root of the tree to the partitions' clock pins and the first of
+eight delay buffers ahead of the tree of the top's own registers, so your
+clock driver sees the wire to them. The top's Liberty in the views of
+``top-route-5`` gives ``clk_i`` an input capacitance of 0.129 pF at the slow
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - run
+   * - mean clock arrival at the top's registers, with the SDC's
+       ``sg13g2_buf_2`` driving ``clk_i``
+     - 3.699 ns
+     - 2.333 ns
+     - 1.594 ns
+     - ``top-signoff-4``
+   * - skew between the top's registers
+     - 0.242 ns
+     -
+     -
+     - ``top-signoff-4``
+   * - largest offset of the 96 port registers from the mean arrival
+     - 0.071 ns
+     - 0.054 ns
+     - 0.041 ns
+     - ``top-signoff-4``
+   * - clock slew at the registers (at most 150 ps)
+     -
+     - 89 ps
+     -
+     - ``top-signoff-4``
+   * - clock insertion from ``clk_i`` in the top's Liberty (min to max),
+       with no driving cell
+     - 1.22 to 1.49 ns
+     - 0.80 to 0.96 ns
+     - 0.56 to 0.66 ns
+     - views of ``top-route-5``
+
+The chip-level budgets below count from the mean clock arrival at the block's
+registers, so your registers that talk to the block must be clocked close to
+that arrival. Note that flat timing in run ``flat-3`` finds the partitions'
+flops clocked 0.12 to 0.31 ns before the top's registers at the slow corner.
+
+Reset
+-----
+
+``rst_ni`` is active low. It is asserted asynchronously and released through
+the two-stage synchroniser ``reset_sync``. You must hold it low for at least
+two rising edges of ``clk_i`` with the clock running. The first crossing is
+captured eight edges after the release edge, and the first stub frame leaves
+twenty edges after it. The SDC bounds only the wire from the pin to the
+synchroniser, at 2.0 ns, and cuts hold on it. In test mode every reset comes
+straight from ``rst_ni``.
+
+Test mode and scan
+------------------
+
+For functional use you must tie ``scan_en_i`` and ``test_mode_i`` low. With
+both high, every flip-flop is in one of 24 chains, and the clock gates are
+open. Chain n shifts from ``scan_in_i[n]`` to ``scan_out_o[n]`` by one
+flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
+(``scan_clk``). No chain crosses between the levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - chains
+     - flip-flops
+     - holds
+   * - 0 to 7
+     - 464, 465, 464, 465, 464, 465, 464, 465
+     - the top's 3,716 flip-flops
+   * - 8 + 4k to 11 + 4k
+     - 397, 398, 398, 398
+     - the 1,591 flip-flops of ``u_part<k>``, k = 0 to 3
+
+The lengths were traced in the final databases of ``top-route-5`` and
+``route-5`` by the floorplan check, and all 24 chains shifted on the final
+netlists in ``top-signoff-3``.
+
+Chip-level budgets
+------------------
+
+The top's SDC assumes these delays outside the block, counted from the mean
+clock arrival at its registers, with an ``sg13g2_buf_2`` driving every input
+and 20 fF on every output. Minimum delays are 0 ns. Uncertainty is 0.25 ns for
+setup and 0.05 ns for hold, and 5% OCV is applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ports
+     - func input
+     - func output
+     - shift
+   * - ``strip_seed_i``, ``strip_corr_i``
+     - 3.75 ns
+     -
+     - 10 ns
+   * - ``ctrl_i``
+     - 4.2 ns
+     -
+     - 10 ns
+   * - ``link_west_i``, ``link_east_i``, ``link_west_o``, ``link_east_o``
+     - 5.4 ns
+     - 5.4 ns
+     - 10 ns
+   * - ``stub_o``, ``stub_frame_o``, ``readout_o``, ``readout_valid_o``
+     -
+     - 3.3 ns
+     - 10 ns
+   * - ``scan_in_i``, ``scan_out_o``
+     - 4.2 ns
+     - 3.3 ns
+     - 10 ns
+   * - ``rst_ni``
+     - 2.0 ns wire, no hold
+     -
+     - 10 ns
+
+An output budget is the time that the chip may take after the pin, so a stub
+word has 3.3 ns for the wire and the setup of the register that captures it.
+
+What the top's Liberty models
+-----------------------------
+
+The Liberty of the top is written by ``write_timing_model`` in the functional
+mode, one corner a session, from the extracted top with the partitions read as
+their own Liberty models. It holds a setup and a hold check against ``clk_i``
+for every strip, control, link and scan input, a setup check only for
+``rst_ni``, a clock-to-output arc for every output, and the clock insertion
+at ``clk_i``. ``scan_en_i`` and ``test_mode_i`` have no arcs, because the
+functional mode holds them at 0.
+
+It leaves out every path between registers, inside the top and inside the
+partitions, and the scan shift mode. The partitions
+reach the model only through their Liberty boundary arcs, so a strip input is
+checked against the partition's input register as its model gives it, and a
+scan output of a partition through the partition's clock-to-output arc. The
+SDC's driving cell on ``clk_i`` is left out of the model, since
+``write_timing_model`` would count it into every arc.
+
+What the chip must provide
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - requirement
+   * - supply feeds
+     - your ring meets every TopMetal2 strap at both ends of the core and
+       adds no drop that the 3% budget does not cover
+   * - TopMetal2 beside the block
+     - your TopMetal2 lines wider than 5 um keep 5 um from the block's straps
+       wherever they run beside them for over 50 um (rule TM2.bR). The
+       block's own straps are 4.8 um wide, so the rule binds only your wide
+       lines
+   * - routing
+     - nothing over the block, on any layer
+   * - clock
+     - one clock on ``clk_i``, balanced with the block's insertion so that
+       the budgets above hold
+   * - reset
+     - ``rst_ni`` low for at least two clock edges with the clock running,
+       and within 2.0 ns of wire
+   * - test ports
+     - ``scan_en_i`` and ``test_mode_i`` tied low in functional use
+   * - neighbour links
+     - the neighbour chips' link words arrive retimed to ``core_clk``
+
+Open points
+-----------
+
+- The top's views have been built and checked only as a trial on the
+  ``top-route-5`` database, outside make, and no sign-off run has read the
+  top's LEF or Liberty.
+- Flat timing of run ``flat-3`` still finds 5 paths inside the top 0.114 ns
+  short of setup, and strip inputs reaching the partitions up to 0.143 ns
+  before their mean clock.
+- The supply figures hold only for feeds at both ends of every strap.
