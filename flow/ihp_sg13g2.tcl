@@ -19,11 +19,14 @@ set kit(sram_lib,typ) $kit(platform)/lib/$kit(sram)_typ_1p20V_25C.lib
 set kit(sram_lib,fast) $kit(platform)/lib/$kit(sram)_fast_1p32V_m55C.lib
 set kit(rc) $kit(platform)/setRC.tcl
 set kit(rcx_rules) $kit(platform)/rcx_patterns.rules
-# Scale the extracted RC by 11% up at the slow corner and down at the fast one, as sign-off does ('signoff help
-# timing', corners and parasitics), since the rules hold the nominal values only.
-set kit(rc_factor,slow) 1.11
-set kit(rc_factor,typ) 1.0
-set kit(rc_factor,fast) 0.89
+# Scale the extracted capacitance by 12% up at the slow corner and down at the fast one, and leave the resistance
+# nominal, as sign-off's own extraction does ('signoff help timing', corners and parasitics).
+set kit(res_factor,slow) 1.0
+set kit(res_factor,typ) 1.0
+set kit(res_factor,fast) 1.0
+set kit(cap_factor,slow) 1.12
+set kit(cap_factor,typ) 1.0
+set kit(cap_factor,fast) 0.88
 
 # layout
 set kit(lyt) $kit(platform)/sg13g2.lyt

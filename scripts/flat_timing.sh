@@ -8,10 +8,11 @@ export TMPDIR=/tmp
 out=${FLAT_OUT:-build/signoff_scripts/flat}
 threads=${FLAT_THREADS:-2}
 seconds=${FLAT_SECONDS:-3600}
-top_netlist=${FLAT_TOP_NETLIST:-build/gourami_sbr/final.v}
-part_netlist=${FLAT_PART_NETLIST:-build/stub_finder/final.v}
-top_spef=${FLAT_TOP_SPEF-build/gourami_sbr/final_CORNER.spef}
-part_spef=${FLAT_PART_SPEF-build/stub_finder/final_CORNER.spef}
+# Read sign-off's own final netlists and parasitics of both levels.
+top_netlist=${FLAT_TOP_NETLIST:-build/signoff/gourami_sbr/layout/final.v}
+part_netlist=${FLAT_PART_NETLIST:-build/signoff/stub_finder/layout/final.v}
+top_spef=${FLAT_TOP_SPEF-build/signoff/gourami_sbr/parasitics/CORNER.spef}
+part_spef=${FLAT_PART_SPEF-build/signoff/stub_finder/parasitics/CORNER.spef}
 mkdir -p "$out"
 
 fail() {
@@ -31,7 +32,7 @@ write_netlist() {
 }
 
 command -v sta > /dev/null || fail "sta not found"
-[[ -n ${PDK_ROOT:-} ]] || fail "PDK_ROOT is not set"
+[[ -n ${FLOW_HOME:-} ]] || fail "FLOW_HOME is not set"
 if [[ $top_netlist == *.odb ]]; then
   write_netlist "$top_netlist" "$out/gourami_sbr.v"
   top_netlist=$out/gourami_sbr.v
@@ -46,12 +47,16 @@ failed=0
 for session in func:slow func:fast shift:slow shift:fast; do
   mode=${session%:*}
   corner=${session#*:}
+  case $corner in
+    slow) corner_file=slow_1p08V_125C ;;
+    fast) corner_file=fast_1p32V_m40C ;;
+  esac
   report=$out/flat_${mode}_$corner.rpt
   rm -f "$report"
   echo "flat_timing: $mode $corner started"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORT=$report \
     FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
-    FLAT_TOP_SPEF=${top_spef//CORNER/$corner} FLAT_PART_SPEF=${part_spef//CORNER/$corner} \
+    FLAT_TOP_SPEF=${top_spef//CORNER/$corner_file} FLAT_PART_SPEF=${part_spef//CORNER/$corner_file} \
     timeout "$seconds" sta -no_splash -threads "$threads" -exit scripts/flat_timing.tcl \
     > "$out/flat_${mode}_$corner.log" 2>&1
   status=$?

@@ -9,16 +9,22 @@ proc setting {name default} {
 set mode [setting MODE func]
 set corner [setting CORNER slow]
 set clocks [setting CLOCKS propagated]
-set top_netlist [setting TOP_NETLIST build/gourami_sbr/final.v]
-set part_netlist [setting PART_NETLIST build/stub_finder/final.v]
-set top_spef [setting TOP_SPEF build/gourami_sbr/final_$corner.spef]
-set part_spef [setting PART_SPEF build/stub_finder/final_$corner.spef]
+set top_netlist [setting TOP_NETLIST build/signoff/gourami_sbr/layout/final.v]
+set part_netlist [setting PART_NETLIST build/signoff/stub_finder/layout/final.v]
+set corner_file [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set top_spef [setting TOP_SPEF build/signoff/gourami_sbr/parasitics/$corner_file.spef]
+set part_spef [setting PART_SPEF build/signoff/stub_finder/parasitics/$corner_file.spef]
 set sdc [setting SDC constraints/gourami_sbr.$mode.sdc]
 set report_file [setting REPORT build/signoff_scripts/flat_${mode}_$corner.rpt]
 set partitions {u_part0 u_part1 u_part2 u_part3}
 
 # checks by corner
 set checks [dict get {slow {max min} fast {min}} $corner]
+
+# Close setup with a margin, so that the result does not hang on which extraction is read. Hold the partitions' flops
+# within a tolerance of the top's registers at the slow corner.
+set setup_margin [setting SETUP_MARGIN 0.05]
+set skew_limit [setting SKEW_LIMIT 0.05]
 
 # partition port budgets: input and output delay outside the partition
 set budget(in) [dict get {func 4.5 shift 20.0} $mode]
@@ -55,12 +61,12 @@ proc finish {} {
 proc ns {seconds} { format %.3f [expr {$seconds * 1e9}] }
 
 # check inputs
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# Read the platform's Liberty, as the flow and sign-off do, because the kit's own copies in libs.ref are of another
+# release and read the merge to sort paths 0.19 ns slower in run flat-3.
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set libs [dict get {
-    slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
-    fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-          sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
+    slow {sg13g2_stdcell_slow_1p08V_125C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib}
+    fast {sg13g2_stdcell_fast_1p32V_m40C.lib RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib}
 } $corner]
 say "flat timing: mode $mode, corner $corner, [join [lmap check $checks {dict get {max setup min hold} $check}] { and }]"
 say "netlists: $top_netlist, $part_netlist at [join $partitions {, }]"
@@ -190,7 +196,8 @@ foreach check $checks {
     set total [sta::total_negative_slack_cmd $check]
     dict set worst $check [ns $slack]
     say "[dict get {max setup min hold} $check]: worst slack [ns $slack] ns, total negative [ns $total] ns"
-    if {$slack < 0} { fail "[dict get {max setup min hold} $check] slack [ns $slack] ns" }
+    set least [expr {$check eq "max" ? $setup_margin : 0.0}]
+    if {$slack < $least * 1e-9} { fail "[dict get {max setup min hold} $check] slack [ns $slack] ns, under $least ns" }
 }
 
 # list the worst endpoints
@@ -221,34 +228,50 @@ foreach pin $registers {
         set iterator [$vertex path_iterator rise $side]
         while {[$iterator has_next]} {
             set path [$iterator next]
-            if {[regexp {\(clock prop\)} [$path tag]]} { lappend times [$path arrival] }
+            if {[regexp {\(clock prop\)} [$path tag]]} { dict lappend times $side [$path arrival] }
         }
         $iterator finish
     }
-    if {[llength $times]} {
-        dict lappend arrivals $owner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    if {[dict exists $times min] && [dict exists $times max]} {
+        set early [tcl::mathfunc::min {*}[dict get $times min]]
+        set late [tcl::mathfunc::max {*}[dict get $times max]]
+        dict lappend arrivals $owner [list $early $late [expr {($early + $late) / 2}]]
     }
 }
+# Give the mean of one column (0 early, 1 late, 2 middle) of a level's arrivals.
+proc mean_of {name column} {
+    global arrivals
+    set times [lmap entry [dict get $arrivals $name] {lindex $entry $column}]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 set mean {}
 set means {}
-foreach name $linked {
+foreach name [concat $linked top] {
     if {![dict exists $arrivals $name]} {
         fail "no clock reaches the flip-flops of $name"
-        dict set mean $name 0.0
+        foreach column {0 1 2} { dict set mean $name $column 0.0 }
         continue
     }
-    set times [dict get $arrivals $name]
-    dict set mean $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    lappend means "$name [ns [dict get $mean $name]] ns ([llength $times])"
+    foreach column {0 1 2} { dict set mean $name $column [mean_of $name $column] }
+    lappend means [format "%s %s (%s to %s) ns, %d" $name [ns [dict get $mean $name 2]] [ns [dict get $mean $name 0]] \
+        [ns [dict get $mean $name 1]] [llength [dict get $arrivals $name]]]
 }
-if {[dict exists $arrivals top]} {
-    set times [dict get $arrivals top]
-    lappend means "top [ns [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]] ns ([llength $times])"
+say "clock at the flip-flops, mean of the middle (of early, of late): [join $means {, }]"
+
+# check the skew between the levels
+foreach name $linked {
+    set offset [expr {([dict get $mean top 2] - [dict get $mean $name 2]) * 1e9}]
+    say [format "skew: %s flops %.3f ns before the top's registers" $name $offset]
+    if {$corner eq "slow" && abs($offset) > $skew_limit} {
+        fail [format "%s flops lie %.3f ns from the top's registers, over %.3f ns" $name $offset $skew_limit]
+    }
 }
-say "clock at the flip-flops, mean of early and late: [join $means {, }]"
 
 # Bound each crossing at the pin by its partition's mean clock arrival M, as the partition's own constraints do.
 # An input must arrive between M and M + budget, and an output must leave between M and M + period - budget.
+# Those constraints count from a reference register's clock, late for setup and early for hold, so M is the mean of
+# the late arrivals in the setup check and of the early ones in the hold check.
 # The clock uncertainty is left out here, because the flat slack already charges it at the capturing flip-flop.
 set bound(in,max) $budget(in)
 set bound(in,min) 0.0
@@ -264,7 +287,6 @@ set pins {}
 set untimed {}
 set counts [dict create crossing 0 constant 0 clock 0 unconnected 0 over 0]
 foreach name $linked {
-    set reference [dict get $mean $name]
     foreach hpin [get_pins $name/*] {
         set port [regsub {\[\d+\]$} [string range [get_full_name $hpin] [string length $name/] end] ""]
         set direction [dict get {input in output out} [get_property $hpin direction]]
@@ -293,6 +315,7 @@ foreach name $linked {
         dict incr counts crossing
         dict incr pins [list $port $direction]
         foreach check $checks {
+            set reference [dict get $mean $name [dict get {min 0 max 1} $check]]
             set latest {}
             set least {}
             foreach pin $inside {
