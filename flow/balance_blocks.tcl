@@ -1,17 +1,14 @@
 # Block clock balance
 
-# Give the middle of a block's own clock insertion, from its Liberty view.
-proc block_insertion {lib} {
-    set handle [open $lib]
-    set text [read $handle]
+# Give a block's mean flop clock arrival after its clock pin at one corner, as its own final layout measured it. The
+# middle of its Liberty view's clock tree paths lay 0.11 ns above that mean in run route-5.
+proc block_insertion {master corner} {
+    global design
+    set handle [open $design(block_dir)/${master}_$corner.clock]
+    set value [string trim [read $handle]]
     close $handle
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        set pattern [format {timing_type\s*:\s*%s\s*;[^\{]*\{\s*values\("([^"]+)"\)} $kind]
-        if {![regexp $pattern $text -> value]} { error "block_insertion: $lib has no $kind" }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+    if {![string is double -strict $value]} { error "block_insertion: $design(block_dir)/${master}_$corner.clock holds no number" }
+    return $value
 }
 
 # Give the middle of a pin's early and late clock arrival at one corner, in ns.
@@ -29,35 +26,84 @@ proc pin_mid_arrival {pin corner} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
 }
 
-# Delay each block's clock pin with buffers until its flops, by the middle of the view's insertion, come within the
-# tolerance of the top registers' mean arrival at the slow corner.
-proc balance_blocks {buffer tolerance_ns} {
+# Give each block instance's gap at one corner: the top registers' mean clock arrival less its flops' mean, in ns.
+proc block_gaps {corner} {
     global design
-    set block [ord::get_db_block]
+    lassign [clock_mid_arrivals] mid means
+    set gaps {}
     foreach master $design(blocks) {
-        set insertion [block_insertion $design(block_dir)/${master}_slow.lib]
-        foreach inst [$block getInsts] {
+        set insertion [block_insertion $master $corner]
+        foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] getName] ne $master} continue
             set name [$inst getName]
-            set pin $name/$design(clock_port)
+            dict set gaps $name [expr {[dict get $means $corner] - [pin_mid_arrival $name/$design(clock_port) $corner] - $insertion}]
+        }
+    }
+    return $gaps
+}
+
+# Put one delay buffer in front of a block's clock pin, and give its name.
+proc delay_block_clock {name buffer} {
+    global design
+    set inst [[ord::get_db_block] findInst $name]
+    set iterm [$inst findITerm $design(clock_port)]
+    set box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [$box yMax]]
+    insert_buffer -net [[$iterm getNet] getName] -load_pins [list $name/$design(clock_port)] -buffer_cell $buffer \
+        -location [list $x [expr {$y + 2.0}]] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal]} { return [[$term getInst] getName] }
+    }
+    error "delay_block_clock: no driver on the clock pin of $name"
+}
+
+# Delay each block's clock pin with buffers until its flops come within the tolerance of the top registers' mean
+# arrival at the slow corner, on placement estimates.
+proc balance_blocks {buffer tolerance_ns} {
+    global design
+    foreach master $design(blocks) {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            set name [$inst getName]
             set added 0
             while {1} {
                 estimate_wires
-                lassign [clock_mid_arrivals] mid means
-                set gap [expr {[dict get $means slow] - [pin_mid_arrival $pin slow] - $insertion}]
+                set gap [dict get [block_gaps slow] $name]
                 if {$gap < $tolerance_ns || $added >= 40} break
-                set iterm [$inst findITerm $design(clock_port)]
-                set box [$iterm getBBox]
-                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-                set y [ord::dbu_to_microns [$box yMax]]
-                insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell $buffer \
-                    -location [list $x [expr {$y + 2.0}]] -buffer_name ${name}_clock_delay -net_name ${name}_clock_delayed
+                delay_block_clock $name $buffer
                 incr added
             }
-            set fast_gap [expr {[dict get $means fast] - [pin_mid_arrival $pin fast] \
-                - [block_insertion $design(block_dir)/${master}_fast.lib]}]
+            set fast_gap [dict get [block_gaps fast] $name]
             puts [format "balance: %s delayed by %d buffers; its flops %.3f ns before the top's mean at slow, %.3f ns at fast" \
                 $name $added $gap $fast_gap]
         }
     }
+}
+
+# Balance again on extracted wires: add buffers by the delay of one, then size the last one to the nearest fit. Give
+# the new buffers' names, so that their nets can be routed.
+proc balance_routed {buffers tolerance_ns} {
+    set added {}
+    dict for {name gap} [block_gaps slow] {
+        if {$gap <= $tolerance_ns} continue
+        set last [delay_block_clock $name [lindex $buffers 0]]
+        lappend added $last
+        set step [expr {$gap - [dict get [block_gaps slow] $name]}]
+        set count [expr {max(1, round($gap / max($step, 0.02)))}]
+        for {set i 1} {$i < $count} {incr i} {
+            set last [delay_block_clock $name [lindex $buffers 0]]
+            lappend added $last
+        }
+        set best {}
+        foreach buffer $buffers {
+            replace_cell $last $buffer
+            set left [expr {abs([dict get [block_gaps slow] $name])}]
+            if {![llength $best] || $left < [lindex $best 1]} { set best [list $buffer $left] }
+        }
+        replace_cell $last [lindex $best 0]
+        puts [format "balance: %s was %.3f ns early, %d buffers added with the last a %s, %.3f ns left" $name $gap \
+            $count [lindex $best 0] [dict get [block_gaps slow] $name]]
+    }
+    return $added
 }

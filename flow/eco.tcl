@@ -1,6 +1,8 @@
 # Routed ECO
 source flow/openroad.tcl
 source flow/route_repair.tcl
+source flow/reports.tcl
+source flow/balance_blocks.tcl
 load 9_detail_route
 set_routing_layers -signal $route(min_layer)-$route(max_layer)
 
@@ -21,7 +23,11 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $kit(dont_use)
 source $kit(rc)
-repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering
+# Balance the partitions' clock pins again on extracted wires, because the tree's balance on placement estimates
+# moved by 0.1 to 0.3 ns once routed in run top-route-5.
+set balance {}
+if {[llength $design(blocks)]} { set balance [list $cts(block_balance_ns) {*}$eco(block_delay_buffers)] }
+repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering $balance
 check_antennas -report_file $out/9_eco_antennas.rpt
 check_markers
 global_connect

@@ -1,6 +1,9 @@
 # gourami_sbr settings
 
 source [file join [file dirname [info script]] ihp_sg13g2.tcl]
+# Estimate wires with Metal5's capacitance as extracted, 0.186 fF/um against the platform's 0.086, because the
+# estimate missed the long Metal5 runs between merge and sort by 1.1 ns in run top-route-5.
+set kit(rc) flow/gourami_sbr.rc.tcl
 
 # design
 set design(top) gourami_sbr
@@ -172,3 +175,5 @@ set route(repair_rounds) 4
 # 0.4 to 1.0 ns of what each round's placement estimate promised in run top-route-4.
 set eco(rounds) 3
 set eco(setup_margin_ns) 0.4
+# Add sg13g2_buf_8 at a partition's clock pin for each step of its gap, and size the last to the nearest fit.
+set eco(block_delay_buffers) {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}

@@ -24,8 +24,9 @@ proc cell_places {} {
 }
 
 # Repair timing on the extracted wires, then route the nets whose cells changed or moved, for up to the given rounds.
-# Extract in a session of its own, because extract_parasitics rewrites the router's wires.
-proc repair_routed {stage rounds setup_margin_ns {options {}}} {
+# Extract in a session of its own, because extract_parasitics rewrites the router's wires. With balance, a tolerance
+# and delay buffers, delay the blocks' clock pins too while their flops come early.
+proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
     global out repair kit
     for {set round 1} {1} {incr round} {
         save $stage.unrepaired
@@ -36,13 +37,21 @@ proc repair_routed {stage rounds setup_margin_ns {options {}}} {
         set hold [sta::worst_slack_cmd min]
         puts [format "route repair %d: setup %.3f ns, hold %.3f ns on extracted wires" $round [expr {$setup * 1e9}] \
             [expr {$hold * 1e9}]]
-        if {($setup >= 0 && $hold >= 0) || $round > $rounds} break
+        set early 0
+        if {[llength $balance]} {
+            dict for {name gap} [block_gaps slow] {
+                puts [format "route repair %d: %s flops %.3f ns before the top's mean at slow" $round $name $gap]
+                if {$gap > [lindex $balance 0]} { incr early }
+            }
+        }
+        if {($setup >= 0 && $hold >= 0 && !$early) || $round > $rounds} break
 
         # Estimate the nets that repair changes from placement, because their old routes no longer reach their pins.
         global_route -start_incremental
         estimate_parasitics -placement
         foreach corner {slow fast} { read_spef -corner $corner $out/$stage.unrepaired_$corner.spef }
         set before [cell_places]
+        if {$early} { balance_routed [lrange $balance 1 end] [lindex $balance 0] }
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options
         repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
