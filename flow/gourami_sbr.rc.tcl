@@ -3,9 +3,14 @@
 # 8260 signal nets, median error 9.0% in capacitance. Resistance is the
 # platform's. Units: kOhm and pF per micron.
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_layer_rc -layer Metal2 -resistance 2.53519e-03 -capacitance 1.68359e-04
-set_layer_rc -layer Metal3 -resistance 1.54329e-03 -capacitance 1.90545e-04
-set_layer_rc -layer Metal4 -resistance 6.31424e-04 -capacitance 1.70047e-04
-set_layer_rc -layer Metal5 -resistance 6.84051e-04 -capacitance 1.86394e-04
-set_wire_rc -signal -resistance 2.07259e-03 -capacitance 1.83614e-04
-set_wire_rc -clock -resistance 2.48603e-03 -capacitance 1.86522e-04
+# Scale the capacitance at each corner as the extraction does.
+foreach corner {slow typ fast} {
+    if {[sta::find_scene $corner] eq "NULL"} continue
+    set scale $::kit(cap_factor,$corner)
+    set_layer_rc -corner $corner -layer Metal2 -resistance 2.53519e-03 -capacitance [expr {1.68359e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal3 -resistance 1.54329e-03 -capacitance [expr {1.90545e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal4 -resistance 6.31424e-04 -capacitance [expr {1.70047e-04 * $scale}]
+    set_layer_rc -corner $corner -layer Metal5 -resistance 6.84051e-04 -capacitance [expr {1.86394e-04 * $scale}]
+    set_wire_rc -corner $corner -signal -resistance 2.07259e-03 -capacitance [expr {1.83614e-04 * $scale}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603e-03 -capacitance [expr {1.86522e-04 * $scale}]
+}

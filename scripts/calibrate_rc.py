@@ -154,12 +154,20 @@ lines = [
     "# platform's. Units: kOhm and pF per micron.",
     "source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl",
 ]
+lines.append("# Scale the capacitance at each corner as the extraction does.")
+lines.append("foreach corner {slow typ fast} {")
+lines.append('    if {[sta::find_scene $corner] eq "NULL"} continue')
+lines.append("    set scale $::kit(cap_factor,$corner)")
 for index, layer in enumerate(LAYERS):
     if cap_used[index]:
-        lines.append(f"set_layer_rc -layer {layer} -resistance {stock[layer]:.5e} -capacitance {cap[index] / 1e3:.5e}")
-lines.append(f"set_wire_rc -signal -resistance {stock['-signal']:.5e} -capacitance {average('signal', cap, cap_used) / 1e3:.5e}")
+        lines.append(f"    set_layer_rc -corner $corner -layer {layer} -resistance {stock[layer]:.5e} "
+                     f"-capacitance [expr {{{cap[index] / 1e3:.5e} * $scale}}]")
+lines.append(f"    set_wire_rc -corner $corner -signal -resistance {stock['-signal']:.5e} "
+             f"-capacitance [expr {{{average('signal', cap, cap_used) / 1e3:.5e} * $scale}}]")
 if len(rows["clock"]) >= 20:
-    lines.append(f"set_wire_rc -clock -resistance {stock['-clock']:.5e} -capacitance {average('clock', cap, cap_used) / 1e3:.5e}")
+    lines.append(f"    set_wire_rc -corner $corner -clock -resistance {stock['-clock']:.5e} "
+                 f"-capacitance [expr {{{average('clock', cap, cap_used) / 1e3:.5e} * $scale}}]")
+lines.append("}")
 with open(output, "w") as handle:
     handle.write("\n".join(lines) + "\n")
 for line in lines[5:]:
