@@ -221,6 +221,13 @@ on ``scan_in_i[23:0]`` and ``scan_out_o[23:0]``.
 Floorplan
 ---------
 
+The planned sizes are about 16,000 cells in each partition and about 26,000
+in the top. The statement's estimate of 13,000 for the top was low: the first
+synthesis at a window half-width of 7 strips gave 26,148 cells, half of them in the
+sort (6,671) and the merge (6,261) and a quarter in the two edge windows
+(about 3,200 each), and the plan was corrected to it. Synthesis gives 13,881 cells for one partition (run
+``signoff-4``).
+
 The first floorplan was sized from the estimates (0.265 mm2 of cells per
 partition, 0.31 mm2 in the top, 2.57 mm2 in all), which put the die at
 4,776.96 by 1,059.66 um. The top's cells came to 0.52 mm2 after repair, so
@@ -398,8 +405,15 @@ Flat margins
 ~~~~~~~~~~~~
 
 The flat timing of the final netlists of both levels measures every
-partition-crossing path against the budget of its group. The table holds each
-group's worst margin at the slow and fast corners.
+partition-crossing path against the budget of its group. The partition's
+constraints count each delay from a reference register's clock, its late
+arrival for setup and its early arrival for hold, so the flat report bounds an
+arrival at the pin by the mean late arrival of the partition's flops in the
+setup check and by their mean early arrival in the hold check. It also holds
+the mean clock arrival of each partition's flops within 0.05 ns of the top's
+registers at the slow corner, and setup to a margin of 0.05 ns. The table
+holds each group's worst margin at the slow and fast corners. Setup is checked
+at the slow corner only.
 
 .. list-table::
    :header-rows: 1

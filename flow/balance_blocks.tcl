@@ -81,29 +81,26 @@ proc balance_blocks {buffer tolerance_ns} {
     }
 }
 
-# Balance again on extracted wires: add buffers by the delay of one, then size the last one to the nearest fit. Give
-# the new buffers' names, so that their nets can be routed.
-proc balance_routed {buffers tolerance_ns} {
+# Balance again on extracted wires: add buffers while that brings a block closer. Reload the parasitics after each
+# insertion with the given command, because an insertion drops the extracted parasitics of the net that it splits.
+# No buffer is resized here: a replace_cell left the estimator with EST-0104 at the next reload. Give the new
+# buffers' names.
+proc balance_routed {buffer tolerance_ns reload} {
     set added {}
     dict for {name gap} [block_gaps slow] {
         if {$gap <= $tolerance_ns} continue
-        set last [delay_block_clock $name [lindex $buffers 0]]
-        lappend added $last
-        set step [expr {$gap - [dict get [block_gaps slow] $name]}]
-        set count [expr {max(1, round($gap / max($step, 0.02)))}]
-        for {set i 1} {$i < $count} {incr i} {
-            set last [delay_block_clock $name [lindex $buffers 0]]
-            lappend added $last
+        set start $gap
+        set step 0.1
+        set count 0
+        while {$gap > $step / 2 && $count < 10} {
+            lappend added [delay_block_clock $name $buffer]
+            incr count
+            eval $reload
+            set before $gap
+            set gap [dict get [block_gaps slow] $name]
+            set step [expr {max($before - $gap, 0.02)}]
         }
-        set best {}
-        foreach buffer $buffers {
-            replace_cell $last $buffer
-            set left [expr {abs([dict get [block_gaps slow] $name])}]
-            if {![llength $best] || $left < [lindex $best 1]} { set best [list $buffer $left] }
-        }
-        replace_cell $last [lindex $best 0]
-        puts [format "balance: %s was %.3f ns early, %d buffers added with the last a %s, %.3f ns left" $name $gap \
-            $count [lindex $best 0] [dict get [block_gaps slow] $name]]
+        puts [format "balance: %s was %.3f ns early, %d buffers added, %.3f ns left" $name $start $count $gap]
     }
     return $added
 }

@@ -175,5 +175,5 @@ set route(repair_rounds) 4
 # 0.4 to 1.0 ns of what each round's placement estimate promised in run top-route-4.
 set eco(rounds) 3
 set eco(setup_margin_ns) 0.4
-# Add sg13g2_buf_8 at a partition's clock pin for each step of its gap, and size the last to the nearest fit.
-set eco(block_delay_buffers) {sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_4}
+# Delay a partition's clock pin on extracted wires by the same buffer as at the tree, about 0.1 ns each.
+set eco(block_delay_buffer) $cts(block_delay_buffer)

@@ -51,7 +51,13 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         estimate_parasitics -placement
         foreach corner {slow fast} { read_spef -corner $corner $out/$stage.unrepaired_$corner.spef }
         set before [cell_places]
-        if {$early} { balance_routed [lrange $balance 1 end] [lindex $balance 0] }
+        if {$early} {
+            set reload [list apply {{files} {
+                estimate_parasitics -placement
+                foreach {corner file} $files { read_spef -corner $corner $file }
+            }} [list slow $out/$stage.unrepaired_slow.spef fast $out/$stage.unrepaired_fast.spef]]
+            balance_routed [lindex $balance 1] [lindex $balance 0] $reload
+        }
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options
         repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)

@@ -23,3 +23,4 @@ top-route-5,2026-12-25,gourami_sbr,final,0.059,0.000,0.079,0,0,534569,6d186a1
 flat-3,2026-12-25,both,flat timing,-0.114,-0.769,0.041,,,,066bab1
 top-signoff-3,2026-12-25,gourami_sbr,sign-off,0.035,0.000,0.074,,0,534569,066bab1
 top-signoff-4,2026-12-25,gourami_sbr,sign-off,0.035,0.000,0.074,,0,534569,a51a9ce
+flat-4,2026-12-25,both,flat timing,0.035,0.000,0.067,,,,f0b9477
