@@ -61,7 +61,19 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options
         repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
+
+        # Lock every unchanged cell while legalising, so that only new and resized cells move and no routed clock net
+        # is ripped up for a neighbour's sake.
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            set name [$inst getName]
+            if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+            if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
         detailed_placement
+        foreach inst $locked { $inst setPlacementStatus PLACED }
         set touched {}
         foreach inst [[ord::get_db_block] getInsts] {
             set name [$inst getName]
