@@ -232,3 +232,21 @@ check-views:
 picture:
 	klayout -zz -rd gds=build/gourami_sbr/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    -rd out=runs/gourami_sbr_floorplan.png -rd width=2000 -rd power=hide -r flow/picture.py
+
+# prove the mutants that no bench run can see equivalent to the design
+PROOFS := empty_slot config_address crossing_reset
+
+# Still undecided when its hour runs out, so it runs only on its own.
+PROOFS_OPEN := read_done
+
+.PHONY: proofs $(addprefix proof-,$(PROOFS) $(PROOFS_OPEN))
+proofs: $(addprefix proof-,$(PROOFS))
+	@echo "proofs: PASS ($(PROOFS))"
+
+$(addprefix proof-,$(PROOFS) $(PROOFS_OPEN)): proof-%:
+	@mkdir -p build/proofs
+	@python3 proofs/mutate.py $* build/proofs/mutants/$*
+	@echo "proof $*: started"
+	@cd proofs && sby -f -d ../build/proofs/$* $*.sby > ../build/proofs/$*.log 2>&1; \
+	    if grep -q "DONE (PASS, rc=0)" ../build/proofs/$*.log; then echo "proof $*: PASS"; \
+	    else tail -5 ../build/proofs/$*.log; echo "proof $*: FAIL, see build/proofs/$*.log"; exit 1; fi

@@ -35,7 +35,8 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=chip_edges", "+test=partition_edges", "+test=bc0", "+test=dense",
-                 "+test=link", "+test=config", "+test=readout", "+test=resets", "+test=random_start"]
+                 "+test=link", "+test=config", "+test=readout", "+test=resets", "+test=random_start",
+                 "+test=resets +reset=mixed", "+test=orbit"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gourami_model.py",

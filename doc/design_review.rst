@@ -124,6 +124,54 @@ use, medium fails at a limit or costs a target's margin, low costs little.
        in every cycle, packet symbols have it set, and an open packet
        continues after a fast command.
      - bench run ``config``
+   * - 14
+     - The interface page did not say what ``rst_ni`` does in test mode, and
+       no run raised ``test_mode_i``. A partition that took no reset in test
+       mode (mutant 6, ``u_part2``) kept the cut, offset and mask written
+       before a tester's reset, and every run passed.
+     - medium
+     - The Reset section defines the reset in test mode: every flip-flop is
+       reset straight from ``rst_ni`` and released together, the reset must
+       span a rising edge, and the chip then runs as after a functional
+       reset released at R-3.
+     - bench run ``resets`` with ``+reset=mixed``
+   * - 15
+     - A reset pulse that spans no clock edge was neither allowed nor ruled
+       out, so nothing showed whether ``crossing_q`` in ``strip_input``
+       needs its reset (mutant 95 survived).
+     - low
+     - The Reset section allows such a pulse in functional mode, where it
+       is a full reset with R at the next edge, and requires a reset in test
+       mode to span an edge. The mutant then changes no output, proved in
+       functional mode and argued from the RTL in test mode.
+     - bench run ``resets`` with ``+reset=mixed``; proof ``crossing_reset``
+   * - 16
+     - The position bits of an empty slot in ``stub_merge`` (mutant 8) and
+       the load condition of the configuration address register (mutant 93)
+       changed nothing in any run, and nothing showed that no run could see
+       them.
+     - low
+     - None in the design. The sort reads only valid candidates, and the
+       address register is read only with a write, whose address the decoder
+       has held since the edge before.
+     - proofs ``empty_slot`` and ``config_address``
+   * - 17
+     - Inverting ``read_done_q`` in ``hit_pipeline`` (mutant 111) moves the
+       load of the held row by one edge and changed nothing in any run.
+     - low
+     - None in the design. The mutant sits in partition 2, whose bytes the
+       readout takes 32 cycles after partition 0's, long after the row is
+       held.
+     - open: proof ``read_done`` is undecided, and the mutant survives
+   * - 18
+     - The BC0 that comes once an orbit and changes nothing was checked only
+       by the model's own tests. A chip that moved its counter or cleared
+       the depth on that BC0 would flag every event after each orbit as
+       stale or send wrong tags, and pass the bench.
+     - medium
+     - A bench run of two orbits with a BC0 on the expected crossing of
+       each.
+     - bench run ``orbit``
 
 The review also checked these and found them sound: the SRAM read path
 (about 6.4 ns from clock to data at the slow corner, captured at the pins),

@@ -98,9 +98,8 @@ Reset
 -----
 
 ``rst_ni`` is asserted asynchronously and released synchronously. While it is
-low, every output is 0. Its minimum length is two rising edges of ``clk_i``
-while it is low, with the clock running. The release edge ``R`` is the first
-edge at which ``rst_ni`` is sampled high. After the release:
+low, every output is 0. The release edge ``R`` is the first edge at which
+``rst_ni`` is sampled high. After the release:
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +124,30 @@ A reset clears every register except the SRAM contents: the configuration
 returns to its reset values, the trigger queue, counters and pipelines are
 empty, and the stub and readout ports are idle (all 0) until the first frame
 and the first event.
+
+In functional mode (``test_mode_i`` low), ``rst_ni`` reaches only the two
+flip-flops of the reset synchroniser, and they hold every other flip-flop of
+both levels in reset until they release it. The minimum length of a reset
+in functional mode is therefore 1 ns low, whether or not the pulse spans a
+rising edge, because the kit's flip-flops need 0.85 ns on their reset pin at
+the slow corner with a 0.5 ns slew. ``R`` is then the first edge after the
+pulse, and the table above applies unchanged. The testbench applies such
+pulses 1.04 ns long, between two edges.
+
+With ``test_mode_i`` high, ``rst_ni`` resets every flip-flop of both levels
+directly, without the synchroniser, and releases all of them together, so
+that a tester can bring the whole chip to its reset state. A reset in test
+mode must be low at one rising edge at least, because the clock-gate latches
+are not reset and may pass one more edge after a shorter pulse. Once
+``test_mode_i`` is low again, the chip runs as after a functional reset
+released at R-3: the first symbol that is decoded is the one sampled at R+1,
+the first capture edge is R+5, and every other edge of the table moves three
+edges earlier as well.
+
+``test_mode_i`` may change while ``rst_ni`` is low, and after edge R+1 of
+the last reset as long as no resync is being acted on (edges S+1 to S+6 of a
+resync sampled at S). At other times the switch can cut the synchroniser's
+release or the restart short.
 
 Crossing timing
 ---------------

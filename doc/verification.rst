@@ -150,6 +150,18 @@ Every run starts with ``rst_ni`` low for four edges (except
 ``random_start``) and ends with it low for its last four edges. A bench that
 holds the last line after the vectors therefore keeps the chip in reset.
 
+Two runs need no files. ``+test=orbit`` builds its inputs and the expected
+frames, link words and events in the bench. ``+reset=mixed`` plays a vector
+set with its resets applied in the two other ways that the interface page
+allows, in turn. Counted from one, each odd reset becomes a pulse that
+spans no rising edge. ``rst_ni`` then stays high at the edges where the
+vectors hold it low, and falls for an eighth of a period just before the
+release edge R. The chip runs on until the pulse, so the reset check of
+those edges is left out. Each even reset is applied in test mode:
+``test_mode_i`` rises with the fall of ``rst_ni``, ``rst_ni`` stays low
+until R+3 and ``test_mode_i`` falls after edge R+4. Both must then give
+exactly the vectors' outputs from R on.
+
 Runs
 ----
 
@@ -242,13 +254,177 @@ Runs
      - Random control symbols and link words for 300 edges with ``rst_ni``
        high from the start (not checked), then ``rst_ni`` low for two edges
        and checked traffic.
+   * - ``resets`` with ``+reset=mixed``
+     - 2,250
+     - The ``resets`` vectors, with the reset at the start and the one at
+       edge 1,502 applied as pulses that span no edge, and the one at edge
+       580 in test mode. The reset at edge 580 must clear the delays, cut,
+       offset and mask word that the run wrote before it, in the top and in
+       every partition.
+   * - ``orbit``
+     - 22,004
+     - Two orbits and 200 crossings more after the reset, with the reset
+       settings. A BC0 is sampled at R+10,692 and R+21,384, eight edges
+       before bunch 0 of orbits 1 and 2, so it changes nothing. Every frame
+       and the link words of every crossing are checked, through both
+       wraps. The crossings within 30 bunches before and 110 after a wrap,
+       and every 29th, hold one stub. Seven triggers around each wrap read
+       crossings from 40 bunches before to 40 after it, and seven more in
+       orbit 0, and none of their events may be stale.
 
 The design review's five stubs (70 +6, 75 -7, 80 +5, 90 0, 100 0) cannot
 occur in one crossing, because the window of seed 70 also holds the
 correlation centre 68 and gives bend -2. The ``dense`` run keeps the point of
-that case with the set above. A BC0 that changes nothing comes only once an
-orbit (10,692 cycles), which is too long for the bench, so it is checked by
-the model's own tests alone.
+that case with the set above.
+
+All twelve runs take about 4 s of simulation together, and the sign-off's
+bench check about 20 s with the build.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant check draws 50 mutants, 30 over all modules and 20 in
+control logic. Five of them outlived the ten runs that came before
+``+reset=mixed`` and ``orbit``. Four are answered by a run or by an
+equivalence proof, and mutant 111 is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - mutant
+     - change
+     - answer
+   * - 6
+     - ``u_part2`` takes no reset in test mode (``rst_ni`` stuck at 1 in
+       ``test_mode_i ? rst_ni : reset_q``)
+     - Caught by ``resets`` with ``+reset=mixed``. After the reset in test
+       mode the partition keeps the old cut, offset and mask, and the first
+       frame misses at edge 603.
+   * - 8
+     - bit 9 of the empty slot ``{6'b000000, NO_BEND}`` in
+       ``u_merge.arriving`` inverted
+     - Proof ``empty_slot``. The sort reads a candidate only where its
+       valid bit is set, and the valid bit looks at the bend alone.
+   * - 93
+     - ``write_i`` inverted as the condition that loads ``u_config.addr_q``
+     - Proof ``config_address``. The decoder holds the address from S1 to
+       S3 and never writes in two edges in a row, so the register loaded at
+       the edge before the write holds the same address, and the address is
+       only used with a write.
+   * - 95
+     - ``u_part2.u_input.crossing_q`` never reset
+     - Proof ``crossing_reset``, in functional mode, with reset pulses
+       between edges. In test mode a reset must span an edge, at which the
+       band's ``crossing_o`` is already clear, so ``crossing_q`` takes 0 in
+       both designs. This last step is argued from the RTL, not proved.
+   * - 111
+     - ``u_part2.u_hits.read_done_q`` inverted where the two hold gates read
+       it
+     - Still a survivor. The hold registers load one edge later after each
+       read, and before the first read they hold the SRAM's last output
+       instead of 0. The readout takes partition 2's bytes over 30 cycles
+       after the read and never before a read, so no run can see it, but
+       the proof ``read_done`` is undecided.
+
+Equivalence proofs
+------------------
+
+``make proofs`` runs the SBY proofs ``empty_slot``, ``config_address`` and
+``crossing_reset``, one for each mutant that no run can catch, and ends with
+``proofs: PASS`` (41 s in all). ``make proof-read_done`` runs the fourth,
+which is still undecided.
+
+``proofs/mutate.py`` writes the mutated copy of the one RTL file to
+``build/proofs/mutants/`` at run time, and stops when the text that it
+changes is not found exactly as often as expected, so ``rtl/`` never holds a
+mutant and a moved RTL line fails the target. Each proof reads the harness
+twice, once with the copy, flattens both and joins them in a miter whose
+assertion fails when any output differs. Every flip-flop starts at 0 in both
+copies, and every input of the harness is free in every cycle, ``rst_ni``
+included. Since a reset can be applied in the first cycle, the three proofs
+that start there cover every input sequence after any reset, and more.
+``read_done`` holds ``rst_ni`` low in the first step instead, because from
+the zero state in test mode the readout would stream bytes that no reset
+allows. It also lets ``test_mode_i`` change only in a step where ``rst_ni``
+is low, as the Reset section of the interface page allows.
+
+All four run on abc, which merges the signals that are equal in both copies
+(``scorr``) and then proves the rest by property-directed reachability
+(``pdr``). SBY's FAIL, UNKNOWN, ERROR or TIMEOUT (one hour) fails the
+target.
+
+A harness holds the part of the chip that the mutant can reach, wired as in
+``gourami_sbr``, and compares the outputs of that part that leave it. The
+inputs that it leaves free can take any value the chip's can, so a pass
+holds in the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - proof
+     - harness and outputs compared
+     - result
+   * - ``empty_slot``
+     - ``merge_sort.sv``: ``stub_merge`` and ``stub_sort``, every merge
+       input free. Compares ``stub_o`` and ``stub_frame_o``, which are chip
+       outputs; the merge feeds nothing else.
+     - PASS, 20 s
+   * - ``config_address``
+     - ``config_path.sv``: the reset synchroniser, decoder, configuration
+       registers, and the four bands and partition configurations. Compares
+       every setting of the top, the bands' partition resets and every
+       partition's masks, cut and offset. Each partition configuration takes
+       its reset from a free input.
+     - PASS, 7 s
+   * - ``read_done``
+     - ``read_path.sv``: the reset synchroniser, decoder, configuration
+       registers, crossing timer, band 2, all of ``u_part2`` and the
+       readout. The other partitions' bytes and the mismatch counts are
+       free. ``read_clock.v`` drives the clock and the first reset.
+       Compares ``readout_o`` and ``readout_valid_o``.
+     - undecided: no verdict after one hour, stopped in frame 77 of pdr
+   * - ``crossing_reset``
+     - ``partition_input.sv``: as ``read_path.sv`` without the readout, and
+       with ``test_mode_i`` held at 0. Compares every output of
+       ``u_part2.u_input``, the only reader of ``crossing_q``.
+     - PASS, 6 s
+
+``read_done`` and ``crossing_reset`` run with SBY's ``multiclock on``, which
+models the clock gates and the asynchronous resets step by step. In
+``crossing_reset`` the clock is a free input, so the edges may come in any
+pattern and a reset pulse may lie between two edges. In ``read_done`` the
+clock toggles at every step, and ``rst_ni`` may change in either half of a
+cycle. In these two the SRAM macro is replaced by a model whose output
+changes only at a read (as in the kit's model) and then takes a free value,
+the same in both copies, and the kit's clock-gate cell by a latch that is
+open while the clock is low. Both models are in ``proofs/sram_model.sv``.
+
+Each proof was seen to fail with a visible mutant of the same file in place
+of the copy. ``python3 proofs/mutate.py NAME build/proofs/mutants/PROOF``
+writes one, and ``cd proofs && sby -f -d ../build/proofs/PROOF PROOF.sby``
+runs the proof on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - proof
+     - visible mutant (``NAME``)
+     - result
+   * - ``empty_slot``
+     - ``empty_slot_bend``: the empty slot's bend is 1001
+     - FAIL at step 13
+   * - ``config_address``
+     - ``config_data``: ``data_q`` loads outside a write as well
+     - FAIL at step 9
+   * - ``read_done``
+     - ``read_select``: the byte pick between the two held rows inverted
+     - FAIL at step 101
+   * - ``crossing_reset``
+     - ``captured_reset``: ``captured_o`` resets to 1
+     - FAIL
 
 Checks on netlists and layout
 -----------------------------
@@ -268,7 +444,7 @@ it needs is missing.
      - what it checks
    * - ``scripts/xcheck.sh``
      - Icarus runs ``gourami_sbr`` in four-state logic from unknown
-       flip-flops. After a reset of the minimum length, no bit of
+       flip-flops. After a reset that is low at two edges, no bit of
        ``stub_o``, ``stub_frame_o``, ``readout_o``, ``readout_valid_o`` or
        the link outputs may be unknown.
    * - ``scripts/scan_shift.py``

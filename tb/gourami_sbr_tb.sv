@@ -15,6 +15,21 @@ module gourami_sbr_tb;
   localparam int RESYNC_DELAY = 4;
   localparam int RESYNC_BLIND = 7;
   localparam logic [7:0] RESYNC = 8'h03;
+  localparam logic [7:0] TRIGGER = 8'h01;
+  localparam logic [7:0] BC0 = 8'h02;
+  localparam int ORBIT_BUNCHES = 3564;
+  localparam int ORBIT_CYCLES = 3 * ORBIT_BUNCHES;
+  localparam int ORBIT_RUN_CYCLES = 4 + 2 * ORBIT_CYCLES + 616;
+  localparam int RESET_LATENCY = 64;
+  localparam int TEST_MODE_LEAD = 3;
+  localparam int TEST_MODE_HOLD = 2;
+  localparam logic [11:0] EMPTY_SLOT = 12'h008;
+
+  typedef enum int {
+    NORMAL,
+    PULSE,
+    TEST_MODE
+  } reset_kind_t;
 
   typedef enum int {
     VECTORS,
@@ -67,6 +82,7 @@ module gourami_sbr_tb;
   // run settings
   string test_name = "";
   string case_dir = "";
+  string reset_style = "";
   real period_ns = 8.316;
 
   // vectors
@@ -89,6 +105,12 @@ module gourami_sbr_tb;
   int event_trigger[$];
   logic [EVENT_BITS-1:0] event_bytes[$];
   logic [EVENT_BITS-1:0] event_care[$];
+
+  // resets released inside the vectors, and how the bench applies each
+  int reset_fall[$];
+  int reset_release[$];
+  reset_kind_t reset_kind[$];
+  int reset_index = -1;
 
   // Gate-level runs fill uninitialised variables with random bits, so every
   // piece of bench state below starts from an explicit value.
@@ -304,6 +326,166 @@ module gourami_sbr_tb;
     end
   endtask
 
+  // List one frame of a crossing with at most one stub.
+  function automatic void add_frame(int t0, logic [7:0] tag, int strip);
+    logic [35:0] words[3];
+    int e0;
+    int index;
+
+    e0 = t0 + 12;
+    index = frame_e0.size();
+    if (strip >= 0) begin
+      words[0] = {tag, 4'd1, 8'(strip), 4'h0, EMPTY_SLOT};
+    end else begin
+      words[0] = {tag, 4'd0, EMPTY_SLOT, EMPTY_SLOT};
+    end
+    words[1] = {3{EMPTY_SLOT}};
+    words[2] = {3{EMPTY_SLOT}};
+    frame_e0.push_back(e0);
+    frame_t0.push_back(t0);
+    frame_words_checked.push_back(0);
+    for (int word = 0; word < 3; word++) begin
+      frame_word_at[e0 + word] = words[word];
+      frame_start_at[e0 + word] = word == 0;
+      frame_of_edge[e0 + word] = index;
+    end
+  endfunction
+
+  // List one event of a crossing with at most one stub.
+  function automatic void add_event(int trigger_edge, int number, logic [7:0] tag, int strip);
+    logic [EVENT_BITS-1:0] bytes;
+
+    bytes = '0;
+    bytes[EVENT_BITS - 1 -: 8] = 8'(number);
+    bytes[EVENT_BITS - 9 -: 8] = tag;
+    if (strip >= 0) begin
+      int seed_byte;
+      int corr_byte;
+      seed_byte = 4 + 16 * (strip / 64) + (strip % 64) / 8;
+      corr_byte = seed_byte + 8;
+      bytes[EVENT_BITS - 1 - 8 * seed_byte - (7 - strip % 8)] = 1'b1;
+      bytes[EVENT_BITS - 1 - 8 * corr_byte - (7 - strip % 8)] = 1'b1;
+    end
+    event_trigger.push_back(trigger_edge);
+    event_bytes.push_back(bytes);
+    event_care.push_back('1);
+  endfunction
+
+  // Build the orbit run: two orbits with a BC0 that changes nothing in
+  // each, one stub in the crossings around every wrap and some others, and
+  // triggers whose crossings lie on both sides of the wraps.
+  task automatic build_orbit();
+    int start_edge;
+    int last_checked;
+    int crossing_strip[$];
+    int capture_edge[$];
+    int trigger_edge;
+    int selected;
+    int number;
+    int trigger_offsets[$] = '{-40, -20, -1, 0, 1, 20, 40};
+
+    start_edge = 4;
+    cycle_count = ORBIT_RUN_CYCLES;
+    last_checked = cycle_count - 4 - 2;
+    for (int e = 0; e < cycle_count; e++) begin
+      cycles.push_back({e >= start_edge && e < cycle_count - 4, 24'h0});
+    end
+
+    // BC0 eight edges before bunch 0 of orbits 1 and 2
+    for (int orbit = 1; orbit <= 2; orbit++) begin
+      cycles[start_edge + orbit * ORBIT_CYCLES][23:16] = BC0;
+    end
+
+    // crossings, frames and link words
+    for (int n = 0; start_edge + 8 + 3 * n < cycle_count - 4; n++) begin
+      int t0;
+      int bunch;
+      int strip;
+      logic [511:0] hits;
+
+      t0 = start_edge + 8 + 3 * n;
+      bunch = n % ORBIT_BUNCHES;
+      strip = -1;
+      if (bunch >= ORBIT_BUNCHES - 30 || bunch < 110 || n % 29 == 0) begin
+        strip = 16 + (n * 37) % 224;
+      end
+      hits = '0;
+      if (strip >= 0) begin
+        hits[256 + strip] = 1'b1;
+        hits[strip] = 1'b1;
+      end
+      hits_at[t0] = hits;
+      crossing_strip.push_back(strip);
+      capture_edge.push_back(t0);
+
+      if (t0 + 4 <= last_checked) begin
+        link_t0.push_back(t0);
+        link_words_at[t0 + 2] = 16'h0;
+        link_words_at[t0 + 3] = 16'h0;
+        link_words_at[t0 + 4] = {2{8'(bunch)}};
+      end
+      if (t0 + 14 <= last_checked) begin
+        add_frame(t0, 8'(bunch), strip);
+      end else if (quiet_first.size() == 0) begin
+        quiet_first.push_back(t0 + 12);
+        quiet_last.push_back(cycle_count - 1);
+      end
+    end
+    crossing_count = capture_edge.size();
+
+    // Trigger two edges after the capture of crossing m, so that no trigger
+    // meets a BC0 symbol, and read crossing m - L with the reset latency.
+    number = 0;
+    for (int orbit = 0; orbit <= 2; orbit++) begin
+      foreach (trigger_offsets[i]) begin
+        int m;
+        m = orbit * ORBIT_BUNCHES + RESET_LATENCY + trigger_offsets[i];
+        if (orbit == 0) begin
+          m = RESET_LATENCY + 1000 + 60 * i;
+        end
+        selected = m - RESET_LATENCY;
+        trigger_edge = capture_edge[m] + 2;
+        cycles[trigger_edge][23:16] = TRIGGER;
+        trigger_symbols++;
+        add_event(trigger_edge, number, 8'(selected % ORBIT_BUNCHES), crossing_strip[selected]);
+        number++;
+      end
+    end
+    first_trigger_edge = event_trigger[0];
+  endtask
+
+  // Find the resets that the vectors release, and choose how to apply each.
+  function automatic void plan_resets();
+    bit low;
+    int fall;
+
+    low = 1'b0;
+    fall = 0;
+    for (int e = 0; e < cycle_count; e++) begin
+      if (!cycles[e][24] && !low) begin
+        low = 1'b1;
+        fall = e;
+      end else if (cycles[e][24] && low) begin
+        low = 1'b0;
+        reset_fall.push_back(fall);
+        reset_release.push_back(e);
+        if (reset_style == "mixed") begin
+          reset_kind.push_back(reset_kind.size() % 2 == 0 ? PULSE : TEST_MODE);
+        end else begin
+          reset_kind.push_back(NORMAL);
+        end
+        $display("reset %0d: low at edges %0d to %0d in the vectors, applied as %s", reset_kind.size() - 1, fall, e - 1, reset_kind[$].name());
+      end
+    end
+  endfunction
+
+  function automatic reset_kind_t kind_of_reset(int index);
+    if (index >= 0 && index < reset_kind.size()) begin
+      return reset_kind[index];
+    end
+    return NORMAL;
+  endfunction
+
   function automatic bit in_quiet(int edge_number);
     foreach (quiet_first[i]) begin
       if (edge_number >= quiet_first[i] && edge_number <= quiet_last[i]) begin
@@ -320,12 +502,40 @@ module gourami_sbr_tb;
     return {cycles[cycle_count - 1][24], 24'h0};
   endfunction
 
-  // drive the inputs sampled at one edge
+  // Drive the inputs sampled at one edge. A PULSE reset keeps rst_ni high
+  // at the vectors' low edges and pulses it low between the last of them and
+  // the release edge R, so that the pulse spans no rising edge. A TEST_MODE
+  // reset raises test_mode_i with rst_ni, holds rst_ni low until R+3, since a
+  // release in test mode bypasses the synchroniser, and lowers test_mode_i
+  // after edge R+4. Both must then match the vectors from R on.
   task automatic drive(int edge_number);
     logic [24:0] cycle;
+    logic reset_n;
+    logic test_mode;
+    bit pulse;
 
     cycle = cycle_at(edge_number);
-    rst_ni = cycle[24];
+    reset_n = cycle[24];
+    test_mode = 1'b0;
+    pulse = 1'b0;
+    foreach (reset_kind[k]) begin
+      if (reset_kind[k] == PULSE && edge_number >= reset_fall[k] && edge_number < reset_release[k]) begin
+        reset_n = 1'b1;
+      end
+      if (reset_kind[k] == PULSE && edge_number == reset_release[k]) begin
+        pulse = 1'b1;
+      end
+      if (reset_kind[k] == TEST_MODE && edge_number >= reset_fall[k]) begin
+        if (edge_number < reset_release[k] + TEST_MODE_LEAD) begin
+          reset_n = 1'b0;
+        end
+        if (edge_number < reset_release[k] + TEST_MODE_LEAD + TEST_MODE_HOLD) begin
+          test_mode = 1'b1;
+        end
+      end
+    end
+    rst_ni = reset_n;
+    test_mode_i = test_mode;
     ctrl_i = cycle[23:16];
     link_west_i = cycle[15:8];
     link_east_i = cycle[7:0];
@@ -337,6 +547,11 @@ module gourami_sbr_tb;
         strip_corr_i[32 * i +: 32] = $urandom;
       end
     end
+    if (pulse) begin
+      rst_ni = 1'b0;
+      #(period_ns / 8.0);
+      rst_ni = 1'b1;
+    end
   endtask
 
   // Follow resets and accepted resyncs from the inputs, because both cut an
@@ -346,6 +561,9 @@ module gourami_sbr_tb;
 
     cycle = cycle_at(edge_number);
     if (!cycle[24]) begin
+      if (!reset_low) begin
+        reset_index++;
+      end
       reset_seen = 1'b1;
       reset_low = 1'b1;
       resync_edge = -1000;
@@ -539,7 +757,10 @@ module gourami_sbr_tb;
         $display("edge %0d: readout run of %0d bytes from edge %0d cut by reset", edge_number, run_length, run_start);
         run_length = 0;
       end
-      check_reset(edge_number);
+      // the chip runs on until a PULSE reset's pulse
+      if (kind_of_reset(reset_index) != PULSE) begin
+        check_reset(edge_number);
+      end
       return;
     end
     if (!reset_seen) begin
@@ -621,12 +842,24 @@ module gourami_sbr_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       $display("no +period_ns given, the clock runs at %0.3f ns", period_ns);
     end
+    if ($value$plusargs("reset=%s", reset_style) && reset_style != "mixed") begin
+      miss(VECTORS, $sformatf("unknown +reset=%s, only mixed is known", reset_style));
+    end
     case_dir = {"tests/cases/", test_name, "/"};
-    $display("test %s, clock period %0.3f ns, vectors from %s", test_name, period_ns, case_dir);
+    if (test_name == "orbit") begin
+      $display("test %s, clock period %0.3f ns, vectors built by the bench", test_name, period_ns);
+    end else begin
+      $display("test %s, clock period %0.3f ns, vectors from %s", test_name, period_ns, case_dir);
+    end
 
-    // read the vectors
-    if (errors[VECTORS] == 0) begin
+    // read or build the vectors
+    if (errors[VECTORS] == 0 && test_name == "orbit") begin
+      build_orbit();
+    end else if (errors[VECTORS] == 0) begin
       load_vectors();
+    end
+    if (errors[VECTORS] == 0) begin
+      plan_resets();
     end
     if (errors[VECTORS] != 0) begin
       finish_bench();

@@ -1,0 +1,92 @@
+#!/usr/bin/env python3
+"""Mutant copies for the proofs"""
+
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+# name: (file, [(text, replacement, times the text appears), ...])
+CHANGES = {
+    # empty slot of u_merge.arriving with position bit 5 (bit 9) set
+    "empty_slot": ("rtl/stub_merge.sv", [
+        ("partition_stub_i[k] : {6'b000000, NO_BEND};",
+         "partition_stub_i[k] : {6'b100000, NO_BEND};", 1),
+    ]),
+    # u_config.addr_q loads outside a write and holds during one
+    "config_address": ("rtl/config_registers.sv", [
+        ("      if (write_i) begin\n"
+         "        addr_q <= write_addr_i;\n"
+         "        data_q <= write_data_i;\n"
+         "      end\n",
+         "      if (!write_i) begin\n"
+         "        addr_q <= write_addr_i;\n"
+         "      end\n"
+         "      if (write_i) begin\n"
+         "        data_q <= write_data_i;\n"
+         "      end\n", 1),
+    ]),
+    # read_done_q inverted where both hold gates read it
+    "read_done": ("rtl/hit_pipeline.sv", [
+        ("    .enable_i(read_done_q),\n", "    .enable_i(!read_done_q),\n", 2),
+    ]),
+    # crossing_q loses its reset and samples crossing_i at every edge
+    "crossing_reset": ("rtl/strip_input.sv", [
+        ("      crossing_q <= 1'b0;\n", "", 1),
+        ("      crossing_q <= crossing_i;\n", "", 1),
+        ("  // capture the crossing\n",
+         "  always_ff @(posedge clk_i) begin\n"
+         "    crossing_q <= crossing_i;\n"
+         "  end\n\n"
+         "  // capture the crossing\n", 1),
+    ]),
+
+    # Visible mutants of the same files, to see each proof fail: the empty
+    # slot's bend, the data register loading outside a write, the byte
+    # select of the read path and the reset value of captured_o.
+    "empty_slot_bend": ("rtl/stub_merge.sv", [
+        ("partition_stub_i[k] : {6'b000000, NO_BEND};",
+         "partition_stub_i[k] : {6'b000000, 4'b1001};", 1),
+    ]),
+    "config_data": ("rtl/config_registers.sv", [
+        ("        data_q <= write_data_i;\n",
+         "        data_q <= write_data_i;\n"
+         "      end\n"
+         "      if (!write_i) begin\n"
+         "        data_q <= write_data_i;\n", 1),
+    ]),
+    "read_select": ("rtl/hit_pipeline.sv", [
+        ("      corr_pick_d <= corr_pick_q;\n", "      corr_pick_d <= !corr_pick_q;\n", 1),
+    ]),
+    "captured_reset": ("rtl/strip_input.sv", [
+        ("      captured_o <= 1'b0;\n", "      captured_o <= 1'b1;\n", 1),
+    ]),
+}
+
+
+def main():
+    sys.stdout.reconfigure(line_buffering=True)
+    if len(sys.argv) != 3 or sys.argv[1] not in CHANGES:
+        print(f"usage: mutate.py {{{','.join(CHANGES)}}} OUT_DIR", file=sys.stderr)
+        return 2
+    name, out_dir = sys.argv[1], pathlib.Path(sys.argv[2])
+    path, edits = CHANGES[name]
+    source = (ROOT / path).read_text()
+
+    # Stop when the RTL has moved, rather than prove another change.
+    for text, replacement, times in edits:
+        found = source.count(text)
+        if found != times:
+            print(f"mutate.py: {name}: {text.strip()!r} appears {found} times in {path}, expected {times}", file=sys.stderr)
+            return 1
+        source = source.replace(text, replacement)
+
+    out_dir.mkdir(parents=True, exist_ok=True)
+    target = out_dir / pathlib.Path(path).name
+    target.write_text(source)
+    print(f"mutate.py: {name}: wrote {target}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
