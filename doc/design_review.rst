@@ -172,6 +172,50 @@ use, medium fails at a limit or costs a target's margin, low costs little.
      - A bench run of two orbits with a BC0 on the expected crossing of
        each.
      - bench run ``orbit``
+   * - 19
+     - Flat timing read the merge to sort paths 0.114 ns short where the
+       top's sign-off read them met by 0.035 ns (``flat-3``). The flat script
+       read the kit's Liberty from another release than the platform's that
+       the flow and sign-off read (every cell 2 to 7% slower), and the flow
+       scaled wire resistance by 1.11 at the slow corner, which sign-off
+       leaves nominal.
+     - medium
+     - The flat script reads sign-off's netlists, parasitics and the
+       platform's Liberty; the flow extracts as sign-off does (capacitance
+       times 1.12 and 0.88, resistance nominal).
+     - run ``flat-4`` (equal to sign-off to the picosecond)
+   * - 20
+     - After detailed routing the top missed setup by 1.15 ns at the band's
+       centre although global routing had met it (``top-route-5``). The
+       long Metal5 runs from merge to sort were not detoured; the
+       estimate gave Metal5 0.086 fF/um where the extraction gives 0.186,
+       so a 400 um net read 45 fF for 105.
+     - high
+     - The top estimates wires with capacitance fitted to its own
+       extraction, scaled by corner (``scripts/calibrate_rc.py``); global
+       route then reads the worst paths within 0.05 ns of the extraction.
+     - run ``flat-4``; the release run
+   * - 21
+     - After routing the partitions' flops were clocked 0.13 to 0.32 ns
+       before the top's registers at the slow corner. The tree's balance
+       took the partition's insertion as the middle of its Liberty's clock
+       tree paths, 0.11 ns above the mean of its flops, and balanced on
+       placement estimates, which the routed clock nets missed by up to
+       0.16 ns.
+     - medium
+     - The partition writes its flops' mean clock arrival from its own
+       final layout; the tree balances on it, and the routed ECO balances
+       again on extracted wires to within 0.05 ns.
+     - the release run's flat timing (skew check)
+   * - 22
+     - The flat report bounded a hold arrival at a partition pin by the
+       mean of the middle clock arrivals, while the partition's constraints
+       count from the early arrival, so the strip inputs read 0.143 ns
+       under their 0 ns minimum with 0.45 ns of hold slack.
+     - low
+     - The flat report bounds setup by the mean late arrival and hold by
+       the mean early arrival, as the plan's budget section states.
+     - run ``flat-4``
 
 The review also checked these and found them sound: the SRAM read path
 (about 6.4 ns from clock to data at the slow corner, captured at the pins),

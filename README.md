@@ -115,10 +115,15 @@ reset check. `.ci/run` installs pytest and calls it.
 | `make gourami_sbr-views` | the top to GDS with its views, on the routed partition's views |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make LEVEL-check` | the floorplan and scan check of a placed level |
-| `make signoff` | the full sign-off (`scripts/signoff_all.sh`): both levels to GDS, `signoff` at both levels and the project's own checks |
+| `make signoff` | the full sign-off (`scripts/signoff_all.sh`): both levels to GDS, a recording `signoff` run and a `--release` run at each level, and the project's own checks, with each stage's time |
+| `make pins` | regenerates `doc/pins.rst` from the final databases and checks the pins and the partition's budgets against the plan |
+| `make check-views` | checks the hand-off views in `build/views` and reads both LEFs back |
+| `make picture` | draws `runs/gourami_sbr_floorplan.png` from the top's GDS without its grid |
+| `make proofs` | the equivalence proofs of the mutants that no bench run can show (`proofs/`) |
+| `openroad -python scripts/calibrate_rc.py DATABASE SPEF OUTPUT` | fits the top's wire capacitance to its extraction (writes `flow/gourami_sbr.rc.tcl`) |
 | `bash scripts/xcheck.sh` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift.py LEVEL NETLIST [PARTITION_NETLIST]` | the scan shift simulation through every chain |
-| `bash scripts/flat_timing.sh` | flat timing across both levels from final netlists and SPEF |
+| `bash scripts/flat_timing.sh` | flat timing across both levels on sign-off's final netlists and parasitics, with the partitions' port budgets and the skew between the levels |
 | `openroad -python scripts/check_layout.py` | utilization, channels, pins, IR split and TM2.bR on the final layout |
 | `$PYTHON_EXE scripts/check_offgrid.py` | the 5 nm drawing grid in the top's GDS, the kit's SRAM left out |
 | `openroad -python scripts/supply_feeds.py DATABASE` | prints the top's supply feed points for `signoff/gourami_sbr.toml` |
@@ -138,5 +143,6 @@ Results go to `build/`, which you can make a link to a cache folder.
 | `flow/` | the OpenROAD and Yosys stages and their settings |
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | the sign-off configuration of both levels |
-| `doc/` | plan, interface, review and verification pages |
+| `doc/` | plan, interface, pin assignment, integration, review and verification pages |
+| `proofs/` | equivalence proofs of mutants, with the script that writes the mutated copies |
 | `runs/` | the run table, run records and layout pictures |
