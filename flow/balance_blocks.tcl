@@ -81,26 +81,50 @@ proc balance_blocks {buffer tolerance_ns} {
     }
 }
 
-# Balance again on extracted wires: add buffers while that brings a block closer. Reload the parasitics after each
-# insertion with the given command, because an insertion drops the extracted parasitics of the net that it splits.
-# No buffer is resized here: a replace_cell left the estimator with EST-0104 at the next reload. Give the new
-# buffers' names.
+# Balance again on extracted wires: add a buffer while that brings an early block closer, and take off its own delay
+# buffers while that brings a late one closer. Reload the parasitics after each edit with the given command, because
+# an edit drops the extracted parasitics of the nets that it touches. No buffer is resized here: a replace_cell left
+# the estimator with EST-0104 at the next reload. Give the nets whose routes a removal cut, since no cell of theirs
+# moves.
 proc balance_routed {buffer tolerance_ns reload} {
-    set added {}
+    global design
+    set cut {}
     dict for {name gap} [block_gaps slow] {
-        if {$gap <= $tolerance_ns} continue
+        if {abs($gap) <= $tolerance_ns} continue
         set start $gap
         set step 0.1
-        set count 0
-        while {$gap > $step / 2 && $count < 10} {
-            lappend added [delay_block_clock $name $buffer]
-            incr count
+        set added 0
+        set removed 0
+        while {$gap > $step / 2 && $added < 10} {
+            delay_block_clock $name $buffer
+            incr added
             eval $reload
             set before $gap
             set gap [dict get [block_gaps slow] $name]
             set step [expr {max($before - $gap, 0.02)}]
         }
-        puts [format "balance: %s was %.3f ns early, %d buffers added, %.3f ns left" $name $start $count $gap]
+        while {$gap < -$step / 2} {
+            set iterm [[[ord::get_db_block] findInst $name] findITerm $design(clock_port)]
+            set driver {}
+            foreach term [[$iterm getNet] getITerms] {
+                if {[$term isOutputSignal]} { set driver [$term getInst] }
+            }
+            if {$driver eq "" || ![string match ${name}_clock_delay* [$driver getName]]} break
+            set nets {}
+            foreach term [$driver getITerms] {
+                set net [$term getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+            }
+            remove_buffers [list [$driver getName]]
+            lappend cut {*}$nets
+            incr removed
+            eval $reload
+            set before $gap
+            set gap [dict get [block_gaps slow] $name]
+            set step [expr {max($gap - $before, 0.02)}]
+        }
+        puts [format "balance: %s was %.3f ns early, %d buffers added, %d removed, %.3f ns left" $name $start $added \
+            $removed $gap]
     }
-    return $added
+    return $cut
 }

@@ -24,7 +24,7 @@ read_constraints func
 set_dont_use $kit(dont_use)
 source $kit(rc)
 # Balance the partitions' clock pins again on extracted wires, because the tree's balance on placement estimates
-# moved by 0.1 to 0.3 ns once routed in run top-route-5.
+# moved by 0.1 to 0.3 ns once routed in run top-route-5, and by -0.07 to +0.19 ns in run release-1.
 set balance {}
 if {[llength $design(blocks)]} { set balance [list $cts(block_balance_ns) $eco(block_delay_buffer)] }
 repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering $balance

@@ -25,7 +25,7 @@ proc cell_places {} {
 
 # Repair timing on the extracted wires, then route the nets whose cells changed or moved, for up to the given rounds.
 # Extract in a session of its own, because extract_parasitics rewrites the router's wires. With balance, a tolerance
-# and delay buffers, delay the blocks' clock pins too while their flops come early.
+# and a delay buffer, balance the blocks' clock pins too while their flops lie off the top's registers.
 proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
     global out repair kit
     for {set round 1} {1} {incr round} {
@@ -37,26 +37,27 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         set hold [sta::worst_slack_cmd min]
         puts [format "route repair %d: setup %.3f ns, hold %.3f ns on extracted wires" $round [expr {$setup * 1e9}] \
             [expr {$hold * 1e9}]]
-        set early 0
+        set unbalanced 0
         if {[llength $balance]} {
             dict for {name gap} [block_gaps slow] {
                 puts [format "route repair %d: %s flops %.3f ns before the top's mean at slow" $round $name $gap]
-                if {$gap > [lindex $balance 0]} { incr early }
+                if {abs($gap) > [lindex $balance 0]} { incr unbalanced }
             }
         }
-        if {($setup >= 0 && $hold >= 0 && !$early) || $round > $rounds} break
+        if {($setup >= 0 && $hold >= 0 && !$unbalanced) || $round > $rounds} break
 
         # Estimate the nets that repair changes from placement, because their old routes no longer reach their pins.
         global_route -start_incremental
         estimate_parasitics -placement
         foreach corner {slow fast} { read_spef -corner $corner $out/$stage.unrepaired_$corner.spef }
         set before [cell_places]
-        if {$early} {
+        set cut {}
+        if {$unbalanced} {
             set reload [list apply {{files} {
                 estimate_parasitics -placement
                 foreach {corner file} $files { read_spef -corner $corner $file }
             }} [list slow $out/$stage.unrepaired_slow.spef fast $out/$stage.unrepaired_fast.spef]]
-            balance_routed [lindex $balance 1] [lindex $balance 0] $reload
+            set cut [balance_routed [lindex $balance 1] [lindex $balance 0] $reload]
         }
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options
@@ -83,6 +84,10 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
             }
+        }
+        foreach name $cut {
+            set net [[ord::get_db_block] findNet $name]
+            if {$net ne "NULL"} { dict set touched $name $net }
         }
         dict for {name net} $touched {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
