@@ -174,6 +174,9 @@ set route(repair_rounds) 4
 # Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours took back
 # 0.4 to 1.0 ns of what each round's placement estimate promised in run top-route-4.
 set eco(rounds) 3
+# Stop repairing once setup has this margin on extracted wires, so that the result does not hang on which
+# extraction is read.
+set eco(setup_target_ns) 0.05
 set eco(setup_margin_ns) 0.4
 # Delay a partition's clock pin on extracted wires by the same buffer as at the tree, about 0.1 ns each.
 set eco(block_delay_buffer) $cts(block_delay_buffer)

@@ -44,7 +44,7 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
                 if {abs($gap) > [lindex $balance 0]} { incr unbalanced }
             }
         }
-        if {($setup >= 0 && $hold >= 0 && !$unbalanced) || $round > $rounds} break
+        if {($setup >= $::eco(setup_target_ns) * 1e-9 && $hold >= 0 && !$unbalanced) || $round > $rounds} break
 
         # Estimate the nets that repair changes from placement, because their old routes no longer reach their pins.
         global_route -start_incremental

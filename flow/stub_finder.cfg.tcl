@@ -180,4 +180,7 @@ set route(repair_rounds) 2
 # Repair on extracted wires for up to three more rounds, to a 0.4 ns margin, because the router's detours take back
 # much of what a round's placement estimate promises.
 set eco(rounds) 3
+# Stop repairing once setup has this margin on extracted wires, so that the result does not hang on which
+# extraction is read.
+set eco(setup_target_ns) 0.05
 set eco(setup_margin_ns) 0.4
