@@ -417,38 +417,42 @@ at the slow corner only.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 14 14 14 24
+   :widths: 20 16 16 16 16 16
 
    * - ports
-     - setup, slow
-     - setup, fast
+     - setup, slow, ``func``
+     - setup, slow, ``shift``
      - hold, slow
      - hold, fast
      - run
    * - strips
-     - pending run
-     - pending run
-     - pending run
-     - pending run
-     - pending run
+     - +0.594 ns
+     - +9.844 ns
+     - +0.088 ns
+     - +0.025 ns
+     - ``release-2``
    * - band ports
-     - pending run
-     - pending run
-     - pending run
-     - pending run
-     - pending run
+     - +2.427 ns
+     - +4.483 ns
+     - +0.293 ns
+     - +0.094 ns
+     - ``release-2``
    * - margins
-     - pending run
-     - pending run
-     - pending run
-     - pending run
-     - pending run
+     - +3.455 ns
+     - +19.139 ns
+     - +0.383 ns
+     - +0.142 ns
+     - ``release-2``
    * - scan and test
-     - pending run
-     - pending run
-     - pending run
-     - pending run
-     - pending run
+     - not judged (no data in ``func``)
+     - +8.452 ns
+     - +0.493 ns
+     - +0.188 ns
+     - ``release-2``
+
+Hold margins are the same in both modes. In ``func`` the scan inputs arrive
+1.25 ns after their budget, which is not judged because they carry no data
+there; their worst flat slack is +0.846 ns.
 
 Layers and power
 ----------------
