@@ -6,10 +6,9 @@ holds four copies of the hardened partition ``stub_finder`` and their eight
 512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
 IHP SG13G2. This page tells you what the hand-off contains and what the chip
 must provide around the block. Every figure names the run it comes from. The
-clock and supply figures come from the sign-off run ``top-signoff-4`` of the
-top and ``signoff-4`` of the partition, on the databases of runs
-``top-route-5`` and ``route-5``, and will be replaced by those of the release
-run.
+clock and supply figures come from the release run ``release-2`` (both
+levels built and signed off from one clean checkout), except where a row
+names the earlier run ``top-route-5``.
 
 Hand-off views
 --------------
@@ -51,10 +50,11 @@ the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
 registers that every budget counts from. Outside this project you must
 provide that file or replace ``{*}$outside`` with the clock and that arrival.
 
-The top's LEF and Liberty are new in this hand-off. They were written from the
-``top-route-5`` database (the views of ``top-route-5`` below). The view check
-read the LEF back and OpenSTA read the three Liberty files, but no sign-off
-run and no chip-level timing has used them yet.
+The top's LEF and Liberty are new in this hand-off. ``make views`` built them
+in run ``release-2``, and its view check read the LEF back with every pin on
+its planned edge. No sign-off run and no chip-level timing has read the
+top's LEF or Liberty yet; the figures of the Liberty below come from a trial
+on the ``top-route-5`` database.
 
 Outline and keep-outs
 ---------------------
@@ -122,7 +122,7 @@ runs from the west edge of the core (x = 10.08 um) to its east edge
 (x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
 at x = 4,988.18 um. Your ring must meet every strap at both its ends.
 
-The static IR drop of run ``top-signoff-4`` assumes exactly that. It puts an
+The static IR drop of run ``release-2`` assumes exactly that. It puts an
 ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
 of ``VSS``) and no other feed, and takes the activity of the bench's workload
 in the functional mode at the typical corner (137 mW, each partition counted
@@ -139,23 +139,23 @@ figures below, which share the 3% limit of a rail between the two levels.
      - run
    * - top
      - ``VSS``
-     - 0.81% (9.73 mV)
-     - ``top-signoff-4``
+     - 0.81% (9.71 mV)
+     - ``release-2``
    * - top
      - ``VDD``
-     - 0.74% (8.86 mV)
-     - ``top-signoff-4``
+     - 0.74% (8.91 mV)
+     - ``release-2``
    * - partition
      - worst rail
      - 0.074%
-     - ``signoff-4``
+     - ``release-2``
 
 Clock
 -----
 
 ``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
 buffers, the root of the tree to the partitions' clock pins and the first of
-eight delay buffers ahead of the tree of the top's own registers, so your
+a chain of delay buffers ahead of the tree of the top's own registers, so your
 clock driver sees the wire to them. The top's Liberty in the views of
 ``top-route-5`` gives ``clk_i`` an input capacitance of 0.129 pF at the slow
 corner.
@@ -171,25 +171,26 @@ corner.
      - run
    * - mean clock arrival at the top's registers, with the SDC's
        ``sg13g2_buf_2`` driving ``clk_i``
-     - 3.699 ns
-     - 2.333 ns
-     - 1.594 ns
-     - ``top-signoff-4``
+     - 3.589 ns
+     - 2.264 ns
+     - 1.548 ns
+     - ``release-2``
    * - skew between the top's registers
-     - 0.242 ns
+     - 0.246 ns
      -
      -
-     - ``top-signoff-4``
-   * - largest offset of the 96 port registers from the mean arrival
-     - 0.071 ns
-     - 0.054 ns
-     - 0.041 ns
-     - ``top-signoff-4``
+     - ``release-2``
+   * - largest offset of the port registers from the mean arrival, any
+       corner
+     - 0.130 ns
+     -
+     -
+     - ``release-2``
    * - clock slew at the registers (at most 150 ps)
      -
-     - 89 ps
+     - 88 ps
      -
-     - ``top-signoff-4``
+     - ``release-2``
    * - clock insertion from ``clk_i`` in the top's Liberty (min to max),
        with no driving cell
      - 1.22 to 1.49 ns
@@ -336,10 +337,9 @@ What the chip must provide
 Open points
 -----------
 
-- The top's views have been built and checked only as a trial on the
-  ``top-route-5`` database, outside make, and no sign-off run has read the
-  top's LEF or Liberty.
-- Flat timing of run ``flat-3`` still finds 5 paths inside the top 0.114 ns
-  short of setup, and strip inputs reaching the partitions up to 0.143 ns
-  before their mean clock.
+- No sign-off run has read the top's LEF or Liberty.
+- Flat timing of run ``release-2`` meets every path and every partition
+  budget, and finds the flops of ``u_part1`` and ``u_part2`` clocked 0.054
+  and 0.055 ns before the top's registers at the slow corner, over its
+  0.05 ns limit.
 - The supply figures hold only for feeds at both ends of every strap.

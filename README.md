@@ -8,90 +8,99 @@ with its two row neighbours, and keeps 512 crossings in eight 512x64 SRAMs for
 triggered readout. The top level `gourami_sbr` holds four copies of the
 hardened partition `stub_finder`.
 
-![Routed top level gourami_sbr with its four partitions and the north band](runs/gourami_sbr.png)
+![Top level gourami_sbr from run release-2: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
 
-The RTL is frozen, and so is the outline (5,006.40 by 1,112.58 um), as the
-plan's floorplan section derives it. Both levels pass `signoff`
-(`SIGNOFF PASS` in runs `signoff-4` and `top-signoff-4`). The flat timing
-script still fails, so the design as a whole is not signed off; the miss is
-listed below and in `signoff/pending`.
+This is release 1.0. It rests on run `release-2`: `make signoff` from a fresh
+clone at commit 66b1125 with an empty build folder, recorded in
+`runs/release-2.rst`. Both levels pass `signoff` at the release bars
+(`SIGNOFF PASS`, `--release`), and every project script passes but one: the
+flat timing meets every path and every partition budget, and finds two
+partitions' flops clocked 4 and 5 ps further from the top's registers than
+its 0.05 ns limit. The design as a whole is therefore not signed off; the
+miss and its cause stand in `signoff/pending` and below.
+
+The RTL and the outline (5,006.40 by 1,112.58 um) are frozen, as the plan's
+floorplan section derives them. Commits after 66b1125 change only records
+and documents.
 
 ## Targets and results
 
-The partition's figures come from run `route-5` and its sign-off
-`signoff-4`, the top's from run `top-route-5` and its sign-off `top-signoff-4`,
-and the flat figures from `flat-3`. The partition was built at commit
-56cccc9 and the top at 6d186a1, both were signed off at 066bab1 and after,
-and every run is recorded in `runs/`. The bench, coverage and mutant figures
-come from CI on the same RTL.
+Every figure comes from run `release-2` at commit 66b1125 unless its row
+names another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.103 ns | `signoff-4` |
-| hold, partition | met at slow and fast | +0.067 ns | `signoff-4` |
-| clock, top | as above | WNS +0.035 ns | `top-signoff-4` |
-| hold, top | met at slow and fast | +0.074 ns | `top-signoff-4` |
-| flat timing, both levels | every partition-crossing path within its budget at both corners | every partition-crossing path has positive slack at both corners; the strip inputs arrive up to 0.143 ns before the partitions' mean clock (minimum 0 ns), and 5 paths inside the top miss setup by up to 0.114 ns | `flat-3` |
-| stub latency | at most 14 cycles | 14 cycles | bench `workload` |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.103 ns | `release-2` |
+| hold, partition | met at slow and fast | +0.067 ns | `release-2` |
+| clock, top | as above | WNS +0.123 ns | `release-2` |
+| hold, top | met at slow and fast | +0.091 ns | `release-2` |
+| flat timing, both levels | every partition-crossing path within its budget at both corners | every path met (setup +0.103 ns, hold +0.067 ns) and every port within its budget, both modes, both corners; partitions' flops +0.012, +0.054, +0.055, +0.023 ns before the top's registers against a 0.05 ns limit | `release-2` |
+| stub latency | at most 14 cycles | 14 cycles | bench `workload` in `release-2` |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | bench `workload` |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | bench `workload` |
-| size | about 77,000 cells | 4 x 13,881 + 26,148 = 81,672 after synthesis | `signoff-4`, `top-signoff-4` |
-| utilization | 52% at the start | 52.3% (check_layout) | `top-signoff-3` |
-| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1), frozen and built | `top-signoff-4` |
-| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | `top-signoff-3` |
-| scan | 4 chains a partition, 8 in the top | 4 x 397 to 398, 8 x 464 to 465; all 24 shift on the final netlists | `top-signoff-3` |
-| static IR drop | 1.5% in each level, 3% in all | partition 0.074%, top 0.81% | `signoff-4`, `top-signoff-4` |
-| DRC and LVS | clean with the kit's decks | both levels clean (the top without the kit's extra rules) | `signoff-4`, `top-signoff-4` |
-| routing, antennas | no router violation | 0 markers at both levels | `route-5`, `top-route-5` |
-| clock-pin slew | 150 ps at the typical corner | met at both levels | `signoff-4`, `top-signoff-4` |
-| bench mutants | 85% of 30, and 70% of 20 in control logic | 93% (28 of 30), 85% (17 of 20) | CI |
-| coverage | 90% of lines and branches | 100% of lines, 98.6% of branches | CI |
+| size | about 77,000 cells | 4 x 13,881 + 26,148 = 81,672 after synthesis | `release-2` |
+| utilization | 52% at the start | 52.5% of the core (check_layout) | `release-2` |
+| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1) | `release-2` |
+| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | `release-2` |
+| scan | 4 chains a partition, 8 in the top | 4 x 397 to 398, 8 x 464 to 465; all 24 shift on the final netlists | `release-2` |
+| static IR drop | 1.5% in each level, 3% in all | partition 0.074%, top 0.81% | `release-2` |
+| DRC and LVS | clean with the kit's decks | both levels clean (at the release bars, without the kit's extra rules) | `release-2` |
+| routing, antennas | no router violation | 0 markers at both levels | `release-2` |
+| clock-pin slew | 150 ps at the typical corner | 98 ps partition, 88 ps top | `release-2` |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75% | `release-2` |
+| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 98.7% | `release-2` |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/design_review.rst`, `doc/verification.rst`), the Python reference model
+`doc/design_review.rst`, `doc/verification.rst`), the pin assignment
+(`doc/pins.rst`, generated) and the partition's port budgets in the plan,
+the integration notes (`doc/integration.rst`), the Python reference model
 and its vector sets, the RTL of both levels at W = 7 (frozen), the
-self-checking testbench with its ten runs, the constraints of both modes, and
-the flow of both levels from synthesis to GDS and hand-off views under make.
-Both levels pass `signoff` (`SIGNOFF PASS`), and the layout-target check,
-the scan shift through all 24 chains and the four-state check pass.
+self-checking testbench with its twelve runs (two orbits with BC0 among
+them), the proofs of three mutants that no bench run can show, the
+constraints of both modes, and the flow of both levels from synthesis to GDS,
+the routed ECO and the hand-off views of both levels under make. Both levels
+pass `signoff` at the release bars, and the scan shift, four-state, floorplan,
+pin, view and layout checks pass in the same run.
 
-Open, and listed in `signoff/pending` with its figures: flat timing across
-the levels, which finds 5 paths inside the top 0.114 ns short of setup (the
-top's own sign-off reads them met) and the strip inputs reaching the
-partitions up to 0.143 ns before their mean clock, under the 0 ns minimum of
-the partitions' input budget. Until `make signoff` passes with every project
-script, the design as a whole is not signed off.
+Open, listed in `signoff/pending`: the flat timing's skew check. The routed
+ECO balances each partition's clock pin against the partition's own mean flop
+arrival, which the partition measures with its SDC's `sg13g2_buf_4` on
+`clk_i`; the top drives that pin with `sg13g2_buf_8`, and the flat figure
+lies 0.03 ns above the ECO's on every partition. With the 0.1 ns step of one
+delay buffer, two partitions land 4 and 5 ps over the limit. Measuring the
+partition's insertion with the top's buffer on its clock pin is the mend; it
+has not been run.
 
 Known weaknesses:
 
-- Five mutants survive the bench. Two show only in test mode or after a reset
-  pulse that spans no clock edge (`stub_finder` reset in test mode,
-  `crossing_q` never reset), and three change nothing visible at the pins in
-  any run we found (the position bits of an empty slot in `stub_merge`, the
-  configuration address register loading outside a write, `read_done_q` in
-  `hit_pipeline`). None is proved equivalent.
-- The bench checks the BC0 that changes nothing only through the model's own
-  tests, since a full orbit of 3,564 crossings is too long for a bench run.
+- Mutant 111 (`read_done_q` in `hit_pipeline` inverted, in `u_part2`)
+  survives. Its equivalence proof (`make proof-read_done`) had no verdict
+  after an hour and is not part of `make proofs`. Mutant 95 is proved only
+  in functional mode; in test mode it rests on the rule that a test-mode
+  reset spans a clock edge.
+- The proofs cover the part of the chip that each mutant can reach, not the
+  whole chip.
 - Yosys (`read_slang`) reads a part-select write with a variable base into
   wrong logic; the RTL avoids that form (see `runs/sign-off-yosys-reading.rst`).
 - The top's DRC runs without the kit's extra rules, as `signoff` does at a
   release for any design over 10,000 cells; on the top they ran for over
-  75 minutes a deck in `top-signoff-1` and found nothing. The partition runs
-  them.
+  75 minutes a deck in `top-signoff-1` and found nothing. The partition's
+  recording run has them.
 - The top's supply feeds assume that the chip's ring meets each TopMetal2
   strap at both ends of the core and nowhere else.
-- `make signoff` has not yet been run end to end from a clean checkout. The
-  figures above come from the same stages run one at a time; the
-  partition's routed database was kept while the repair loop of its
-  detailed-route script moved, unchanged, into `flow/route_repair.tcl`.
-- After routing, the partitions' flops are clocked 0.12 to 0.31 ns before
-  the top's registers at the slow corner, although the balance after the
-  tree left them within 0.065 ns.
-- The top's setup rests on the routed ECO stage: the repair rounds in
-  detailed routing stop at -0.30 ns, because their placement estimates miss
-  the router's detours at the band's centre.
+- The top's wire estimate uses capacitance fitted to the top's own
+  extraction of run `top-route-5` (`flow/gourami_sbr.rc.tcl`); a layout
+  that moves much from it should be fitted again.
+- In the detailed-route stage of the top, the last three repair rounds
+  changed no net and setup stayed at -0.035 to -0.006 ns; the routed ECO
+  closed it.
+- The band registers of some partition ports lie far from their partition
+  (up to 2.8 mm for `u_part3`'s `edge_skip_east_i`), where the plan's budget
+  table gives the planned distance; their flat margins are 2.4 ns or more.
+- The lock compare reads N/A in the clean clone of `release-2`, which has
+  no locked copy beside it; CI compares it on main.
 
 ## Tools
 
