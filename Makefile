@@ -11,7 +11,7 @@ ORPYTHON := openroad -python -no_splash -exit -threads $(FLOW_THREADS)
 ROUTER := openroad -no_splash -exit -threads $(ROUTE_THREADS)
 STAMP := tclsh flow/stamp.tcl
 
-.PHONY: help ci ci-flow views signoff FORCE
+.PHONY: help ci ci-flow views signoff flat FORCE
 .DELETE_ON_ERROR:
 
 help:
@@ -206,6 +206,10 @@ views: stub_finder-views gourami_sbr-views
 # rebuild both levels and run the full sign-off
 signoff:
 	bash scripts/signoff_all.sh
+
+# flat timing report of both levels on sign-off's parasitics
+flat:
+	bash scripts/flat_timing.sh
 
 # run partition checks for CI
 ci-flow:

@@ -20,8 +20,8 @@ its 0.05 ns limit. The design as a whole is therefore not signed off; the
 miss and its cause stand in `signoff/pending` and below.
 
 The RTL and the outline (5,006.40 by 1,112.58 um) are frozen, as the plan's
-floorplan section derives them. Commits after 66b1125 change only records
-and documents.
+floorplan section derives them. Commits after 66b1125 add records, documents and
+the `make flat` target; the design and its flow are unchanged.
 
 ## Targets and results
 
@@ -132,7 +132,7 @@ reset check. `.ci/run` installs pytest and calls it.
 | `openroad -python scripts/calibrate_rc.py DATABASE SPEF OUTPUT` | fits the top's wire capacitance to its extraction (writes `flow/gourami_sbr.rc.tcl`) |
 | `bash scripts/xcheck.sh` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift.py LEVEL NETLIST [PARTITION_NETLIST]` | the scan shift simulation through every chain |
-| `bash scripts/flat_timing.sh` | flat timing across both levels on sign-off's final netlists and parasitics, with the partitions' port budgets and the skew between the levels |
+| `make flat` | flat timing across both levels on sign-off's final netlists and parasitics, with the partitions' port budgets and the skew between the levels |
 | `openroad -python scripts/check_layout.py` | utilization, channels, pins, IR split and TM2.bR on the final layout |
 | `$PYTHON_EXE scripts/check_offgrid.py` | the 5 nm drawing grid in the top's GDS, the kit's SRAM left out |
 | `openroad -python scripts/supply_feeds.py DATABASE` | prints the top's supply feed points for `signoff/gourami_sbr.toml` |
