@@ -171,8 +171,9 @@ macro_views_stub_finder := $(foreach corner,slow typ fast,build/stub_finder/view
 build/stub_finder/views/$(sram)_%.lib: flow/macro_views.tcl flow/ihp_sg13g2.tcl
 	tclsh flow/macro_views.tcl flow/stub_finder.cfg.tcl $* $@
 
-# The top balances its tree against the partition's own mean flop clock arrival.
-build/stub_finder/stub_finder_%.clock: build/stub_finder/final_%.spef flow/block_clock.tcl flow/reports.tcl
+# The top balances its tree against the partition's own mean flop clock arrival, measured at several slews.
+build/stub_finder/stub_finder_%.clock: build/stub_finder/final_%.spef flow/block_clock.tcl flow/reports.tcl \
+    flow/openroad.tcl flow/stub_finder.cfg.tcl
 	$(call run,stub_finder,12_clock_$*,env FLOW_CORNER=$* $(OPENROAD) flow/block_clock.tcl)
 
 # The top reads the routed partition's views and merges its GDS.

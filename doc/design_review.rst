@@ -216,6 +216,18 @@ use, medium fails at a limit or costs a target's margin, low costs little.
      - The flat report bounds setup by the mean late arrival and hold by
        the mean early arrival, as the plan's budget section states.
      - run ``flat-4``
+   * - 23
+     - The flat timing found two partitions' flops 0.054 and 0.055 ns
+       before the top's registers, where the routed ECO had read them 0.03
+       ns closer on every partition. The partition measured its insertion
+       with its SDC's ``sg13g2_buf_4`` on ``clk_i`` (1.746 ns), while the
+       top's delay buffer gives the pin a 0.035 ns slew (1.716 ns).
+     - medium
+     - The partition measures its insertion at five slews and the top
+       reads it at the slew of each clock pin, which brings the ECO's gaps
+       within 1 ps of the flat report's. The routed ECO then trims the size
+       of the last delay buffer to within 0.03 ns.
+     - run ``release-2`` (diagnosis); the next release run
 
 The review also checked these and found them sound: the SRAM read path
 (about 6.4 ns from clock to data at the slow corner, captured at the pins),

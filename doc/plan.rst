@@ -196,6 +196,17 @@ timed at the slow corner (1.08 V, 125 C) and hold at the slow and fast
 corners, with 5% OCV. There is no other clock: the link words arrive retimed
 to ``core_clk``.
 
+The top's tree holds back its own registers and delays each partition's clock
+pin so that the mean clock arrival of every partition's flops lies within
+0.05 ns of the mean of the top's registers at the slow corner. The partition
+measures its flops' mean arrival after ``clk_i`` on its own final layout at
+five slews on the pin, from 0.01 to 0.16 ns, because the slew that the top
+gives the pin moves that mean by about 0.6 ns per ns (1.707 ns at 0.02 ns and
+1.742 ns at 0.08 ns, slow corner, layout of run ``release-2``). The top
+balances on placement estimates after its tree and again in the routed ECO on
+extracted wires. There it adds or removes delay buffers of about 0.1 ns at the
+pin, then trims the size of the last one until the gap is within 0.03 ns.
+
 ``rst_ni`` enters ``reset_sync`` in the top (two stages, asynchronous
 assertion, synchronous release). The synchronised reset is registered at the
 same depth in the band before every partition, and each partition registers it

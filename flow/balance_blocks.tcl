@@ -1,14 +1,25 @@
 # Block clock balance
 
-# Give a block's mean flop clock arrival after its clock pin at one corner, as its own final layout measured it. The
-# middle of its Liberty view's clock tree paths lay 0.11 ns above that mean in run route-5.
-proc block_insertion {master corner} {
+# Give a block's mean flop clock arrival after its clock pin at one corner and pin slew, as its own final layout
+# measured it at several slews. Interpolate between them, and extend the nearest segment beyond them.
+proc block_insertion {master corner slew} {
     global design
     set handle [open $design(block_dir)/${master}_$corner.clock]
-    set value [string trim [read $handle]]
+    set points [lmap line [split [string trim [read $handle]] \n] {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] \
+            || ![string is double -strict [lindex $line 1]]} {
+            error "block_insertion: unreadable line '$line' in $design(block_dir)/${master}_$corner.clock"
+        }
+        set line
+    }]
     close $handle
-    if {![string is double -strict $value]} { error "block_insertion: $design(block_dir)/${master}_$corner.clock holds no number" }
-    return $value
+    if {[llength $points] < 2} { error "block_insertion: $design(block_dir)/${master}_$corner.clock holds under two slews" }
+    set points [lsort -real -index 0 $points]
+    set index 0
+    while {$index < [llength $points] - 2 && $slew > [lindex $points $index+1 0]} { incr index }
+    lassign [lindex $points $index] slew0 insertion0
+    lassign [lindex $points $index+1] slew1 insertion1
+    return [expr {$insertion0 + ($insertion1 - $insertion0) * ($slew - $slew0) / ($slew1 - $slew0)}]
 }
 
 # Give the middle of a pin's early and late clock arrival at one corner, in ns.
@@ -26,17 +37,24 @@ proc pin_mid_arrival {pin corner} {
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2e-9}]
 }
 
+# Give a pin's rising slew at one corner, in ns. The timer keeps no slew by corner here, so take the largest for the
+# slow corner and the smallest for the fast one.
+proc pin_slew {pin corner} {
+    return [get_property [get_pins $pin] [dict get {slow slew_max_rise fast slew_min_rise} $corner]]
+}
+
 # Give each block instance's gap at one corner: the top registers' mean clock arrival less its flops' mean, in ns.
 proc block_gaps {corner} {
     global design
     lassign [clock_mid_arrivals] mid means
     set gaps {}
     foreach master $design(blocks) {
-        set insertion [block_insertion $master $corner]
         foreach inst [[ord::get_db_block] getInsts] {
             if {[[$inst getMaster] getName] ne $master} continue
             set name [$inst getName]
-            dict set gaps $name [expr {[dict get $means $corner] - [pin_mid_arrival $name/$design(clock_port) $corner] - $insertion}]
+            set pin $name/$design(clock_port)
+            set insertion [block_insertion $master $corner [pin_slew $pin $corner]]
+            dict set gaps $name [expr {[dict get $means $corner] - [pin_mid_arrival $pin $corner] - $insertion}]
         }
     }
     return $gaps
@@ -81,13 +99,37 @@ proc balance_blocks {buffer tolerance_ns} {
     }
 }
 
-# Balance again on extracted wires: add a buffer while that brings an early block closer, and take off its own delay
-# buffers while that brings a late one closer. Reload the parasitics after each edit with the given command, because
-# an edit drops the extracted parasitics of the nets that it touches. No buffer is resized here: a replace_cell left
-# the estimator with EST-0104 at the next reload. Give the nets whose routes a removal cut, since no cell of theirs
-# moves.
-proc balance_routed {buffer tolerance_ns reload} {
+# Give the block's own delay buffer that drives its clock pin, or nothing when another cell drives it.
+proc block_delay_driver {name} {
     global design
+    set iterm [[[ord::get_db_block] findInst $name] findITerm $design(clock_port)]
+    foreach term [[$iterm getNet] getITerms] {
+        if {[$term isOutputSignal] && [string match ${name}_clock_delay* [[$term getInst] getName]]} {
+            return [$term getInst]
+        }
+    }
+    return {}
+}
+
+# Take off one delay buffer, and give the nets whose routes that cuts, since no cell of theirs moves.
+proc remove_block_delay {driver} {
+    set nets {}
+    foreach term [$driver getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
+    }
+    remove_buffers [list [$driver getName]]
+    return $nets
+}
+
+# Balance again on extracted wires. Add a buffer while a block's flops lie a whole buffer's delay before the top's
+# registers, and take off its own delay buffers while they lie after them. Then trim with the size of the delay
+# buffer at the pin, from the sizes given slowest first, because one buffer moves the flops by about 0.1 ns. A
+# smaller size delays the pin and slows its slew, and both make the flops later. Reload the parasitics after each edit
+# with the given command, because an edit drops the extracted parasitics of the nets that it touches. Resize the
+# buffer in place: one removed and inserted again at the same spot crashed the router's pin access at the end of
+# the incremental global route. Give the nets whose routes a removal cut.
+proc balance_routed {buffer sizes tolerance_ns reload} {
     set cut {}
     dict for {name gap} [block_gaps slow] {
         if {abs($gap) <= $tolerance_ns} continue
@@ -95,7 +137,8 @@ proc balance_routed {buffer tolerance_ns reload} {
         set step 0.1
         set added 0
         set removed 0
-        while {$gap > $step / 2 && $added < 10} {
+        set trimmed 0
+        while {$gap > $step && $added < 10} {
             delay_block_clock $name $buffer
             incr added
             eval $reload
@@ -103,28 +146,38 @@ proc balance_routed {buffer tolerance_ns reload} {
             set gap [dict get [block_gaps slow] $name]
             set step [expr {max($before - $gap, 0.02)}]
         }
-        while {$gap < -$step / 2} {
-            set iterm [[[ord::get_db_block] findInst $name] findITerm $design(clock_port)]
-            set driver {}
-            foreach term [[$iterm getNet] getITerms] {
-                if {[$term isOutputSignal]} { set driver [$term getInst] }
-            }
-            if {$driver eq "" || ![string match ${name}_clock_delay* [$driver getName]]} break
-            set nets {}
-            foreach term [$driver getITerms] {
-                set net [$term getNet]
-                if {$net ne "NULL" && ![$net isSpecial]} { lappend nets [$net getName] }
-            }
-            remove_buffers [list [$driver getName]]
-            lappend cut {*}$nets
+        while {$gap < -$tolerance_ns} {
+            set driver [block_delay_driver $name]
+            if {$driver eq ""} break
+            lappend cut {*}[remove_block_delay $driver]
             incr removed
+            eval $reload
+            set gap [dict get [block_gaps slow] $name]
+        }
+
+        # trim the size
+        while {abs($gap) > $tolerance_ns} {
+            set driver [block_delay_driver $name]
+            if {$driver eq ""} break
+            set size [lsearch -exact $sizes [[$driver getMaster] getName]]
+            set next [expr {$gap > 0 ? $size - 1 : $size + 1}]
+            if {$size < 0 || $next < 0 || $next >= [llength $sizes]} break
+            replace_cell [get_cells [$driver getName]] [lindex $sizes $next]
+            incr trimmed
             eval $reload
             set before $gap
             set gap [dict get [block_gaps slow] $name]
-            set step [expr {max($gap - $before, 0.02)}]
+            puts [format "balance: %s with %s at its pin, %.3f ns left" $name [lindex $sizes $next] $gap]
+            if {abs($gap) < abs($before)} continue
+
+            # undo a trim that made it worse
+            replace_cell [get_cells [$driver getName]] [lindex $sizes $size]
+            eval $reload
+            set gap [dict get [block_gaps slow] $name]
+            break
         }
-        puts [format "balance: %s was %.3f ns early, %d buffers added, %d removed, %.3f ns left" $name $start $added \
-            $removed $gap]
+        puts [format "balance: %s was %.3f ns early, %d buffers added, %d removed, %d trims, %.3f ns left" $name \
+            $start $added $removed $trimmed $gap]
     }
     return $cut
 }

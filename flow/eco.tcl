@@ -26,7 +26,9 @@ source $kit(rc)
 # Balance the partitions' clock pins again on extracted wires, because the tree's balance on placement estimates
 # moved by 0.1 to 0.3 ns once routed in run top-route-5, and by -0.07 to +0.19 ns in run release-1.
 set balance {}
-if {[llength $design(blocks)]} { set balance [list $cts(block_balance_ns) $eco(block_delay_buffer)] }
+if {[llength $design(blocks)]} {
+    set balance [list $eco(block_balance_ns) $eco(block_delay_buffer) $eco(block_trim_buffers)]
+}
 repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering $balance
 check_antennas -report_file $out/9_eco_antennas.rpt
 check_markers

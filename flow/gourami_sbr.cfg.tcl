@@ -178,5 +178,9 @@ set eco(rounds) 3
 # extraction is read.
 set eco(setup_target_ns) 0.05
 set eco(setup_margin_ns) 0.4
-# Delay a partition's clock pin on extracted wires by the same buffer as at the tree, about 0.1 ns each.
+# Delay a partition's clock pin on extracted wires by the same buffer as at the tree, about 0.1 ns each, and trim
+# the last buffer's size, slowest first, until the partition's flops lie within 0.03 ns of the top's registers. That
+# leaves a margin under the 0.05 ns limit for what the flat timing reads differently.
 set eco(block_delay_buffer) $cts(block_delay_buffer)
+set eco(block_trim_buffers) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set eco(block_balance_ns) 0.03

@@ -41,6 +41,19 @@ proc read_constraints {mode} {
     }
 }
 
+# Leave the clock port without the SDC's driving cell, because the level above drives it with a cell of its own.
+proc free_clock_port_drive {} {
+    rename ::set_driving_cell ::set_driving_cell_on_all
+    proc ::set_driving_cell {args} {
+        global design
+        set ports {}
+        foreach port [lindex $args end] {
+            if {[get_full_name $port] ne $design(clock_port)} { lappend ports $port }
+        }
+        set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports
+    }
+}
+
 proc estimate_wires {} {
     global kit
     source $kit(rc)

@@ -24,8 +24,9 @@ proc cell_places {} {
 }
 
 # Repair timing on the extracted wires, then route the nets whose cells changed or moved, for up to the given rounds.
-# Extract in a session of its own, because extract_parasitics rewrites the router's wires. With balance, a tolerance
-# and a delay buffer, balance the blocks' clock pins too while their flops lie off the top's registers.
+# Extract in a session of its own, because extract_parasitics rewrites the router's wires. With balance, a tolerance,
+# a delay buffer and the sizes to trim with, balance the blocks' clock pins too while their flops lie off the top's
+# registers.
 proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
     global out repair kit
     for {set round 1} {1} {incr round} {
@@ -57,7 +58,7 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
                 estimate_parasitics -placement
                 foreach {corner file} $files { read_spef -corner $corner $file }
             }} [list slow $out/$stage.unrepaired_slow.spef fast $out/$stage.unrepaired_fast.spef]]
-            set cut [balance_routed [lindex $balance 1] [lindex $balance 0] $reload]
+            set cut [balance_routed {*}[lrange $balance 1 2] [lindex $balance 0] $reload]
         }
         repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options

@@ -184,3 +184,8 @@ set eco(rounds) 3
 # extraction is read.
 set eco(setup_target_ns) 0.05
 set eco(setup_margin_ns) 0.4
+
+# views
+# Measure the clock insertion at these slews on clk_i, in ns, which span what the top's delay buffers give at both
+# corners (0.016 to 0.035 ns in run release-2).
+set views(clock_slews) {0.01 0.02 0.04 0.08 0.16}

@@ -6,15 +6,7 @@ set corner $::env(FLOW_CORNER)
 load final [list $corner]
 
 # Keep the clock port's driving cell out of the model, which would count it into every arc.
-rename set_driving_cell set_driving_cell_on_all
-proc set_driving_cell {args} {
-    global design
-    set ports {}
-    foreach port [lindex $args end] {
-        if {[get_full_name $port] ne $design(clock_port)} { lappend ports $port }
-    }
-    set_driving_cell_on_all {*}[lrange $args 0 end-1] $ports
-}
+free_clock_port_drive
 set ::clock_tree_built 1
 read_constraints func
 
