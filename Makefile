@@ -239,9 +239,10 @@ picture:
 	    -rd out=runs/gourami_sbr_floorplan.png -rd width=2000 -rd power=hide -r flow/picture.py
 
 # prove the mutants that no bench run can see equivalent to the design
-PROOFS := empty_slot config_address crossing_reset
+PROOFS := empty_slot config_address crossing_reset read_window read_hold read_pins
 
-# Still undecided when its hour runs out, so it runs only on its own.
+# Undecided when its hour runs out, so it runs only on its own. read_window,
+# read_hold and read_pins decide its mutant.
 PROOFS_OPEN := read_done
 
 .PHONY: proofs $(addprefix proof-,$(PROOFS) $(PROOFS_OPEN))

@@ -162,7 +162,7 @@ use, medium fails at a limit or costs a target's margin, low costs little.
      - None in the design. The mutant sits in partition 2, whose bytes the
        readout takes 32 cycles after partition 0's, long after the row is
        held.
-     - open: proof ``read_done`` is undecided, and the mutant survives
+     - proofs ``read_window``, ``read_hold`` and ``read_pins``
    * - 18
      - The BC0 that comes once an orbit and changes nothing was checked only
        by the model's own tests. A chip that moved its counter or cleared

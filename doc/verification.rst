@@ -285,8 +285,8 @@ Surviving mutants
 
 The sign-off's mutant check draws 50 mutants, 30 over all modules and 20 in
 control logic. Five of them outlived the ten runs that came before
-``+reset=mixed`` and ``orbit``. Four are answered by a run or by an
-equivalence proof, and mutant 111 is still open.
+``+reset=mixed`` and ``orbit``. One is caught by a run and four are shown by
+proofs to change no output.
 
 .. list-table::
    :header-rows: 1
@@ -321,38 +321,49 @@ equivalence proof, and mutant 111 is still open.
    * - 111
      - ``u_part2.u_hits.read_done_q`` inverted where the two hold gates read
        it
-     - Still a survivor. The hold registers load one edge later after each
-       read, and before the first read they hold the SRAM's last output
-       instead of 0. The readout takes partition 2's bytes over 30 cycles
-       after the read and never before a read, so no run can see it, but
-       the proof ``read_done`` is undecided.
+     - Proofs ``read_window``, ``read_hold`` and ``read_pins``. The hold
+       registers load one edge later after each read, and before the first
+       read after a reset they hold the SRAM's last output instead of 0.
+       The readout takes partition 2's bytes (36 to 51) more than 30 edges
+       after the event's read, and a take restarts the byte count, so the
+       registers have settled whenever one of their bytes is taken. In a
+       Verilator build of the testbench (not the sign-off's bench check)
+       with the change in ``u_part2`` alone, all twelve runs pass. With the
+       change in all four partitions, nine runs fail, first at byte 4,
+       because partition 0 selects that byte at the edge after its registers
+       load when its read waits for a write.
 
 Equivalence proofs
 ------------------
 
 ``make proofs`` runs the SBY proofs ``empty_slot``, ``config_address`` and
-``crossing_reset``, one for each mutant that no run can catch, and ends with
-``proofs: PASS`` (41 s in all). ``make proof-read_done`` runs the fourth,
-which is still undecided.
+``crossing_reset`` for mutants 8, 93 and 95, and ``read_window``,
+``read_hold`` and ``read_pins``, which together cover mutant 111. It ends
+with ``proofs: PASS`` (63 s in all). ``make proof-read_done`` runs an
+earlier proof of mutant 111 on the whole read path, which is still
+undecided after its hour and is no longer needed.
 
 ``proofs/mutate.py`` writes the mutated copy of the one RTL file to
 ``build/proofs/mutants/`` at run time, and stops when the text that it
 changes is not found exactly as often as expected, so ``rtl/`` never holds a
-mutant and a moved RTL line fails the target. Each proof reads the harness
-twice, once with the copy, flattens both and joins them in a miter whose
+mutant and a moved RTL line fails the target. For ``read_window`` and
+``read_pins`` it writes an unchanged copy of ``rtl/readout.sv``, so that a
+visible mutant can take its place. Each proof except ``read_window`` reads
+the harness twice, once with the copy (``read_pins`` sets the harness
+parameter ``SPLIT`` instead), flattens both and joins them in a miter whose
 assertion fails when any output differs. Every flip-flop starts at 0 in both
 copies, and every input of the harness is free in every cycle, ``rst_ni``
-included. Since a reset can be applied in the first cycle, the three proofs
-that start there cover every input sequence after any reset, and more.
+included. Since a reset can be applied in the first cycle, the miters that
+start there cover every input sequence after any reset, and more.
 ``read_done`` holds ``rst_ni`` low in the first step instead, because from
 the zero state in test mode the readout would stream bytes that no reset
 allows. It also lets ``test_mode_i`` change only in a step where ``rst_ni``
 is low, as the Reset section of the interface page allows.
 
-All four run on abc, which merges the signals that are equal in both copies
-(``scorr``) and then proves the rest by property-directed reachability
-(``pdr``). SBY's FAIL, UNKNOWN, ERROR or TIMEOUT (one hour) fails the
-target.
+All of them run on abc, which merges the signals that are equal (``scorr``),
+in a miter those of both copies, and then proves the rest by
+property-directed reachability (``pdr``). SBY's FAIL, UNKNOWN, ERROR or
+TIMEOUT (one hour) fails the target.
 
 A harness holds the part of the chip that the mutant can reach, wired as in
 ``gourami_sbr``, and compares the outputs of that part that leave it. The
@@ -390,13 +401,33 @@ holds in the chip.
        with ``test_mode_i`` held at 0. Compares every output of
        ``u_part2.u_input``, the only reader of ``crossing_q``.
      - PASS, 6 s
+   * - ``read_window``
+     - ``read_window.sv``: the parts of ``read_path.sv``, wired as in
+       ``gourami_sbr``, with the clock, ``scan_en_i``, ``test_mode_i`` and
+       the margins free as well. No miter. Asserts that ``ready_o`` of
+       ``hold_ready`` on ``u_part2.u_hits`` is high at every step where
+       ``u_readout.byte_q`` is 35 to 50, from the first reset on.
+     - PASS, 15 to 24 s
+   * - ``read_hold``
+     - ``read_hold.sv``: ``hit_pipeline`` with ``hold_ready``, every input
+       free. Compares ``read_data_o`` at the steps where the free input
+       ``taken_i`` is high, and assumes ``ready_o`` there.
+     - PASS, 4 s
+   * - ``read_pins``
+     - ``read_pins.sv``: band 2 and the readout, every input free. In the
+       second copy another free byte replaces partition 2's byte at every
+       step where ``byte_q`` is outside 35 to 50. Compares ``readout_o``,
+       ``readout_valid_o`` and the read request, address and byte select
+       that band 2 sends to ``u_part2``.
+     - PASS, 3 s
 
-``read_done`` and ``crossing_reset`` run with SBY's ``multiclock on``, which
-models the clock gates and the asynchronous resets step by step. In
-``crossing_reset`` the clock is a free input, so the edges may come in any
-pattern and a reset pulse may lie between two edges. In ``read_done`` the
-clock toggles at every step, and ``rst_ni`` may change in either half of a
-cycle. In these two the SRAM macro is replaced by a model whose output
+Every proof except ``empty_slot`` and ``config_address`` runs with SBY's
+``multiclock on``, which models the clock gates and the asynchronous resets
+step by step. In ``crossing_reset`` and the three proofs of mutant 111 the
+clock is a free input, so the edges may come in any pattern and a reset
+pulse may lie between two edges. In ``read_done`` the clock toggles at every
+step, and ``rst_ni`` may change in either half of a cycle. Where a harness
+holds the hit pipeline, the SRAM macro is replaced by a model whose output
 changes only at a read (as in the kit's model) and then takes a free value,
 the same in both copies, and the kit's clock-gate cell by a latch that is
 open while the clock is low. Both models are in ``proofs/sram_model.sv``.
@@ -425,6 +456,65 @@ runs the proof on it.
    * - ``crossing_reset``
      - ``captured_reset``: ``captured_o`` resets to 1
      - FAIL
+   * - ``read_window``
+     - ``request_late``: the readout sends the read request at step 35 of
+       an event instead of at the take
+     - FAIL at step 88 to 90
+   * - ``read_hold``
+     - ``read_early``: the hold gates read ``sram_read_q``, so the hold
+       registers load at the read edge
+     - FAIL at step 13
+   * - ``read_pins``
+     - ``byte_early``: the readout takes each partition's bytes one byte
+       early
+     - FAIL at step 85
+
+The three mutants added for mutant 111 are visible at the pins. Each fails
+at least 11 of the twelve bench runs.
+
+Mutant 111
+~~~~~~~~~~
+
+The miter of the whole read path (``read_done``) gives no verdict, so mutant
+111 is covered by three proofs that meet at ``u_part2.u_hits``.
+``read_window`` and ``read_hold`` share the monitor ``proofs/hold_ready.sv``,
+which follows ``read_done_q``. Its output ``ready_o`` is high after edge Y
+when the SRAM was not read at edge Y-3 and was read at Y-4 or earlier since
+the last reset. The byte on ``read_data_o`` after edge Y comes from the hold
+registers as they stood after Y-2, and the design loads them at Y-2 only
+after a read at Y-3, so with ``ready_o`` high both copies hold the row of
+the same read.
+
+The band samples partition 2's byte at the edge where ``byte_q`` is 35 to 50,
+and the readout sends it at the next edge as byte 36 to 51. The proofs
+split the chip's behaviour after the first reset as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - proof
+     - shows
+     - assumes
+   * - ``read_window``
+     - ``ready_o`` is high wherever the band samples a byte that the
+       readout sends
+     - nothing
+   * - ``read_hold``
+     - the design and the mutant give the same ``read_data_o`` wherever
+       ``ready_o`` is high
+     - ``ready_o`` where the byte is compared, which ``read_window`` proves
+   * - ``read_pins``
+     - partition 2's byte at any other step changes neither the readout
+       pins nor the requests that reach ``u_part2``
+     - nothing
+
+The mutant changes only the enable of the two hold gates, whose clocks
+drive only the hold registers, and these reach nothing but ``read_data_o``.
+In ``gourami_sbr`` that byte reaches only band 2 and, through it, the
+readout, which is the part that ``read_pins`` holds. This wiring is read
+from the RTL, not proved. Nothing is checked before the first reset, and
+the scan chains that the flow inserts are outside the RTL.
 
 Checks on netlists and layout
 -----------------------------

@@ -26,10 +26,17 @@ CHANGES = {
          "        data_q <= write_data_i;\n"
          "      end\n", 1),
     ]),
-    # read_done_q inverted where both hold gates read it
+    # read_done_q inverted where both hold gates read it, on the whole read
+    # path and on the hit pipeline alone
     "read_done": ("rtl/hit_pipeline.sv", [
         ("    .enable_i(read_done_q),\n", "    .enable_i(!read_done_q),\n", 2),
     ]),
+    "read_hold": ("rtl/hit_pipeline.sv", [
+        ("    .enable_i(read_done_q),\n", "    .enable_i(!read_done_q),\n", 2),
+    ]),
+    # the design's own readout, which a visible mutant can replace
+    "read_window": ("rtl/readout.sv", []),
+    "read_pins": ("rtl/readout.sv", []),
     # crossing_q loses its reset and samples crossing_i at every edge
     "crossing_reset": ("rtl/strip_input.sv", [
         ("      crossing_q <= 1'b0;\n", "", 1),
@@ -43,7 +50,9 @@ CHANGES = {
 
     # Visible mutants of the same files, to see each proof fail: the empty
     # slot's bend, the data register loading outside a write, the byte
-    # select of the read path and the reset value of captured_o.
+    # select of the read path, the reset value of captured_o, the hold
+    # registers loading at the read edge, every partition's bytes taken one
+    # byte early and the read request leaving at step 35 of an event.
     "empty_slot_bend": ("rtl/stub_merge.sv", [
         ("partition_stub_i[k] : {6'b000000, NO_BEND};",
          "partition_stub_i[k] : {6'b000000, 4'b1001};", 1),
@@ -60,6 +69,16 @@ CHANGES = {
     ]),
     "captured_reset": ("rtl/strip_input.sv", [
         ("      captured_o <= 1'b0;\n", "      captured_o <= 1'b1;\n", 1),
+    ]),
+    "read_early": ("rtl/hit_pipeline.sv", [
+        ("    .enable_i(read_done_q),\n", "    .enable_i(sram_read_q),\n", 2),
+    ]),
+    "byte_early": ("rtl/readout.sv", [
+        ("  assign partition = 2'((byte_q - 7'd4) >> 4);\n",
+         "  assign partition = 2'((byte_q - 7'd3) >> 4);\n", 1),
+    ]),
+    "request_late": ("rtl/readout.sv", [
+        ("      read_req_q <= take;\n", "      read_req_q <= busy_q && step_q == 7'd35;\n", 1),
     ]),
 }
 
