@@ -227,7 +227,7 @@ use, medium fails at a limit or costs a target's margin, low costs little.
        reads it at the slew of each clock pin, which brings the ECO's gaps
        within 1 ps of the flat report's. The routed ECO then trims the size
        of the last delay buffer to within 0.03 ns.
-     - run ``release-2`` (diagnosis); the next release run
+     - runs ``balance-1`` and ``release-3``
 
 The review also checked these and found them sound: the SRAM read path
 (about 6.4 ns from clock to data at the slow corner, captured at the pins),

@@ -6,9 +6,8 @@ holds four copies of the hardened partition ``stub_finder`` and their eight
 512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
 IHP SG13G2. This page tells you what the hand-off contains and what the chip
 must provide around the block. Every figure names the run it comes from. The
-clock and supply figures come from the release run ``release-2`` (both
-levels built and signed off from one clean checkout), except where a row
-names the earlier run ``top-route-5``.
+clock and supply figures come from the release run ``release-3`` (both
+levels built and signed off from one clean checkout).
 
 Hand-off views
 --------------
@@ -50,11 +49,9 @@ the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
 registers that every budget counts from. Outside this project you must
 provide that file or replace ``{*}$outside`` with the clock and that arrival.
 
-The top's LEF and Liberty are new in this hand-off. ``make views`` built them
-in run ``release-2``, and its view check read the LEF back with every pin on
-its planned edge. No sign-off run and no chip-level timing has read the
-top's LEF or Liberty yet; the figures of the Liberty below come from a trial
-on the ``top-route-5`` database.
+``make views`` built the top's LEF and Liberty in run ``release-3``, and its
+view check read the LEF back with every pin on its planned edge. No sign-off
+run and no chip-level timing has read the top's LEF or Liberty yet.
 
 Outline and keep-outs
 ---------------------
@@ -122,7 +119,7 @@ runs from the west edge of the core (x = 10.08 um) to its east edge
 (x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
 at x = 4,988.18 um. Your ring must meet every strap at both its ends.
 
-The static IR drop of run ``release-2`` assumes exactly that. It puts an
+The static IR drop of run ``release-3`` assumes exactly that. It puts an
 ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
 of ``VSS``) and no other feed, and takes the activity of the bench's workload
 in the functional mode at the typical corner (137 mW, each partition counted
@@ -140,15 +137,15 @@ figures below, which share the 3% limit of a rail between the two levels.
    * - top
      - ``VSS``
      - 0.81% (9.71 mV)
-     - ``release-2``
+     - ``release-3``
    * - top
      - ``VDD``
-     - 0.74% (8.91 mV)
-     - ``release-2``
+     - 0.74% (8.90 mV)
+     - ``release-3``
    * - partition
      - worst rail
      - 0.074%
-     - ``release-2``
+     - ``release-3``
 
 Clock
 -----
@@ -156,9 +153,8 @@ Clock
 ``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
 buffers, the root of the tree to the partitions' clock pins and the first of
 a chain of delay buffers ahead of the tree of the top's own registers, so your
-clock driver sees the wire to them. The top's Liberty in the views of
-``top-route-5`` gives ``clk_i`` an input capacitance of 0.129 pF at the slow
-corner.
+clock driver sees the wire to them. The top's Liberty of ``release-3`` gives
+``clk_i`` an input capacitance of 0.120 pF at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -171,37 +167,37 @@ corner.
      - run
    * - mean clock arrival at the top's registers, with the SDC's
        ``sg13g2_buf_2`` driving ``clk_i``
-     - 3.589 ns
-     - 2.264 ns
-     - 1.548 ns
-     - ``release-2``
+     - 3.572 ns
+     - 2.255 ns
+     - 1.543 ns
+     - ``release-3``
    * - skew between the top's registers
-     - 0.246 ns
+     - 0.248 ns
      -
      -
-     - ``release-2``
+     - ``release-3``
    * - largest offset of the port registers from the mean arrival, any
        corner
-     - 0.130 ns
+     - 0.135 ns
      -
      -
-     - ``release-2``
+     - ``release-3``
    * - clock slew at the registers (at most 150 ps)
      -
-     - 88 ps
+     - 89 ps
      -
-     - ``release-2``
+     - ``release-3``
    * - clock insertion from ``clk_i`` in the top's Liberty (min to max),
        with no driving cell
-     - 1.22 to 1.49 ns
-     - 0.80 to 0.96 ns
-     - 0.56 to 0.66 ns
-     - views of ``top-route-5``
+     - 1.39 to 1.55 ns
+     - 0.90 to 1.02 ns
+     - 0.62 to 0.70 ns
+     - ``release-3``
 
 The chip-level budgets below count from the mean clock arrival at the block's
 registers, so your registers that talk to the block must be clocked close to
-that arrival. Note that flat timing in run ``flat-3`` finds the partitions'
-flops clocked 0.12 to 0.31 ns before the top's registers at the slow corner.
+that arrival. Flat timing in run ``release-3`` finds each partition's flops
+within 0.027 ns of the top's registers at the slow corner.
 
 Reset
 -----
@@ -237,9 +233,8 @@ flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
      - 397, 398, 398, 398
      - the 1,591 flip-flops of ``u_part<k>``, k = 0 to 3
 
-The lengths were traced in the final databases of ``top-route-5`` and
-``route-5`` by the floorplan check, and all 24 chains shifted on the final
-netlists in ``top-signoff-3``.
+The lengths were traced in the final databases of ``release-3`` by the
+floorplan check, and all 24 chains shifted on its final netlists.
 
 Chip-level budgets
 ------------------
@@ -338,8 +333,4 @@ Open points
 -----------
 
 - No sign-off run has read the top's LEF or Liberty.
-- Flat timing of run ``release-2`` meets every path and every partition
-  budget, and finds the flops of ``u_part1`` and ``u_part2`` clocked 0.054
-  and 0.055 ns before the top's registers at the slow corner, over its
-  0.05 ns limit.
 - The supply figures hold only for feeds at both ends of every strap.

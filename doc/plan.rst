@@ -437,33 +437,33 @@ at the slow corner only.
      - hold, fast
      - run
    * - strips
-     - +0.594 ns
-     - +9.844 ns
-     - +0.088 ns
-     - +0.025 ns
-     - ``release-2``
+     - +0.609 ns
+     - +9.859 ns
+     - +0.068 ns
+     - +0.016 ns
+     - ``release-3``
    * - band ports
-     - +2.427 ns
-     - +4.483 ns
-     - +0.293 ns
-     - +0.094 ns
-     - ``release-2``
+     - +2.466 ns
+     - +4.569 ns
+     - +0.297 ns
+     - +0.098 ns
+     - ``release-3``
    * - margins
-     - +3.455 ns
-     - +19.139 ns
-     - +0.383 ns
-     - +0.142 ns
-     - ``release-2``
+     - +3.461 ns
+     - +19.145 ns
+     - +0.384 ns
+     - +0.154 ns
+     - ``release-3``
    * - scan and test
      - not judged (no data in ``func``)
-     - +8.452 ns
-     - +0.493 ns
-     - +0.188 ns
-     - ``release-2``
+     - +8.435 ns
+     - +0.496 ns
+     - +0.189 ns
+     - ``release-3``
 
 Hold margins are the same in both modes. In ``func`` the scan inputs arrive
-1.25 ns after their budget, which is not judged because they carry no data
-there; their worst flat slack is +0.846 ns.
+1.27 ns after their budget, which is not judged because they carry no data
+there; their worst flat slack is +0.806 ns.
 
 Layers and power
 ----------------

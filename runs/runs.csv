@@ -31,3 +31,6 @@ release-2,2026-12-26,stub_finder,sign-off,0.103,0.000,0.067,0,0,278260,66b1125
 release-2,2026-12-26,gourami_sbr,sign-off,0.123,0.000,0.091,0,0,543618,66b1125
 release-2,2026-12-26,both,flat timing,0.103,0.000,0.067,,,,66b1125
 balance-1,2026-12-26,gourami_sbr,eco to flat timing,0.056,0.000,0.067,0,0,,ff395bf
+release-3,2026-12-26,stub_finder,sign-off,0.103,0.000,0.067,0,0,278260,ff395bf
+release-3,2026-12-26,gourami_sbr,sign-off,0.344,0.000,0.092,0,0,543500,ff395bf
+release-3,2026-12-26,both,flat timing,0.103,0.000,0.067,,,,ff395bf

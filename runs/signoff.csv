@@ -4,19 +4,19 @@ gourami_sbr,bench_cycles,7160
 gourami_sbr,bench_events_lost,0
 gourami_sbr,bench_stub_latency_cycles,14
 gourami_sbr,bench_trigger_rate_mhz,1.0088
-gourami_sbr,cell_area_um2,543618
+gourami_sbr,cell_area_um2,543500
 gourami_sbr,core_area_um2,5.44707e+06
 gourami_sbr,die_area_um2,5.57002e+06
 gourami_sbr,excepted_endpoints,6
 gourami_sbr,exceptions,6
-gourami_sbr,hold_slack_ns,0.091286
+gourami_sbr,hold_slack_ns,0.092029
 gourami_sbr,max_delays_ns,2
 gourami_sbr,period_ns,8.316
-gourami_sbr,power_mw,137.191
-gourami_sbr,setup_slack_ns,0.122645
+gourami_sbr,power_mw,137.192
+gourami_sbr,setup_slack_ns,0.343893
 gourami_sbr,synth_cells,26148
 gourami_sbr,timed_endpoints,24043
-gourami_sbr,wire_length_um,2.4139e+06
+gourami_sbr,wire_length_um,2.41356e+06
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_cycles,7160
 stub_finder,bench_events_lost,0

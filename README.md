@@ -8,47 +8,47 @@ with its two row neighbours, and keeps 512 crossings in eight 512x64 SRAMs for
 triggered readout. The top level `gourami_sbr` holds four copies of the
 hardened partition `stub_finder`.
 
-![Top level gourami_sbr from run release-2: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
+![Top level gourami_sbr from run release-3: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
 
-This is release 1.0. It rests on run `release-2`: `make signoff` from a fresh
-clone at commit 66b1125 with an empty build folder, recorded in
-`runs/release-2.rst`. Both levels pass `signoff` at the release bars
-(`SIGNOFF PASS`, `--release`), and every project script passes but one: the
-flat timing meets every path and every partition budget, and finds two
-partitions' flops clocked 4 and 5 ps further from the top's registers than
-its 0.05 ns limit. The design as a whole is therefore not signed off; the
-miss and its cause stand in `signoff/pending` and below.
+This is release 1.1, and the design is signed off. It rests on run
+`release-3`: `make signoff` from a fresh clone at commit ff395bf with an empty
+build folder, recorded in `runs/release-3.rst`. Both levels pass `signoff` at
+the release bars (`SIGNOFF PASS`, `--release`), and every project script
+passes in the same run: scan shift, four-state, floorplan, pins, views,
+flat timing and layout targets. `signoff/pending` is empty.
 
 The RTL and the outline (5,006.40 by 1,112.58 um) are frozen, as the plan's
-floorplan section derives them. Commits after 66b1125 add records, documents and
-the `make flat` target; the design and its flow are unchanged.
+floorplan section derives them. Release 1.1 differs from release 1.0
+(`release-2`) in the clock balance between the levels only. Commits after
+ff395bf add records, documents and the proofs of mutant 111; the design and
+its flow are unchanged.
 
 ## Targets and results
 
-Every figure comes from run `release-2` at commit 66b1125 unless its row
+Every figure comes from run `release-3` at commit ff395bf unless its row
 names another source.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.103 ns | `release-2` |
-| hold, partition | met at slow and fast | +0.067 ns | `release-2` |
-| clock, top | as above | WNS +0.123 ns | `release-2` |
-| hold, top | met at slow and fast | +0.091 ns | `release-2` |
-| flat timing, both levels | every partition-crossing path within its budget at both corners | every path met (setup +0.103 ns, hold +0.067 ns) and every port within its budget, both modes, both corners; partitions' flops +0.012, +0.054, +0.055, +0.023 ns before the top's registers against a 0.05 ns limit | `release-2` |
-| stub latency | at most 14 cycles | 14 cycles | bench `workload` in `release-2` |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.103 ns | `release-3` |
+| hold, partition | met at slow and fast | +0.067 ns | `release-3` |
+| clock, top | as above | WNS +0.344 ns | `release-3` |
+| hold, top | met at slow and fast | +0.092 ns | `release-3` |
+| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin, each partition's flops within 0.05 ns of the top's registers | every path met (setup +0.103 ns, hold +0.067 ns), every port within its budget in both modes at both corners; partitions' flops +0.014, +0.016, +0.023, -0.027 ns from the top's registers | `release-3` |
+| stub latency | at most 14 cycles | 14 cycles | bench `workload` in `release-3` |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | bench `workload` |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | bench `workload` |
-| size | about 77,000 cells | 4 x 13,881 + 26,148 = 81,672 after synthesis | `release-2` |
-| utilization | 52% at the start | 52.5% of the core (check_layout) | `release-2` |
-| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1) | `release-2` |
-| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | `release-2` |
-| scan | 4 chains a partition, 8 in the top | 4 x 397 to 398, 8 x 464 to 465; all 24 shift on the final netlists | `release-2` |
-| static IR drop | 1.5% in each level, 3% in all | partition 0.074%, top 0.81% | `release-2` |
-| DRC and LVS | clean with the kit's decks | both levels clean (at the release bars, without the kit's extra rules) | `release-2` |
-| routing, antennas | no router violation | 0 markers at both levels | `release-2` |
-| clock-pin slew | 150 ps at the typical corner | 98 ps partition, 88 ps top | `release-2` |
-| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75% | `release-2` |
-| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 98.7% | `release-2` |
+| size | about 77,000 cells | 4 x 13,881 + 26,148 = 81,672 after synthesis | `release-3` |
+| utilization | 52% at the start | 52.5% of the core (check_layout) | `release-3` |
+| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1) | `release-3` |
+| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | `release-3` |
+| scan | 4 chains a partition, 8 in the top | 4 x 397 to 398, 8 x 464 to 465; all 24 shift on the final netlists | `release-3` |
+| static IR drop | 1.5% in each level, 3% in all | partition 0.074%, top 0.81% | `release-3` |
+| DRC and LVS | clean with the kit's decks | both levels clean (at the release bars, without the kit's extra rules) | `release-3` |
+| routing, antennas | no router violation | 0 markers at both levels | `release-3` |
+| clock-pin slew | 150 ps at the typical corner | 98 ps partition, 89 ps top | `release-3` |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75%; each of the four survivors at the top has a decided equivalence proof (`make proofs`), mutant 95 in functional mode only | `release-3`; proofs at the commit after it |
+| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 98.7% | `release-3` |
 
 ## Status
 
@@ -58,28 +58,28 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
 the integration notes (`doc/integration.rst`), the Python reference model
 and its vector sets, the RTL of both levels at W = 7 (frozen), the
 self-checking testbench with its twelve runs (two orbits with BC0 among
-them), the proofs of three mutants that no bench run can show, the
-constraints of both modes, and the flow of both levels from synthesis to GDS,
-the routed ECO and the hand-off views of both levels under make. Both levels
-pass `signoff` at the release bars, and the scan shift, four-state, floorplan,
-pin, view and layout checks pass in the same run.
+them), the proofs of the four top-level mutants that no bench run can show
+(`make proofs`, six SBY proofs, all decided), the constraints of both modes,
+and the flow of both levels from synthesis to GDS, the routed ECO and the
+hand-off views of both levels under make. The release run signs off both
+levels and passes every project script.
 
-Open, listed in `signoff/pending`: the flat timing's skew check. The routed
-ECO balances each partition's clock pin against the partition's own mean flop
-arrival, which the partition measures with its SDC's `sg13g2_buf_4` on
-`clk_i`; the top drives that pin with `sg13g2_buf_8`, and the flat figure
-lies 0.03 ns above the ECO's on every partition. With the 0.1 ns step of one
-delay buffer, two partitions land 4 and 5 ps over the limit. Measuring the
-partition's insertion with the top's buffer on its clock pin is the mend; it
-has not been run.
+Nothing is open in `signoff/pending`. The flat timing's skew check, open in
+release 1.0 (two partitions 4 and 5 ps over), passes since the partition
+measures its clock insertion at five slews on `clk_i` and the top reads it at
+each pin's slew, and the routed ECO trims the size of the last delay buffer
+(`runs/balance-1.rst`).
 
 Known weaknesses:
 
-- Mutant 111 (`read_done_q` in `hit_pipeline` inverted, in `u_part2`)
-  survives. Its equivalence proof (`make proof-read_done`) had no verdict
-  after an hour and is not part of `make proofs`. Mutant 95 is proved only
-  in functional mode; in test mode it rests on the rule that a test-mode
-  reset spans a clock edge.
+- Mutant 111 (`read_done_q` in `hit_pipeline` inverted, in `u_part2`) is
+  covered by three proofs that meet at the hit pipeline. The step that joins
+  them (the held rows reach the pins only through band 2 and the readout) is
+  read from the RTL, not proved, and nothing is checked before the first
+  reset or through the scan chains. Its earlier whole-path proof
+  (`make proof-read_done`) stays undecided after an hour. Mutant 95 is
+  proved only in functional mode; in test mode it rests on the rule that a
+  test-mode reset spans a clock edge.
 - The proofs cover the part of the chip that each mutant can reach, not the
   whole chip.
 - Yosys (`read_slang`) reads a part-select write with a variable base into
@@ -93,13 +93,14 @@ Known weaknesses:
 - The top's wire estimate uses capacitance fitted to the top's own
   extraction of run `top-route-5` (`flow/gourami_sbr.rc.tcl`); a layout
   that moves much from it should be fitted again.
-- In the detailed-route stage of the top, the last three repair rounds
-  changed no net and setup stayed at -0.035 to -0.006 ns; the routed ECO
-  closed it.
+- The tree's balance between the levels, made on placement estimates, moves
+  by up to 0.3 ns once routed (`u_part3` in `release-3`), so the skew limit
+  rests on the routed ECO's balance, which added up to four delay buffers
+  a partition.
 - The band registers of some partition ports lie far from their partition
   (up to 2.8 mm for `u_part3`'s `edge_skip_east_i`), where the plan's budget
   table gives the planned distance; their flat margins are 2.4 ns or more.
-- The lock compare reads N/A in the clean clone of `release-2`, which has
+- The lock compare reads N/A in the clean clone of `release-3`, which has
   no locked copy beside it; CI compares it on main.
 
 ## Tools
