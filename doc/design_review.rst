@@ -143,7 +143,7 @@ use, medium fails at a limit or costs a target's margin, low costs little.
      - The Reset section allows such a pulse in functional mode, where it
        is a full reset with R at the next edge, and requires a reset in test
        mode to span an edge. The mutant then changes no output, proved in
-       functional mode and argued from the RTL in test mode.
+       both modes.
      - bench run ``resets`` with ``+reset=mixed``; proof ``crossing_reset``
    * - 16
      - The position bits of an empty slot in ``stub_merge`` (mutant 8) and

@@ -314,10 +314,11 @@ proofs to change no output.
        only used with a write.
    * - 95
      - ``u_part2.u_input.crossing_q`` never reset
-     - Proof ``crossing_reset``, in functional mode, with reset pulses
-       between edges. In test mode a reset must span an edge, at which the
-       band's ``crossing_o`` is already clear, so ``crossing_q`` takes 0 in
-       both designs. This last step is argued from the RTL, not proved.
+     - Proof ``crossing_reset``, in both modes. A functional reset holds
+       ``u_part2`` in reset for edges at which the band's ``crossing_o`` is
+       clear, even after a pulse between edges. A reset in test mode must
+       span an edge, at which ``crossing_o`` is already clear. Either way
+       ``crossing_q`` takes 0 in both designs before the release.
    * - 111
      - ``u_part2.u_hits.read_done_q`` inverted where the two hold gates read
        it
@@ -339,7 +340,7 @@ Equivalence proofs
 ``make proofs`` runs the SBY proofs ``empty_slot``, ``config_address`` and
 ``crossing_reset`` for mutants 8, 93 and 95, and ``read_window``,
 ``read_hold`` and ``read_pins``, which together cover mutant 111. It ends
-with ``proofs: PASS`` (63 s in all). ``make proof-read_done`` runs an
+with ``proofs: PASS`` (70 s in all). ``make proof-read_done`` runs an
 earlier proof of mutant 111 on the whole read path, which is still
 undecided after its hour and is no longer needed.
 
@@ -359,6 +360,8 @@ start there cover every input sequence after any reset, and more.
 the zero state in test mode the readout would stream bytes that no reset
 allows. It also lets ``test_mode_i`` change only in a step where ``rst_ni``
 is low, as the Reset section of the interface page allows.
+``crossing_reset`` keeps ``rst_ni`` and ``test_mode_i`` to two rules of the
+same section, given under Mutant 95 below.
 
 All of them run on abc, which merges the signals that are equal (``scorr``),
 in a miter those of both copies, and then proves the rest by
@@ -397,10 +400,11 @@ holds in the chip.
        Compares ``readout_o`` and ``readout_valid_o``.
      - undecided: no verdict after one hour, stopped in frame 77 of pdr
    * - ``crossing_reset``
-     - ``partition_input.sv``: as ``read_path.sv`` without the readout, and
-       with ``test_mode_i`` held at 0. Compares every output of
+     - ``partition_input.sv``: as ``read_path.sv`` without the readout.
+       ``reset_rules.v`` around it keeps ``rst_ni`` and ``test_mode_i`` to
+       the rules under Mutant 95. Compares every output of
        ``u_part2.u_input``, the only reader of ``crossing_q``.
-     - PASS, 6 s
+     - PASS, 7 to 8 s
    * - ``read_window``
      - ``read_window.sv``: the parts of ``read_path.sv``, wired as in
        ``gourami_sbr``, with the clock, ``scan_en_i``, ``test_mode_i`` and
@@ -455,7 +459,7 @@ runs the proof on it.
      - FAIL at step 101
    * - ``crossing_reset``
      - ``captured_reset``: ``captured_o`` resets to 1
-     - FAIL
+     - FAIL at step 0
    * - ``read_window``
      - ``request_late``: the readout sends the read request at step 35 of
        an event instead of at the take
@@ -471,6 +475,71 @@ runs the proof on it.
 
 The three mutants added for mutant 111 are visible at the pins. Each fails
 at least 11 of the twelve bench runs.
+
+Mutant 95
+~~~~~~~~~
+
+The design clears ``crossing_q`` while ``u_part2.u_input`` is in reset, and
+the mutant samples the band's ``crossing_o`` at every edge. After a release
+the two differ only when the mutant still holds a crossing from before the
+reset, which needs a reset with no edge while the band's strobe was clear.
+In functional mode the synchroniser holds the band and the partition in
+reset for at least one edge after any pulse. In test mode ``rst_ni``
+releases the partition directly, so a pulse between two edges would leave
+the mutant's ``crossing_q`` high, and its ``captured_o`` and capture clock
+would fire at the first edge after the release.
+
+``reset_rules.v`` follows ``rst_ni``, ``test_mode_i`` and the clock step by
+step in a few monitor registers, as ``read_clock.v`` does, and assumes the
+rules below. The zero state at the first step counts as a reset just
+released. The clock, every other input and functional resets between edges
+stay free as before. ``scan_en_i`` is held at 0, so scan shifting is not
+covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - assumption
+     - rule of the Reset section
+   * - ``test_mode_i`` changes only in a step where ``rst_ni`` is low, or
+       after edges R and R+1 of the last reset
+     - ``test_mode_i`` may change while ``rst_ni`` is low, and after edge
+       R+1 while no resync is acted on. The proof does not need the resync
+       part, so it assumes less.
+   * - a reset that ends with ``test_mode_i`` high holds ``rst_ni`` low at
+       a rising edge, not counting an edge in the step where ``rst_ni``
+       falls
+     - a reset in test mode must be low at one rising edge at least. In the
+       step where ``rst_ni`` falls, the flops take the values of the step
+       before, as if the edge came first.
+
+``proofs/crossing_rules.sby`` runs two checks on the same miter with the
+mutant of ``crossing_reset`` in place, so you run it after
+``make proof-crossing_reset``::
+
+    cd proofs && sby -f --prefix ../build/proofs/crossing_rules crossing_rules.sby
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - task
+     - check
+     - result
+   * - ``reach``
+     - Cover, 50 steps deep. ``captured_o`` rises after a reset that ends
+       in test mode, both in test mode and after ``test_mode_i`` has fallen,
+       after a test-mode reset that began with ``crossing_q`` high, and
+       after a functional pulse between edges that began with
+       ``crossing_q`` high.
+     - PASS, 8 s. Reached at steps 13, 13, 25 and 27.
+   * - ``unspanned``
+     - The proof without the second rule (harness parameter ``SPAN_RULE``
+       at 0), which SBY expects to fail.
+     - FAIL at step 12, as expected, 5 s. A reset in test mode falls at the
+       edge that samples the strobe high and ends before the next edge, and
+       the mutant's ``captured_o`` rises at step 12.
 
 Mutant 111
 ~~~~~~~~~~

@@ -3,15 +3,17 @@
 module partition_input (
   input  logic            clk_i,
   input  logic            rst_ni,
+  input  logic            test_mode_i,
   input  logic [7:0]      ctrl_i,
   input  logic [63:0]     strip_seed_i,
   input  logic [63:0]     strip_corr_i,
   input  logic            read_req_i,
   input  logic [8:0]      read_addr_i,
-  input  logic [3:0]      read_byte_i
+  input  logic [3:0]      read_byte_i,
+  output logic            crossing_o,
+  output logic            captured_o
 );
 
-  logic        test_mode_i;
   logic        reset_n;
   logic        restart_n;
   logic        bc0;
@@ -30,10 +32,6 @@ module partition_input (
   logic [8:0]  part_read_addr;
   logic [3:0]  part_read_byte;
   logic [7:0]  part_read_data;
-
-  // Functional mode only. A reset in test mode spans a rising edge, at which
-  // the band's crossing strobe is already cleared.
-  assign test_mode_i = 1'b0;
 
   reset_sync u_reset (
     .clk_i(clk_i),
@@ -156,5 +154,9 @@ module partition_input (
     .read_byte_i(part_read_byte),
     .read_data_o(part_read_data)
   );
+
+  // strip input's registers, for the covers
+  assign crossing_o = u_part2.u_input.crossing_q;
+  assign captured_o = u_part2.u_input.captured_o;
 
 endmodule
