@@ -47,7 +47,7 @@ names another source.
 | DRC and LVS | clean with the kit's decks | both levels clean (at the release bars, without the kit's extra rules) | `release-3` |
 | routing, antennas | no router violation | 0 markers at both levels | `release-3` |
 | clock-pin slew | 150 ps at the typical corner | 98 ps partition, 89 ps top | `release-3` |
-| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75%; each of the four survivors at the top has a decided equivalence proof (`make proofs`), mutant 95 in functional mode only | `release-3`; proofs at the commit after it |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75%; each of the four survivors at the top has a decided equivalence proof (`make proofs`) | `release-3`; proofs at the commit after it |
 | coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 98.7% | `release-3` |
 
 ## Status
@@ -78,8 +78,9 @@ Known weaknesses:
   read from the RTL, not proved, and nothing is checked before the first
   reset or through the scan chains. Its earlier whole-path proof
   (`make proof-read_done`) stays undecided after an hour. Mutant 95 is
-  proved only in functional mode; in test mode it rests on the rule that a
-  test-mode reset spans a clock edge.
+  proved in both modes under two rules of the interface's Reset section (a
+  test-mode reset spans a clock edge, `test_mode_i` changes only in reset or
+  after R+1), with `scan_en_i` held at 0.
 - The proofs cover the part of the chip that each mutant can reach, not the
   whole chip.
 - Yosys (`read_slang`) reads a part-select write with a variable base into
