@@ -157,6 +157,8 @@ $(1)-clean:
 	rm -rf build/$(1)
 endef
 
+gourami_sbr_eco_env = $(eco_env)
+
 # Run one step with its log and time: $(1) level, $(2) log name, $(3) command.
 define run
 @echo "$(1) $(2): started"
@@ -187,6 +189,88 @@ gds_gourami_sbr := build/stub_finder/final.gds
 
 $(eval $(call level_rules,stub_finder))
 $(eval $(call level_rules,gourami_sbr))
+
+# ECO 1, the bend cut, as a change on release 1.1's routed top. The patches in eco/ apply to a copy of the sources,
+# whose vector sets the patched model writes again.
+eco := build/gourami_sbr_eco
+eco_env := FLOW_CFG=flow/gourami_sbr_eco.cfg.tcl FLOW_OUT=$(eco)
+eco_inputs := $(sort $(wildcard eco/*.patch rtl/*.sv tb/*.sv model/*.py tests/*.py) designs/gourami_sbr.json)
+eco_rtl := $(addprefix $(eco)/src/,$(shell tclsh flow/sources.tcl gourami_sbr))
+gourami_sbr_eco_views := $(eco)/gourami_sbr.lef $(foreach corner,slow typ fast,$(eco)/gourami_sbr_$(corner).lib) \
+    $(foreach corner,slow typ fast,$(eco)/final_$(corner).spef)
+
+.PHONY: gourami_sbr_eco-src gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-route gourami_sbr_eco-eco
+.PHONY: gourami_sbr_eco-final gourami_sbr_eco-gds gourami_sbr_eco-views gourami_sbr_eco gourami_sbr_eco-clean
+gourami_sbr_eco-src: $(eco)/src/patched
+gourami_sbr_eco-synth: $(eco)/1_synth.v
+gourami_sbr_eco-patch: $(eco)/2_patch.tcl
+gourami_sbr_eco-route: $(eco)/5_detail_route.odb
+gourami_sbr_eco-eco: $(eco)/9_eco.odb
+gourami_sbr_eco-final: $(eco)/final.odb
+gourami_sbr_eco-gds: $(eco)/final.gds
+gourami_sbr_eco-views: $(gourami_sbr_eco_views) $(eco)/final.gds
+gourami_sbr_eco: gourami_sbr_eco-views
+gourami_sbr_eco-clean:
+	rm -rf $(eco)
+
+# copy and patch the sources
+$(eco)/src.stamp: FORCE
+	@mkdir -p $(eco)
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "" "" $(eco_inputs)
+$(eco)/src/patched: $(eco)/src.stamp
+	rm -rf $(eco)/src
+	mkdir -p $(eco)/src/tests
+	cp -r rtl tb model designs $(eco)/src/
+	cp tests/*.py $(eco)/src/tests/
+	for patch in eco/*.patch; do patch -s -p1 -d $(eco)/src < $$patch || exit 1; done
+	cd $(eco)/src && python3 model/generate_cases.py
+	touch $@
+
+# synthesise the patched top with the release's script
+$(eco)/1_synth.v.stamp: $(eco)/src/patched FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit design synth" $(eco)/src.stamp flow/synth.tcl flow/sources.tcl
+$(eco)/1_synth.v: $(eco)/1_synth.v.stamp
+	$(eco_env) FLOW_RTL_gourami_sbr="$(eco_rtl)" /usr/bin/time -f "%e s" -o $(eco)/1_synth.v.time \
+	    yosys -q -c flow/synth.tcl -l $(eco)/1_synth.yosys.log >/dev/null
+	@echo "gourami_sbr_eco synth: $$(cat $(eco)/1_synth.v.time)"
+$(eco)/1_synth.json: $(eco)/1_synth.v flow/eco_netlist.tcl $(abstract_gourami_sbr)
+	$(eco_env) yosys -q -c flow/eco_netlist.tcl >/dev/null
+
+# patch the released database: the edit script, the new chain report and the patch's figures
+$(eco)/2_patch.stamp: $(eco)/1_synth.v.stamp build/gourami_sbr/final.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "eco scan" $(eco)/1_synth.v.stamp build/gourami_sbr/final.stamp \
+	    flow/eco_patch.py flow/eco_netlist.tcl
+$(eco)/2_patch.tcl: $(eco)/2_patch.stamp $(eco)/1_synth.json build/gourami_sbr/final.odb
+	$(call run,gourami_sbr_eco,2_patch,$(ORPYTHON) flow/eco_patch.py)
+
+# place, repair, route incrementally
+$(eco)/5_detail_route.stamp: $(eco)/2_patch.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/2_patch.stamp flow/eco_place.tcl flow/eco_edit.tcl \
+	    flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
+$(eco)/5_detail_route.odb: $(eco)/5_detail_route.stamp $(eco)/2_patch.tcl
+	$(call run,gourami_sbr_eco,5_detail_route,$(ROUTER) flow/eco_place.tcl)
+
+# repair on extracted wires
+$(eco)/9_eco.stamp: $(eco)/5_detail_route.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/5_detail_route.stamp flow/eco_repair.tcl flow/eco_edit.tcl \
+	    flow/route_repair.tcl flow/extract.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
+$(eco)/9_eco.odb: $(eco)/9_eco.stamp $(eco)/5_detail_route.odb
+	$(call run,gourami_sbr_eco,9_eco,$(ROUTER) flow/eco_repair.tcl)
+
+# fill, GDS and views, with the release's scripts
+$(eco)/final.stamp: $(eco)/9_eco.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit" $(eco)/9_eco.stamp flow/finish.tcl $(gourami_sbr_or)
+$(eco)/final.odb $(eco)/final.def $(eco)/final.v &: $(eco)/final.stamp $(eco)/9_eco.odb
+	$(call run,gourami_sbr_eco,10_finish,$(OPENROAD) flow/finish.tcl)
+$(eco)/final.gds: $(eco)/final.def flow/gds.tcl flow/stream.py $(gds_gourami_sbr)
+	$(call run,gourami_sbr_eco,11_gds,tclsh flow/gds.tcl)
+$(eco)/views.stamp: $(eco)/final.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit" $(eco)/final.stamp flow/views.tcl $(gourami_sbr_or) \
+	    $(wildcard constraints/gourami_sbr.*.sdc)
+$(gourami_sbr_eco_views) &: $(eco)/views.stamp $(eco)/final.odb
+	$(call run,gourami_sbr_eco,12_views_slow,env FLOW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run,gourami_sbr_eco,12_views_typ,env FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
+	$(call run,gourami_sbr_eco,12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # collect hand-off views
 views: stub_finder-views gourami_sbr-views
@@ -228,6 +312,13 @@ ci:
 pins:
 	$(ORPYTHON) scripts/pin_assignment.py --top build/gourami_sbr/final.odb --partition build/stub_finder/final.odb \
 	    --out doc/pins.rst
+
+# check that ECO 1 left every pin where the pin page puts it
+.PHONY: eco-pins
+eco-pins:
+	$(ORPYTHON) scripts/pin_assignment.py --top $(eco)/final.odb --partition build/stub_finder/final.odb \
+	    --out $(eco)/pins.rst
+	diff -u -I 'final\.odb' doc/pins.rst $(eco)/pins.rst && echo "eco-pins: the pin page holds for the ECO level"
 
 # check the hand-off views
 check-views:

@@ -1,0 +1,577 @@
+# ECO netlist patch
+import hashlib
+import json
+import os
+import re
+import sys
+
+import odb
+import openroad
+
+tech = openroad.Tech()
+design = openroad.Design(tech)
+tcl = design.evalTclString
+tcl(f"source {os.environ['FLOW_CFG']}")
+out = os.environ["FLOW_OUT"]
+prefix = tcl("set eco(prefix)")
+fanout_limit = int(tcl("set eco(fanout_limit)"))
+scan_masters = dict(pair.split(":") for pair in tcl("join $eco(scan_masters) { }").split())
+WIDTH = 4096
+MASK = (1 << WIDTH) - 1
+
+
+def say(text):
+    print(f"eco patch: {text}", flush=True)
+
+
+# read cell functions
+def read_library(path):
+    text = open(path).read()
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'\bcell\s*\(\s*"?(\w+)"?\s*\)', text)]
+    cells = {}
+    for index, (begin, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        body = text[begin:end]
+        sequential = bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell)\b", body))
+        outputs = {}
+        pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', body)]
+        for number, (pin_begin, pin) in enumerate(pins):
+            pin_end = pins[number + 1][0] if number + 1 < len(pins) else len(body)
+            pin_body = body[pin_begin:pin_end]
+            if not re.search(r"direction\s*:\s*\"?output", pin_body):
+                continue
+            function = re.search(r'function\s*:\s*"([^"]*)"', pin_body)
+            if function and not sequential:
+                expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                outputs[pin] = compile(expression, f"{name}/{pin}", "eval")
+            else:
+                outputs[pin] = None
+        cells[name] = (sequential, outputs)
+    return cells
+
+
+library = read_library(tcl("set kit(lib,slow)"))
+buffers = {name for name, (_, outputs) in library.items()
+           if len(outputs) == 1 and all(code is not None and code.co_names == ("A",) and len(code.co_code) < 8
+                                        for code in outputs.values())}
+say(f"{len(library)} cells read from the slow Liberty, {len(buffers)} of them buffers")
+
+
+def source_value(key):
+    return int.from_bytes(hashlib.shake_256(key.encode()).digest(WIDTH // 8), "little")
+
+
+def plain(name):
+    return name.replace("\\[", "[").replace("\\]", "]").replace("\\.", ".")
+
+
+def escaped(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+class Netlist:
+    """Cells, pins and nets of one netlist, with each net's value over random source values."""
+
+    def __init__(self):
+        self.cell_type = {}
+        self.cell_pins = {}
+        self.driver = {}
+        self.sinks = {}
+        self.constant = {}
+        self.port_of = {}
+        self.values = {}
+
+    def add_cell(self, name, master, pins):
+        self.cell_type[name] = master
+        self.cell_pins[name] = pins
+        _, outputs = library.get(master, (True, {}))
+        for pin, net in pins.items():
+            if net is None:
+                continue
+            if pin in outputs or (master not in library and self.is_output(master, pin)):
+                self.driver[net] = (name, pin)
+            else:
+                self.sinks.setdefault(net, []).append((name, pin))
+
+    def is_output(self, master, pin):
+        return pin in self.block_outputs.get(master, set())
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current in self.constant:
+                self.values[current] = MASK if self.constant[current] else 0
+                stack.pop()
+                continue
+            if current in self.port_of:
+                self.values[current] = source_value(f"port {self.port_of[current]}")
+                stack.pop()
+                continue
+            if current not in self.driver:
+                self.values[current] = source_value(f"undriven {current}")
+                stack.pop()
+                continue
+            cell, pin = self.driver[current]
+            master = self.cell_type[cell]
+            sequential, outputs = library.get(master, (True, {}))
+            function = outputs.get(pin)
+            if function is None:
+                self.values[current] = source_value(f"cell {plain(cell)}/{pin}")
+                stack.pop()
+                continue
+            names = function.co_names
+            waiting = [self.cell_pins[cell].get(name) for name in names
+                       if self.cell_pins[cell].get(name) not in self.values]
+            waiting = [item for item in waiting if item is not None]
+            if waiting:
+                stack.extend(waiting)
+                continue
+            inputs = {}
+            for name in names:
+                connected = self.cell_pins[cell].get(name)
+                inputs[name] = self.values[connected] if connected is not None else 0
+            self.values[current] = eval(function, {}, inputs) & MASK
+            stack.pop()
+        return self.values[net]
+
+
+# read the start database
+design.readDb(tcl("set eco(start)"))
+block = design.getBlock()
+base = Netlist()
+base.block_outputs = {}
+for lib in design.getDb().getLibs():
+    for master in lib.getMasters():
+        if master.getName() not in library:
+            base.block_outputs[master.getName()] = {mterm.getName() for mterm in master.getMTerms()
+                                                     if mterm.getIoType() == "OUTPUT"}
+skipped_types = {"POWER", "GROUND"}
+for inst in block.getInsts():
+    pins = {}
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in skipped_types:
+            continue
+        pins[iterm.getMTerm().getName()] = net.getName()
+    base.add_cell(inst.getName(), inst.getMaster().getName(), pins)
+for bterm in block.getBTerms():
+    net = bterm.getNet()
+    if net is None or net.getSigType() in skipped_types:
+        continue
+    if bterm.getIoType() == "INPUT":
+        base.port_of[net.getName()] = bterm.getName()
+say(f"start: {len(base.cell_type)} cells, {len(base.driver) + len(base.port_of)} driven nets")
+
+# read the patched netlist
+netlist = json.load(open(f"{out}/1_synth.json"))
+module = netlist["modules"][tcl("set design(top)")]
+patched = Netlist()
+patched.block_outputs = {}
+for name, data in netlist["modules"].items():
+    if name != tcl("set design(top)") and name not in library:
+        patched.block_outputs[name] = {pin for pin, direction in data.get("ports", {}).items()
+                                       if direction.get("direction") == "output"}
+bit_names = {}
+for name, port in module["ports"].items():
+    bits = port["bits"]
+    for index, bit in enumerate(bits):
+        label = f"{name}[{index}]" if len(bits) > 1 else name
+        if isinstance(bit, str):
+            continue
+        bit_names[bit] = label
+        if port["direction"] == "input":
+            patched.port_of[bit] = label
+for name, cell in module["cells"].items():
+    master = cell["type"]
+    pins = {}
+    for pin, bits in cell["connections"].items():
+        for index, bit in enumerate(bits):
+            label = f"{pin}[{index}]" if len(bits) > 1 else pin
+            if isinstance(bit, str):
+                key = f"constant {bit}"
+                patched.constant[key] = bit == "1"
+                bit = key
+            pins[label] = bit
+    if master not in library:
+        for pin, direction in cell.get("port_directions", {}).items():
+            if direction == "output":
+                patched.block_outputs.setdefault(master, set()).update(
+                    {label for label in pins if label == pin or label.startswith(pin + "[")})
+    patched.add_cell(name, master, pins)
+say(f"patched netlist: {len(patched.cell_type)} cells")
+
+# Compare the flops' next states, and the ports and partition inputs, by their values over random sources.
+flops = [name for name, master in patched.cell_type.items() if library.get(master, (False, {}))[0]
+         and "D" in patched.cell_pins[name] and "Q" in patched.cell_pins[name]]
+changed = []
+added = []
+for name in sorted(flops):
+    inst = block.findInst(escaped(name))
+    if inst is None:
+        added.append(name)
+        continue
+    d_net = inst.findITerm("D").getNet()
+    if d_net is None or patched.value(patched.cell_pins[name]["D"]) != base.value(d_net.getName()):
+        changed.append(name)
+    for pin in ("RESET_B",):
+        base_net = inst.findITerm(pin).getNet() if inst.findITerm(pin) else None
+        if pin in patched.cell_pins[name] and base_net is not None \
+                and patched.value(patched.cell_pins[name][pin]) != base.value(base_net.getName()):
+            sys.exit(f"eco patch: {name}/{pin} differs from the start, which the patch does not handle")
+say(f"{len(flops)} flops: {len(changed)} with a new next state, {len(added)} new")
+for name in changed + added:
+    print(f"  {name}")
+
+mismatches = 0
+for bterm in block.getBTerms():
+    if bterm.getIoType() != "OUTPUT" or bterm.getNet() is None:
+        continue
+    bit = next((bit for bit, label in bit_names.items() if label == bterm.getName()), None)
+    if bit is None or patched.value(bit) != base.value(bterm.getNet().getName()):
+        if not bterm.getName().startswith(tcl("set scan(out_port)")):
+            mismatches += 1
+            print(f"  output {bterm.getName()} differs")
+for name, master in patched.cell_type.items():
+    if master in library:
+        continue
+    inst = block.findInst(escaped(name))
+    for pin, net in patched.cell_pins[name].items():
+        if pin in patched.block_outputs.get(master, set()):
+            continue
+        base_net = inst.findITerm(pin).getNet() if inst and inst.findITerm(pin) else None
+        if base_net is None or patched.value(net) != base.value(base_net.getName()):
+            if not pin.startswith("scan"):
+                mismatches += 1
+                print(f"  input {name}/{pin} differs")
+if mismatches:
+    sys.exit(f"eco patch: {mismatches} ports or partition inputs differ from the start")
+say("every output port and partition input equals the start's")
+
+# Index the start's nets by value, leaving out clock and supply nets.
+by_value = {}
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+        continue
+    name = net.getName()
+    if name not in base.driver and name not in base.port_of:
+        continue
+    by_value.setdefault(base.value(name), []).append(name)
+
+
+def inst_point(inst):
+    box = inst.getBBox()
+    return ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+sink_count = {net.getName(): sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + len(
+    [b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]) for net in block.getNets()}
+
+
+def net_points(name):
+    net = block.findNet(name)
+    return [inst_point(iterm.getInst()) for iterm in net.getITerms()] or [
+        (b.getBBox().xMin(), b.getBBox().yMin()) for b in net.getBTerms()]
+
+
+def pick(candidates, target):
+    """The start's net nearest the target among those with room for one more load."""
+    def cost(name):
+        near = min(distance(point, target) for point in net_points(name))
+        full = sink_count.get(name, 0) >= fanout_limit
+        return (full, near)
+    return min(candidates, key=cost)
+
+
+# new cells and edits
+edits = []
+new_nets = []
+touched = set()
+new_insts = {}
+positions = {}
+links = {}
+counter = {"cell": 0, "net": 0}
+
+
+def new_net():
+    counter["net"] += 1
+    name = f"{prefix}net_{counter['net']}"
+    edits.append(f"eco_add_net {name}")
+    new_nets.append(name)
+    return name
+
+
+def connect(inst_name, pin, net):
+    edits.append(f"eco_connect {{{inst_name}}} {pin} {{{net}}}")
+    links.setdefault(inst_name, []).append(net)
+    if net in sink_count:
+        sink_count[net] += 1
+        touched.add(net)
+
+
+flop_of = {}
+made = {}
+for name in added:
+    master = scan_masters.get(patched.cell_type[name])
+    if master is None:
+        sys.exit(f"eco patch: no scan flop listed for {patched.cell_type[name]}")
+    inst_name = escaped(name)
+    new_insts[inst_name] = master
+    edits.append(f"eco_add_inst {{{inst_name}}} {master}")
+    q_net = new_net()
+    connect(inst_name, "Q", q_net)
+    sink_count[q_net] = 0
+    flop_of[patched.cell_pins[name]["Q"]] = q_net
+    made[patched.value(patched.cell_pins[name]["Q"])] = q_net
+realized = {}
+
+
+def realize(net, target):
+    """A start net equal to the patched net, or new cells that make it."""
+    if net in realized:
+        return realized[net]
+    if net in flop_of:
+        return flop_of[net]
+    if net in patched.port_of:
+        result = block.findBTerm(patched.port_of[net]).getNet().getName()
+        realized[net] = result
+        return result
+    if net in patched.driver:
+        cell, pin = patched.driver[net]
+        if library.get(patched.cell_type[cell], (True, {}))[1].get(pin) is None and cell not in added:
+            inst = block.findInst(escaped(cell))
+            if inst is None or inst.findITerm(pin).getNet() is None:
+                sys.exit(f"eco patch: {cell}/{pin} has no counterpart in the start")
+            result = inst.findITerm(pin).getNet().getName()
+            realized[net] = result
+            return result
+    value = patched.value(net)
+    if value in made:
+        realized[net] = made[value]
+        return made[value]
+    candidates = by_value.get(value)
+    if candidates:
+        result = pick(candidates, target)
+        realized[net] = result
+        return result
+    if net not in patched.driver:
+        sys.exit(f"eco patch: net {net} has no driver and no counterpart")
+    cell, pin = patched.driver[net]
+    if patched.cell_type[cell] in buffers:
+        result = realize(patched.cell_pins[cell]["A"], target)
+        realized[net] = result
+        return result
+    counter["cell"] += 1
+    inst_name = f"{prefix}cell_{counter['cell']}"
+    master = patched.cell_type[cell]
+    new_insts[inst_name] = master
+    edits.append(f"eco_add_inst {inst_name} {master}")
+    result = new_net()
+    sink_count[result] = 0
+    realized[net] = result
+    made[value] = result
+    positions[inst_name] = target
+    connect(inst_name, pin, result)
+    for input_pin, input_net in sorted(patched.cell_pins[cell].items()):
+        if input_pin == pin:
+            continue
+        connect(inst_name, input_pin, realize(input_net, target))
+    return result
+
+
+# Rebuild each changed flop's next state beside it, and each new flop's beside the flops that it feeds.
+old_d_nets = []
+for name in changed:
+    inst = block.findInst(escaped(name))
+    target = inst_point(inst)
+    old = inst.findITerm("D").getNet().getName()
+    old_d_nets.append(old)
+    sink_count[old] -= 1
+    edits.append(f"eco_disconnect {{{escaped(name)}}} D")
+    connect(escaped(name), "D", realize(patched.cell_pins[name]["D"], target))
+changed_points = [inst_point(block.findInst(escaped(name))) for name in changed]
+centre = (sum(p[0] for p in changed_points) // max(1, len(changed_points)),
+          sum(p[1] for p in changed_points) // max(1, len(changed_points)))
+for name in added:
+    positions[escaped(name)] = centre
+    for pin in ("D", "RESET_B"):
+        connect(escaped(name), pin, realize(patched.cell_pins[name][pin], centre))
+
+# Sweep the gates that fed only the old next states.
+removed = []
+queue = list(old_d_nets)
+while queue:
+    name = queue.pop()
+    net = block.findNet(name)
+    if sink_count.get(name, 0) > 0 or net.getBTerms():
+        continue
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    if len(drivers) != 1:
+        continue
+    inst = drivers[0].getInst()
+    master = inst.getMaster().getName()
+    if master not in library or library[master][0] or inst.getName() in removed:
+        continue
+    others = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None
+              and iterm.getNet().getName() != name and sink_count.get(iterm.getNet().getName(), 0) > 0]
+    if others:
+        continue
+    removed.append(inst.getName())
+    edits.append(f"eco_remove_inst {{{inst.getName()}}} {{{name}}}")
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal() and iterm.getNet() is not None:
+            input_name = iterm.getNet().getName()
+            sink_count[input_name] -= 1
+            touched.add(input_name)
+            queue.append(input_name)
+say(f"{counter['cell']} new gates, {len(added)} new flops, {len(removed)} gates swept")
+
+# Place the new cells between their pins, with the start's cells fixed.
+fixed = {}
+for net in touched | set(old_d_nets):
+    if block.findNet(net) is not None:
+        points = [inst_point(iterm.getInst()) for iterm in block.findNet(net).getITerms()
+                  if iterm.getInst().getName() not in removed]
+        if points:
+            fixed[net] = points
+net_members = {}
+for inst_name, nets in links.items():
+    for net in nets:
+        net_members.setdefault(net, set()).add(inst_name)
+for inst_name in new_insts:
+    positions.setdefault(inst_name, centre)
+for _ in range(50):
+    for inst_name in new_insts:
+        xs = []
+        ys = []
+        for net in links.get(inst_name, []):
+            for point in fixed.get(net, []):
+                xs.append(point[0])
+                ys.append(point[1])
+            for other in net_members.get(net, ()):
+                if other != inst_name and other in positions:
+                    xs.append(positions[other][0])
+                    ys.append(positions[other][1])
+        if xs:
+            positions[inst_name] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
+for inst_name in new_insts:
+    x, y = positions[inst_name]
+    edits.append(f"eco_place {{{inst_name}}} {x} {y}")
+
+
+# Follow each scan chain from its input port through its flops and any buffers between them.
+def next_flop(net, depth=16):
+    level = [net]
+    for _ in range(depth):
+        following = []
+        for current in level:
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                if iterm.getMTerm().getName() == "SCD":
+                    return inst
+                master = inst.getMaster().getName()
+                if master in buffers:
+                    outputs = [o for o in inst.getITerms() if o.isOutputSignal() and o.getNet() is not None]
+                    following.extend(o.getNet() for o in outputs)
+        level = following
+    return None
+
+
+def chain_flops(chain):
+    net = block.findBTerm(f"{tcl('set scan(in_port)')}[{chain}]").getNet()
+    members = []
+    while True:
+        flop = next_flop(net)
+        if flop is None:
+            return members
+        members.append(flop)
+        net = flop.findITerm("Q").getNet()
+
+
+chains = int(tcl("set scan(chains)"))
+lengths = {}
+members = {}
+for chain in range(chains):
+    members[chain] = chain_flops(chain)
+    lengths[chain] = len(members[chain])
+say("chains at the start: " + " ".join(f"{chain}:{lengths[chain]}" for chain in range(chains)))
+report_lines = {}
+for line in open(os.path.join(tcl("set eco(start_dir)"), "scan_chains.rpt")):
+    fields = line.split()
+    report_lines[int(fields[0])] = fields
+    if int(fields[1]) != lengths[int(fields[0])]:
+        sys.exit(f"eco patch: chain {fields[0]} holds {lengths[int(fields[0])]} flops, the report says {fields[1]}")
+
+# Put each new flop into its own shortest chain, ahead of the chain's nearest flop with room on its enable.
+shortest = min(lengths.values())
+free_chains = [chain for chain in range(chains) if lengths[chain] == shortest]
+if len(free_chains) < len(added):
+    sys.exit(f"eco patch: {len(added)} new flops and only {len(free_chains)} chains of {shortest}")
+for name in added:
+    inst_name = escaped(name)
+    point = positions[inst_name]
+    best = None
+    for chain in free_chains:
+        for index, member in enumerate(members[chain][1:], start=1):
+            enable = member.findITerm("SCE").getNet().getName()
+            if sink_count.get(enable, 0) >= fanout_limit:
+                continue
+            score = distance(inst_point(member), point)
+            if best is None or score < best[0]:
+                best = (score, chain, member)
+    _, chain, member = best
+    free_chains.remove(chain)
+    scan_in = member.findITerm("SCD").getNet().getName()
+    enable = member.findITerm("SCE").getNet().getName()
+    edits.append(f"eco_disconnect {{{member.getName()}}} SCD")
+    sink_count[scan_in] -= 1
+    connect(inst_name, "SCD", scan_in)
+    connect(inst_name, "SCE", enable)
+    connect(member.getName(), "SCD", flop_of[patched.cell_pins[name]["Q"]])
+    report_lines[chain][1] = str(lengths[chain] + 1)
+    say(f"{name} goes into chain {chain} ahead of {member.getName()}")
+
+    # Clock it from the nearest leaf net of the main tree with room for one more flop.
+    leaves = {}
+    for inst in block.getInsts():
+        clock = inst.findITerm("CLK")
+        if clock is None or clock.getNet() is None or inst.getMaster().findMTerm("SCD") is None:
+            continue
+        leaves.setdefault(clock.getNet().getName(), []).append(inst)
+    root_leaves = []
+    for leaf, sinks in leaves.items():
+        driver = [iterm for iterm in block.findNet(leaf).getITerms() if iterm.isOutputSignal()]
+        if not driver or "buf" not in driver[0].getInst().getMaster().getName():
+            continue
+        if sink_count.get(leaf, 0) >= fanout_limit:
+            continue
+        root_leaves.append((min(distance(inst_point(sink), point) for sink in sinks), leaf))
+    _, leaf = min(root_leaves)
+    connect(inst_name, "CLK", leaf)
+    say(f"{name} clocked from {leaf}")
+
+# write the edit script, the chain report and the figures
+with open(f"{out}/2_patch.tcl", "w") as script:
+    script.write("# Written by flow/eco_patch.py from the patched netlist and the start database\n")
+    script.write("\n".join(edits) + "\n")
+    script.write(f"set eco_new_nets {{{' '.join(new_nets)}}}\n")
+    script.write(f"set eco_touched_nets {{{' '.join(sorted(n for n in touched if block.findNet(n)))}}}\n")
+with open(f"{out}/scan_chains.rpt", "w") as report:
+    for chain in range(chains):
+        report.write(" ".join(report_lines[chain]) + "\n")
+figures = {"flops_changed": len(changed), "flops_added": len(added), "gates_added": counter["cell"],
+           "gates_removed": len(removed), "nets_added": len(new_nets), "nets_touched": len(touched)}
+json.dump(dict(figures, removed=sorted(plain(name) for name in removed), added_flops=added),
+          open(f"{out}/2_patch.json", "w"), indent=2)
+say(", ".join(f"{key} {value}" for key, value in figures.items()))
