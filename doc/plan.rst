@@ -335,11 +335,19 @@ Partition port budgets
 ----------------------
 
 Every partition port is registered inside the partition within about 50 um of
-its pin, and every partner outside is a register in the north band at that
-partition's north edge, the neighbour partition's register across a 20.16 um
+its pin. Every partner outside is one of that partition's band registers in
+the north band, the neighbour partition's margin register across the 20.16 um
 channel, or a die pin. The budgets count from the mean clock arrival and split
 the period between the two sides. This table is the one statement of the
 numbers, and the partition's constraints and sign-off settings must equal it.
+
+The distances are measured on the final layout of run ``release-3`` (the
+clean-checkout ``make signoff`` of release 1.1, commit ff395bf), from the
+partition pin to its partner's pin through buffers and inverters in the top,
+in um along x plus y. The median is given as the typical distance. You can
+find every port's figures, with the pin that is farthest from its partner, in
+the Gourami-SBR pin assignment (section Partner distances), which
+``make pins`` writes from the final databases.
 
 .. list-table::
    :header-rows: 1
@@ -360,7 +368,7 @@ numbers, and the partition's constraints and sign-off settings must equal it.
      - none
      - 0 ns
      - the strip's die pin on the south edge, through one port buffer in the
-       four rows under the partition, about 25 um
+       four rows under the partition, 25.2 um for every strip
      - they arrive with the chip's 3.75 ns budget and the port buffer's delay,
        and 3.57 ns is left inside for about 50 um of wire
    * - band ports: ``crossing_i``, ``write_addr_i``, ``edge_skip_west_i``,
@@ -372,10 +380,14 @@ numbers, and the partition's constraints and sign-off settings must equal it.
      - 20 ns
      - 20 ns
      - 0 ns
-     - the partition's band register in the north band, across the 18.90 um
-       channel under the band
-     - the band register's clock-to-output and a short wire take under 1 ns,
-       and the rest is margin for clock skew between the levels
+     - the partition's band register in the north band, 38 um (median) and
+       up to 3,251 um (``read_data_o[3]`` of ``u_part3``). The placer puts
+       some band registers beside the top logic that they serve, and 65 of
+       the 292 pins are more than 200 um from theirs
+     - at the slow corner the latest arrival of each band input lies 0.49 to
+       1.27 ns after the mean clock, and later only from the farthest
+       register (Flat margins), so the rest is margin for the wire and for
+       clock skew between the levels
    * - margins: ``margin_west_i``, ``margin_east_i``, ``margin_west_o``,
        ``margin_east_o``
      - 4.5 ns
@@ -383,9 +395,10 @@ numbers, and the partition's constraints and sign-off settings must equal it.
      - 20 ns
      - 20 ns
      - 0 ns
-     - the neighbour partition's margin register across the 20.16 um channel;
-       at the chip's ends the outer outputs feed the edge window and the link
-       transmitter in the band, and the outer inputs are tied to 0
+     - the neighbour partition's pin across the 20.16 um channel, 21.2 um
+       for every pair. At the chip's ends each outer output reaches six
+       registers of the edge window through one gate, up to 1,374 um away,
+       and the outer inputs are tied to 0
      - the sender leaves by 4.07 ns, which leaves 0.43 ns for the channel
        inside the receiver's 4.5 ns; hold is fixed inside the receiving
        partition
@@ -396,8 +409,9 @@ numbers, and the partition's constraints and sign-off settings must equal it.
      - 20 ns
      - 20 ns
      - 0 ns
-     - the die's scan and test pins at the centre of the north edge, up to
-       2.4 mm
+     - the die's scan and test pins at the centre of the north edge,
+       1,488 um (median) and up to 2,531 um (``scan_out_o[3]`` of
+       ``u_part3``)
      - they carry no data in ``func``, where ``scan_en_i`` and
        ``test_mode_i`` are held at 0; the partition times its own paths with
        these budgets, and flat timing judges only the slack of the paths from
@@ -405,12 +419,12 @@ numbers, and the partition's constraints and sign-off settings must equal it.
 
 ``clk_i`` has no budget. In ``shift`` every port gets 20 ns in each direction,
 because the top's ports get 10 ns outside the chip and the top's wiring takes
-up to 10 ns more, since in test mode the reset and the scan inputs run up to
-2.4 mm from the centre of the north edge. Each port is driven by
-``sg13g2_buf_4`` and loaded with 10 fF in the partition's own constraints. A
-margin that leaves one partition within its output budget reaches the next
-within its input budget as long as the channel adds less than 0.43 ns, and the
-flat timing report checks every such path.
+up to 10 ns more, since in test mode the reset and the scan inputs come from
+the die's pins at the centre of the north edge, as far as the scan and test
+row gives. Each port is driven by ``sg13g2_buf_4`` and loaded with 10 fF in
+the partition's own constraints. A margin that leaves one partition within its
+output budget reaches the next within its input budget as long as the channel
+adds less than 0.43 ns, and the flat timing report checks every such path.
 
 Flat margins
 ~~~~~~~~~~~~
@@ -464,6 +478,16 @@ at the slow corner only.
 Hold margins are the same in both modes. In ``func`` the scan inputs arrive
 1.27 ns after their budget, which is not judged because they carry no data
 there; their worst flat slack is +0.806 ns.
+
+The band ports' setup margin in ``func`` is that of ``edge_skip_east_i`` on
+``u_part3``, whose band register sits 2,819 um away beside the configuration
+registers at the centre of the band. The bit arrives 2.034 ns after the
+partition's mean clock, where ``edge_skip_west_i`` arrives after 0.534 ns from
+registers within 111 um, so the long wire costs about 1.5 ns of the budget.
+The far band outputs, ``read_data_o`` and ``stub_count_o`` (up to 2,508 um),
+spend their wire in the top's share of the period, which the margin column
+does not count. Their worst flat slack at the slow corner in ``func`` is
++4.443 ns and +4.389 ns.
 
 Layers and power
 ----------------

@@ -1,10 +1,12 @@
 # Pin assignment of both levels
 # usage: openroad -python scripts/pin_assignment.py [--top DB] [--partition DB] [--out RST]
 #        exits 1 on a pin off its planned edge or order (try --top with a copy of the database that has one pin
-#        moved) or on a partition budget in the SDC or the sign-off settings that differs from the plan's table
+#        moved), on a partition budget in the SDC or the sign-off settings that differs from the plan's table, or
+#        on a partition pin whose partner in the top cannot be found
 import argparse
 import os
 import re
+import statistics
 import subprocess
 import sys
 import textwrap
@@ -404,11 +406,187 @@ def clock_pin(block, name):
     return f"{x / unit:.2f}", loads
 
 
+# find each partition pin's partner in the top
+LOGIC_STAGES = 6
+
+
+# Inverters and delay gates count as buffers, because any cell with one signal in and one out is passed through.
+def cell_kind(inst):
+    master = inst.getMaster()
+    signals = [term for term in master.getMTerms() if term.getSigType() not in ("POWER", "GROUND")]
+    inputs = [term for term in signals if term.getIoType() == "INPUT"]
+    outputs = [term for term in signals if term.getIoType() == "OUTPUT"]
+    if master.isBlock():
+        return "partition"
+    if master.isSequential():
+        return "register"
+    if not outputs:
+        return "load only"
+    if not inputs:
+        return "tie"
+    if len(inputs) == 1 and len(outputs) == 1:
+        return "buffer"
+    return "logic"
+
+
+# follow buffers from one pin
+def walk(iterm, upstream):
+    ends, gates, pending = [], [], [iterm]
+    while pending:
+        start = pending.pop()
+        net = start.getNet()
+        if net is None:
+            continue
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == ("INPUT" if upstream else "OUTPUT"):
+                ends.append(("die", bterm))
+        for other in net.getITerms():
+            if other == start or other.isOutputSignal() != upstream or other.getSigType() == "CLOCK":
+                continue
+            kind = cell_kind(other.getInst())
+            if kind == "buffer":
+                pending += [term for term in other.getInst().getITerms()
+                            if term.getSigType() not in ("POWER", "GROUND")
+                            and (term.isInputSignal() if upstream else term.isOutputSignal())]
+            elif kind == "logic":
+                gates.append(other.getInst())
+            elif kind != "load only":
+                ends.append((kind, other))
+    return ends, gates
+
+
+def partners(iterm, upstream):
+    ends, gates = walk(iterm, upstream)
+    if ends:
+        return ends, 0
+
+    # Past logic only registers count, because the test-mode pins that meet the reset in a gate are constants.
+    seen = set()
+    for stage in range(1, LOGIC_STAGES + 1):
+        starts = []
+        for gate in gates:
+            if gate.getName() in seen:
+                continue
+            seen.add(gate.getName())
+            starts += [term for term in gate.getITerms() if term.getSigType() not in ("POWER", "GROUND", "CLOCK")
+                       and (term.isInputSignal() if upstream else term.isOutputSignal())]
+        gates, registers = [], []
+        for start in starts:
+            ends, more = walk(start, upstream)
+            registers += [end for end in ends if end[0] == "register"]
+            gates += more
+        if registers:
+            return registers, stage
+        if not gates:
+            break
+    return [], None
+
+
+def centre(end):
+    kind, term = end
+    if kind == "die":
+        box = term.getBPins()[0].getBoxes()[0]
+        return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+    found, x, y = term.getAvgXY()
+    if not found:
+        raise Unreadable(f"{term.getInst().getName()}/{term.getMTerm().getName()} has no pin shape")
+    return x, y
+
+
+def end_name(end):
+    kind, term = end
+    if kind == "die":
+        return f"``{term.getName()}`` (die pin)"
+    inst = term.getInst()
+    if kind == "partition":
+        return f"``{inst.getName()}/{term.getMTerm().getName()}`` ({inst.getMaster().getName()})"
+    return f"``{inst.getName()}`` ({inst.getMaster().getName()})"
+
+
+# measure every group
+def measure(top, partition_name, budgets):
+    unit = top.getDbUnitsPerMicron()
+    parts = sorted((inst for inst in top.getInsts() if inst.getMaster().getName() == partition_name),
+                   key=lambda inst: inst.getName())
+    if not parts:
+        raise Unreadable(f"{top.getName()} holds no instance of {partition_name}")
+    results = []
+    for budget in budgets:
+        rows = []
+        for bus in budget["ports"]:
+            pins, unmeasured = [], {}
+            for inst in parts:
+                for iterm in inst.getITerms():
+                    name = iterm.getMTerm().getName()
+                    if split_bit(name)[0] != bus:
+                        continue
+                    upstream = iterm.isInputSignal()
+
+                    # count tied inputs and unread outputs
+                    ends, gates = walk(iterm, upstream)
+                    if not ends and not gates and not upstream:
+                        unmeasured["without load"] = unmeasured.get("without load", 0) + 1
+                        continue
+                    if ends and all(kind == "tie" for kind, _ in ends):
+                        unmeasured["tied"] = unmeasured.get("tied", 0) + 1
+                        continue
+
+                    ends, stages = partners(iterm, upstream)
+                    if not ends or any(kind == "tie" for kind, _ in ends):
+                        raise Unreadable(f"{inst.getName()}/{name} reaches no register, partition pin or die pin "
+                                         f"within {LOGIC_STAGES} gates in {top.getName()}")
+                    x, y = iterm.getAvgXY()[1:]
+                    distances = [((abs(far_x - x) + abs(far_y - y)) / unit, end_name(end))
+                                 for end in ends for far_x, far_y in [centre(end)]]
+                    distance, far = max(distances)
+                    pins.append({"pin": f"``{inst.getName()}/{name}``", "distance": distance, "partner": far,
+                                 "logic": stages > 0})
+            if not pins and not unmeasured:
+                raise Unreadable(f"{bus} is no pin of {partition_name} in {top.getName()}")
+            rows.append(summarize(f"``{bus}``", pins, unmeasured))
+        every = {}
+        for row in rows:
+            for reason, count in row["unmeasured"].items():
+                every[reason] = every.get(reason, 0) + count
+        rows.append(summarize("all", [pin for row in rows for pin in row["pins"]], every))
+        results.append((budget["label"], rows))
+    return results
+
+
+def summarize(label, pins, unmeasured):
+    row = {"label": label, "pins": pins, "unmeasured": unmeasured, "count": len(pins)}
+    notes = [f"{count} {reason}" for reason, count in sorted(unmeasured.items())]
+    through = sum(pin["logic"] for pin in pins)
+    if through:
+        notes.insert(0, f"{through} through logic")
+    row["notes"] = ", ".join(notes)
+    if not pins:
+        row.update(shortest="", median="", longest="", pin="", partner="")
+        return row
+    distances = sorted(pin["distance"] for pin in pins)
+    far = max(pins, key=lambda pin: (pin["distance"], pin["pin"]))
+    row.update(shortest=f"{distances[0]:,.1f}", median=f"{statistics.median(distances):,.1f}",
+               longest=f"{distances[-1]:,.1f}", pin=far["pin"] + (" (through logic)" if far["logic"] else ""),
+               partner=far["partner"])
+    return row
+
+
+def distance_table(rows):
+    header = ["port", "pins", "shortest (um)", "median (um)", "longest (um)", "longest pin", "its partner",
+              "notes"]
+    keys = ["label", "count", "shortest", "median", "longest", "pin", "partner", "notes"]
+    text = [".. list-table::", "   :header-rows: 1", "   :widths: 16 6 9 9 9 18 22 11", ""]
+    for values in [header] + [[str(row[key]) for key in keys] for row in rows]:
+        text.append(f"   * - {values[0]}")
+        text += [f"     - {value}".rstrip() for value in values[1:]]
+    return text + [""]
+
+
 def supply_line(supplies):
     return ", ".join(f"``{name}`` on {' '.join(layers)} ({count} shapes)" for name, (layers, count) in sorted(supplies.items()))
 
 
-def page(args, top, partition):
+def page(args, top, partition, distances):
     top_pins, top_supplies = pins_of(top)
     part_pins, part_supplies = pins_of(partition)
     parts = sorted((inst for inst in top.getInsts() if inst.getMaster().getName() == partition.getName()),
@@ -465,6 +643,23 @@ def page(args, top, partition):
              f"Partition ``{partition.getName()}``", "-" * (len(partition.getName()) + 14), ""]
     text += table(groups(part_pins))
     text += [f"Supply pins: {supply_line(part_supplies)}.", ""]
+
+    text += [
+        "Partner distances",
+        "-----------------",
+        "",
+        f"These tables give, for every partition pin of ``{'``, ``'.join(sorted(owners))}``, the distance to its "
+        "partner in the top's final database. The partner is the register that drives the pin or that the pin reaches through "
+        "buffers and inverters, the neighbour partition's pin, or the die pin. Where logic comes first, the pin is "
+        "measured to the first registers behind the logic and is counted as through logic. Distances are Manhattan, "
+        "in um, between the centres of the two pins, and a pin with several partners counts the farthest. Tied "
+        "inputs and outputs without a load are counted but not measured. The groups are the rows of the budget "
+        f"table ({CITATION}).",
+        "",
+    ]
+    for label, rows in distances:
+        text += [label[0].upper() + label[1:], "~" * len(label), ""]
+        text += distance_table(rows)
     wrapped = []
     for line in text:
         if line.startswith(("..", "   ", "  ")) or len(line) <= 79:
@@ -515,12 +710,25 @@ def main():
         print(f"  MISS {error}")
         failed.append("budgets")
 
+    # measure partner distances
+    distances = []
+    print(f"pin_assignment: partner distances in {args.top}", flush=True)
+    try:
+        distances = measure(top, partition.getName(), plan_budgets(args.plan))
+    except Unreadable as error:
+        print(f"  MISS {error}")
+        failed.append("distances")
+    for label, rows in distances:
+        every = rows[-1]
+        print(f"  ok   {label}: {every['count']} pins, {every['shortest']} to {every['longest']} um, median "
+              f"{every['median']} um, longest {every['pin'].replace('``', '')} from {every['partner'].replace('``', '')}")
+
     # write the page
     if failed:
         print(f"pin_assignment: FAIL ({', '.join(sorted(set(failed)))}), {args.out} not written")
         return 1
     try:
-        content = page(args, top, partition)
+        content = page(args, top, partition, distances)
     except Unreadable as error:
         print(f"pin_assignment: {error}")
         return 1
