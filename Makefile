@@ -194,16 +194,17 @@ $(eval $(call level_rules,gourami_sbr))
 # whose vector sets the patched model writes again.
 eco := build/gourami_sbr_eco
 eco_env := FLOW_CFG=flow/gourami_sbr_eco.cfg.tcl FLOW_OUT=$(eco)
-eco_inputs := $(sort $(wildcard eco/*.patch rtl/*.sv tb/*.sv model/*.py tests/*.py) designs/gourami_sbr.json)
+eco_inputs := $(sort $(wildcard eco/*.patch rtl/*.sv tb/*.sv model/*.py tests/*.py proofs/*) designs/gourami_sbr.json)
 eco_rtl := $(addprefix $(eco)/src/,$(shell tclsh flow/sources.tcl gourami_sbr))
 gourami_sbr_eco_views := $(eco)/gourami_sbr.lef $(foreach corner,slow typ fast,$(eco)/gourami_sbr_$(corner).lib) \
     $(foreach corner,slow typ fast,$(eco)/final_$(corner).spef)
 
-.PHONY: gourami_sbr_eco-src gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-route gourami_sbr_eco-eco
+.PHONY: gourami_sbr_eco-src gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-global_route gourami_sbr_eco-route gourami_sbr_eco-eco
 .PHONY: gourami_sbr_eco-final gourami_sbr_eco-gds gourami_sbr_eco-views gourami_sbr_eco gourami_sbr_eco-clean
 gourami_sbr_eco-src: $(eco)/src/patched
 gourami_sbr_eco-synth: $(eco)/1_synth.v
 gourami_sbr_eco-patch: $(eco)/2_patch.tcl
+gourami_sbr_eco-global_route: $(eco)/4_global_route.odb
 gourami_sbr_eco-route: $(eco)/5_detail_route.odb
 gourami_sbr_eco-eco: $(eco)/9_eco.odb
 gourami_sbr_eco-final: $(eco)/final.odb
@@ -220,11 +221,24 @@ $(eco)/src.stamp: FORCE
 $(eco)/src/patched: $(eco)/src.stamp
 	rm -rf $(eco)/src
 	mkdir -p $(eco)/src/tests
-	cp -r rtl tb model designs $(eco)/src/
+	cp -r rtl tb model designs proofs $(eco)/src/
 	cp tests/*.py $(eco)/src/tests/
 	for patch in eco/*.patch; do patch -s -p1 -d $(eco)/src < $$patch || exit 1; done
 	cd $(eco)/src && python3 model/generate_cases.py
 	touch $@
+
+# Prove again, on the patched sources, the survivors of the release whose modules the ECO changes.
+ECO_PROOFS := empty_slot config_address
+.PHONY: gourami_sbr_eco-proofs
+gourami_sbr_eco-proofs: $(eco)/src/patched
+	@for proof in $(ECO_PROOFS); do \
+	    echo "proof $$proof on the ECO level: started"; \
+	    (cd $(eco)/src && python3 proofs/mutate.py $$proof build/proofs/mutants/$$proof && cd proofs \
+	        && sby -f -d ../build/proofs/$$proof $$proof.sby > ../build/proofs/$$proof.log 2>&1); \
+	    if grep -q "DONE (PASS, rc=0)" $(eco)/src/build/proofs/$$proof.log; then \
+	        echo "proof $$proof on the ECO level: PASS"; \
+	    else tail -5 $(eco)/src/build/proofs/$$proof.log; echo "proof $$proof on the ECO level: FAIL"; exit 1; fi; \
+	done
 
 # synthesise the patched top with the release's script
 $(eco)/1_synth.v.stamp: $(eco)/src/patched FORCE
@@ -243,12 +257,20 @@ $(eco)/2_patch.stamp: $(eco)/1_synth.v.stamp build/gourami_sbr/final.stamp FORCE
 $(eco)/2_patch.tcl: $(eco)/2_patch.stamp $(eco)/1_synth.json build/gourami_sbr/final.odb
 	$(call run,gourami_sbr_eco,2_patch,$(ORPYTHON) flow/eco_patch.py)
 
-# place, repair, route incrementally
-$(eco)/5_detail_route.stamp: $(eco)/2_patch.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/2_patch.stamp flow/eco_place.tcl flow/eco_edit.tcl \
-	    flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
-$(eco)/5_detail_route.odb: $(eco)/5_detail_route.stamp $(eco)/2_patch.tcl
-	$(call run,gourami_sbr_eco,5_detail_route,$(ROUTER) flow/eco_place.tcl)
+# place, repair and route globally with every start cell locked
+$(eco)/4_global_route.stamp: $(eco)/2_patch.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/2_patch.stamp flow/eco_place.tcl \
+	    flow/eco_edit.tcl flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
+$(eco)/4_global_route.odb: $(eco)/4_global_route.stamp $(eco)/2_patch.tcl
+	$(call run,gourami_sbr_eco,4_global_route,$(OPENROAD) flow/eco_place.tcl)
+
+# judge at global route, then route the changed nets
+$(eco)/5_detail_route.stamp: $(eco)/4_global_route.stamp FORCE
+	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route eco" $(eco)/4_global_route.stamp flow/eco_route.tcl \
+	    flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc) \
+	    build/gourami_sbr/views.stamp
+$(eco)/5_detail_route.odb: $(eco)/5_detail_route.stamp $(eco)/4_global_route.odb $(gourami_sbr_views)
+	$(call run,gourami_sbr_eco,5_detail_route,$(ROUTER) flow/eco_route.tcl)
 
 # repair on extracted wires
 $(eco)/9_eco.stamp: $(eco)/5_detail_route.stamp FORCE
@@ -287,6 +309,24 @@ views: stub_finder-views gourami_sbr-views
 	done
 	@ls -l build/views/*
 	$(ORPYTHON) scripts/check_views.py build/views
+
+# collect the hand-off views of release 1.2: ECO 1's top beside the unchanged partition
+.PHONY: eco-views
+eco-views: stub_finder-views gourami_sbr_eco-views
+	@for source in build/stub_finder:stub_finder $(eco):gourami_sbr; do \
+	    dir=$${source%%:*}; level=$${source##*:}; \
+	    mkdir -p build/views_eco/$$level; \
+	    cp $$dir/final.gds build/views_eco/$$level/$$level.gds; \
+	    cp $$dir/final.v build/views_eco/$$level/$$level.v; \
+	    cp $$dir/$$level.lef build/views_eco/$$level/; \
+	    for corner in slow typ fast; do \
+	        cp $$dir/final_$$corner.spef build/views_eco/$$level/$${level}_$$corner.spef; \
+	        cp $$dir/$${level}_$$corner.lib build/views_eco/$$level/; \
+	    done; \
+	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views_eco/$$level/; \
+	done
+	@ls -l build/views_eco/*
+	$(ORPYTHON) scripts/check_views.py build/views_eco
 
 # rebuild both levels and run the full sign-off
 signoff:

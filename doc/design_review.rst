@@ -236,3 +236,86 @@ readout load (68 bytes against 120 cycles per trigger), the 3.3 and 5.4 ns
 port budgets with a register at the pin, the one-cycle flights of 2.3 mm, the
 pin pitch on the south edge, the channel widths, the layer directions of the
 grid and the IR-drop split.
+
+ECO 1, the bend cut
+-------------------
+
+The plan of ECO 1 (the plan's section ECO 1, the bend cut) was reviewed in the
+same way against the statement of work, the released interface page and RTL,
+hunting cases where the change gives a wrong result or cannot be signed off.
+The bench runs named below are those of the ECO level's testbench, and
+``release-4`` is the clean-checkout ``make signoff`` of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Each cut bit feeds the comparators of all 18 candidates, and the
+       merge-to-sort load select gains 18 loads. Logic copied from the
+       synthesised netlist is buffered only down to 10, and the release's
+       routed repair only sizes, swaps, clones and adds hold buffers, so the
+       kit's fanout limit of 8 fails at sign-off.
+     - high
+     - ``repair_design`` runs on the new and changed nets before the route,
+       and its buffers count in the cells added.
+     - fanout, slew and capacitance in the ECO level's sign-off, run
+       ``release-4``
+   * - E2
+     - Three new flops in the nearest chain make it 467 or 468 long against
+       464 and 465 in the others, which fails the floorplan and scan check,
+       and the scan shift reads a chain report that the plan did not rewrite.
+     - high
+     - One new flop goes into each of three 464-flop chains and the patch
+       script rewrites the chain report. Seven chains then hold 465 flops and
+       one 464, since three flops cannot make all eight equal.
+     - the ECO level's scan shift through all 24 chains and its floorplan
+       check, run ``release-4``
+   * - E3
+     - The comparators need the merge register's valid and bend bits.
+       Attached at ``u_merge``, each long merge-to-sort net gains a pin and is
+       rerouted whole, on the paths that set the top's margin. Resizing for
+       repair can move unchanged cells.
+     - medium
+     - The new logic takes every net that already exists in the released
+       database, and reads each through one buffer beside its driver, so a
+       changed net gains one pin there only. A start cell is resized only in
+       place, and unchanged cells are locked while the new ones are placed.
+     - the targets on cells moved and nets rerouted, and setup on the
+       merge-to-sort paths in the ECO level's sign-off and flat timing, run
+       ``release-4``; run ``eco-1`` shows the cost without the buffers
+   * - E4
+     - The routed repair rebalances a partition that is more than 0.03 ns
+       off, and a reroute near the clock leaf that takes the new flops can
+       move a partition by 2 ps. The balance then removes or resizes a
+       partition's delay buffer under a name that the frozen exceptions
+       cannot list ahead.
+     - medium
+     - The ECO's repair runs without the balance step, the flat timing's
+       0.05 ns skew limit judges the result, and new cells carry the prefix
+       ``eco1_``.
+     - the frozen clock tree and placement checks and the ECO level's flat
+       timing skew, run ``release-4``
+   * - E5
+     - The plan said that the count shows what the cut removed. With ten
+       stubs of small bend the count is 10 and the frame holds eight, which
+       the eight-slot limit removed, not the cut, and above 15 the count
+       saturates.
+     - low
+     - The interface page says that the count less the filled slots gives
+       the stubs left out by the cut, the three-stub and the eight-slot
+       limits together, while the count is below 15.
+     - bench run ``dense`` with ``bend_cuts`` (ten stubs of small bend under
+       each cut) and the model's own tests
+
+The review also found these sound: clearing the valid bits at the merge-to-sort
+register gives the planned frame and ranks, a tie at the cut is kept, a frame
+with every stub cut holds eight empty slots and the full count, a write to
+``0x04`` never reaches the partitions, the register keeps its value over a
+resync and returns to 7 on reset, and crossings captured at E-8-D or later get
+the new cut.

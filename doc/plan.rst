@@ -514,3 +514,95 @@ Known risks
   each partition's north edge and again inside the partition.
 - The SRAM read data arrives 6.4 ns after the clock and is captured at the
   pins of the SRAM.
+
+ECO 1, the bend cut
+-------------------
+
+Release 1.2 adds the ``BEND`` register and its cut (interface page,
+Configuration registers and Stub frame) as an ECO on the routed top of release
+1.1. The partitions, the floorplan, the pins and the clock tree stay as
+released, and make still rebuilds release 1.1 from its frozen RTL, bench and
+constraints. The ECO's RTL, model, bench and proof harness changes are the
+patches in ``eco/``, which make applies to a copy of the sources in
+``build/gourami_sbr_eco/src``.
+
+Cone and timing of a write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stub above the cut is removed by clearing its valid bit where the merge
+register is loaded into ``stub_sort``. The sort ranks by absolute bend first,
+so a cut stub never outranks a kept one, and the kept stubs' ranks are the
+same whether or not the cut ones take part. The ranks, the slot select and the
+count therefore stay as they are, and the change is the next state of the 18
+``u_sort.valid_q`` flops, the three flops of ``BEND`` and their write decode.
+
+``BEND`` is written from the registered write, like ``CLUSTER``, so it holds a
+new value from edge E+2. The sort loads its register at T0+11+D, one edge
+before word 0 leaves, and sees the new cut when T0+11+D is E+3 or later. Every
+crossing captured at E-8-D or later therefore uses the new cut, and every
+earlier one the old.
+
+Method
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - stage
+     - script
+     - what it does
+   * - ``1_synth.v``
+     - ``flow/synth.tcl``, the release's
+     - synthesises the patched top, which is the ECO level's netlist for
+       equivalence
+   * - ``2_patch.tcl``
+     - ``flow/eco_patch.py``
+     - finds the flops whose next state changed, copies their fan-in cones
+       into the released database, sweeps the gates that fed only the old
+       next states, and puts the new flops on the scan chains and the clock
+       tree
+   * - ``4_global_route.odb``
+     - ``flow/eco_place.tcl``
+     - removes the fill, applies the edits, places the new cells with every
+       start cell locked, repairs the new and changed nets, and routes
+       globally
+   * - ``5_detail_route.odb``
+     - ``flow/eco_route.tcl``
+     - stops unless setup at global route (the release's extracted wires on
+       every unchanged net) is above -0.3 ns, then routes the changed nets
+   * - ``9_eco.odb``
+     - ``flow/eco_repair.tcl``
+     - repairs on extracted wires as the release does, without the clock
+       balance step
+   * - ``final``, GDS, views
+     - the release's ``finish.tcl``, ``gds.tcl`` and ``views.tcl``
+     - fill, GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
+
+No tool computes the patch, so ``eco_patch.py`` compares the two netlists net
+by net. It gives every register output and input port of both the same 4,096
+random values, simulates each netlist's gates from the Liberty functions, and
+takes a patched net whose values equal a start net's as that start net. A
+flop whose next state differs has changed. Before any edit the script checks
+that every output port and every partition input has equal values in both
+netlists. The new cones read start nets wherever the values allow, so the
+comparators read the absolute-bend logic that already lies in ``u_sort``. Each
+start net that the new logic reads gets one ``sg13g2_buf_1`` beside its
+driver, because in run ``eco-1`` the new pins put far along the merge-to-sort
+nets took up to 1.2 ns from the rank paths.
+
+New gates, nets and repair buffers are named with the prefix ``eco1_``. The
+three new flops keep the names that synthesis gives them
+(``u_config.bend_o[k]$_DFFE_PN1P_``), and reset to 7 as the release's
+registers do, through a reset-to-0 scan flop with an inverted output. Each new
+flop goes into its own 464-flop chain, ahead of that chain's nearest flop with
+room on its scan enable net, and is placed beside that flop. Seven chains then
+hold 465 flops and one 464, since 3,716 + 3 flops cannot fill eight chains
+equally. Each new flop is clocked from the nearest leaf net of the main tree
+that drives at most seven flops. The patch script writes the new chain report.
+
+The new logic was estimated at about 300 cells before the first trial: 18
+comparators of about eight gates, the write decode, three flops, one buffer
+for each start net read, and the fanout buffers of the three cut bits. The ECO
+level's targets allow twice that, no moved start cell, and twice the nets that
+the first trial rerouted.

@@ -627,6 +627,64 @@ it needs is missing.
        IR drop of each level from the sign-off reports (1.5% each, 3% in
        all), and the TopMetal2 spacing of rule TM2.bR in the top's GDS.
 
+ECO level
+---------
+
+Release 1.2 adds the bend cut of ECO 1 as patches in ``eco/`` to the model,
+the generator, the bench and the model's tests, which ``make
+gourami_sbr_eco-src`` applies to a copy of the sources in
+``build/gourami_sbr_eco/src``, regenerating the vector sets there. The ten
+sets of release 1.1 come out unchanged, and three more are added. The ECO
+level's design description (``designs/gourami_sbr_eco.json``) names the
+copy's RTL and bench.
+
+The patched bench takes two more plusargs. ``+cases=DIR`` gives the folder of
+the vector sets (``tests/cases/`` by default), since the bench runs from the
+repository root. ``+then=NAME`` plays a second set after the first set's
+checks and report, from the reset that ends the first. A ``+reset=mixed`` run
+applies its resets to both sets. The bench keeps its twelve runs, and four of
+them play a second set, so every run of release 1.1 runs unchanged with
+``BEND`` at its reset value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - run
+     - cycles
+     - stimulus and checks
+   * - ``dense`` then ``bend_cuts``
+     - 1,450
+     - The cut at its reset value 7 and then at 3, 0, 5, 1, 6, 2, 4 and 7,
+       each for 150 cycles. The crossings hold ten stubs of small bend (count
+       10, eight slots filled), ties at the cut and one over, every stub
+       over the cut, edge-window stubs, a partition with five stubs, one stub
+       at each bend magnitude, and saturated counts.
+   * - ``config`` then ``bend_writes``
+     - 1,500
+     - ``BEND`` written in traffic at D = 0 and D = 15 with S3 at each phase
+       of the captures, and two writes four edges apart. Every crossing holds
+       one stub at each bend magnitude, so the filled slots show which cut
+       each frame used, and every frame on both sides of E-8-D is checked.
+       Also a write with every unnamed bit set, an abandoned ``0x04``
+       packet, and addresses one bit away from ``0x04``.
+   * - ``resets`` then ``bend_resets``, and the same with ``+reset=mixed``
+     - 1,500
+     - The cut kept through resyncs, a write one edge before a resync,
+       packets cut by a resync (S3 after it and inside its ignored edges), a
+       packet cut by ``rst_ni``, a write just before ``rst_ni`` falls, and
+       the value 7 after every reset.
+
+All twelve runs take about 4.7 s of simulation. On the patched RTL the bench
+reaches 100% of lines and branches, and the mutant check catches 29 of 30
+and 17 of 20 (run ``eco-1``). The survivors are those of release 1.1, and
+``make gourami_sbr_eco-proofs`` proves mutants 8 and 93, whose modules the
+ECO changes, again on the patched sources with the harnesses of
+``eco/proofs.patch``. No drawn mutant fell in the new logic, so each of its
+single-bit faults (the compare, each cut bit stuck, the reset value, the
+write edge and the address decode) was tried in a scratch copy and failed
+the runs above. The four-state check passes on the patched RTL.
+
 Regenerating
 ------------
 

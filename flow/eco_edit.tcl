@@ -1,9 +1,12 @@
 # ECO edit commands
 
+set ::eco_added {}
+
 proc eco_add_inst {name master} {
     global block
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     if {$inst eq "NULL"} { error "eco: cannot add $name ($master)" }
+    dict set ::eco_added $name 1
 }
 
 proc eco_add_net {name} {
@@ -42,7 +45,9 @@ proc prefix_new_cells {before} {
     global eco
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] || [string match "$eco(prefix)*" $name]} continue
+        if {[dict exists $before $name] || [dict exists $::eco_added $name] || [string match "$eco(prefix)*" $name]} {
+            continue
+        }
         $inst rename $eco(prefix)$name
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -1,5 +1,6 @@
 # ECO netlist patch
 import hashlib
+import itertools
 import json
 import os
 import re
@@ -283,12 +284,23 @@ def net_points(name):
         (b.getBBox().xMin(), b.getBBox().yMin()) for b in net.getBTerms()]
 
 
+def drive(name):
+    """The size of the cell that drives a start net, 1 for a port."""
+    net = block.findNet(name)
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            size = iterm.getInst().getMaster().getName().rsplit("_", 1)[-1]
+            return int(size) if size.isdigit() else 1
+    return 1
+
+
 def pick(candidates, target):
-    """The start's net nearest the target among those with room for one more load."""
+    """Of the start's nets with room for one more load, the one with the strongest driver, then the nearest, because
+    every such net lies on the rank paths and a weak driver slows down with the new load."""
     def cost(name):
         near = min(distance(point, target) for point in net_points(name))
         full = sink_count.get(name, 0) >= fanout_limit
-        return (full, near)
+        return (full, -drive(name), near)
     return min(candidates, key=cost)
 
 
@@ -299,7 +311,9 @@ touched = set()
 new_insts = {}
 positions = {}
 links = {}
-counter = {"cell": 0, "net": 0}
+counter = {"cell": 0, "net": 0, "tap": 0}
+tap_master, tap_input, tap_output = tcl("join $eco(tap_buffer) { }").split()
+pinned = set()
 
 
 def new_net():
@@ -333,6 +347,36 @@ for name in added:
     flop_of[patched.cell_pins[name]["Q"]] = q_net
     made[patched.value(patched.cell_pins[name]["Q"])] = q_net
 realized = {}
+
+
+taps = {}
+
+
+def tapped(net):
+    """A buffer beside the driver of a start net, so that the new logic loads the net with one pin only there."""
+    if net not in sink_count or net in new_nets or net in flop_of.values():
+        return net
+    if net in taps:
+        return taps[net]
+    start_net = block.findNet(net)
+    drivers = [iterm.getInst() for iterm in start_net.getITerms() if iterm.isOutputSignal()]
+    if drivers:
+        point = inst_point(drivers[0])
+    else:
+        box = start_net.getBTerms()[0].getBBox()
+        point = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
+    counter["tap"] += 1
+    inst_name = f"{prefix}tap_{counter['tap']}"
+    new_insts[inst_name] = tap_master
+    edits.append(f"eco_add_inst {inst_name} {tap_master}")
+    result = new_net()
+    sink_count[result] = 0
+    connect(inst_name, tap_output, result)
+    connect(inst_name, tap_input, net)
+    positions[inst_name] = point
+    pinned.add(inst_name)
+    taps[net] = result
+    return result
 
 
 def realize(net, target):
@@ -384,7 +428,7 @@ def realize(net, target):
     for input_pin, input_net in sorted(patched.cell_pins[cell].items()):
         if input_pin == pin:
             continue
-        connect(inst_name, input_pin, realize(input_net, target))
+        connect(inst_name, input_pin, tapped(realize(input_net, target)))
     return result
 
 
@@ -403,8 +447,7 @@ centre = (sum(p[0] for p in changed_points) // max(1, len(changed_points)),
           sum(p[1] for p in changed_points) // max(1, len(changed_points)))
 for name in added:
     positions[escaped(name)] = centre
-    for pin in ("D", "RESET_B"):
-        connect(escaped(name), pin, realize(patched.cell_pins[name][pin], centre))
+    connect(escaped(name), "D", realize(patched.cell_pins[name]["D"], centre))
 
 # Sweep the gates that fed only the old next states.
 removed = []
@@ -433,40 +476,45 @@ while queue:
             sink_count[input_name] -= 1
             touched.add(input_name)
             queue.append(input_name)
-say(f"{counter['cell']} new gates, {len(added)} new flops, {len(removed)} gates swept")
+say(f"{counter['cell']} new gates, {counter['tap']} tap buffers, {len(added)} new flops, {len(removed)} gates swept")
 
-# Place the new cells between their pins, with the start's cells fixed.
-fixed = {}
-for net in touched | set(old_d_nets):
-    if block.findNet(net) is not None:
-        points = [inst_point(iterm.getInst()) for iterm in block.findNet(net).getITerms()
-                  if iterm.getInst().getName() not in removed]
-        if points:
-            fixed[net] = points
-net_members = {}
-for inst_name, nets in links.items():
-    for net in nets:
-        net_members.setdefault(net, set()).add(inst_name)
-for inst_name in new_insts:
-    positions.setdefault(inst_name, centre)
-for _ in range(50):
+# Place each new cell at the weighted centre of its nets, each net counting once and less the more pins it has, so
+# that a cut bit's 18 loads do not pull every comparator away from the flop that it serves.
+def settle():
+    fixed = {}
+    for net in touched | set(old_d_nets):
+        if block.findNet(net) is not None:
+            fixed[net] = [inst_point(iterm.getInst()) for iterm in block.findNet(net).getITerms()
+                          if iterm.getInst().getName() not in removed and iterm.getInst().getName() not in new_insts]
+    members = {}
+    for inst_name, nets in links.items():
+        for net in nets:
+            members.setdefault(net, set()).add(inst_name)
     for inst_name in new_insts:
-        xs = []
-        ys = []
-        for net in links.get(inst_name, []):
-            for point in fixed.get(net, []):
-                xs.append(point[0])
-                ys.append(point[1])
-            for other in net_members.get(net, ()):
-                if other != inst_name and other in positions:
-                    xs.append(positions[other][0])
-                    ys.append(positions[other][1])
-        if xs:
-            positions[inst_name] = (sorted(xs)[len(xs) // 2], sorted(ys)[len(ys) // 2])
-for inst_name in new_insts:
-    x, y = positions[inst_name]
-    edits.append(f"eco_place {{{inst_name}}} {x} {y}")
+        positions.setdefault(inst_name, centre)
+    for _ in range(100):
+        for inst_name in new_insts:
+            if inst_name in pinned:
+                continue
+            total_x = total_y = total_weight = 0.0
+            for net in set(links.get(inst_name, [])):
+                points = list(fixed.get(net, []))
+                for other in members.get(net, ()):
+                    if other == inst_name or (net in fixed and other not in new_insts):
+                        continue
+                    points.append(positions[other] if other in new_insts else inst_point(block.findInst(other)))
+                if not points:
+                    continue
+                weight = 1.0 / len(points)
+                total_x += weight * sum(point[0] for point in points) / len(points)
+                total_y += weight * sum(point[1] for point in points) / len(points)
+                total_weight += weight
+            if total_weight:
+                positions[inst_name] = (int(total_x / total_weight), int(total_y / total_weight))
+    return fixed, members
 
+
+settle()
 
 # Follow each scan chain from its input port through its flops and any buffers between them.
 def next_flop(net, depth=16):
@@ -513,25 +561,59 @@ for line in open(os.path.join(tcl("set eco(start_dir)"), "scan_chains.rpt")):
     if int(fields[1]) != lengths[int(fields[0])]:
         sys.exit(f"eco patch: chain {fields[0]} holds {lengths[int(fields[0])]} flops, the report says {fields[1]}")
 
-# Put each new flop into its own shortest chain, ahead of the chain's nearest flop with room on its enable.
+# Find the leaf nets of the main tree that can take one more flop.
+leaves = {}
+for inst in block.getInsts():
+    clock = inst.findITerm("CLK")
+    if clock is None or clock.getNet() is None or inst.getMaster().findMTerm("SCD") is None:
+        continue
+    leaves.setdefault(clock.getNet().getName(), []).append(inst)
+open_leaves = {}
+for leaf, sinks in leaves.items():
+    driver = [iterm for iterm in block.findNet(leaf).getITerms() if iterm.isOutputSignal()]
+    if driver and "buf" in driver[0].getInst().getMaster().getName() and sink_count.get(leaf, 0) < fanout_limit:
+        open_leaves[leaf] = [inst_point(sink) for sink in sinks]
+
+
+def nearest_leaf(point):
+    return min((min(distance(sink, point) for sink in sinks), leaf) for leaf, sinks in open_leaves.items())
+
+
+# Put each new flop beside a flop of a leaf net with room, and into its own shortest chain ahead of a flop with room
+# on its enable net. Flops, leaves and chains are matched for the least sum of the distance from each new flop's cone
+# and, counted twice, the scan wire, because a branch on a clock leaf would move the clock of the leaf's own flops.
 shortest = min(lengths.values())
 free_chains = [chain for chain in range(chains) if lengths[chain] == shortest]
 if len(free_chains) < len(added):
     sys.exit(f"eco patch: {len(added)} new flops and only {len(free_chains)} chains of {shortest}")
+room = {chain: [(inst_point(member), member) for member in members[chain][1:]
+                if sink_count.get(member.findITerm("SCE").getNet().getName(), 0) < fanout_limit]
+        for chain in free_chains}
+options = {}
+for name in added:
+    wanted = positions[escaped(name)]
+    for chain in free_chains:
+        best = None
+        for leaf, sinks in open_leaves.items():
+            point = min(sinks, key=lambda sink: distance(sink, wanted))
+            if best is not None and distance(point, wanted) >= best[0]:
+                continue
+            scan_point, member = min(room[chain], key=lambda item: distance(item[0], point))
+            score = distance(point, wanted) + 2 * distance(scan_point, point)
+            if best is None or score < best[0]:
+                best = (score, member, leaf, point)
+        if best is not None:
+            options[name, chain] = best
+choices = [dict(zip(added, chains_picked)) for chains_picked in itertools.permutations(free_chains, len(added))
+           if all((name, chain) in options for name, chain in zip(added, chains_picked))
+           and len({options[name, chain][2] for name, chain in zip(added, chains_picked)}) == len(added)]
+if not choices:
+    sys.exit("eco patch: no chains and leaf nets can take the new flops")
+choice = min(choices, key=lambda pairs: sum(options[name, chain][0] for name, chain in pairs.items()))
 for name in added:
     inst_name = escaped(name)
-    point = positions[inst_name]
-    best = None
-    for chain in free_chains:
-        for index, member in enumerate(members[chain][1:], start=1):
-            enable = member.findITerm("SCE").getNet().getName()
-            if sink_count.get(enable, 0) >= fanout_limit:
-                continue
-            score = distance(inst_point(member), point)
-            if best is None or score < best[0]:
-                best = (score, chain, member)
-    _, chain, member = best
-    free_chains.remove(chain)
+    chain = choice[name]
+    _, member, leaf, point = options[name, chain]
     scan_in = member.findITerm("SCD").getNet().getName()
     enable = member.findITerm("SCE").getNet().getName()
     edits.append(f"eco_disconnect {{{member.getName()}}} SCD")
@@ -539,27 +621,34 @@ for name in added:
     connect(inst_name, "SCD", scan_in)
     connect(inst_name, "SCE", enable)
     connect(member.getName(), "SCD", flop_of[patched.cell_pins[name]["Q"]])
-    report_lines[chain][1] = str(lengths[chain] + 1)
-    say(f"{name} goes into chain {chain} ahead of {member.getName()}")
-
-    # Clock it from the nearest leaf net of the main tree with room for one more flop.
-    leaves = {}
-    for inst in block.getInsts():
-        clock = inst.findITerm("CLK")
-        if clock is None or clock.getNet() is None or inst.getMaster().findMTerm("SCD") is None:
-            continue
-        leaves.setdefault(clock.getNet().getName(), []).append(inst)
-    root_leaves = []
-    for leaf, sinks in leaves.items():
-        driver = [iterm for iterm in block.findNet(leaf).getITerms() if iterm.isOutputSignal()]
-        if not driver or "buf" not in driver[0].getInst().getMaster().getName():
-            continue
-        if sink_count.get(leaf, 0) >= fanout_limit:
-            continue
-        root_leaves.append((min(distance(inst_point(sink), point) for sink in sinks), leaf))
-    _, leaf = min(root_leaves)
     connect(inst_name, "CLK", leaf)
-    say(f"{name} clocked from {leaf}")
+    resets = by_value.get(patched.value(patched.cell_pins[name]["RESET_B"]))
+    if not resets:
+        sys.exit(f"eco patch: the reset of {name} has no counterpart in the start")
+    connect(inst_name, "RESET_B", pick(resets, point))
+    report_lines[chain][1] = str(lengths[chain] + 1)
+    wanted = positions[inst_name]
+    positions[inst_name] = point
+    pinned.add(inst_name)
+    micron = design.micronToDBU(1)
+    say(f"{name} is clocked from {leaf} beside its flops, {distance(point, wanted) / micron:.0f} um from its cone, "
+        f"and goes into chain {chain} ahead of {member.getName()}, {distance(inst_point(member), point) / micron:.0f} um away")
+
+# Place the rest again around the flops, and report the planned wire of the new and changed nets.
+fixed, net_members = settle()
+spans = []
+for net, members in net_members.items():
+    points = [positions[m] if m in new_insts else inst_point(block.findInst(m)) for m in members]
+    points += fixed.get(net, [])
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    spans.append(((max(xs) - min(xs) + max(ys) - min(ys)) / design.micronToDBU(1), net))
+spans.sort(reverse=True)
+say(f"planned half-perimeter of the new and changed nets: {sum(span for span, _ in spans):.0f} um in all, "
+    + ", ".join(f"{net} {span:.0f} um" for span, net in spans[:4]))
+for inst_name in new_insts:
+    x, y = positions[inst_name]
+    edits.append(f"eco_place {{{inst_name}}} {x} {y}")
 
 # write the edit script, the chain report and the figures
 with open(f"{out}/2_patch.tcl", "w") as script:
@@ -571,6 +660,7 @@ with open(f"{out}/scan_chains.rpt", "w") as report:
     for chain in range(chains):
         report.write(" ".join(report_lines[chain]) + "\n")
 figures = {"flops_changed": len(changed), "flops_added": len(added), "gates_added": counter["cell"],
+           "tap_buffers": counter["tap"],
            "gates_removed": len(removed), "nets_added": len(new_nets), "nets_touched": len(touched)}
 json.dump(dict(figures, removed=sorted(plain(name) for name in removed), added_flops=added),
           open(f"{out}/2_patch.json", "w"), indent=2)

@@ -1,4 +1,4 @@
-# ECO placement and routing
+# ECO placement and global route
 source flow/openroad.tcl
 source flow/route_repair.tcl
 source flow/reports.tcl
@@ -98,20 +98,15 @@ foreach {layer adjustment} $route(layer_adjustments) {
 set options {}
 if {$route(allow_congestion)} { lappend options -allow_congestion }
 pin_access
-global_route -congestion_iterations $route(congestion_iterations) {*}$options
-save 4_global_route
-
-# Judge the change at global route before the detailed router starts.
-estimate_parasitics -global_routing
-report_timing_summary $out/4_timing.rpt
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts [format "eco: setup %.3f ns, hold %.3f ns at global route" [expr {$setup * 1e9}] [expr {$hold * 1e9}]]
-if {$setup < $eco(route_setup_floor_ns) * 1e-9} {
-    error "eco: setup at global route is below $eco(route_setup_floor_ns) ns, see $out/4_timing.rpt"
+file delete -force $out/4_congestion.rpt
+global_route -congestion_iterations $route(congestion_iterations) -congestion_report_file $out/4_congestion.rpt \
+    {*}$options
+set overflow 0
+if {[file exists $out/4_congestion.rpt]} {
+    set handle [open $out/4_congestion.rpt]
+    set overflow [regexp -all -line {violation type} [read $handle]]
+    close $handle
 }
-
-# detailed route
-route
-check_markers
-save 5_detail_route
+puts "eco: $overflow congested places at global route"
+if {$overflow} { error "eco: global route overflows, see $out/4_congestion.rpt" }
+save 4_global_route

@@ -19,3 +19,12 @@ set eco(scan_masters) {sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_s
 # Stop before the detailed router when global route leaves less setup slack than this, because the router's
 # detours took 0.4 to 1.0 ns from the merge-to-sort paths in run top-route-4.
 set eco(route_setup_floor_ns) -0.3
+# The new logic reads each start net through one small buffer beside the net's driver, because a far pin on the
+# merge-to-sort nets took up to 1.2 ns from the rank paths in the first trial of run eco-1.
+set eco(tap_buffer) {sg13g2_buf_1 A X}
+
+# repair
+# Repair on the flow's extracted wires only where setup fails, because the release read 0.25 ns more slack at
+# sign-off than in the flow's own extraction (+0.095 against +0.344 ns in run release-3), and every repair round
+# routes more start nets again.
+set eco(setup_target_ns) 0.05

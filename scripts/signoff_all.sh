@@ -89,6 +89,7 @@ if wait $eco_build; then
         openroad -python -no_splash -exit scripts/check_floorplan.py build/gourami_sbr_eco/final.odb \
         flow/gourami_sbr_eco.cfg.tcl || status=1
     step "gourami_sbr_eco pin assignment" make eco-pins || status=1
+    step "gourami_sbr_eco hand-off views" make eco-views || status=1
     wait $eco_signoff || status=1
     step "gourami_sbr_eco flat timing" env FLAT_OUT=build/signoff_scripts/flat_eco \
         FLAT_TOP_NETLIST=build/signoff/gourami_sbr-eco/layout/final.v \
