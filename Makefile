@@ -24,7 +24,11 @@ help:
 	@echo "  FLOW_THREADS (default 4) for every step, ROUTE_THREADS (default 8) for detailed routing"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
 	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
-	@echo "  signoff: both levels to GDS and views, signoff at both levels and the project's own checks"
+	@echo "  signoff: both levels and ECO 1 to GDS and views, signoff at every level and the project's own checks"
+	@echo "ECO 1 (the bend cut) on the released top: gourami_sbr_eco-src (patched copy of the sources),"
+	@echo "  gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-global_route gourami_sbr_eco-route"
+	@echo "  gourami_sbr_eco-eco gourami_sbr_eco-final gourami_sbr_eco-gds gourami_sbr_eco (views),"
+	@echo "  gourami_sbr_eco-proofs, eco-pins, eco-views"
 
 FORCE:
 
@@ -358,7 +362,10 @@ pins:
 eco-pins:
 	$(ORPYTHON) scripts/pin_assignment.py --top $(eco)/final.odb --partition build/stub_finder/final.odb \
 	    --out $(eco)/pins.rst
-	diff -u -I 'final\.odb' doc/pins.rst $(eco)/pins.rst && echo "eco-pins: the pin page holds for the ECO level"
+	@# Compare from the first table on, since the page's opening names the databases that it was written from.
+	sed '1,/^Placement rules/d' doc/pins.rst > $(eco)/pins.release.rst
+	sed '1,/^Placement rules/d' $(eco)/pins.rst > $(eco)/pins.eco.rst
+	diff -u $(eco)/pins.release.rst $(eco)/pins.eco.rst && echo "eco-pins: the pin page holds for the ECO level"
 
 # check the hand-off views
 check-views:

@@ -53,6 +53,15 @@ provide that file or replace ``{*}$outside`` with the clock and that arrival.
 view check read the LEF back with every pin on its planned edge. No sign-off
 run and no chip-level timing has read the top's LEF or Liberty yet.
 
+Release 1.2 (ECO 1, the bend cut) changes the top only. ``make eco-views``
+copies its views into ``build/views_eco/gourami_sbr/``, with the unchanged
+partition's beside them in ``build/views_eco/stub_finder/``, and runs the same
+check. The ECO keeps every pin, the outline and the placement of release 1.1,
+so the LEF abstract and the pin page are the same; the netlist, the SPEF, the
+Liberty timing and the GDS differ. The chip's configuration software gains the
+``BEND`` register at ``0x04`` (reset 7, which keeps every stub, so release
+1.2 behaves as release 1.1 until it is written).
+
 Outline and keep-outs
 ---------------------
 

@@ -586,23 +586,35 @@ takes a patched net whose values equal a start net's as that start net. A
 flop whose next state differs has changed. Before any edit the script checks
 that every output port and every partition input has equal values in both
 netlists. The new cones read start nets wherever the values allow, so the
-comparators read the absolute-bend logic that already lies in ``u_sort``. Each
-start net that the new logic reads gets one ``sg13g2_buf_1`` beside its
-driver, because in run ``eco-1`` the new pins put far along the merge-to-sort
-nets took up to 1.2 ns from the rank paths.
+comparators read the absolute-bend logic that already lies in ``u_sort``, and
+no merge register's net gains a far pin. Every net that they can read lies on
+the rank paths, so of the start nets with the wanted values the one with the
+strongest driver is taken, and then the nearest, and each is read through one
+``sg13g2_buf_1`` beside its driver. Where a start net already drives eight
+loads, that buffer takes over one of them (a scan input where there is one),
+so that the kit's fanout limit of 8 holds. In run ``eco-1`` new pins far along the
+merge-to-sort nets took up to 1.2 ns from the rank paths, and a weak driver's
+extra load 0.22 ns.
 
 New gates, nets and repair buffers are named with the prefix ``eco1_``. The
 three new flops keep the names that synthesis gives them
 (``u_config.bend_o[k]$_DFFE_PN1P_``), and reset to 7 as the release's
 registers do, through a reset-to-0 scan flop with an inverted output. Each new
-flop goes into its own 464-flop chain, ahead of that chain's nearest flop with
-room on its scan enable net, and is placed beside that flop. Seven chains then
-hold 465 flops and one 464, since 3,716 + 3 flops cannot fill eight chains
-equally. Each new flop is clocked from the nearest leaf net of the main tree
-that drives at most seven flops. The patch script writes the new chain report.
+flop is placed beside a flop of a leaf net of the main tree that drives at
+most seven flops, and clocked from that leaf, so that no leaf gains a long
+branch. It goes into its own 464-flop chain, ahead of that chain's flop
+nearest to it with room on its scan enable net, and takes its reset from the
+nearest reset net with room. Flops, leaves and chains are matched for the
+least wire. Seven chains then hold 465 flops and one 464, since 3,716 + 3
+flops cannot fill eight chains equally, and the patch script writes the new
+chain report.
 
-The new logic was estimated at about 300 cells before the first trial: 18
-comparators of about eight gates, the write decode, three flops, one buffer
-for each start net read, and the fanout buffers of the three cut bits. The ECO
-level's targets allow twice that, no moved start cell, and twice the nets that
-the first trial rerouted.
+The ECO's size was counted in the last trial of run ``eco-1``: 169 gates and
+three flops from the patched netlist, 119 buffers on the start nets that the
+new logic reads, and 48 fanout buffers for the cut bits, 339 cells in all,
+with 36 gates removed, no start cell moved or resized, and 890 nets rerouted
+(about 500 that the ECO routes again, and neighbours that the detailed router
+moves). The ECO level's targets allow twice those figures, no moved cell and
+exactly the 36 removed gates. It costs the top 0.17 ns of setup slack on the
+rank paths before any repair (+0.17 against +0.344 ns on the flow's
+extraction).

@@ -274,8 +274,12 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-sink_count = {net.getName(): sum(1 for iterm in net.getITerms() if iterm.isInputSignal()) + len(
-    [b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]) for net in block.getNets()}
+# Count the loads as the fanout limit does, leaving out antenna diodes, which drive nothing.
+diodes = {lib_master.getName() for lib in design.getDb().getLibs() for lib_master in lib.getMasters()
+          if not any(mterm.getIoType() == "OUTPUT" for mterm in lib_master.getMTerms())}
+sink_count = {net.getName(): sum(1 for iterm in net.getITerms() if iterm.isInputSignal()
+                                 and iterm.getInst().getMaster().getName() not in diodes)
+              + len([b for b in net.getBTerms() if b.getIoType() == "OUTPUT"]) for net in block.getNets()}
 
 
 def net_points(name):
@@ -350,6 +354,7 @@ realized = {}
 
 
 taps = {}
+removed = []
 
 
 def tapped(net):
@@ -373,6 +378,17 @@ def tapped(net):
     sink_count[result] = 0
     connect(inst_name, tap_output, result)
     connect(inst_name, tap_input, net)
+
+    # On a net that already drives the most loads allowed, let the buffer take over one of them, a scan input if
+    # there is one, since the buffer counts as a load too.
+    if sink_count[net] > fanout_limit:
+        loads = [iterm for iterm in start_net.getITerms() if iterm.isInputSignal()
+                 and iterm.getInst().getName() not in removed]
+        moved = min(loads, key=lambda iterm: (iterm.getMTerm().getName() != "SCD",
+                                              -distance(inst_point(iterm.getInst()), point)))
+        edits.append(f"eco_disconnect {{{moved.getInst().getName()}}} {moved.getMTerm().getName()}")
+        sink_count[net] -= 1
+        connect(moved.getInst().getName(), moved.getMTerm().getName(), result)
     positions[inst_name] = point
     pinned.add(inst_name)
     taps[net] = result
@@ -450,7 +466,6 @@ for name in added:
     connect(escaped(name), "D", realize(patched.cell_pins[name]["D"], centre))
 
 # Sweep the gates that fed only the old next states.
-removed = []
 queue = list(old_d_nets)
 while queue:
     name = queue.pop()

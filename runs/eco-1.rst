@@ -2,7 +2,7 @@ ECO 1 on release 1.1's routed top: where the new logic reads the old
 =====================================================================
 
 Run ``eco-1`` built the ECO level (``flow/eco_patch.py``, ``eco_place.tcl``,
-``eco_route.tcl``) five times on the final database of ``release-3``, each
+``eco_route.tcl``) six times on the final database of ``release-3``, each
 trial to detailed routing, and judged each on the flow's own extraction
 (``flow/extract.tcl``, slow corner) against the same extraction of the
 release, whose setup slack is +0.344 ns there and at sign-off. 8 threads for
@@ -92,6 +92,25 @@ sign-off frozen check passed with the exceptions of
 
     cells_added 339, cells_removed 36, cells_resized 0, cells_moved 0, nets_rerouted 890
 
-Those figures set the ECO level's targets at twice their size. Not done: the
-trials ran no routed repair and no sign-off beyond the frozen check; the
-release run does both.
+Those figures set the ECO level's targets at twice their size.
+
+The fifth trial, built by ``make gourami_sbr_eco`` with its routed repair,
+fill, GDS and views, then ran a whole ``signoff`` run (without ``--record``)
+and every project check of the ECO level. All passed except two::
+
+    FAIL  electrical   fanout/func/slow_1p08V_125C: 1 pins over; worst u_merge.stub_o[72]$_DFF_PN0_/Q 9 (at most 8)
+    ERROR record       runs/signoff.csv has no row for gourami_sbr-eco: run once with --record, and commit it
+    figures: setup_slack_ns=0.17425 hold_slack_ns=0.090606
+    FLAT PASS (skew 0.016, 0.019, 0.025, -0.025 ns), LAYOUT PASS, SCAN PASS (24 chains), VIEWS PASS, eco-pins holds
+
+``merge_stub[72]`` already drove eight loads, and its new buffer made nine,
+which ``repair_design`` left. The sixth trial, the flow as released, lets
+that buffer take over one of the net's loads (its scan input) on every such
+net, seven in all. Its sign-off checks of electrical, frozen, slack and
+structure passed::
+
+    cells_added 332, cells_removed 36, cells_resized 0, cells_moved 0, nets_rerouted 887
+    route repair 1: setup 0.198 ns, hold 0.093 ns on extracted wires
+    setup_slack_ns=0.19768 hold_slack_ns=0.089869
+
+The release run ``release-4`` builds and signs it off from a clean checkout.

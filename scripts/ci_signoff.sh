@@ -39,6 +39,10 @@ step "gourami_sbr synthesis" make gourami_sbr-synth
 step "gourami_sbr early" \
     signoff run signoff/gourami_sbr.toml --early build/gourami_sbr/1_synth.v -j 8 --out "$out/gourami_sbr.early"
 
+step "gourami_sbr_eco synthesis" make gourami_sbr_eco-synth
+step "gourami_sbr_eco early" \
+    signoff run signoff/gourami_sbr_eco.toml --early build/gourami_sbr_eco/1_synth.v -j 8 --out "$out/gourami_sbr_eco.early"
+
 # four-state reset check
 step "four-state reset check" bash scripts/xcheck.sh
 

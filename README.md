@@ -10,18 +10,19 @@ hardened partition `stub_finder`.
 
 ![Top level gourami_sbr from run release-3: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
 
-This is release 1.1, and the design is signed off. It rests on run
-`release-3`: `make signoff` from a fresh clone at commit ff395bf with an empty
-build folder, recorded in `runs/release-3.rst`. Both levels pass `signoff` at
-the release bars (`SIGNOFF PASS`, `--release`), and every project script
-passes in the same run: scan shift, four-state, floorplan, pins, views,
-flat timing and layout targets. `signoff/pending` is empty.
+This is release 1.2: release 1.1 with ECO 1, a programmable bend cut
+(register `BEND` at `0x04`, see the interface page), made as an ECO on
+release 1.1's routed top. @@RELEASE@@
 
-The RTL and the outline (5,006.40 by 1,112.58 um) are frozen, as the plan's
-floorplan section derives them. Release 1.1 differs from release 1.0
-(`release-2`) in the clock balance between the levels only. Commits after
-ff395bf add records, documents and the proofs of mutant 111; the design and
-its flow are unchanged.
+Release 1.1 stays buildable and signed off. Its RTL, bench and constraints are
+frozen, and make rebuilds its databases from them as in its release run
+(`release-3`, commit ff395bf). ECO 1 exists only as the patches in `eco/`,
+which make applies to a copy of the sources, and as the ECO scripts
+(`flow/eco_*.tcl`, `flow/eco_patch.py`) on the released database. The ECO
+level has its own sign-off configuration (`signoff/gourami_sbr_eco.toml`,
+name `gourami_sbr-eco`) with the same locked limits, a `[frozen]` table that
+keeps the ports, pins, pin order, outline, placement and clock tree of
+release 1.1, and its own targets.
 
 ## Targets and results
 
@@ -116,8 +117,9 @@ OpenROAD platform in `$FLOW_HOME/platforms/ihp-sg13g2`.
 The test command is `make ci`. It runs the model's tests, the flow of
 `stub_finder` through global placement with the floorplan and scan check,
 `signoff run --only lock,design,bench` at both levels with coverage and
-mutants at the top, the early sign-off of both levels, and the four-state
-reset check. `.ci/run` installs pytest and calls it.
+mutants at the top, the same on the ECO level's patched copy with its model's
+tests, the early sign-off of all three levels, and the four-state reset
+check. `.ci/run` installs pytest and calls it.
 
 | command | what it does |
 |---|---|
@@ -126,7 +128,11 @@ reset check. `.ci/run` installs pytest and calls it.
 | `make gourami_sbr-views` | the top to GDS with its views, on the routed partition's views |
 | `make views` | the hand-off views of both levels in `build/views` |
 | `make LEVEL-check` | the floorplan and scan check of a placed level |
-| `make signoff` | the full sign-off (`scripts/signoff_all.sh`): both levels to GDS, a recording `signoff` run and a `--release` run at each level, and the project's own checks, with each stage's time |
+| `make signoff` | the full sign-off (`scripts/signoff_all.sh`): both levels and the ECO level to GDS, a recording `signoff` run and a `--release` run at each level, and the project's own checks on the base and the ECO level, with each stage's time |
+| `make gourami_sbr_eco-src` | the patched copy of the sources for ECO 1 in `build/gourami_sbr_eco/src`, with its vector sets |
+| `make gourami_sbr_eco` | ECO 1 on the released top: synthesis of the patched top, the patch, placement and global route, detailed route, repair, fill, GDS and views in `build/gourami_sbr_eco` |
+| `make eco-pins`, `make eco-views` | the pin page and the hand-off views (`build/views_eco`) checked on the ECO level |
+| `make gourami_sbr_eco-proofs` | the proofs of mutants 8 and 93 again on the patched sources |
 | `make pins` | regenerates `doc/pins.rst` from the final databases and checks the pins and the partition's budgets against the plan |
 | `make check-views` | checks the hand-off views in `build/views` and reads both LEFs back |
 | `make picture` | draws `runs/gourami_sbr_floorplan.png` from the top's GDS without its grid |
@@ -153,7 +159,8 @@ Results go to `build/`, which you can make a link to a cache folder.
 | `constraints/` | SDC by level and mode |
 | `flow/` | the OpenROAD and Yosys stages and their settings |
 | `scripts/` | the project's own checks |
-| `designs/`, `signoff/` | the sign-off configuration of both levels |
+| `designs/`, `signoff/` | the sign-off configuration of both levels and the ECO level |
+| `eco/` | ECO 1's patches of the RTL, model, bench and proof harnesses |
 | `doc/` | plan, interface, pin assignment, integration, review and verification pages |
 | `proofs/` | equivalence proofs of mutants, with the script that writes the mutated copies |
 | `runs/` | the run table, run records and layout pictures |
