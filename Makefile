@@ -314,6 +314,13 @@ views: stub_finder-views gourami_sbr-views
 	@ls -l build/views/*
 	$(ORPYTHON) scripts/check_views.py build/views
 
+# draw the ECO level's floorplan with the new cells marked
+.PHONY: eco-picture
+eco-picture:
+	klayout -zz -rd gds=$(eco)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=runs/gourami_sbr_eco.png -rd width=2000 -rd power=hide -rd highlight='^(eco1_|u_config\.bend_o)' \
+	    -r flow/picture.py
+
 # collect the hand-off views of release 1.2: ECO 1's top beside the unchanged partition
 .PHONY: eco-views
 eco-views: stub_finder-views gourami_sbr_eco-views

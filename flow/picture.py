@@ -1,5 +1,6 @@
 # Layout picture
-# usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS [-rd power=fade|hide] flow/picture.py
+# usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS [-rd power=fade|hide]
+#        [-rd highlight=REGEX] flow/picture.py
 import os
 import re
 import sys
@@ -78,9 +79,11 @@ if power != "show":
             if is_macro(inner.cell):
                 top.shapes(frames).insert(inner.bbox().transformed(inst.cplx_trans))
 
-    # Colour the top's cells by the unit in their instance name, so that the band's units show.
+    # Colour the top's cells by the unit in their instance name, so that the band's units show, unless the picture
+    # marks some instances, which then stand alone in colour.
+    pattern = globals().get("highlight")
     units = {}
-    for inst in top.each_inst():
+    for inst in top.each_inst() if not pattern else []:
         name = inst.property(1)
         match = re.match(r"(u_\w+?)(_west|_east|\d+)?\.", str(name or ""))
         if match and not is_macro(inst.cell):
@@ -99,6 +102,16 @@ if power != "show":
         top.shapes(names).insert(pya.Text(unit, left + 3 * key, die.bottom - 4 * key))
     view.set_config("text-visible", "true")
     print(f"picture: power layers {power}, {len(units)} units coloured: {' '.join(sorted(units))}")
+
+    # Mark the instances that the highlight pattern names, large enough to see on the whole die.
+    if pattern:
+        marks = top.shapes(add_layer(layout, FRAME_LAYER + 100, 0xff0000, True))
+        count = 0
+        for inst in top.each_inst():
+            if re.match(pattern, str(inst.property(1) or "")):
+                marks.insert(inst.bbox().enlarged(round(6 / layout.dbu), round(6 / layout.dbu)))
+                count += 1
+        print(f"picture: {count} instances marked by {pattern}")
 
 view.zoom_fit()
 
