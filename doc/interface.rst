@@ -274,8 +274,9 @@ as 0 and are ignored on write.
    * - ``0x04``
      - ``BEND``
      - ``0x0007``
-     - release 1.2 only: bits 2:0: bend cut, 0 to 7 (see Stub frame). In
-       release 1.1 the address is not in the map.
+     - release 1.2 only: bits 2:0: bend cut, 0 to 7 (see Stub frame). It
+       keeps its value over a resync. In release 1.1 the address is not in
+       the map.
    * - ``0x10`` + 8k + j
      - ``MASK``
      - ``0x0000``

@@ -609,12 +609,12 @@ least wire. Seven chains then hold 465 flops and one 464, since 3,716 + 3
 flops cannot fill eight chains equally, and the patch script writes the new
 chain report.
 
-The ECO's size was counted in the last trial of run ``eco-1``: 169 gates and
-three flops from the patched netlist, 119 buffers on the start nets that the
-new logic reads, and 48 fanout buffers for the cut bits, 339 cells in all,
-with 36 gates removed, no start cell moved or resized, and 890 nets rerouted
-(about 500 that the ECO routes again, and neighbours that the detailed router
-moves). The ECO level's targets allow twice those figures, no moved cell and
-exactly the 36 removed gates. It costs the top 0.17 ns of setup slack on the
-rank paths before any repair (+0.17 against +0.344 ns on the flow's
-extraction).
+The ECO level's targets were set at twice the figures of the fifth trial of
+run ``eco-1`` (339 cells added, 890 nets rerouted), with no start cell moved
+and exactly the 36 swept gates removed. In the release run ``release-4`` the
+ECO added 332 cells (169 gates and three flops from the patched netlist, 119
+buffers on start nets and 41 fanout buffers for the cut bits), removed 36,
+moved and resized none, and rerouted 887 nets (about 500 that the ECO routes
+again, and neighbours that the detailed router moves). It costs the top
+0.15 ns of setup slack on the rank paths (+0.198 against +0.344 ns) and moves
+no partition's clock balance by more than 1 ps.

@@ -644,7 +644,8 @@ repository root. ``+then=NAME`` plays a second set after the first set's
 checks and report, from the reset that ends the first. A ``+reset=mixed`` run
 applies its resets to both sets. The bench keeps its twelve runs, and four of
 them play a second set, so every run of release 1.1 runs unchanged with
-``BEND`` at its reset value.
+``BEND`` at its reset value. The release's own bench, unpatched, also passes
+all twelve runs on the patched RTL (run ``eco-1``).
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +678,7 @@ them play a second set, so every run of release 1.1 runs unchanged with
 
 All twelve runs take about 4.7 s of simulation. On the patched RTL the bench
 reaches 100% of lines and branches, and the mutant check catches 29 of 30
-and 17 of 20 (run ``eco-1``). The survivors are those of release 1.1, and
+and 17 of 20 (run ``release-4``). The survivors are those of release 1.1, and
 ``make gourami_sbr_eco-proofs`` proves mutants 8 and 93, whose modules the
 ECO changes, again on the patched sources with the harnesses of
 ``eco/proofs.patch``. No drawn mutant fell in the new logic, so each of its

@@ -16,6 +16,15 @@ equals the start's over the 4,096 random samples. Every trial routed with 0
 markers, and the detailed router kept the wires of every unchanged net except
 about 270 neighbours, which it moved by up to 13 um.
 
+The first attempt wrapped the edits in the router's incremental mode, as the
+release's routed repair does (``global_route -start_incremental``, the edits,
+``-end_incremental``). It stopped in pin access with ``Signal 11`` in
+``drt::FlexGCWorker::Impl::initDesign``, called from ``drt::FlexPA``, after
+the fill and 36 cells had been removed under it. The ECO therefore makes every
+edit first and then runs pin access and a whole global route in one session.
+The detailed router, in a session of its own, keeps the wires of every net
+that the ECO did not touch.
+
 Cause
 -----
 

@@ -34,3 +34,11 @@ balance-1,2026-12-26,gourami_sbr,eco to flat timing,0.056,0.000,0.067,0,0,,ff395
 release-3,2026-12-26,stub_finder,sign-off,0.103,0.000,0.067,0,0,278260,ff395bf
 release-3,2026-12-26,gourami_sbr,sign-off,0.344,0.000,0.092,0,0,543500,ff395bf
 release-3,2026-12-26,both,flat timing,0.103,0.000,0.067,,,,ff395bf
+eco-1 trial 1,2026-12-26,gourami_sbr_eco,detail_route,-1.172,,0.090,0,0,,658ac20
+eco-1 trial 5,2026-12-26,gourami_sbr_eco,detail_route,0.174,0.000,0.091,0,0,546280,5e04771
+eco-1 trial 6,2026-12-26,gourami_sbr_eco,repair,0.198,0.000,0.090,0,0,,52c5975
+release-4,2026-12-26,stub_finder,sign-off,0.103,0.000,0.067,0,0,278260,52c5975
+release-4,2026-12-26,gourami_sbr,sign-off,0.344,0.000,0.092,0,0,543500,52c5975
+release-4,2026-12-26,both,flat timing,0.103,0.000,0.067,,,,52c5975
+release-4,2026-12-26,gourami_sbr_eco,sign-off,0.198,0.000,0.090,0,0,546192,52c5975
+release-4,2026-12-26,both with ECO,flat timing,0.103,0.000,0.067,,,,52c5975
