@@ -23,8 +23,3 @@ set eco(route_setup_floor_ns) -0.3
 # merge-to-sort nets took up to 1.2 ns from the rank paths in the first trial of run eco-1.
 set eco(tap_buffer) {sg13g2_buf_1 A X}
 
-# repair
-# Repair on the flow's extracted wires only where setup fails, because the release read 0.25 ns more slack at
-# sign-off than in the flow's own extraction (+0.095 against +0.344 ns in run release-3), and every repair round
-# routes more start nets again.
-set eco(setup_target_ns) 0.05

@@ -46,13 +46,14 @@ added 20 to 25 fF there and 0.22 ns to its delay::
 
     _41558_/Y (sg13g2_xnor2_1)  release: 0.078 pF, 0.858 ns   trial 2: 0.103 pF, 1.082 ns
 
-Every net that the comparators can read lies on the rank paths, so the third
-and fourth trials chose, among the start nets with the wanted values, the one
-with the strongest driver (a ``wire`` or ``fanout`` buffer of size 8 or 16
-where the release has one), and only then the nearest. The new flops were
-also moved beside the chain flop that they follow. Setup came back to
-+0.18 ns, but one new flop's leaf net (``clknet_leaf_471_clk_i_regs``) gained
-114 fF, since no leaf with room lay near that chain flop.
+The third trial moved the new flops beside the chain flop that they follow.
+Every net that the comparators can read lies on the rank paths, so the fourth
+trial also chose, among the start nets with the wanted values, the one with
+the strongest driver (a ``wire`` or ``fanout`` buffer of size 8 or 16 where
+the release has one), and only then the nearest. Setup came back to
++0.18 ns, but in both trials one new flop's leaf net
+(``clknet_leaf_471_clk_i_regs``) gained 114 fF, since no leaf with room lay
+near that chain flop.
 
 The fifth trial places each new flop beside a flop of a leaf net that can take
 one more, and then picks the chain flop nearest it, matching flops, leaves and
