@@ -19,7 +19,10 @@ the release bars (`SIGNOFF PASS`, `--release`): the partition `stub_finder`,
 the top of release 1.1 `gourami_sbr`, and the ECO level `gourami_sbr-eco`.
 Every project script passes in the same run on the base and on the ECO level:
 scan shift, four-state, floorplan, pins, views, flat timing and layout
-targets. `signoff/pending` is empty.
+targets. `signoff/pending` is empty. Commits after 52c5975 add the run's
+records, documents and the picture of the ECO's cells, and drop an ECO
+setting that repeated the release's value; the design, its flow and their
+results are unchanged.
 
 Release 1.1 stays buildable and signed off. Its RTL, bench and constraints are
 frozen, and make rebuilds its databases from them as in its release run
