@@ -24,11 +24,7 @@ help:
 	@echo "  FLOW_THREADS (default 4) for every step, ROUTE_THREADS (default 8) for detailed routing"
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
 	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
-	@echo "  signoff: both levels and ECO 1 to GDS and views, signoff at every level and the project's own checks"
-	@echo "ECO 1 (the bend cut) on the released top: gourami_sbr_eco-src (patched copy of the sources),"
-	@echo "  gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-global_route gourami_sbr_eco-route"
-	@echo "  gourami_sbr_eco-eco gourami_sbr_eco-final gourami_sbr_eco-gds gourami_sbr_eco (views),"
-	@echo "  gourami_sbr_eco-proofs, eco-pins, eco-views"
+	@echo "  signoff: both levels to GDS and views, signoff at each level and the project's own checks"
 
 FORCE:
 
@@ -66,10 +62,16 @@ build/$(1)/3_scan.stamp: build/$(1)/2_floorplan.stamp FORCE
 build/$(1)/3_scan.odb: build/$(1)/3_scan.stamp build/$(1)/2_floorplan.odb
 	$$(call run,$(1),3_scan,$(OPENROAD) flow/scan.tcl)
 
-build/$(1)/4_pdn.stamp: build/$(1)/3_scan.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "pdn" build/$(1)/3_scan.stamp flow/pdn.tcl flow/pdn_partition.tcl \
+# spare modules, fixed before placement
+build/$(1)/3_spares.stamp: build/$(1)/3_scan.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "spare floorplan" build/$(1)/3_scan.stamp flow/spares.py
+build/$(1)/3_spares.odb: build/$(1)/3_spares.stamp build/$(1)/3_scan.odb
+	$$(call run,$(1),3_spares,$(ORPYTHON) flow/spares.py)
+
+build/$(1)/4_pdn.stamp: build/$(1)/3_spares.stamp FORCE
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "pdn" build/$(1)/3_spares.stamp flow/pdn.tcl flow/pdn_partition.tcl \
 	    flow/pdn_top.tcl $$($(1)_or)
-build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp build/$(1)/3_scan.odb
+build/$(1)/4_pdn.odb: build/$(1)/4_pdn.stamp build/$(1)/3_spares.odb
 	$$(call run,$(1),4_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # place
@@ -139,11 +141,12 @@ $$($(1)_views) &: build/$(1)/views.stamp build/$(1)/final.odb
 	$$(call run,$(1),12_views_typ,env FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-pdn $(1)-global_place $(1)-detail_place $(1)-check $(1)-clean
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-spares $(1)-pdn $(1)-global_place $(1)-detail_place $(1)-check $(1)-clean
 .PHONY: $(1)-cts $(1)-global_route $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-picture
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
+$(1)-spares: build/$(1)/3_spares.odb
 $(1)-pdn: build/$(1)/4_pdn.odb
 $(1)-global_place: build/$(1)/5_global_place.odb
 $(1)-detail_place: build/$(1)/6_detail_place.odb
@@ -160,8 +163,6 @@ $(1)-check: build/$(1)/5_global_place.odb
 $(1)-clean:
 	rm -rf build/$(1)
 endef
-
-gourami_sbr_eco_env = $(eco_env)
 
 # Run one step with its log and time: $(1) level, $(2) log name, $(3) command.
 define run
@@ -194,110 +195,6 @@ gds_gourami_sbr := build/stub_finder/final.gds
 $(eval $(call level_rules,stub_finder))
 $(eval $(call level_rules,gourami_sbr))
 
-# ECO 1, the bend cut, as a change on release 1.1's routed top. The patches in eco/ apply to a copy of the sources,
-# whose vector sets the patched model writes again.
-eco := build/gourami_sbr_eco
-eco_env := FLOW_CFG=flow/gourami_sbr_eco.cfg.tcl FLOW_OUT=$(eco)
-eco_inputs := $(sort $(wildcard eco/*.patch rtl/*.sv tb/*.sv model/*.py tests/*.py proofs/*) designs/gourami_sbr.json)
-eco_rtl := $(addprefix $(eco)/src/,$(shell tclsh flow/sources.tcl gourami_sbr))
-gourami_sbr_eco_views := $(eco)/gourami_sbr.lef $(foreach corner,slow typ fast,$(eco)/gourami_sbr_$(corner).lib) \
-    $(foreach corner,slow typ fast,$(eco)/final_$(corner).spef)
-
-.PHONY: gourami_sbr_eco-src gourami_sbr_eco-synth gourami_sbr_eco-patch gourami_sbr_eco-global_route gourami_sbr_eco-route gourami_sbr_eco-eco
-.PHONY: gourami_sbr_eco-final gourami_sbr_eco-gds gourami_sbr_eco-views gourami_sbr_eco gourami_sbr_eco-clean
-gourami_sbr_eco-src: $(eco)/src/patched
-gourami_sbr_eco-synth: $(eco)/1_synth.v
-gourami_sbr_eco-patch: $(eco)/2_patch.tcl
-gourami_sbr_eco-global_route: $(eco)/4_global_route.odb
-gourami_sbr_eco-route: $(eco)/5_detail_route.odb
-gourami_sbr_eco-eco: $(eco)/9_eco.odb
-gourami_sbr_eco-final: $(eco)/final.odb
-gourami_sbr_eco-gds: $(eco)/final.gds
-gourami_sbr_eco-views: $(gourami_sbr_eco_views) $(eco)/final.gds
-gourami_sbr_eco: gourami_sbr_eco-views
-gourami_sbr_eco-clean:
-	rm -rf $(eco)
-
-# copy and patch the sources
-$(eco)/src.stamp: FORCE
-	@mkdir -p $(eco)
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "" "" $(eco_inputs)
-$(eco)/src/patched: $(eco)/src.stamp
-	rm -rf $(eco)/src
-	mkdir -p $(eco)/src/tests
-	cp -r rtl tb model designs proofs $(eco)/src/
-	cp tests/*.py $(eco)/src/tests/
-	for patch in eco/*.patch; do patch -s -p1 -d $(eco)/src < $$patch || exit 1; done
-	cd $(eco)/src && python3 model/generate_cases.py
-	touch $@
-
-# Prove again, on the patched sources, the survivors of the release whose modules the ECO changes.
-ECO_PROOFS := empty_slot config_address
-.PHONY: gourami_sbr_eco-proofs
-gourami_sbr_eco-proofs: $(eco)/src/patched
-	@for proof in $(ECO_PROOFS); do \
-	    echo "proof $$proof on the ECO level: started"; \
-	    (cd $(eco)/src && python3 proofs/mutate.py $$proof build/proofs/mutants/$$proof && cd proofs \
-	        && sby -f -d ../build/proofs/$$proof $$proof.sby > ../build/proofs/$$proof.log 2>&1); \
-	    if grep -q "DONE (PASS, rc=0)" $(eco)/src/build/proofs/$$proof.log; then \
-	        echo "proof $$proof on the ECO level: PASS"; \
-	    else tail -5 $(eco)/src/build/proofs/$$proof.log; echo "proof $$proof on the ECO level: FAIL"; exit 1; fi; \
-	done
-
-# synthesise the patched top with the release's script
-$(eco)/1_synth.v.stamp: $(eco)/src/patched FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit design synth" $(eco)/src.stamp flow/synth.tcl flow/sources.tcl
-$(eco)/1_synth.v: $(eco)/1_synth.v.stamp
-	$(eco_env) FLOW_RTL_gourami_sbr="$(eco_rtl)" /usr/bin/time -f "%e s" -o $(eco)/1_synth.v.time \
-	    yosys -q -c flow/synth.tcl -l $(eco)/1_synth.yosys.log >/dev/null
-	@echo "gourami_sbr_eco synth: $$(cat $(eco)/1_synth.v.time)"
-$(eco)/1_synth.json: $(eco)/1_synth.v flow/eco_netlist.tcl $(abstract_gourami_sbr)
-	$(eco_env) yosys -q -c flow/eco_netlist.tcl >/dev/null
-
-# patch the released database: the edit script, the new chain report and the patch's figures
-$(eco)/2_patch.stamp: $(eco)/1_synth.v.stamp build/gourami_sbr/final.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "eco scan" $(eco)/1_synth.v.stamp build/gourami_sbr/final.stamp \
-	    flow/eco_patch.py flow/eco_netlist.tcl
-$(eco)/2_patch.tcl: $(eco)/2_patch.stamp $(eco)/1_synth.json build/gourami_sbr/final.odb
-	$(call run,gourami_sbr_eco,2_patch,$(ORPYTHON) flow/eco_patch.py)
-
-# place, repair and route globally with every start cell locked
-$(eco)/4_global_route.stamp: $(eco)/2_patch.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/2_patch.stamp flow/eco_place.tcl \
-	    flow/eco_edit.tcl flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
-$(eco)/4_global_route.odb: $(eco)/4_global_route.stamp $(eco)/2_patch.tcl
-	$(call run,gourami_sbr_eco,4_global_route,$(OPENROAD) flow/eco_place.tcl)
-
-# judge at global route, then route the changed nets
-$(eco)/5_detail_route.stamp: $(eco)/4_global_route.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route eco" $(eco)/4_global_route.stamp flow/eco_route.tcl \
-	    flow/route_repair.tcl flow/reports.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc) \
-	    build/gourami_sbr/views.stamp
-$(eco)/5_detail_route.odb: $(eco)/5_detail_route.stamp $(eco)/4_global_route.odb $(gourami_sbr_views)
-	$(call run,gourami_sbr_eco,5_detail_route,$(ROUTER) flow/eco_route.tcl)
-
-# repair on extracted wires
-$(eco)/9_eco.stamp: $(eco)/5_detail_route.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit route repair eco" $(eco)/5_detail_route.stamp flow/eco_repair.tcl flow/eco_edit.tcl \
-	    flow/route_repair.tcl flow/extract.tcl $(gourami_sbr_or) $(wildcard constraints/gourami_sbr.*.sdc)
-$(eco)/9_eco.odb: $(eco)/9_eco.stamp $(eco)/5_detail_route.odb
-	$(call run,gourami_sbr_eco,9_eco,$(ROUTER) flow/eco_repair.tcl)
-
-# fill, GDS and views, with the release's scripts
-$(eco)/final.stamp: $(eco)/9_eco.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit" $(eco)/9_eco.stamp flow/finish.tcl $(gourami_sbr_or)
-$(eco)/final.odb $(eco)/final.def $(eco)/final.v &: $(eco)/final.stamp $(eco)/9_eco.odb
-	$(call run,gourami_sbr_eco,10_finish,$(OPENROAD) flow/finish.tcl)
-$(eco)/final.gds: $(eco)/final.def flow/gds.tcl flow/stream.py $(gds_gourami_sbr)
-	$(call run,gourami_sbr_eco,11_gds,tclsh flow/gds.tcl)
-$(eco)/views.stamp: $(eco)/final.stamp FORCE
-	@$(STAMP) $@ flow/gourami_sbr_eco.cfg.tcl "kit" $(eco)/final.stamp flow/views.tcl $(gourami_sbr_or) \
-	    $(wildcard constraints/gourami_sbr.*.sdc)
-$(gourami_sbr_eco_views) &: $(eco)/views.stamp $(eco)/final.odb
-	$(call run,gourami_sbr_eco,12_views_slow,env FLOW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call run,gourami_sbr_eco,12_views_typ,env FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
-	$(call run,gourami_sbr_eco,12_views_fast,env FLOW_CORNER=fast $(OPENROAD) flow/views.tcl)
-
 # collect hand-off views
 views: stub_finder-views gourami_sbr-views
 	@for level in stub_finder gourami_sbr; do \
@@ -313,31 +210,6 @@ views: stub_finder-views gourami_sbr-views
 	done
 	@ls -l build/views/*
 	$(ORPYTHON) scripts/check_views.py build/views
-
-# draw the ECO level's floorplan with the new cells marked
-.PHONY: eco-picture
-eco-picture:
-	klayout -zz -rd gds=$(eco)/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
-	    -rd out=runs/gourami_sbr_eco.png -rd width=2000 -rd power=hide -rd highlight='^(eco1_|u_config\.bend_o)' \
-	    -r flow/picture.py
-
-# collect the hand-off views of release 1.2: ECO 1's top beside the unchanged partition
-.PHONY: eco-views
-eco-views: stub_finder-views gourami_sbr_eco-views
-	@for source in build/stub_finder:stub_finder $(eco):gourami_sbr; do \
-	    dir=$${source%%:*}; level=$${source##*:}; \
-	    mkdir -p build/views_eco/$$level; \
-	    cp $$dir/final.gds build/views_eco/$$level/$$level.gds; \
-	    cp $$dir/final.v build/views_eco/$$level/$$level.v; \
-	    cp $$dir/$$level.lef build/views_eco/$$level/; \
-	    for corner in slow typ fast; do \
-	        cp $$dir/final_$$corner.spef build/views_eco/$$level/$${level}_$$corner.spef; \
-	        cp $$dir/$${level}_$$corner.lib build/views_eco/$$level/; \
-	    done; \
-	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views_eco/$$level/; \
-	done
-	@ls -l build/views_eco/*
-	$(ORPYTHON) scripts/check_views.py build/views_eco
 
 # rebuild both levels and run the full sign-off
 signoff:
@@ -363,16 +235,6 @@ ci:
 pins:
 	$(ORPYTHON) scripts/pin_assignment.py --top build/gourami_sbr/final.odb --partition build/stub_finder/final.odb \
 	    --out doc/pins.rst
-
-# check that ECO 1 left every pin where the pin page puts it
-.PHONY: eco-pins
-eco-pins:
-	$(ORPYTHON) scripts/pin_assignment.py --top $(eco)/final.odb --partition build/stub_finder/final.odb \
-	    --out $(eco)/pins.rst
-	@# Compare from the first table on, since the page's opening names the databases that it was written from.
-	sed '1,/^Placement rules/d' doc/pins.rst > $(eco)/pins.release.rst
-	sed '1,/^Placement rules/d' $(eco)/pins.rst > $(eco)/pins.eco.rst
-	diff -u $(eco)/pins.release.rst $(eco)/pins.eco.rst && echo "eco-pins: the pin page holds for the ECO level"
 
 # check the hand-off views
 check-views:

@@ -34,9 +34,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=chip_edges", "+test=partition_edges", "+test=bc0", "+test=dense",
-                 "+test=link", "+test=config", "+test=readout", "+test=resets", "+test=random_start",
-                 "+test=resets +reset=mixed", "+test=orbit"]
+    "plusargs": ["+test=workload", "+test=chip_edges", "+test=partition_edges", "+test=bc0", "+test=dense +then=bend_cuts",
+                 "+test=link", "+test=config +then=bend_writes", "+test=readout", "+test=resets +then=bend_resets", "+test=random_start",
+                 "+test=resets +reset=mixed +then=bend_resets", "+test=orbit"]
   },
   "spec": "doc/interface.rst",
   "model": "model/gourami_model.py",

@@ -8,11 +8,6 @@ can be seen at the ports of the chip (``gourami_sbr``) and of its hardened
 partition (``stub_finder``), cycle by cycle, so that you can verify the design
 from it. The reasons behind the numbers are derived in the plan.
 
-The page specifies two releases. Release 1.1 is the signed-off base design.
-Release 1.2 is release 1.1 with ECO 1, a programmable bend cut in the top
-level, made on release 1.1's layout. Everything on this page holds for both,
-except what is marked "release 1.2". The partition is the same in both.
-
 The chip has one clock, ``clk_i``, at 120.24 MHz (8.316 ns). Every input is
 sampled at the rising edge and every output changes only after a rising edge,
 so there are no transfers between clocks. ``rst_ni`` is the only
@@ -274,9 +269,8 @@ as 0 and are ignored on write.
    * - ``0x04``
      - ``BEND``
      - ``0x0007``
-     - release 1.2 only: bits 2:0: bend cut, 0 to 7 (see Stub frame). It
-       keeps its value over a resync. In release 1.1 the address is not in
-       the map.
+     - bits 2:0: bend cut, 0 to 7 (see Stub frame). It keeps its value
+       over a resync.
    * - ``0x10`` + 8k + j
      - ``MASK``
      - ``0x0000``
@@ -303,7 +297,7 @@ edge E+2 on. The settings take effect as follows.
        captured at edge E-16 or earlier the old. For crossings captured in
        between, each stage may use either value, so their frames, link words
        and event data are not defined.
-   * - bend cut (release 1.2)
+   * - bend cut
      - crossings captured at edge E-8-D or later use the new cut, and earlier
        ones the old, where D is the alignment delay: from E-8 at D = 0 to
        E-23 at D = 15. Every frame uses exactly one cut.
@@ -388,7 +382,7 @@ empty slot holds ``0x008`` (position 0, bend -8), a bend that no window
 produces. In a cycle that carries no frame word, ``stub_o`` and
 ``stub_frame_o`` are 0.
 
-In release 1.2 the ``BEND`` register sets a bend cut. A reported stub whose
+The ``BEND`` register sets a bend cut. A reported stub whose
 absolute bend is greater than the cut is left out of the frame, and one whose
 absolute bend equals the cut is kept. Stubs 0 to 7 are then the (up to) eight
 stubs with the smallest keys among the kept ones, in key order, and a frame
@@ -396,7 +390,7 @@ whose stubs are all cut holds eight empty slots. The cut does not change the
 count. While the count is below 15, the count less the filled slots is the
 number of stubs left out by the cut, the three-stub limit and the eight-slot
 limit together. The cut's reset value, 7, keeps every stub that the window
-can make, so the frame is then release 1.1's. Link words, readout events, the
+can make. Link words, readout events, the
 stub latency and the crossing rate do not depend on the cut.
 
 Link
@@ -524,9 +518,9 @@ Requests that meet
      - the three with the smallest keys are reported, all are counted
    * - more than eight stubs in a crossing
      - the eight with the smallest keys are sent, all are counted up to 15
-   * - stub above the bend cut (release 1.2)
+   * - stub above the bend cut
      - left out of the frame and still counted; a stub at the cut is kept
-   * - ``BEND`` written during traffic (release 1.2)
+   * - ``BEND`` written during traffic
      - every frame uses either the old or the new cut, as Configuration
        registers states
    * - tag mismatch

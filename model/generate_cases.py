@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gourami_model import (  # noqa: E402
-    BC0, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, MASK_BASE, RESYNC, TRIGGER,
+    BC0, BEND, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, MASK_BASE, RESYNC, TRIGGER, WINDOW_HALF_WIDTH,
     ChipModel, StimulusError, Timeline, cluster_value, delays_value, packet_symbols, word_of,
 )
 
@@ -768,7 +768,185 @@ def random_start():
     return run
 
 
-RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, bc0, random_start]
+# Bend cut
+
+SLOT_STRIPS = 16
+
+
+def bend_of(capture):
+    return capture.bend_cut if capture.bend_cut is not None else WINDOW_HALF_WIDTH
+
+
+def stub_hits(stubs):
+    seed = {position for position, _ in stubs}
+    corr = {position + bend for position, bend in stubs}
+    return seed, corr
+
+
+def signed(rng, magnitudes):
+    return [magnitude * rng.choice((-1, 1)) for magnitude in magnitudes]
+
+
+def slotted_stubs(rng, bends, slots=range(256 // SLOT_STRIPS)):
+    # One stub in each chosen slot, 15 or 16 strips from the next, so that no
+    # window holds another stub's correlation hit.
+    chosen = rng.sample(list(slots), len(bends))
+    return [(SLOT_STRIPS * slot + 6 + rng.randint(0, 1), bend) for slot, bend in zip(chosen, bends)]
+
+
+def ladder_hits(rng):
+    # one stub at each absolute bend, so the filled slots tell the cut
+    return stub_hits(slotted_stubs(rng, signed(rng, range(WINDOW_HALF_WIDTH + 1))))
+
+
+def crowded_partition(rng, cut):
+    partition = rng.randrange(4)
+    magnitudes = [0, cut, min(cut + 1, WINDOW_HALF_WIDTH), rng.randint(0, WINDOW_HALF_WIDTH), WINDOW_HALF_WIDTH]
+    rng.shuffle(magnitudes)
+    stubs = [(64 * partition + 1 + 15 * number, bend) for number, bend in enumerate(signed(rng, magnitudes))]
+    others = [slot for slot in range(16) if slot // 4 != partition]
+    stubs += slotted_stubs(rng, signed(rng, [rng.randint(0, WINDOW_HALF_WIDTH) for _ in range(3)]), others)
+    return stub_hits(stubs)
+
+
+def bend_cut_hits(rng, capture):
+    cut = bend_of(capture)
+    kind = capture.index % 8
+    if kind == 0:
+        # ten stubs of small bend
+        magnitudes = [rng.randint(0, min(cut, 2)) for _ in range(10)]
+        return stub_hits(slotted_stubs(rng, signed(rng, magnitudes)))
+    if kind == 1:
+        # ties at the cut and one over
+        over = min(cut + 1, WINDOW_HALF_WIDTH)
+        magnitudes = [cut, cut, over, over, max(cut - 1, 0)] + [rng.randint(0, WINDOW_HALF_WIDTH) for _ in range(2)]
+        return stub_hits(slotted_stubs(rng, signed(rng, magnitudes)))
+    if kind == 2:
+        # every stub over the cut
+        low = min(cut + 1, WINDOW_HALF_WIDTH)
+        magnitudes = [rng.randint(low, WINDOW_HALF_WIDTH) for _ in range(rng.randint(6, 12))]
+        return stub_hits(slotted_stubs(rng, signed(rng, magnitudes)))
+    if kind == 3:
+        return edge_crossing(rng, 4, 0)
+    if kind == 4:
+        return crowded_partition(rng, cut)
+    if kind == 5:
+        # a stub in every slot, so the count saturates
+        return stub_hits(slotted_stubs(rng, signed(rng, [rng.randint(0, WINDOW_HALF_WIDTH) for _ in range(16)])))
+    if kind == 6:
+        return ladder_hits(rng)
+    return random_crossing(rng, 12)
+
+
+def bend_cuts():
+    cuts = [3, 0, 5, 1, 6, 2, 4, 7]
+    block_cycles = 150
+    length = 40 + block_cycles * (len(cuts) + 1) + 60
+    run = Run("bend_cuts", 1100, length, "bend cut at its reset value 7 and then at 3, 0, 5, 1, 6, 2, 4 "
+              "and 7 again, ten stubs of small bend, ties at the cut, every stub cut, edge windows, "
+              "a crowded partition, saturated counts")
+    run.make_hits = lambda capture: bend_cut_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 20)
+    edge = decode + 8 + block_cycles
+    for cut in cuts:
+        run.write(edge, BEND, cut)
+        edge += block_cycles
+    run.triggers(*range(decode + 100, edge, 130))
+    return run
+
+
+def bend_writes():
+    length = 1500
+    run = Run("bend_writes", 1200, length, "bend cut written in traffic at D = 0 and D = 15 with S3 at "
+              "each phase of the captures, two writes four edges apart, unnamed bits, an abandoned "
+              "packet, neighbouring and unknown addresses")
+    run.make_hits = lambda capture: ladder_hits(run.random)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 30)
+
+    # Place S3 at edges 2, 0 and 1 modulo 3, then two writes four edges
+    # apart. Captures fall at edges 0 modulo 3, so the first crossing with the
+    # new cut is captured at E-8-D, E-6-D and E-7-D in turn. 0xFFFE writes
+    # cut 6 with every unnamed bit set.
+    for base in (0, 600):
+        for last_symbol, data in ((200, 0x0002), (300, 0xFFFE), (400, 0x0000), (500, 0x0005), (504, 0x0001)):
+            run.write(base + last_symbol - 3, BEND, data)
+    run.write(620, DELAYS, delays_value(15, 15, 15))
+
+    # A BEND packet abandoned at S3 and addresses one bit off BEND, each of
+    # which would show as cut 0 or 3 if it wrote the register. The mapped ones
+    # keep their values.
+    for step, symbol in enumerate(packet_symbols(BEND, 0x0000)[:3]):
+        run.put(540 + step, symbol)
+    run.write(543, CONTROL, 0x0003)
+    for edge, address in ((550, 0x05), (554, 0x06), (558, 0x0C), (562, 0x44), (566, 0x84),
+                          (570, MASK_BASE + 4), (574, MASK_BASE + 20)):
+        run.write(edge, address, 0x0000)
+
+    # abandoned by another BEND packet
+    for step, symbol in enumerate(packet_symbols(BEND, 0x0000)[:3]):
+        run.put(1300 + step, symbol)
+    run.write(1303, BEND, 0x0004)
+
+    run.triggers(*range(150, 1450, 110))
+    return run
+
+
+def bend_resets():
+    length = 1500
+    run = Run("bend_resets", 1300, length, "bend cut kept through resyncs, a write just before a "
+              "resync, packets cut by resync and by rst_ni, a write just before rst_ni falls, the "
+              "reset value after rst_ni")
+    run.make_hits = lambda capture: ladder_hits(run.random)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, BEND, 2)
+    run.write(decode + 8, LATENCY, 25)
+
+    # resync keeps the cut, and a write at S-1 still lands
+    run.put(200, RESYNC)
+    run.write(396, BEND, 5)
+    run.put(400, RESYNC)
+
+    # packets open at a resync, with S3 after it and inside its blind edges
+    for first, resync, last in ((496, 500, 508), (596, 600, 603)):
+        symbols = packet_symbols(BEND, 0x0000)
+        for step in range(3):
+            run.put(first + step, symbols[step])
+        run.put(resync, RESYNC)
+        run.put(last, symbols[3])
+    run.write(650, CONTROL, 0x0003)
+
+    # rst_ni with a packet open, then the reset value
+    run.write(700, BEND, 0)
+    symbols = packet_symbols(BEND, 0x0001)
+    for step in range(3):
+        run.put(797 + step, symbols[step])
+    release = run.hold_reset(800, 2)
+    run.put(release + 4, symbols[3])
+    run.write(release + 8, CONTROL, 0x0003)
+    run.write(release + 12, LATENCY, 25)
+
+    # a write whose S3 comes just before rst_ni falls
+    run.write(1000, BEND, 3)
+    run.write(1096, BEND, 1)
+    release = run.hold_reset(1100, 2)
+    run.write(release + 4, CONTROL, 0x0003)
+    run.write(release + 8, LATENCY, 25)
+    run.write(1300, BEND, 4)
+
+    run.triggers(100, 300, 450, 560, 680, 760, 900, 960, 1060, 1200, 1280, 1380)
+    return run
+
+
+RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, bc0, random_start,
+        bend_cuts, bend_writes, bend_resets]
 
 
 def write_readme(runs, cases=CASES):

@@ -30,6 +30,7 @@ DECODE_AFTER_RELEASE = 4
 CAPTURE_AFTER_RELEASE = 8
 RELEASE_AFTER_RESYNC = 4
 FRAME_AFTER_CAPTURE = 12
+SORT_LOAD_AFTER_CAPTURE = 11
 BC0_TO_CAPTURE = 8
 PHASE_HAZARD_EDGES = 15
 
@@ -173,8 +174,8 @@ def crossing_sources(seed, corr, cut, offset, west, east):
     return sources
 
 
-def frame_words(tag, sources):
-    candidates = [stub for source in sources for stub in source.stubs]
+def frame_words(tag, sources, bend_cut=WINDOW_HALF_WIDTH):
+    candidates = [stub for source in sources for stub in source.stubs if abs(stub[1]) <= bend_cut]
     slots = [stub_code(stub) for stub in sorted(candidates, key=stub_key)[:FRAME_STUBS]]
     slots += [EMPTY_SLOT] * (FRAME_STUBS - len(slots))
     count = min(sum(source.count for source in sources), COUNT_LIMIT)
@@ -185,11 +186,11 @@ def frame_words(tag, sources):
     return words, count, slots
 
 
-def crossing_frame(tag, seed, corr, cut, offset, west=None, east=None):
+def crossing_frame(tag, seed, corr, cut, offset, west=None, east=None, bend_cut=WINDOW_HALF_WIDTH):
     west = west or EdgeInput()
     east = east or EdgeInput()
     sources = crossing_sources(seed, corr, cut, offset, west, east)
-    words, count, slots = frame_words(tag, sources)
+    words, count, slots = frame_words(tag, sources, bend_cut)
     return FrameResult(words, count, sources, slots)
 
 
@@ -208,9 +209,11 @@ CONTROL = 0x00
 CLUSTER = 0x01
 LATENCY = 0x02
 DELAYS = 0x03
+BEND = 0x04
 MASK_BASE = 0x10
 MASK_WORDS = 32
-REGISTER_BITS = {CONTROL: 0x0003, CLUSTER: 0x0073, LATENCY: 0x01FF, DELAYS: 0x0FFF}
+REGISTER_BITS = {CONTROL: 0x0003, CLUSTER: 0x0073, LATENCY: 0x01FF, DELAYS: 0x0FFF, BEND: 0x0007}
+REGISTER_NAMES = {CONTROL: "control", CLUSTER: "cluster", LATENCY: "latency", DELAYS: "delays", BEND: "bend"}
 
 
 @dataclass(frozen=True)
@@ -219,13 +222,13 @@ class Settings:
     cluster: int = 0x0003
     latency: int = 0x0040
     delays: int = 0x0000
+    bend: int = 0x0007
     masks: tuple = (0,) * MASK_WORDS
 
     def written(self, address, data):
         if address in REGISTER_BITS:
             value = data & REGISTER_BITS[address]
-            names = {CONTROL: "control", CLUSTER: "cluster", LATENCY: "latency", DELAYS: "delays"}
-            return Settings(**{**self.__dict__, names[address]: value})
+            return Settings(**{**self.__dict__, REGISTER_NAMES[address]: value})
         if MASK_BASE <= address < MASK_BASE + MASK_WORDS:
             masks = list(self.masks)
             masks[address - MASK_BASE] = data & 0xFFFF
@@ -248,6 +251,10 @@ class Settings:
     def offset(self):
         field_value = self.cluster >> 4 & 7
         return field_value - 8 if field_value & 4 else field_value
+
+    @property
+    def bend_cut(self):
+        return self.bend
 
     @property
     def latency_crossings(self):
@@ -347,6 +354,7 @@ class Capture:
     function: Settings = None
     delays: Settings = None
     delay_choices: tuple = ()
+    bend_cut: int = None
 
     @property
     def row(self):
@@ -539,6 +547,13 @@ class Timeline:
             choices = {changes[0].before.align_delay} | {write.after.align_delay for write in changes}
             capture.delay_choices = tuple(sorted(choices))
 
+        # Read the bend cut as the sort loads the crossing. The value is read
+        # in one place, so a write at E reaches exactly the crossings captured
+        # from E-8-D on.
+        if capture.delays is not None:
+            load = edge + SORT_LOAD_AFTER_CAPTURE + capture.delays.align_delay
+            capture.bend_cut = self.settings_at(load, generation).bend_cut
+
 
 # Expected outputs
 
@@ -666,7 +681,7 @@ class ChipModel:
             seed, corr = self.masked_hits(capture)
             function = capture.function
             result = crossing_frame(capture.tag, seed, corr, function.cut, function.offset,
-                                    sides["west"], sides["east"])
+                                    sides["west"], sides["east"], capture.bend_cut)
             self.frame_results[capture.edge] = result
             first_edge = first_edges[0]
             if first_edge + 2 < limit:

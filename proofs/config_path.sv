@@ -15,6 +15,7 @@ module config_path (
   output logic [3:0]           west_delay_o,
   output logic [3:0]           east_delay_o,
   output logic [3:0]           alignment_o,
+  output logic [2:0]           bend_o,
   output logic [3:0]           band_rst_no,
   output logic [3:0][63:0]     seed_mask_o,
   output logic [3:0][63:0]     corr_mask_o,
@@ -66,6 +67,7 @@ module config_path (
     .west_delay_o(west_delay_o),
     .east_delay_o(east_delay_o),
     .alignment_o(alignment_o),
+    .bend_o(bend_o),
     .cfg_we_o(cfg_we),
     .cfg_addr_o(cfg_addr),
     .cfg_data_o(cfg_data)

@@ -19,6 +19,7 @@ module merge_sort
   input  logic                          record_valid_i,
   input  logic [2:0]                    record_slot_i,
   input  logic [7:0]                    record_tag_i,
+  input  logic [2:0]                    bend_cut_i,
   output logic [35:0]                   stub_o,
   output logic                          stub_frame_o
 );
@@ -67,6 +68,7 @@ module merge_sort
     .east_count_i(east_count),
     .stub_valid_i(valid),
     .stub_i(stub),
+    .bend_cut_i(bend_cut_i),
     .stub_o(stub_o),
     .stub_frame_o(stub_frame_o)
   );

@@ -19,6 +19,7 @@ module config_registers (
   output logic [3:0]  west_delay_o,
   output logic [3:0]  east_delay_o,
   output logic [3:0]  alignment_o,
+  output logic [2:0]  bend_o,
 
   // partitions' mask and cluster registers, through the band
   output logic [3:0]  cfg_we_o,
@@ -30,6 +31,7 @@ module config_registers (
   localparam logic [7:0] CLUSTER = 8'h01;
   localparam logic [7:0] LATENCY = 8'h02;
   localparam logic [7:0] DELAYS = 8'h03;
+  localparam logic [7:0] BEND = 8'h04;
   localparam logic [7:0] MASK_FIRST = 8'h10;
   localparam logic [7:0] MASK_LAST = 8'h2F;
   localparam int CLUSTER_WAIT = 7;
@@ -39,6 +41,7 @@ module config_registers (
   logic [4:0]  edge_cluster_q;
   logic [8:0]  latency_q;
   logic [11:0] delays_q;
+  logic [2:0]  bend_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [15:0] data_q;
@@ -79,12 +82,16 @@ module config_registers (
     if (!rst_ni) begin
       cluster_q <= 5'h03;
       delays_q <= '0;
+      bend_q <= 3'h7;
     end else if (write_q) begin
       if (addr_q == CLUSTER) begin
         cluster_q <= {data_q[6:4], data_q[1:0]};
       end
       if (addr_q == DELAYS) begin
         delays_q <= data_q[11:0];
+      end
+      if (addr_q == BEND) begin
+        bend_q <= data_q[2:0];
       end
     end
   end
@@ -124,6 +131,7 @@ module config_registers (
   assign west_delay_o = delays_q[3:0];
   assign east_delay_o = delays_q[7:4];
   assign alignment_o = delays_q[11:8];
+  assign bend_o = bend_q;
 
   // forward masks and cluster settings
   assign mask_write = write_q && addr_q >= MASK_FIRST && addr_q <= MASK_LAST;

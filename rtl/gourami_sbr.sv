@@ -44,6 +44,7 @@ module gourami_sbr (
   logic [3:0]  west_delay;
   logic [3:0]  east_delay;
   logic [3:0]  alignment;
+  logic [2:0]  bend;
   logic [3:0]  cfg_we;
   logic [3:0]  cfg_addr;
   logic [15:0] cfg_data;
@@ -163,6 +164,7 @@ module gourami_sbr (
     .west_delay_o(west_delay),
     .east_delay_o(east_delay),
     .alignment_o(alignment),
+    .bend_o(bend),
     .cfg_we_o(cfg_we),
     .cfg_addr_o(cfg_addr),
     .cfg_data_o(cfg_data)
@@ -605,6 +607,7 @@ module gourami_sbr (
     .east_count_i(merge_east_count),
     .stub_valid_i(merge_valid),
     .stub_i(merge_stub),
+    .bend_cut_i(bend),
     .stub_o(stub_o),
     .stub_frame_o(stub_frame_o)
   );

@@ -19,12 +19,14 @@ module stub_sort
   input  logic [3:0]                     east_count_i,
   input  logic [CANDIDATES-1:0]          stub_valid_i,
   input  logic [CANDIDATES-1:0][11:0]    stub_i,
+  input  logic [2:0]                     bend_cut_i,
 
   output logic [35:0]                    stub_o,
   output logic                           stub_frame_o
 );
 
   logic [CANDIDATES-1:0][2:0]            magnitude;
+  logic [CANDIDATES-1:0]                 kept;
   logic [CANDIDATES-1:0][CANDIDATES-1:0] beaten;
   logic [CANDIDATES-1:0][4:0]            rank;
   logic [FRAME_STUBS-1:0][11:0]          sorted;
@@ -83,6 +85,14 @@ module stub_sort
     end
   end
 
+  // Drop stubs above the bend cut from the frame. They can never outrank a
+  // kept stub, so the ranks of the kept ones stay as computed.
+  always_comb begin
+    for (int i = 0; i < CANDIDATES; i++) begin
+      kept[i] = stub_valid_i[i] && magnitude[i] <= bend_cut_i;
+    end
+  end
+
   // saturate the count
   assign total = 6'(partition_count_i) + 6'(west_count_i) + 6'(east_count_i);
   assign count = total > 6'd15 ? 4'd15 : total[3:0];
@@ -98,7 +108,7 @@ module stub_sort
       rank_q <= '0;
       header_q <= '0;
     end else if (load_i) begin
-      valid_q <= stub_valid_i;
+      valid_q <= kept;
       stub_q <= stub_i;
       rank_q <= rank;
       header_q <= {tag_i, count};

@@ -26,12 +26,6 @@ step "stub_finder lock, design, bench" \
 step "gourami_sbr lock, design, bench, coverage, mutants" \
     signoff run signoff/gourami_sbr.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/gourami_sbr"
 
-# function checks of ECO 1 on the patched copy of the sources
-step "gourami_sbr_eco patched sources" make gourami_sbr_eco-src
-step "gourami_sbr_eco model tests" python3 -m pytest -q build/gourami_sbr_eco/src/tests
-step "gourami_sbr_eco lock, design, bench" \
-    signoff run signoff/gourami_sbr_eco.toml --only lock,design,bench -j 8 --out "$out/gourami_sbr_eco"
-
 # constraints of both levels before routing
 step "stub_finder early" \
     signoff run signoff/stub_finder.toml --early build/stub_finder/5_global_place.odb -j 8 --out "$out/stub_finder.early"
@@ -39,9 +33,6 @@ step "gourami_sbr synthesis" make gourami_sbr-synth
 step "gourami_sbr early" \
     signoff run signoff/gourami_sbr.toml --early build/gourami_sbr/1_synth.v -j 8 --out "$out/gourami_sbr.early"
 
-step "gourami_sbr_eco synthesis" make gourami_sbr_eco-synth
-step "gourami_sbr_eco early" \
-    signoff run signoff/gourami_sbr_eco.toml --early build/gourami_sbr_eco/1_synth.v -j 8 --out "$out/gourami_sbr_eco.early"
 
 # four-state reset check
 step "four-state reset check" bash scripts/xcheck.sh

@@ -6,6 +6,7 @@ module gourami_sbr_tb;
 
   localparam int SHOWN_MISSES = 5;
   localparam int WATCHDOG_CYCLES = 2000;
+  localparam int WATCHDOG_POLL_CYCLES = 100;
   localparam int TAIL_CYCLES = 24;
   localparam int PROGRESS_CYCLES = 2000;
   localparam int EVENT_BYTES = 68;
@@ -81,9 +82,14 @@ module gourami_sbr_tb;
 
   // run settings
   string test_name = "";
+  string then_name = "";
+  string cases_root = "tests/cases/";
   string case_dir = "";
   string reset_style = "";
   real period_ns = 8.316;
+  real deadline_ns = 0.0;
+  int edges_total = 0;
+  int earlier_errors = 0;
 
   // vectors
   int unsigned counts[$];
@@ -788,7 +794,7 @@ module gourami_sbr_tb;
   endfunction
 
   // report checks and figures
-  task automatic report_checks(int edges_run);
+  task automatic report_checks();
     int events_lost;
     real rate;
 
@@ -807,7 +813,6 @@ module gourami_sbr_tb;
     $display("summary frames: %0d stub cycles checked, %0d of %0d frames correct, %0d frame words not correct or not checked, %0d errors", stub_cycles_checked, frames_correct, frame_e0.size(), frame_words_unchecked, errors[FRAMES]);
     $display("summary links: %0d words checked, %0d errors", link_words_checked, errors[LINKS]);
     $display("summary events: %0d expected, %0d received, %0d correct, %0d runs cut by reset or resync, %0d resyncs seen, %0d errors", event_trigger.size(), events_received, events_correct, runs_cut, resync_count, errors[EVENTS]);
-    $display("FIGURE cycles %0d", edges_run);
 
     if (test_name == "workload") begin
       $display("FIGURE crossing_cycles %0.3f", frame_gap_count > 0 ? real'(frame_gap_sum) / frame_gap_count : 0.0);
@@ -822,7 +827,7 @@ module gourami_sbr_tb;
   endtask
 
   task automatic finish_bench();
-    if (errors.sum() == 0) begin
+    if (earlier_errors + errors.sum() == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
@@ -830,11 +835,120 @@ module gourami_sbr_tb;
     $finish;
   endtask
 
-  // main sequence
-  initial begin
+  // Clear every check and the vectors before the next set. The chip keeps
+  // running, held in reset by the last line of the set before.
+  function automatic void clear_set();
+    earlier_errors += errors.sum();
+    errors = '{default: 0};
+    counts.delete();
+    cycles.delete();
+    cycle_count = 0;
+    crossing_count = 0;
+    trigger_symbols = 0;
+    hits_at.delete();
+    link_words_at.delete();
+    link_t0.delete();
+    frame_word_at.delete();
+    frame_start_at.delete();
+    frame_of_edge.delete();
+    frame_e0.delete();
+    frame_t0.delete();
+    frame_words_checked.delete();
+    quiet_first.delete();
+    quiet_last.delete();
+    event_trigger.delete();
+    event_bytes.delete();
+    event_care.delete();
+    reset_fall.delete();
+    reset_release.delete();
+    reset_kind.delete();
+    reset_index = -1;
+
+    reset_cycles_checked = 0;
+    stub_cycles_checked = 0;
+    link_words_checked = 0;
+    frames_correct = 0;
+    frame_words_unchecked = 0;
+    reset_seen = 1'b0;
+    reset_low = 1'b0;
+    release_edge = -1;
+    resync_edge = -1000;
+    resync_count = 0;
+
+    run_length = 0;
+    run_start = 0;
+    run_in_resync = 1'b0;
+    run_bytes = '0;
+    events_received = 0;
+    events_correct = 0;
+    runs_cut = 0;
+    last_byte_edge = -1;
+    last_activity_edge = 0;
+
+    last_frame_edge = -1;
+    frame_gap_sum = 0;
+    frame_gap_count = 0;
+    largest_latency = -1;
+    first_trigger_edge = -1;
+    last_event_edge = -1;
+  endfunction
+
+  // read or build one vector set
+  task automatic load_set(string name);
+    test_name = name;
+    case_dir = {cases_root, name, "/"};
+    if (test_name == "orbit") begin
+      $display("test %s, clock period %0.3f ns, vectors built by the bench", test_name, period_ns);
+      build_orbit();
+    end else begin
+      $display("test %s, clock period %0.3f ns, vectors from %s", test_name, period_ns, case_dir);
+      load_vectors();
+    end
+    if (errors[VECTORS] == 0) begin
+      plan_resets();
+    end
+    if (errors[VECTORS] == 0) begin
+      $display("loaded %0d cycles, %0d crossings, %0d link lines, %0d frames, %0d quiet windows, %0d events", cycle_count, crossing_count, link_t0.size(), frame_e0.size(), quiet_first.size(), event_trigger.size());
+    end
+  endtask
+
+  // run the loaded set edge by edge and report its checks
+  task automatic run_set();
     int edge_number;
     bit watchdog;
 
+    deadline_ns = $realtime + (cycle_count + WATCHDOG_CYCLES + 100) * period_ns;
+    watchdog = 1'b0;
+    edge_number = 0;
+    forever begin
+      @(posedge clk_i);
+      @(negedge clk_i);
+      check_edge(edge_number);
+      if (edge_number > 0 && edge_number % PROGRESS_CYCLES == 0) begin
+        print_progress(edge_number);
+      end
+      if (run_done(edge_number)) begin
+        break;
+      end
+      if (edge_number >= cycle_count + WATCHDOG_CYCLES) begin
+        watchdog = 1'b1;
+        break;
+      end
+      edge_number++;
+      drive(edge_number);
+    end
+
+    print_progress(edge_number);
+    if (watchdog) begin
+      errors[EVENTS]++;
+      $display("WATCHDOG: run went %0d cycles past the vectors", WATCHDOG_CYCLES);
+    end
+    report_checks();
+    edges_total += edge_number + 1;
+  endtask
+
+  // main sequence
+  initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
       miss(VECTORS, "no +test=NAME given");
@@ -845,66 +959,47 @@ module gourami_sbr_tb;
     if ($value$plusargs("reset=%s", reset_style) && reset_style != "mixed") begin
       miss(VECTORS, $sformatf("unknown +reset=%s, only mixed is known", reset_style));
     end
-    case_dir = {"tests/cases/", test_name, "/"};
-    if (test_name == "orbit") begin
-      $display("test %s, clock period %0.3f ns, vectors built by the bench", test_name, period_ns);
-    end else begin
-      $display("test %s, clock period %0.3f ns, vectors from %s", test_name, period_ns, case_dir);
+    void'($value$plusargs("cases=%s", cases_root));
+    if (cases_root.len() > 0 && cases_root.getc(cases_root.len() - 1) != "/") begin
+      cases_root = {cases_root, "/"};
     end
+    void'($value$plusargs("then=%s", then_name));
 
-    // read or build the vectors
-    if (errors[VECTORS] == 0 && test_name == "orbit") begin
-      build_orbit();
-    end else if (errors[VECTORS] == 0) begin
-      load_vectors();
-    end
+    // read or build the first set
     if (errors[VECTORS] == 0) begin
-      plan_resets();
+      load_set(test_name);
     end
     if (errors[VECTORS] != 0) begin
       finish_bench();
     end else begin
-      $display("loaded %0d cycles, %0d crossings, %0d link lines, %0d frames, %0d quiet windows, %0d events", cycle_count, crossing_count, link_t0.size(), frame_e0.size(), quiet_first.size(), event_trigger.size());
-
       // start the clock and a time limit
       drive(0);
       fork
         forever #(period_ns / 2.0) clk_i = ~clk_i;
-        begin
-          #((cycle_count + WATCHDOG_CYCLES + 100) * period_ns);
-          $display("WATCHDOG: simulation time limit reached");
-          $display("BENCH FAIL");
-          $finish;
+        forever begin
+          #(WATCHDOG_POLL_CYCLES * period_ns);
+          if ($realtime > deadline_ns) begin
+            $display("WATCHDOG: simulation time limit reached");
+            $display("BENCH FAIL");
+            $finish;
+          end
         end
       join_none
+      run_set();
 
-      // run edge by edge
-      watchdog = 1'b0;
-      edge_number = 0;
-      forever begin
-        @(posedge clk_i);
-        @(negedge clk_i);
-        check_edge(edge_number);
-        if (edge_number > 0 && edge_number % PROGRESS_CYCLES == 0) begin
-          print_progress(edge_number);
+      // Play the second set from the reset that ends the first, so that
+      // both sets' checks stand as they are.
+      if (then_name != "") begin
+        $display("then %s, after %0d edges", then_name, edges_total);
+        clear_set();
+        load_set(then_name);
+        if (errors[VECTORS] == 0) begin
+          drive(0);
+          run_set();
         end
-        if (run_done(edge_number)) begin
-          break;
-        end
-        if (edge_number >= cycle_count + WATCHDOG_CYCLES) begin
-          watchdog = 1'b1;
-          break;
-        end
-        edge_number++;
-        drive(edge_number);
       end
 
-      print_progress(edge_number);
-      if (watchdog) begin
-        errors[EVENTS]++;
-        $display("WATCHDOG: run went %0d cycles past the vectors", WATCHDOG_CYCLES);
-      end
-      report_checks(edge_number + 1);
+      $display("FIGURE cycles %0d", edges_total);
       finish_bench();
     end
   end

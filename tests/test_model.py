@@ -10,7 +10,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from gourami_model import (  # noqa: E402
-    BC0, EMPTY_SLOT, RESYNC, TRIGGER, ChipModel, EdgeInput, Settings, StimulusError, Timeline,
+    BC0, BEND, EMPTY_SLOT, RESYNC, TRIGGER, ChipModel, EdgeInput, Settings, StimulusError, Timeline,
     cluster_centres, cluster_value, crossing_frame, delays_value, find_stubs, packet_symbols,
     word_of,
 )
@@ -177,6 +177,66 @@ def test_more_than_eight_stubs_keep_smallest_keys():
     assert result.count == 10
     assert stubs_of(result) == [(70, 0), (110, 0), (170, 0), (190, 0), (30, 1), (90, 1),
                                 (50, 2), (130, 2)]
+
+
+# Bend cut
+
+def test_bend_register_reset_and_unnamed_bits():
+    assert Settings().bend == 7
+    assert Settings().written(BEND, 0xFFF2).bend == 2
+    assert Settings().written(BEND, 0x0008).bend == 0
+
+
+def test_bend_cut_keeps_ties_and_counts_every_stub():
+    seed = strips(20, 40, 60, 80, 100)
+    corr = strips(20, 43, 57, 84, 95)
+    result = crossing_frame(0, seed, corr, 4, 0, bend_cut=3)
+    assert result.count == 5
+    assert stubs_of(result) == [(20, 0), (40, 3), (60, 0xD)]
+
+
+def test_ten_small_bends_fill_eight_slots_under_a_cut():
+    positions = range(10, 250, 24)
+    seed = strips(*positions)
+    corr = strips(*(position + (1 if number % 2 else 0) for number, position in enumerate(positions)))
+    result = crossing_frame(0, seed, corr, 4, 0, bend_cut=1)
+    assert len(positions) == 10
+    assert result.count == 10
+    assert len(stubs_of(result)) == 8
+
+
+def test_every_stub_cut_leaves_empty_slots_and_the_count():
+    seed = strips(20, 60, 100)
+    corr = strips(22, 57, 107)
+    result = crossing_frame(0x5A, seed, corr, 4, 0, bend_cut=1)
+    assert result.words == (0x5A3008008, 0x008008008, 0x008008008)
+
+
+@pytest.mark.parametrize("align", [0, 15])
+def test_bend_write_reaches_crossings_from_e_minus_8_minus_d(align):
+    writes = ((200, 7, 2), (300, 2, 3), (400, 3, 4))
+    symbols = {}
+    place(symbols, 6, packet_symbols(0x03, delays_value(0, 0, align)))
+    for last_symbol, _, cut in writes:
+        place(symbols, last_symbol - 3, packet_symbols(BEND, cut))
+    timeline = Timeline(*stream(500, symbols=symbols))
+    cuts = {capture.edge: capture.bend_cut for capture in timeline.epochs[0].captures}
+
+    # S3 at each phase of the captures
+    for last_symbol, old, new in writes:
+        boundary = last_symbol - 8 - align
+        for edge in range(boundary - 6, boundary + 6):
+            if edge in cuts:
+                assert cuts[edge] == (new if edge >= boundary else old), edge
+
+
+def test_bend_survives_resync_and_returns_to_7_on_reset():
+    symbols = {}
+    place(symbols, 6, packet_symbols(BEND, 0x0002))
+    symbols[60] = RESYNC
+    reset_n, control = stream(200, low=(0, 1, 120, 121), symbols=symbols)
+    timeline = Timeline(reset_n, control)
+    assert [epoch.captures[1].bend_cut for epoch in timeline.epochs] == [2, 2, 7]
 
 
 def test_mask_drops_hits():
@@ -557,6 +617,52 @@ def test_partition_ends_reach_the_top_correlation_centres():
                 if seed >= 43 and seed + offset + bend >= 53 and sent:
                     found.add((partition, offset))
     assert found == {(partition, offset) for partition in range(4) for offset in range(-4, 4)}
+
+
+def test_bend_writes_check_both_sides_of_every_boundary():
+    chip = generated("bend_writes")
+    captures = sorted(chip.captures(), key=lambda capture: capture.edge)
+    checked = {frame.capture_edge for frame in chip.frames}
+    sides = []
+    for write in chip.timeline.writes:
+        if write.before.bend == write.after.bend:
+            continue
+        align = write.after.align_delay
+        boundary = write.edge - 8 - align
+        last_old = [capture for capture in captures if capture.edge < boundary][-1]
+        first_new = [capture for capture in captures if capture.edge >= boundary][0]
+        assert (last_old.bend_cut, first_new.bend_cut) == (write.before.bend, write.after.bend)
+
+        # both frames are listed and would differ with the other cut
+        for capture, other in ((last_old, write.after.bend), (first_new, write.before.bend)):
+            assert capture.edge in checked
+            result = chip.frame_results[capture.edge]
+            seed, corr = chip.masked_hits(capture)
+            function = capture.function
+            swapped = crossing_frame(capture.tag, seed, corr, function.cut, function.offset,
+                                     *[chip.edge_input(capture, side) for side in ("west", "east")], other)
+            assert swapped.words != result.words
+        sides.append((align, (boundary - first_new.edge) % 3))
+    assert set(sides) == {(align, phase) for align in (0, 15) for phase in range(3)}
+
+
+def test_bend_cuts_reach_the_review_cases():
+    chip = generated("bend_cuts")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    reached = set()
+    for frame in chip.frames:
+        cut = captures[frame.capture_edge].bend_cut
+        result = chip.frame_results[frame.capture_edge]
+        filled = sum(1 for slot in result.slots if slot != EMPTY_SLOT)
+        if 8 < result.count < 15 and filled == 8:
+            reached.add(("more than eight", cut))
+        if result.count and not filled:
+            reached.add(("every stub cut", cut))
+        if any(abs(signed(slot & 0xF)) == cut for slot in result.slots if slot != EMPTY_SLOT):
+            reached.add(("tie kept", cut))
+    for cut in (0, 3, 7):
+        assert {("more than eight", cut), ("tie kept", cut)} <= reached
+    assert {("every stub cut", 0), ("every stub cut", 3)} <= reached
 
 
 def test_committed_vectors_match_the_generator(tmp_path):
