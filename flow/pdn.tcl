@@ -1,6 +1,6 @@
 # Power grid
 source flow/openroad.tcl
-load 3_scan
+load 3_spares
 
 # connect supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
