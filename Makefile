@@ -25,6 +25,9 @@ help:
 	@echo "  ci-flow: stub_finder through global placement, with its checks"
 	@echo "  ci: the tests under tests/, ci-flow, then the sign-off checks of scripts/ci_signoff.sh"
 	@echo "  signoff: both levels to GDS and views, signoff at each level and the project's own checks"
+	@echo "ECO on a routed release (ECO_LEVEL, ECO_START, ECO_SOURCES, ECO_PREFIX, ECO_BLOCK_DIR, ECO_OUT): eco-synth"
+	@echo "  eco-patch eco-global_route eco-route eco-repair eco-final eco-gds eco (views), eco-spares, eco-handoff,"
+	@echo "  eco-pins, eco-picture"
 
 FORCE:
 
@@ -195,6 +198,9 @@ gds_gourami_sbr := build/stub_finder/final.gds
 $(eval $(call level_rules,stub_finder))
 $(eval $(call level_rules,gourami_sbr))
 
+# ECO on a routed release of either level
+include flow/eco.mk
+
 # collect hand-off views
 views: stub_finder-views gourami_sbr-views
 	@for level in stub_finder gourami_sbr; do \
@@ -207,6 +213,7 @@ views: stub_finder-views gourami_sbr-views
 	        cp build/$$level/$${level}_$$corner.lib build/views/$$level/; \
 	    done; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
+	    $(ORPYTHON) scripts/spare_table.py build/$$level/final.odb build/views/$$level/$${level}_spares.csv || exit 1; \
 	done
 	@ls -l build/views/*
 	$(ORPYTHON) scripts/check_views.py build/views
@@ -231,10 +238,16 @@ ci:
 # These run on the final databases as they stand and rebuild no stage.
 .PHONY: pins check-views picture
 
-# write the pin page, checking pins and the partition's budgets
+# Write the pin page, checking pins and the partition's budgets, and stop if a pin differs from the committed page.
+# Only the partner distances may change with the layout.
+PINS_REFERENCE ?= doc/pins.rst
 pins:
+	@mkdir -p build
+	sed -n '/^Placement rules/,/^Partner distances/p' $(PINS_REFERENCE) > build/pins.committed.rst
 	$(ORPYTHON) scripts/pin_assignment.py --top build/gourami_sbr/final.odb --partition build/stub_finder/final.odb \
 	    --out doc/pins.rst
+	sed -n '/^Placement rules/,/^Partner distances/p' doc/pins.rst > build/pins.built.rst
+	diff -u build/pins.committed.rst build/pins.built.rst && echo "pins: every pin as on the committed page"
 
 # check the hand-off views
 check-views:

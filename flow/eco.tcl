@@ -3,7 +3,15 @@ source flow/openroad.tcl
 source flow/route_repair.tcl
 source flow/reports.tcl
 source flow/balance_blocks.tcl
-load 9_detail_route
+
+# Take the input stage, the partition clock balance and the prefix of new cells from an ECO's settings, which a
+# release's settings leave unset.
+array set routed {input_stage 9_detail_route balance_blocks 1 prefix {}}
+foreach key [array names routed] {
+    if {[info exists eco($key)]} { set routed($key) $eco($key) }
+}
+puts "eco: repairing $routed(input_stage) on extracted wires"
+load $routed(input_stage)
 set_routing_layers -signal $route(min_layer)-$route(max_layer)
 
 # Rebuild the global routes, because repair builds the trees of the nets it changes from them.
@@ -29,7 +37,13 @@ set balance {}
 if {[llength $design(blocks)]} {
     set balance [list $eco(block_balance_ns) $eco(block_delay_buffer) $eco(block_trim_buffers)]
 }
+if {!$routed(balance_blocks)} { set balance {} }
+if {$routed(prefix) ne ""} { set before [cell_places] }
 repair_routed 9_eco $eco(rounds) $eco(setup_margin_ns) -skip_buffering $balance
+if {$routed(prefix) ne ""} {
+    source flow/eco_edit.tcl
+    prefix_new_cells $before
+}
 check_antennas -report_file $out/9_eco_antennas.rpt
 check_markers
 global_connect

@@ -3,8 +3,10 @@ yosys -import
 source $::env(FLOW_CFG)
 set out $::env(FLOW_OUT)
 
-# read cells, the SRAM and the partition as black boxes
-foreach lib [list $kit(lib,slow) $kit(sram_lib,slow) $design(block_dir)/stub_finder_slow.lib] {
+# read cells, macros and partitions as black boxes
+set libs [concat [list $kit(lib,slow)] $synth(macro_libs)]
+foreach block $design(blocks) { lappend libs $design(block_dir)/${block}_slow.lib }
+foreach lib $libs {
     read_liberty -lib $lib
 }
 

@@ -14,9 +14,12 @@ design = openroad.Design(tech)
 tcl = design.evalTclString
 tcl(f"source {os.environ['FLOW_CFG']}")
 out = os.environ["FLOW_OUT"]
+top = tcl("set design(top)")
 prefix = tcl("set eco(prefix)")
+spare_prefix = tcl("set eco(spare_prefix)")
 fanout_limit = int(tcl("set eco(fanout_limit)"))
 scan_masters = dict(pair.split(":") for pair in tcl("join $eco(scan_masters) { }").split())
+scan_ports = {tcl(f"set scan({key})") for key in ("in_port", "out_port", "enable_port")}
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 
@@ -34,28 +37,177 @@ def read_library(path):
         end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
         body = text[begin:end]
         sequential = bool(re.search(r"\b(ff|latch|clock_gating_integrated_cell)\b", body))
+        clock = re.search(r'clocked_on\s*:\s*"(\w+)"', body)
         outputs = {}
+        inputs = []
         pins = [(match.start(), match.group(1)) for match in re.finditer(r'\bpin\s*\(\s*"?(\w+)"?\s*\)', body)]
         for number, (pin_begin, pin) in enumerate(pins):
             pin_end = pins[number + 1][0] if number + 1 < len(pins) else len(body)
             pin_body = body[pin_begin:pin_end]
+            if re.search(r"signal_type\s*:\s*\"?test_scan_(in|enable)\b", pin_body):
+                scan_inputs.setdefault(name, set()).add(pin)
             if not re.search(r"direction\s*:\s*\"?output", pin_body):
+                inputs.append(pin)
                 continue
             function = re.search(r'function\s*:\s*"([^"]*)"', pin_body)
             if function and not sequential:
-                expression = function.group(1).replace("!", "~").replace("*", "&").replace("+", "|")
+                written = function.group(1)
+                # Give a tie high every bit set, as the patched netlist's constants have.
+                expression = "~0" if written.strip() == "1" else written
+                expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
                 outputs[pin] = compile(expression, f"{name}/{pin}", "eval")
+                functions[name, pin] = written
             else:
                 outputs[pin] = None
         cells[name] = (sequential, outputs)
+        clock_pins[name] = clock.group(1) if clock else None
+        input_pins[name] = inputs
     return cells
 
 
+functions = {}
+clock_pins = {}
+input_pins = {}
+scan_inputs = {}
 library = read_library(tcl("set kit(lib,slow)"))
-buffers = {name for name, (_, outputs) in library.items()
-           if len(outputs) == 1 and all(code is not None and code.co_names == ("A",) and len(code.co_code) < 8
-                                        for code in outputs.values())}
-say(f"{len(library)} cells read from the slow Liberty, {len(buffers)} of them buffers")
+
+
+def bare(text):
+    text = text.replace(" ", "")
+    while text.startswith("(") and text.endswith(")"):
+        text = text[1:-1]
+    return text
+
+
+# A buffer is a cell whose one output's function is one of its inputs.
+buffers = {name for name, (sequential, outputs) in library.items()
+           if not sequential and len(outputs) == 1
+           and bare(functions.get((name, next(iter(outputs))), "")) in input_pins[name]}
+ties = {name: bare(functions[name, pin]) == "1" for name, (sequential, outputs) in library.items()
+        for pin in outputs if not sequential and bare(functions.get((name, pin), "")) in ("0", "1")}
+say(f"{len(library)} cells read from the slow Liberty, {len(buffers)} of them buffers, {len(ties)} ties")
+tap_master, tap_input, tap_output = tcl("join $eco(tap_buffer) { }").split()
+if tap_master not in buffers or functions.get((tap_master, tap_output)) is None \
+        or bare(functions[tap_master, tap_output]) != tap_input:
+    sys.exit(f"eco patch: the tap buffer {tap_master} {tap_input} {tap_output} is no buffer by its Liberty function")
+
+
+def um(value):
+    return round(value / design.getBlock().getDbUnitsPerMicron(), 3)
+
+
+def scan_input(iterm):
+    return iterm.getMTerm().getName() in scan_inputs.get(iterm.getInst().getMaster().getName(), ())
+
+
+def drives_logic(net):
+    """Whether a net reaches, through buffers, any pin but a scan input or a scan output port."""
+    level = [net]
+    seen = set()
+    while level:
+        following = []
+        for current in level:
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            if any(bterm.getName().split("[")[0] not in scan_ports for bterm in current.getBTerms()):
+                return True
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal() or scan_input(iterm):
+                    continue
+                if iterm.getInst().getMaster().getName() not in buffers:
+                    return True
+                following.extend(output.getNet() for output in iterm.getInst().getITerms()
+                                 if output.isOutputSignal() and output.getNet() is not None)
+        level = following
+    return False
+
+
+def spare_modules(block):
+    """The spare modules of a block, found by the spare prefix: each module's cells and places, its tie nets with the
+    loads that they can still take, and its free cells with the inputs that sit on a tie."""
+    pattern = re.compile(rf"^{re.escape(spare_prefix)}(\d+)_(\w+)_(\d+)$")
+    modules = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if not name.startswith(spare_prefix):
+            continue
+        match = pattern.match(name)
+        if match is None:
+            sys.exit(f"eco patch: {name} has the spare prefix but names no module ({spare_prefix}NN_<kind>_<index>)")
+        modules.setdefault(f"{spare_prefix}{match.group(1)}", []).append(inst)
+    result = []
+    for module, insts in sorted(modules.items()):
+        tie_nets = {}
+        for inst in insts:
+            value = ties.get(inst.getMaster().getName())
+            if value is None:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.isOutputSignal() and iterm.getNet() is not None:
+                    net = iterm.getNet()
+                    loads = sum(1 for load in net.getITerms() if load.isInputSignal())
+                    tie_nets[net.getName()] = {"net": net.getName(), "value": int(value), "cell": inst.getName(),
+                                               "loads": loads, "room": max(0, fanout_limit - loads),
+                                               "dont_touch": net.isDoNotTouch()}
+        cells = []
+        for inst in sorted(insts, key=lambda item: item.getName()):
+            master = inst.getMaster().getName()
+            if master in ties:
+                continue
+            inputs = {}
+            clock = None
+            used = False
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                net = iterm.getNet()
+                if net is not None and net.getSigType() in ("POWER", "GROUND"):
+                    continue
+                if iterm.isOutputSignal():
+                    used |= net is not None and drives_logic(net)
+                elif pin == clock_pins.get(master):
+                    clock = net.getName() if net is not None else None
+                elif iterm.isInputSignal() and not scan_input(iterm):
+                    inputs[pin] = net.getName() if net is not None else None
+                    used |= inputs[pin] not in tie_nets
+            x, y = inst.getLocation()
+            cells.append({"name": inst.getName(), "master": master, "at_um": [um(x), um(y)],
+                          "status": inst.getPlacementStatus(), "dont_touch": inst.isDoNotTouch(), "free": not used,
+                          "clock": clock,
+                          "inputs": {pin: {"net": net, "value": tie_nets[net]["value"] if net in tie_nets else None}
+                                     for pin, net in sorted(inputs.items())}})
+        boxes = [inst.getBBox() for inst in insts]
+        box = [um(min(b.xMin() for b in boxes)), um(min(b.yMin() for b in boxes)),
+               um(max(b.xMax() for b in boxes)), um(max(b.yMax() for b in boxes))]
+        result.append({"name": module, "box_um": box, "centre_um": [round((box[0] + box[2]) / 2, 3),
+                                                                    round((box[1] + box[3]) / 2, 3)],
+                       "cells": cells, "ties": sorted(tie_nets.values(), key=lambda tie: tie["net"])})
+    return result
+
+
+def report_spares(modules, path):
+    free = {}
+    for module in modules:
+        for cell in module["cells"]:
+            if cell["free"]:
+                free[cell["master"]] = free.get(cell["master"], 0) + 1
+        ties_text = ", ".join(f"{tie['net']} {tie['value']} ({tie['loads']} loads)" for tie in module["ties"])
+        say(f"  {module['name']} at ({module['centre_um'][0]:.1f}, {module['centre_um'][1]:.1f}) um: "
+            f"{len(module['cells'])} cells and {len(module['ties'])} ties, "
+            f"{sum(cell['free'] for cell in module['cells'])} cells free; ties {ties_text}")
+    say(f"{len(modules)} spare modules, {sum(free.values())} free cells: "
+        + (", ".join(f"{count} {master}" for master, count in sorted(free.items())) or "none"))
+    with open(path, "w") as handle:
+        json.dump(modules, handle, indent=1)
+
+
+# List the spare modules of a database and stop.
+if sys.argv[1:2] == ["--spares"]:
+    path = sys.argv[2] if len(sys.argv) > 2 else tcl("set eco(start)")
+    design.readDb(path)
+    say(f"spare modules of {path} ({design.getBlock().getName()})")
+    report_spares(spare_modules(design.getBlock()), f"{out}/spares.json")
+    sys.exit(0)
 
 
 def source_value(key):
@@ -145,6 +297,8 @@ class Netlist:
 # read the start database
 design.readDb(tcl("set eco(start)"))
 block = design.getBlock()
+if block.getName() != top:
+    sys.exit(f"eco patch: {tcl('set eco(start)')} holds {block.getName()}, not the level's top {top}")
 base = Netlist()
 base.block_outputs = {}
 for lib in design.getDb().getLibs():
@@ -169,13 +323,18 @@ for bterm in block.getBTerms():
         base.port_of[net.getName()] = bterm.getName()
 say(f"start: {len(base.cell_type)} cells, {len(base.driver) + len(base.port_of)} driven nets")
 
+# Note the start's spare modules, which the patch leaves alone.
+spares = spare_modules(block)
+report_spares(spares, f"{out}/2_spares.json")
+spare_nets = {tie["net"] for module in spares for tie in module["ties"]}
+
 # read the patched netlist
 netlist = json.load(open(f"{out}/1_synth.json"))
-module = netlist["modules"][tcl("set design(top)")]
+module = netlist["modules"][top]
 patched = Netlist()
 patched.block_outputs = {}
 for name, data in netlist["modules"].items():
-    if name != tcl("set design(top)") and name not in library:
+    if name != top and name not in library:
         patched.block_outputs[name] = {pin for pin, direction in data.get("ports", {}).items()
                                        if direction.get("direction") == "output"}
 bit_names = {}
@@ -220,7 +379,9 @@ for name in sorted(flops):
     d_net = inst.findITerm("D").getNet()
     if d_net is None or patched.value(patched.cell_pins[name]["D"]) != base.value(d_net.getName()):
         changed.append(name)
-    for pin in ("RESET_B",):
+    for pin in patched.cell_pins[name]:
+        if pin in ("D", "Q", clock_pins.get(patched.cell_type[name])) or pin not in input_pins[patched.cell_type[name]]:
+            continue
         base_net = inst.findITerm(pin).getNet() if inst.findITerm(pin) else None
         if pin in patched.cell_pins[name] and base_net is not None \
                 and patched.value(patched.cell_pins[name][pin]) != base.value(base_net.getName()):
@@ -235,7 +396,7 @@ for bterm in block.getBTerms():
         continue
     bit = next((bit for bit, label in bit_names.items() if label == bterm.getName()), None)
     if bit is None or patched.value(bit) != base.value(bterm.getNet().getName()):
-        if not bterm.getName().startswith(tcl("set scan(out_port)")):
+        if bterm.getName().split("[")[0] not in scan_ports:
             mismatches += 1
             print(f"  output {bterm.getName()} differs")
 for name, master in patched.cell_type.items():
@@ -247,17 +408,23 @@ for name, master in patched.cell_type.items():
             continue
         base_net = inst.findITerm(pin).getNet() if inst and inst.findITerm(pin) else None
         if base_net is None or patched.value(net) != base.value(base_net.getName()):
-            if not pin.startswith("scan"):
+            if pin.split("[")[0] not in scan_ports:
                 mismatches += 1
                 print(f"  input {name}/{pin} differs")
 if mismatches:
     sys.exit(f"eco patch: {mismatches} ports or partition inputs differ from the start")
 say("every output port and partition input equals the start's")
+if not changed and not added:
+    for stale in ("2_patch.tcl", "scan_chains.rpt"):
+        if os.path.exists(f"{out}/{stale}"):
+            os.remove(f"{out}/{stale}")
+    sys.exit("eco patch: no flop has a new next state and none is new, so the sources match the start and there is "
+             "nothing to patch")
 
-# Index the start's nets by value, leaving out clock and supply nets.
+# Index the start's nets by value, leaving out clock, supply and spare tie nets.
 by_value = {}
 for net in block.getNets():
-    if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+    if net.getSigType() in ("POWER", "GROUND", "CLOCK") or net.getName() in spare_nets:
         continue
     name = net.getName()
     if name not in base.driver and name not in base.port_of:
@@ -316,7 +483,6 @@ new_insts = {}
 positions = {}
 links = {}
 counter = {"cell": 0, "net": 0, "tap": 0}
-tap_master, tap_input, tap_output = tcl("join $eco(tap_buffer) { }").split()
 pinned = set()
 
 
@@ -494,7 +660,7 @@ while queue:
 say(f"{counter['cell']} new gates, {counter['tap']} tap buffers, {len(added)} new flops, {len(removed)} gates swept")
 
 # Place each new cell at the weighted centre of its nets, each net counting once and less the more pins it has, so
-# that a cut bit's 18 loads do not pull every comparator away from the flop that it serves.
+# that a net with many new loads does not pull each of them away from the flop that it serves.
 def settle():
     fixed = {}
     for net in touched | set(old_d_nets):
@@ -531,12 +697,17 @@ def settle():
 
 settle()
 
-# Follow each scan chain from its input port through its flops and any buffers between them.
-def next_flop(net, depth=16):
+# Follow each scan chain from its input port through its flops and any buffers between them. Search to any depth,
+# because hold repair put more than 16 delay cells between two flops of a partition's chain.
+def next_flop(net):
     level = [net]
-    for _ in range(depth):
+    seen = set()
+    while level:
         following = []
         for current in level:
+            if current.getName() in seen:
+                continue
+            seen.add(current.getName())
             for iterm in current.getITerms():
                 if not iterm.isInputSignal():
                     continue
@@ -586,7 +757,7 @@ for inst in block.getInsts():
 open_leaves = {}
 for leaf, sinks in leaves.items():
     driver = [iterm for iterm in block.findNet(leaf).getITerms() if iterm.isOutputSignal()]
-    if driver and "buf" in driver[0].getInst().getMaster().getName() and sink_count.get(leaf, 0) < fanout_limit:
+    if driver and driver[0].getInst().getMaster().getName() in buffers and sink_count.get(leaf, 0) < fanout_limit:
         open_leaves[leaf] = [inst_point(sink) for sink in sinks]
 
 
@@ -675,8 +846,8 @@ with open(f"{out}/scan_chains.rpt", "w") as report:
     for chain in range(chains):
         report.write(" ".join(report_lines[chain]) + "\n")
 figures = {"flops_changed": len(changed), "flops_added": len(added), "gates_added": counter["cell"],
-           "tap_buffers": counter["tap"],
-           "gates_removed": len(removed), "nets_added": len(new_nets), "nets_touched": len(touched)}
+           "tap_buffers": counter["tap"], "gates_removed": len(removed), "nets_added": len(new_nets),
+           "nets_touched": len(touched), "spare_modules": len(spares)}
 json.dump(dict(figures, removed=sorted(plain(name) for name in removed), added_flops=added),
           open(f"{out}/2_patch.json", "w"), indent=2)
 say(", ".join(f"{key} {value}" for key, value in figures.items()))

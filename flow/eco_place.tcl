@@ -37,14 +37,15 @@ set locked [lock_start_cells]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
-# Repair slew, load and fanout on the new and changed nets only, because each cut bit now feeds 18 comparators
-# and the kit allows a fanout of 8. Every other net is left as released.
+# Repair slew, load and fanout on the new and changed nets only, because a new net may feed more loads than the
+# kit's fanout limit of 8. Every other net is left as released.
 estimate_parasitics -placement
 set free {}
 foreach name [concat $eco_new_nets $eco_touched_nets] { dict set free $name 1 }
+# Hold only the nets that are not held already, so that the spares' tie nets keep their don't-touch.
 set held {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $free [$net getName]]} continue
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $free [$net getName]]} continue
     $net setDoNotTouch 1
     lappend held $net
 }
