@@ -41,6 +41,10 @@ you can run flat timing yourself.
      - extracted parasitics at each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of the functional and the scan shift mode
+   * - ``LEVEL_spares.csv``
+     - every spare cell of the level: instance, master, lower-left corner in
+       um, orientation, the tie nets on its inputs and, for the spare scan
+       flop, its clock net
 
 The top's SPEF covers the top's own nets only. For flat timing, read it with
 the partition's SPEF once for each instance (``read_spef -path u_part<k>``) on
@@ -53,14 +57,13 @@ provide that file or replace ``{*}$outside`` with the clock and that arrival.
 view check read the LEF back with every pin on its planned edge. No sign-off
 run and no chip-level timing has read the top's LEF or Liberty yet.
 
-Release 1.2 (ECO 1, the bend cut) changes the top only. ``make eco-views``
-copies its views into ``build/views_eco/gourami_sbr/``, with the unchanged
-partition's beside them in ``build/views_eco/stub_finder/``, and runs the same
-check. The ECO keeps every pin, the outline and the placement of release 1.1,
-so the LEF abstract and the pin page are the same; the netlist, the SPEF, the
-Liberty timing and the GDS differ. The chip's configuration software gains the
-``BEND`` register at ``0x04`` (reset 7, which keeps every stub, so release
-1.2 behaves as release 1.1 until it is written).
+Release 2.0 carries the bend cut of release 1.2 (ECO 1) in its RTL, so the
+configuration software has the ``BEND`` register at ``0x04`` (reset 7, which
+keeps every stub). Both levels also carry spare cells for a later change on
+the metal and via layers only (the plan, Spare cells). The spare tables in the
+views list them. A spare's inputs are tied and its outputs are open, and each
+spare scan flop is clocked from the tree and sits in a scan chain with its D
+input tied low.
 
 Outline and keep-outs
 ---------------------

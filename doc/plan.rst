@@ -518,13 +518,10 @@ Known risks
 ECO 1, the bend cut
 -------------------
 
-Release 1.2 adds the ``BEND`` register and its cut (interface page,
+Release 1.2 added the ``BEND`` register and its cut (interface page,
 Configuration registers and Stub frame) as an ECO on the routed top of release
-1.1. The partitions, the floorplan, the pins and the clock tree stay as
-released, and make still rebuilds release 1.1 from its frozen RTL, bench and
-constraints. The ECO's RTL, model, bench and proof harness changes are the
-patches in ``eco/``, which make applies to a copy of the sources in
-``build/gourami_sbr_eco/src``.
+1.1 (run ``release-4``). Release 2.0 carries it in the RTL. Releases 1.1 and
+1.2 are rebuilt and signed off by ``make signoff`` at commit 92e1480.
 
 Cone and timing of a write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -542,8 +539,18 @@ before word 0 leaves, and sees the new cut when T0+11+D is E+3 or later. Every
 crossing captured at E-8-D or later therefore uses the new cut, and every
 earlier one the old.
 
-Method
-~~~~~~
+Changes on a routed release
+---------------------------
+
+A later change is made on the routed database of one level by the scripts of
+``flow/eco.mk``: ``make eco ECO_LEVEL=LEVEL ECO_START=FOLDER
+ECO_SOURCES=TREE ECO_PREFIX=PREFIX``. ``ECO_START`` holds the release's
+``final.odb``, its extracted SPEF and its chain report, and ``ECO_SOURCES``
+the changed sources. For a change in the partition the top is not rebuilt,
+and ``ECO_BLOCK_DIR`` names the partition views that a top change was built
+on. Every object is found by query: changed registers by simulation, chains
+from the scan pins, clock leaves from the tree, and the spares by their
+prefix (``make eco-spares`` lists them).
 
 .. list-table::
    :header-rows: 1
@@ -554,14 +561,12 @@ Method
      - what it does
    * - ``1_synth.v``
      - ``flow/synth.tcl``, the release's
-     - synthesises the patched top, which is the ECO level's netlist for
-       equivalence
+     - synthesises the changed level, which is the netlist for equivalence
    * - ``2_patch.tcl``
      - ``flow/eco_patch.py``
      - finds the flops whose next state changed, copies their fan-in cones
        into the released database, sweeps the gates that fed only the old
-       next states, and puts the new flops on the scan chains and the clock
-       tree
+       next states, and puts new flops on the scan chains and the clock tree
    * - ``4_global_route.odb``
      - ``flow/eco_place.tcl``
      - removes the fill, applies the edits, places the new cells with every
@@ -572,9 +577,9 @@ Method
      - stops unless setup at global route (the release's extracted wires on
        every unchanged net) is above -0.3 ns, then routes the changed nets
    * - ``9_eco.odb``
-     - ``flow/eco_repair.tcl``
+     - ``flow/eco.tcl``, the release's
      - repairs on extracted wires as the release does, without the clock
-       balance step
+       balance step, and gives new cells the prefix
    * - ``final``, GDS, views
      - the release's ``finish.tcl``, ``gds.tcl`` and ``views.tcl``
      - fill, GDS, LEF, Liberty at three corners, netlist, SPEF and SDC
@@ -585,36 +590,93 @@ random values, simulates each netlist's gates from the Liberty functions, and
 takes a patched net whose values equal a start net's as that start net. A
 flop whose next state differs has changed. Before any edit the script checks
 that every output port and every partition input has equal values in both
-netlists. The new cones read start nets wherever the values allow, so the
-comparators read the absolute-bend logic that already lies in ``u_sort``, and
-no merge register's net gains a far pin. Every net that they can read lies on
-the rank paths, so of the start nets with the wanted values the one with the
-strongest driver is taken, and then the nearest, and each is read through one
-``sg13g2_buf_1`` beside its driver. Where a start net already drives eight
-loads, that buffer takes over one of them (a scan input where there is one),
-so that the kit's fanout limit of 8 holds. In run ``eco-1`` new pins far along the
+netlists, and it stops when no register changed. A cell is a buffer when its
+Liberty function passes one input through. The new cones read start nets
+wherever the values allow, with the strongest driver first and then the
+nearest, each through one ``sg13g2_buf_1`` beside its driver. Where a start
+net already drives eight loads, that buffer takes over one of them, so that
+the kit's fanout limit of 8 holds. In run ``eco-1`` new pins far along the
 merge-to-sort nets took up to 1.2 ns from the rank paths, and a weak driver's
-extra load 0.22 ns.
+extra load 0.22 ns. New flops are placed beside a leaf of the main tree with
+room, and go into the shortest chains ahead of their nearest flop, and the
+patch script writes the new chain report.
 
-New gates, nets and repair buffers are named with the prefix ``eco1_``. The
-three new flops keep the names that synthesis gives them
-(``u_config.bend_o[k]$_DFFE_PN1P_``), and reset to 7 as the release's
-registers do, through a reset-to-0 scan flop with an inverted output. Each new
-flop is placed beside a flop of a leaf net of the main tree that drives at
-most seven flops, and clocked from that leaf, so that no leaf gains a long
-branch. It goes into its own 464-flop chain, ahead of that chain's flop
-nearest to it with room on its scan enable net, and takes its reset from the
-nearest reset net with room. Flops, leaves and chains are matched for the
-least wire. Seven chains then hold 465 flops and one 464, since 3,716 + 3
-flops cannot fill eight chains equally, and the patch script writes the new
-chain report.
+Made this way on release 1.1, ECO 1 added 332 cells (169 gates and three
+flops, 119 buffers on start nets and 41 fanout buffers), removed 36, moved
+and resized none, rerouted 887 nets and cost the top 0.15 ns of setup slack
+(run ``release-4``). The same scripts on release 1.1's database and the
+merged sources give the same cells, places and slack at global route and
+after the routed repair.
 
-The ECO level's targets were set at twice the figures of the fifth trial of
-run ``eco-1`` (339 cells added, 890 nets rerouted), with no start cell moved
-and exactly the 36 swept gates removed. In the release run ``release-4`` the
-ECO added 332 cells (169 gates and three flops from the patched netlist, 119
-buffers on start nets and 41 fanout buffers for the cut bits), removed 36,
-moved and resized none, and rerouted 887 nets (about 500 that the ECO routes
-again, and neighbours that the detailed router moves). It costs the top
-0.15 ns of setup slack on the rank paths (+0.198 against +0.344 ns) and moves
-no partition's clock balance by more than 1 ps.
+This flow places new cells and removes fill, so it changes the base layers.
+The next change is planned on the metal and via layers only, mapped onto the
+spares below with no fill removed, no new cell, no resizing and no diode.
+Only the spare listing exists for it so far.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made on the metal
+and via layers alone while every cell keeps its place. A fix inside the
+partition changes all four instances, and a fix at the top lands in the
+north band. The spares come in modules of 14 cells in three rows, about 20 by
+11 um, named ``spare_NN_KIND_K``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - cells of a module
+     - um2
+     - why
+   * - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 20.0
+     - the gates that both levels use most (4,110 NAND2, 2,743 NOR2 and
+       1,820 inverters in the top's netlist) and that ECO 1 used most (63
+       NAND2, 11 inverters)
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 18.1
+     - compare and select terms (54 in ECO 1, over 2,100 of each in the top)
+   * - ``sg13g2_xnor2_1``, ``sg13g2_mux2_1``
+     - 32.7
+     - an equality compare, and a select or a hold in front of a register
+   * - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 23.6
+     - ECO 1 needed 160 buffers beside its 172 logic cells: 119 taps beside
+       far drivers and 41 for the fanout limit of 8
+   * - ``sg13g2_dlygate4sd3_1``
+     - 16.3
+     - a hold fix, since the partition's hold margin is 0.067 ns
+   * - ``sg13g2_sdfrbpq_1``
+     - 63.5
+     - one register, the scan flop that scan insertion uses everywhere
+   * - two ``sg13g2_tielo``, one ``sg13g2_tiehi``
+     - 21.8
+     - the module's own ties, at most eight loads each
+   * - module
+     - 196.0
+     -
+
+Every logic input is tied and every output is open. The scan flop's D input
+is on a low tie and its reset on the high tie, its clock is a leaf of the
+tree, counted in the balance between the levels, and it sits in a scan
+chain, so that a change that uses it adds no clock sink and keeps every
+chain. ``flow/spares.py`` places the modules as fixed cells after scan
+insertion and before the grid, global placement and chain stitching, so that
+placement, repair and the tree work around them. The gates and ties are
+don't-touch from the start. The flop is not, because the tree builder stops
+on a don't-touch sink and hold repair on a chain net into a don't-touch pin
+(RSZ-3009). Its fixed place holds it, and the layout check fails on any
+spare that moved, changed master or lost a tie.
+
+The modules are spread so that every standard cell of the partition, and
+every standard cell of the top's north band, lies within 250 um (x plus y) of
+a complete module of its own level. ``flow/spares.py`` seeds them on a
+diamond lattice, whose cells tile the plane at the reach, then adds modules
+where samples are still out of reach and drops any module that the others
+make redundant, over every offset of the lattice, and keeps the smallest
+set. It aims at 220 um, leaving 30 um for the 20 um sampling grid, and at
+170 um in the middle half of the band (control, configuration, merge, sort
+and readout). Modules keep 20 um from the core's edge and never enter a
+channel, a strip buffer row or an SRAM keep-out. The top's strip buffer rows
+and channels hold only port and repair buffers and get no module.

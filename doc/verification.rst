@@ -590,7 +590,7 @@ Checks on netlists and layout
 
 The sign-off command judges the bench, coverage, mutants, equivalence,
 timing, electrical limits, routing, power, IR drop, DRC and LVS of each
-level. Four scripts of the project cover what it does not, and
+level. The project's own scripts cover what it does not, and
 ``make signoff`` runs them after it. Each prints its progress and ends with
 a line of PASS or FAIL, and each fails when a tool, file or report section
 it needs is missing.
@@ -626,26 +626,38 @@ it needs is missing.
        channel widths, pin sides and strip order at both levels, the static
        IR drop of each level from the sign-off reports (1.5% each, 3% in
        all), and the TopMetal2 spacing of rule TM2.bR in the top's GDS.
+       For the spare cells of each level it counts the complete modules and
+       their cells, holds their area to 0.4 point of the core (partition
+       modules counted four times), and measures the largest distance (x
+       plus y) from a standard cell of the partition, or of the top's north
+       band, to a complete module of the same level, at most 250 um. The
+       top's strip buffer rows and channels hold no module and are left out
+       of that distance. It also fails on a module cell in a channel, a
+       strip buffer row, a keep-out or a macro, and on a spare that was
+       moved, resized, removed or rewired since ``flow/spares.py`` placed it
+       (``spares.rpt`` beside each level's databases).
+   * - ``scripts/check_views.py``
+     - The hand-off views of both levels in ``build/views``: every file
+       present and not empty, the LEF pins on their planned edges, and each
+       level's spare table (``LEVEL_spares.csv``, written from the final
+       database by ``scripts/spare_table.py``) readable with every module
+       complete.
+   * - ``make pins``
+     - Writes the pin page again from the final databases and fails if any
+       pin's position, layer or order differs from the committed page. Only
+       the partner distances may change.
 
-ECO level
----------
+Bend cut runs
+-------------
 
-Release 1.2 adds the bend cut of ECO 1 as patches in ``eco/`` to the model,
-the generator, the bench and the model's tests, which ``make
-gourami_sbr_eco-src`` applies to a copy of the sources in
-``build/gourami_sbr_eco/src``, regenerating the vector sets there. The ten
-sets of release 1.1 come out unchanged, and three more are added. The ECO
-level's design description (``designs/gourami_sbr_eco.json``) names the
-copy's RTL and bench.
-
-The patched bench takes two more plusargs. ``+cases=DIR`` gives the folder of
-the vector sets (``tests/cases/`` by default), since the bench runs from the
-repository root. ``+then=NAME`` plays a second set after the first set's
-checks and report, from the reset that ends the first. A ``+reset=mixed`` run
-applies its resets to both sets. The bench keeps its twelve runs, and four of
-them play a second set, so every run of release 1.1 runs unchanged with
-``BEND`` at its reset value. The release's own bench, unpatched, also passes
-all twelve runs on the patched RTL (run ``eco-1``).
+The bend cut (``BEND``, added as ECO 1 in release 1.2 and part of the RTL
+since release 2.0) has three vector sets of its own. Each is played as a
+second set after one of the base runs, so every base run still starts with
+``BEND`` at its reset value. ``+then=NAME`` plays the second set after the
+first set's checks and report, from the reset that ends the first, and a
+``+reset=mixed`` run applies its resets to both sets. ``+cases=DIR`` gives
+the folder of the vector sets (``tests/cases/`` by default), since the bench
+runs from the repository root.
 
 .. list-table::
    :header-rows: 1
@@ -676,15 +688,13 @@ all twelve runs on the patched RTL (run ``eco-1``).
        packet cut by ``rst_ni``, a write just before ``rst_ni`` falls, and
        the value 7 after every reset.
 
-All twelve runs take about 4.7 s of simulation. On the patched RTL the bench
-reaches 100% of lines and branches, and the mutant check catches 29 of 30
-and 17 of 20 (run ``release-4``). The survivors are those of release 1.1, and
-``make gourami_sbr_eco-proofs`` proves mutants 8 and 93, whose modules the
-ECO changes, again on the patched sources with the harnesses of
-``eco/proofs.patch``. No drawn mutant fell in the new logic, so each of its
-single-bit faults (the compare, each cut bit stuck, the reset value, the
-write edge and the address decode) was tried in a scratch copy and failed
-the runs above. The four-state check passes on the patched RTL.
+All twelve runs take about 4.8 s of simulation. The bench reaches 100% of
+lines and branches, and the mutant check catches 29 of 30 and 17 of 20, with
+the four survivors and proofs listed above (``signoff run --only
+lock,design,bench,coverage,mutants`` on the merged sources). No drawn mutant
+fell in the bend cut's logic, so each of its single-bit faults (the compare,
+each cut bit stuck, the reset value, the write edge and the address decode)
+was tried in a scratch copy in run ``eco-1`` and failed the runs above.
 
 Regenerating
 ------------

@@ -57,7 +57,8 @@ def master(name):
     return found
 
 
-cells = [master(name) for name in words("spare", "cells")] + [master(flop_name)]
+# Put the flop first, so that its D input stays on a low tie when loads overflow to the high one.
+cells = [master(flop_name)] + [master(name) for name in words("spare", "cells")]
 
 
 def inputs(cell):
@@ -120,6 +121,9 @@ for inst in block.getInsts():
 for blockage in block.getBlockages():
     box = blockage.getBBox()
     block_out(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+# Sample the whole placement area, the strip along the core's edge included, but keep modules out of that strip.
+area = free.copy()
 block_out(core.xMin(), core.yMin(), core.xMin() + clearance, core.yMax())
 block_out(core.xMax() - clearance, core.yMin(), core.xMax(), core.yMax())
 block_out(core.xMin(), core.yMin(), core.xMax(), core.yMin() + clearance)
@@ -129,7 +133,7 @@ block_out(core.xMin(), core.yMax() - clearance, core.xMax(), core.yMax())
 if level == "top":
     band_bottom = core.yMax() - dbu(float(setting("floorplan", "band_um")))
     block_out(core.xMin(), core.yMin(), core.xMax(), band_bottom)
-area = free.copy()
+    area[:(band_bottom - core.yMin()) // row_h, :] = False
 
 # find anchors where a whole module fits
 step_columns = max(1, dbu(float(setting("spare", "grid_um"))) // site_w)
@@ -282,6 +286,8 @@ for number, (row, column) in enumerate(chosen):
             target = next(entry for entry in tie_nets[value] if entry[1] < fanout)
             inst.findITerm(pin).connect(target[0])
             target[1] += 1
+        # Leave the flop free, because the tree builder stops on a don't-touch sink and hold repair on a chain
+        # net into a don't-touch pin (RSZ-3009). Its fixed place holds it, and the layout check reads its master.
         if cell.getName() == flop_name:
             inst.findITerm(clock_pin).connect(clock_net)
         else:

@@ -4,10 +4,16 @@ import hashlib
 import json
 import os
 import re
+import sys
 import xml.etree.ElementTree as ElementTree
 
 import klayout.db as kdb
+import numpy
 import odb
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_table import (CLOCK_PIN, FLOP, HIGH_PINS, MODULE_MIX, SCAN_PINS, TIE_NET, TIES, group_modules,  # noqa: E402
+                         is_spare, module_faults, module_of)
 
 # plan targets
 UTILIZATION_PCT = 52.0
@@ -23,6 +29,10 @@ IR_TOTAL_PCT = 3.0
 TM2_WIDE_UM = 5.0
 TM2_SPACE_UM = 5.0
 TM2_RUN_UM = 50.0
+SPARE_REACH_UM = 250.0
+SPARE_BUDGET_POINTS = 0.4
+CLOCK_PORT = "clk_i"
+TIE_FANOUT = 8
 
 kit_tech = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2/libs.tech/klayout/tech")
 parser = argparse.ArgumentParser(prog="openroad -python scripts/check_layout.py")
@@ -32,6 +42,9 @@ parser.add_argument("--gds", default="build/gourami_sbr/final.gds", help="top GD
 parser.add_argument("--top-report", default="build/signoff/gourami_sbr/report.json")
 parser.add_argument("--partition-report", default="build/signoff/stub_finder/report.json")
 parser.add_argument("--layers", default=os.path.join(kit_tech, "sg13g2.lyp"), help="kit layer properties")
+parser.add_argument("--top-spares", help="top spare report, default spares.rpt beside --top")
+parser.add_argument("--partition-spares", help="partition spare report, default spares.rpt beside --partition")
+parser.add_argument("--only", nargs="+", metavar="WORD", help="run only the checks whose names hold one of these words")
 args = parser.parse_args()
 
 
@@ -245,6 +258,285 @@ def check_tm2():
         places
 
 
+# check spare modules
+def level_block(level):
+    path, block = (args.top, top) if level == "top" else (args.partition, part)
+    if block is None:
+        raise Missing(f"cannot read {path}")
+    return block
+
+
+def band_bottom(block):
+    return block.getCoreArea().yMax() - round(BAND_UM * block.getDbUnitsPerMicron())
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def spares(block):
+    cells = [i for i in block.getInsts() if is_spare(i.getName())]
+    modules, strays = group_modules((i.getName(), i.getMaster().getName()) for i in cells)
+    return cells, modules, strays
+
+
+def check_spares(level):
+    block = level_block(level)
+    unit = block.getDbUnitsPerMicron()
+    cells, modules, strays = spares(block)
+    by_name = {i.getName(): i for i in cells}
+    faults = [f"{name} belongs to no module" for name in strays]
+    complete = []
+    for prefix in sorted(modules):
+        found = module_faults(prefix, modules[prefix])
+        faults += [f"{prefix}: {fault}" for fault in found]
+        if not found:
+            complete.append(prefix)
+    if not complete:
+        faults.append("no complete module")
+
+    # find module centres
+    hubs = []
+    for prefix in complete:
+        boxes = [by_name[name].getBBox() for name in modules[prefix]]
+        hubs.append(((min(b.xMin() for b in boxes) + max(b.xMax() for b in boxes)) / 2,
+                     (min(b.yMin() for b in boxes) + max(b.yMax() for b in boxes)) / 2))
+
+    # pick the cells to reach
+    standard = [i for i in block.getInsts() if not i.getMaster().isBlock() and not i.getMaster().isFiller()]
+    unplaced = [i for i in standard if not i.isPlaced()]
+    if unplaced:
+        faults.append(f"{len(unplaced)} of {len(standard)} standard cells unplaced, so their reach is unknown")
+    placed = [i for i in standard if i.isPlaced()]
+    measured = placed
+    scope = "every standard cell"
+    if level == "top":
+        bottom = band_bottom(block)
+        measured = [i for i in placed if centre(i.getBBox())[1] >= bottom]
+        scope = (f"north band only, {len(measured)} of {len(placed)} placed cells centred in the top {BAND_UM} um; "
+                 f"strip buffer rows and channels left out")
+    if not measured:
+        faults.append("no placed standard cell to measure from")
+
+    # measure the reach
+    worst, far = None, []
+    if measured and hubs and not unplaced:
+        points = numpy.array([centre(i.getBBox()) for i in measured])
+        nearest = numpy.array(hubs)
+        gaps = (numpy.abs(points[:, None, 0] - nearest[None, :, 0])
+                + numpy.abs(points[:, None, 1] - nearest[None, :, 1])).min(axis=1) / unit
+        worst = int(numpy.argmax(gaps))
+        far = [(gaps[k], measured[k]) for k in numpy.nonzero(gaps > SPARE_REACH_UM)[0]]
+        far.sort(key=lambda pair: -pair[0])
+        for gap, inst in far:
+            x, y = centre(inst.getBBox())
+            faults.append(f"{inst.getName()} at ({x / unit:.1f}, {y / unit:.1f}) um is {gap:.1f} um from a module")
+    reach = f"{gaps[worst]:.1f} um at {measured[worst].getName()}" if worst is not None else "not measured"
+    cell_count = sum(MODULE_MIX.values())
+    return not faults, (f"{len(complete)} complete modules of {cell_count} cells, {len(cells)} spare cells, "
+                        f"{area_um2(block, cells):.0f} um2; farthest of {len(measured)} cells from a module "
+                        f"(|dx|+|dy|) {reach}, at most {SPARE_REACH_UM:.0f}; {scope}"), faults
+
+
+# check spare budget
+def check_spare_budget():
+    top, part = levels()
+    parts = partitions(top, part)
+    top_area = area_um2(top, [i for i in top.getInsts() if is_spare(i.getName())])
+    part_area = area_um2(part, [i for i in part.getInsts() if is_spare(i.getName())])
+    core = top.getCoreArea()
+    core_um2 = core.dx() * core.dy() / top.getDbUnitsPerMicron() ** 2
+    points = 100.0 * (top_area + len(parts) * part_area) / core_um2
+    problems = [f"no spare cells in the {level}" for level, area in (("top", top_area), ("partition", part_area))
+                if not area]
+    if len(parts) != PARTITIONS:
+        problems.append(f"{len(parts)} partitions, planned {PARTITIONS}")
+    ok = not problems and points <= SPARE_BUDGET_POINTS
+    return ok, (f"{points:.2f} point of the {core_um2 / 1e6:.3f} mm2 core, at most {SPARE_BUDGET_POINTS}: "
+                f"top {top_area:.0f} um2, {len(parts)} x {part_area:.0f} um2 partition"), problems
+
+
+# check spare places
+def overlaps(first, second):
+    return (first.xMin() < second.xMax() and second.xMin() < first.xMax()
+            and first.yMin() < second.yMax() and second.yMin() < first.yMax())
+
+
+def check_spare_places(level):
+    block = level_block(level)
+    unit = block.getDbUnitsPerMicron()
+    cells, _, _ = spares(block)
+    core = block.getCoreArea()
+
+    def where(box):
+        return f"({box.xMin() / unit:.2f}, {box.yMin() / unit:.2f})-({box.xMax() / unit:.2f}, {box.yMax() / unit:.2f})"
+
+    # The top's soft blockages are its channels, and the partition's hard blockage is the keep-out round its SRAMs.
+    zones = [(f"{'soft' if b.isSoft() else 'hard'} blockage {where(b.getBBox())}", b.getBBox())
+             for b in block.getBlockages()]
+    macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
+    zones += [(f"macro {i.getName()}", i.getBBox()) for i in macros]
+    if level == "top":
+        below = odb.Rect(core.xMin(), core.yMin(), core.xMax(), band_bottom(block))
+        zones.append((f"rows below the band {where(below)}", below))
+
+    # find spares out of place
+    problems = [] if cells else ["no spare cells"]
+    for inst in cells:
+        box = inst.getBBox()
+        if not inst.isPlaced():
+            problems.append(f"{inst.getName()} unplaced")
+            continue
+        if not (core.xMin() <= box.xMin() and box.xMax() <= core.xMax() and core.yMin() <= box.yMin()
+                and box.yMax() <= core.yMax()):
+            problems.append(f"{inst.getName()} at {where(box)} leaves the core")
+        problems += [f"{inst.getName()} at {where(box)} in {name}" for name, zone in zones if overlaps(box, zone)]
+    soft = sum(1 for b in block.getBlockages() if b.isSoft())
+    hard = len(block.getBlockages()) - soft
+    rows = ", the rows below the band" if level == "top" else ""
+    return not problems, (f"{len(cells)} spare cells clear of {hard} hard and {soft} soft blockages, "
+                          f"{len(macros)} macros{rows}: {len(problems)} faults"), problems
+
+
+# check spares against their report
+def read_spare_report(path):
+    if not os.path.isfile(path):
+        raise Missing(f"{path} missing")
+    recorded = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) != 5:
+                raise Missing(f"{path} line {number} is not: name master x y orient")
+            name, master, x, y, orient = fields
+            recorded[name] = (master, float(x), float(y), orient)
+    if not recorded:
+        raise Missing(f"{path} lists no spares")
+    return recorded
+
+
+def reaches_clock_port(net):
+    # Walk up through buffers, inverters and clock gates, whose clock pin leads the way.
+    for _ in range(64):
+        if net is None:
+            return False
+        if any(bterm.getName() == CLOCK_PORT for bterm in net.getBTerms()):
+            return True
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        inputs = [iterm for iterm in drivers[0].getInst().getITerms() if iterm.isInputSignal()]
+        through = [iterm for iterm in inputs if iterm.getMTerm().getName() == CLOCK_PIN] or inputs
+        if len(through) != 1:
+            return False
+        net = through[0].getNet()
+    return False
+
+
+def wiring_faults(inst):
+    name = inst.getName()
+    prefix = module_of(name)
+    master = inst.getMaster().getName()
+    faults = []
+    for iterm in inst.getITerms():
+        pin = f"{name}/{iterm.getMTerm().getName()}"
+        net = iterm.getNet()
+        net_name = net.getName() if net is not None else "nothing"
+        kind = iterm.getSigType()
+
+        # check supplies
+        if kind in ("POWER", "GROUND"):
+            if net is None or net.getSigType() != kind:
+                faults.append(f"{pin} on {net_name}, not a {kind.lower()} net")
+            continue
+
+        # check outputs
+        if iterm.isOutputSignal():
+            if master in TIES:
+                tie = TIE_NET.match(net_name)
+                if tie is None or tie.group(1) != prefix or tie.group(2) != TIES[master]:
+                    faults.append(f"{pin} drives {net_name}, not a {TIES[master]} tie net of {prefix}")
+                    continue
+                strangers = [f"{other.getInst().getName()}/{other.getMTerm().getName()}" for other in net.getITerms()
+                             if module_of(other.getInst().getName()) != prefix]
+                strangers += [f"port {bterm.getName()}" for bterm in net.getBTerms()]
+                drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+                loads = len(net.getITerms()) - len(drivers)
+                if strangers or len(drivers) != 1 or loads > TIE_FANOUT:
+                    faults.append(f"{net_name} has {len(drivers)} drivers and {loads} loads, foreign ones "
+                                  f"{' '.join(strangers[:3]) or 'none'}, at most {TIE_FANOUT} loads")
+            elif master != FLOP and net is not None:
+                faults.append(f"{pin} drives {net_name}")
+            continue
+
+        # check inputs
+        if master == FLOP and iterm.getMTerm().getName() in SCAN_PINS:
+            continue
+        if master == FLOP and iterm.getMTerm().getName() == CLOCK_PIN:
+            if not reaches_clock_port(net):
+                faults.append(f"{pin} on {net_name}, which does not lead back to {CLOCK_PORT}")
+            continue
+        tie = TIE_NET.match(net_name)
+        high = iterm.getMTerm().getName() in HIGH_PINS
+        if tie is None or tie.group(1) != prefix or (high and tie.group(2) != "hi"):
+            faults.append(f"{pin} on {net_name}, not a {'hi ' if high else ''}tie net of {prefix}")
+            continue
+        drivers = [other.getInst() for other in net.getITerms() if other.isOutputSignal()]
+        if len(drivers) != 1 or TIES.get(drivers[0].getMaster().getName()) != tie.group(2) \
+                or module_of(drivers[0].getName()) != prefix:
+            faults.append(f"{pin} on {net_name}, driven by {' '.join(d.getName() for d in drivers) or 'nothing'}")
+    return faults
+
+
+def check_spares_kept(level):
+    block = level_block(level)
+    database = args.top if level == "top" else args.partition
+    path = (args.top_spares if level == "top" else args.partition_spares) or \
+        os.path.join(os.path.dirname(database), "spares.rpt")
+    recorded = read_spare_report(path)
+    unit = block.getDbUnitsPerMicron()
+    cells = {i.getName(): i for i in block.getInsts() if is_spare(i.getName())}
+
+    # compare with the report
+    added = [f"added {name} {cells[name].getMaster().getName()}" for name in sorted(set(cells) - set(recorded))]
+    missing = [f"missing {name} {recorded[name][0]}" for name in sorted(set(recorded) - set(cells))]
+    moved, resized, unfixed = [], [], []
+    for name in sorted(set(cells) & set(recorded)):
+        inst = cells[name]
+        master, x, y, orient = recorded[name]
+        if inst.getMaster().getName() != master:
+            resized.append(f"resized {name} {master} to {inst.getMaster().getName()}")
+        at_x, at_y = inst.getLocation()
+        if (at_x, at_y) != (round(x * unit), round(y * unit)) or inst.getOrient() != orient:
+            moved.append(f"moved {name} ({x:.3f}, {y:.3f}) {orient} to ({at_x / unit:.3f}, {at_y / unit:.3f}) "
+                         f"{inst.getOrient()}")
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED"):
+            unfixed.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
+
+    # check the wiring
+    wiring = [fault for name in sorted(cells) for fault in wiring_faults(cells[name])]
+    problems = added + missing + moved + resized + unfixed + wiring
+    return not problems, (f"{len(cells)} spare cells against {len(recorded)} in {path}: {len(added)} added, "
+                          f"{len(missing)} missing, {len(moved)} moved, {len(resized)} resized, "
+                          f"{len(unfixed)} not fixed, {len(wiring)} wiring faults"), problems
+
+
+# choose the checks
+checks = (("utilization", check_utilization), ("channels", check_channels), ("pins top", check_top_pins),
+          ("pins partition", check_partition_pins), ("ir drop", check_ir_drop), ("TM2.bR", check_tm2),
+          ("spares partition", lambda: check_spares("partition")), ("spares top", lambda: check_spares("top")),
+          ("spare budget", check_spare_budget),
+          ("spare places partition", lambda: check_spare_places("partition")),
+          ("spare places top", lambda: check_spare_places("top")),
+          ("spares kept partition", lambda: check_spares_kept("partition")),
+          ("spares kept top", lambda: check_spares_kept("top")))
+chosen = [(name, check) for name, check in checks if not args.only or any(word in name for word in args.only)]
+left_out = [name for name, _ in checks if name not in dict(chosen)]
+if not chosen:
+    parser.error(f"no check is named by {' '.join(args.only)}")
+
 # read both levels
 print(f"check_layout: top {args.top}, partition {args.partition}, GDS {args.gds}", flush=True)
 top = load(args.top)
@@ -252,15 +544,14 @@ part = load(args.partition)
 
 # run every check
 failed = []
-for name, check in (("utilization", check_utilization), ("channels", check_channels), ("pins top", check_top_pins),
-                    ("pins partition", check_partition_pins), ("ir drop", check_ir_drop), ("TM2.bR", check_tm2)):
+for name, check in chosen:
     try:
         ok, text, details = check()
     except Missing as error:
         ok, text, details = False, str(error), []
     except (OSError, ValueError, RuntimeError) as error:
         ok, text, details = False, f"could not run: {error}", []
-    print(f"{'pass' if ok else 'FAIL'}  {name:<15} {text}", flush=True)
+    print(f"{'pass' if ok else 'FAIL'}  {name:<22} {text}", flush=True)
     for line in details[:5]:
         print(f"      {line}")
     if len(details) > 5:
@@ -268,7 +559,11 @@ for name, check in (("utilization", check_utilization), ("channels", check_chann
     if not ok:
         failed.append(name)
 
-print("LAYOUT FAIL" if failed else "LAYOUT PASS", flush=True)
+# A partial run names what it left out and never reports a plain pass.
+if left_out:
+    print(f"not run: {', '.join(left_out)}", flush=True)
+verdict = "LAYOUT FAIL" if failed else "LAYOUT PASS"
+print(f"{verdict} on {len(chosen)} of {len(checks)} checks" if left_out else verdict, flush=True)
 
 # Leave without finalization, where SWIG would warn about database rectangles that it cannot free.
 os._exit(1 if failed else 0)

@@ -1,7 +1,8 @@
 # Hand-off view check
 # usage: openroad -python scripts/check_views.py [VIEWS]
-#        exits 1 on a view that is missing or empty, or on a LEF pin off its planned edge (try a copy of VIEWS whose
-#        top LEF has one pin moved)
+#        exits 1 on a view that is missing or empty, on a LEF pin off its planned edge (try a copy of VIEWS whose
+#        top LEF has one pin moved), or on a spare table that is missing, unreadable or short of a module's cell
+import csv
 import os
 import sys
 
@@ -9,6 +10,8 @@ import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_assignment import Unreadable, planned_sides  # noqa: E402
+from spare_table import (COLUMNS, FLOP, MODULE_MIX, ORIENTS, TIE_NET, group_modules, module_faults,  # noqa: E402
+                         module_of)
 
 LEVELS = ("stub_finder", "gourami_sbr")
 CORNERS = ("slow", "typ", "fast")
@@ -36,6 +39,68 @@ for level in LEVELS:
         path = os.path.join(views, level, name)
         size = os.path.getsize(path) if os.path.isfile(path) else None
         check(bool(size), f"{name} {'missing' if size is None else f'{size} bytes'}")
+
+
+# judge spare table rows
+def number(text):
+    try:
+        float(text)
+        return True
+    except ValueError:
+        return False
+
+
+def row_faults(row):
+    if len(row) != len(COLUMNS):
+        return [f"{len(row)} fields"]
+    name, master, x, y, orient, ties, clock = row
+    faults = [] if number(x) and number(y) else [f"place ({x}, {y})"]
+    if orient not in ORIENTS:
+        faults.append(f"orientation {orient}")
+    owners = {found.group(1) if found else None for found in map(TIE_NET.match, ties.split())}
+    if owners != {module_of(name)}:
+        faults.append(f"tie nets '{ties}' not all of its own module")
+    if master == FLOP and not clock:
+        faults.append("no clock net")
+    return faults
+
+
+# check the spare tables
+for level in LEVELS:
+    print(f"check_views: spare table of {level}")
+    name = f"{level}_spares.csv"
+    path = os.path.join(views, level, name)
+    size = os.path.getsize(path) if os.path.isfile(path) else None
+    check(bool(size), f"{name} {'missing' if size is None else f'{size} bytes'}")
+    if not size:
+        continue
+    try:
+        with open(path, newline="") as handle:
+            lines = handle.read().splitlines()
+        rows = list(csv.reader(lines[1:]))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        check(False, f"{name} cannot be read: {error}")
+        continue
+    check(lines[0].startswith("#") and "spare_table.py" in lines[0], f"first line names its generator: {lines[0][:60]}")
+    check(bool(rows) and rows[0] == COLUMNS, f"columns {','.join(rows[0]) if rows else 'none'}")
+    body = rows[1:]
+
+    # check every row
+    bad = []
+    for index, row in enumerate(body):
+        faults = row_faults(row)
+        if faults:
+            bad.append(f"line {index + 3}: {', '.join(faults)}")
+    names = [row[0] for row in body if row]
+    bad += [f"{cell} twice" for cell in sorted({cell for cell in names if names.count(cell) > 1})]
+    check(bool(body) and not bad, f"{len(body)} spare cells, {len(bad)} rows wrong {'; '.join(bad[:3])}")
+
+    # check every module
+    modules, strays = group_modules((row[0], row[1]) for row in body if len(row) == len(COLUMNS))
+    short = [f"{prefix}: {fault}" for prefix in sorted(modules) for fault in module_faults(prefix, modules[prefix])]
+    short += [f"{cell} in no module" for cell in strays]
+    check(bool(modules) and not short, f"{len(modules)} modules of {sum(MODULE_MIX.values())} cells, "
+          f"{len(short)} faults {'; '.join(short[:3])}")
 
 # read the LEFs back
 os.environ.setdefault("FLOW_HOME", "/opt/orfs/flow")

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Full sign-off of both levels and ECO 1 from a clean build
+# Full sign-off of both levels from a clean build
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -53,11 +53,9 @@ wait $partition_signoff || status=1
 wait $partition_scan || status=1
 (( top_build == 0 )) || { echo "signoff: the top's build failed"; exit 1; }
 
-# Sign off the top, with the project's checks beside it, while ECO 1 is built on its routed database.
+# Sign off the top, with the project's checks beside it.
 signoff_level gourami_sbr "$threads" &
 top_signoff=$!
-step "gourami_sbr_eco build" make gourami_sbr_eco &
-eco_build=$!
 step "gourami_sbr scan shift" \
     python3 scripts/scan_shift.py gourami_sbr build/gourami_sbr/final.v build/stub_finder/final.v || status=1
 step "four-state reset check" bash scripts/xcheck.sh || status=1
@@ -76,34 +74,13 @@ wait $top_signoff || status=1
 step "flat timing" bash scripts/flat_timing.sh || status=1
 step "layout targets" openroad -python -no_splash -exit scripts/check_layout.py || status=1
 
-# sign off ECO 1, with the same checks
-if wait $eco_build; then
-    signoff_level gourami_sbr-eco "$threads" gourami_sbr_eco &
-    eco_signoff=$!
-    step "gourami_sbr_eco scan shift" \
-        python3 scripts/scan_shift.py gourami_sbr build/gourami_sbr_eco/final.v build/stub_finder/final.v \
-        --report build/gourami_sbr_eco/scan_chains.rpt --out build/scan_shift/gourami_sbr_eco || status=1
-    step "gourami_sbr_eco four-state reset check" \
-        env XCHECK_ROOT=build/gourami_sbr_eco/src XCHECK_OUT=build/xcheck_eco bash scripts/xcheck.sh || status=1
-    step "gourami_sbr_eco floorplan" \
-        openroad -python -no_splash -exit scripts/check_floorplan.py build/gourami_sbr_eco/final.odb \
-        flow/gourami_sbr_eco.cfg.tcl || status=1
-    step "gourami_sbr_eco pin assignment" make eco-pins || status=1
-    step "gourami_sbr_eco hand-off views" make eco-views || status=1
-    wait $eco_signoff || status=1
-    step "gourami_sbr_eco flat timing" env FLAT_OUT=build/signoff_scripts/flat_eco \
-        FLAT_TOP_NETLIST=build/signoff/gourami_sbr-eco/layout/final.v \
-        FLAT_TOP_SPEF=build/signoff/gourami_sbr-eco/parasitics/CORNER.spef bash scripts/flat_timing.sh || status=1
-    step "gourami_sbr_eco layout targets" openroad -python -no_splash -exit scripts/check_layout.py \
-        --top build/gourami_sbr_eco/final.odb --gds build/gourami_sbr_eco/final.gds \
-        --top-report build/signoff/gourami_sbr-eco/report.json || status=1
-else
-    echo "signoff: the ECO level's build failed, nothing judged there"
-    status=1
-fi
+# clock balance between the levels, at the tree and after routing
+for level in stub_finder gourami_sbr; do
+    grep -h "^balance:" build/$level/7_cts.log build/$level/9_eco.log | sed "s/^/signoff: $level /"
+done
 
 # stage times
-for level in stub_finder gourami_sbr gourami_sbr_eco; do
+for level in stub_finder gourami_sbr; do
     for file in build/$level/*.time; do
         printf "signoff: time %s %s %s\n" "$level" "$(basename "$file" .time)" "$(cat "$file")"
     done
@@ -111,7 +88,7 @@ done
 echo "signoff: $(( ($(date +%s) - started) / 60 )) minutes in all"
 
 # Only SIGNOFF PASS counts, since an open run also ends with status 0.
-for level in stub_finder gourami_sbr gourami_sbr-eco; do
+for level in stub_finder gourami_sbr; do
     verdict=$(grep -h "^SIGNOFF" "$log/${level}_sign-off.log" | tail -1)
     echo "signoff: $level: ${verdict:-no verdict}"
     [[ $verdict == "SIGNOFF PASS"* ]] || status=1
