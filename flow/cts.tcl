@@ -51,11 +51,6 @@ estimate_wires
 move_scan_ends [expr {$cts(arrival_limit_ns) / 2}] $cts(scan_end_reach_um)
 estimate_wires
 
-# Hold the spare flops from repair on, because the tree, its detours and the chain-end moves must still reach them.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-
 # repair limits, lead new long nets round the stack
 repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
 if {[llength $place(detour_buffer)]} {
