@@ -76,26 +76,136 @@ proc delay_block_clock {name buffer} {
     error "delay_block_clock: no driver on the clock pin of $name"
 }
 
-# Delay each block's clock pin with buffers until its flops come within the tolerance of the top registers' mean
-# arrival at the slow corner, on placement estimates.
-proc balance_blocks {buffer tolerance_ns} {
+# Split the wire from each block's clock driver to its pin with buffers at most the given length apart, laid up the
+# channel from the driver and then along the band channel to the pin. The tree builder leaves a block's pin on a
+# branch of over a millimetre, whose delay is then mostly wire; the balance's buffer at the pin takes the last stretch.
+proc split_block_clocks {buffer max_um} {
     global design
-    foreach master $design(blocks) {
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] getName] ne $master} continue
-            set name [$inst getName]
-            set added 0
-            while {1} {
-                estimate_wires
-                set gap [dict get [block_gaps slow] $name]
-                if {$gap < $tolerance_ns || $added >= 40} break
-                delay_block_clock $name $buffer
-                incr added
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $design(blocks)} continue
+        set name [$inst getName]
+        set iterm [$inst findITerm $design(clock_port)]
+        set driver [[$iterm getNet] getFirstOutput]
+        lassign [$driver getAvgXY] - x0 y0
+        set box [$iterm getBBox]
+        set x1 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y1 [expr {[$box yMax] + [ord::microns_to_dbu 2.0]}]
+        set across [ord::dbu_to_microns [expr {abs($x1 - $x0)}]]
+        set length [expr {$across + [ord::dbu_to_microns [expr {abs($y1 - $y0)}]]}]
+        set count [expr {int(ceil($length / $max_um))}]
+        set load $name/$design(clock_port)
+        for {set index 1} {$index < $count} {incr index} {
+            set step [expr {$index * $length / $count}]
+            if {$step <= $across} {
+                set x [expr {[ord::dbu_to_microns $x1] + ($x0 < $x1 ? -$step : $step)}]
+                set y [ord::dbu_to_microns $y1]
+            } else {
+                set x [ord::dbu_to_microns $x0]
+                set y [expr {[ord::dbu_to_microns $y1] + ($y0 < $y1 ? $across - $step : $step - $across)}]
             }
-            set fast_gap [dict get [block_gaps fast] $name]
-            puts [format "balance: %s delayed by %d buffers; its flops %.3f ns before the top's mean at slow, %.3f ns at fast" \
-                $name $added $gap $fast_gap]
+            set net [[[ord::get_db_block] findITerm $load] getNet]
+            insert_buffer -net [$net getName] -load_pins [list $load] -buffer_cell $buffer -location [list $x $y] \
+                -buffer_name ${name}_clock_split -net_name ${name}_clock_branch
+            set split [[[[ord::get_db_block] findITerm $load] getNet] getFirstOutput]
+            foreach term [[$split getInst] getITerms] {
+                if {[$term isInputSignal]} { set load [[$term getInst] getName]/[[$term getMTerm] getName] }
+            }
         }
+        puts [format "balance: %s clock branch of %.0f um split by %d buffers" $name $length [expr {$count - 1}]]
+    }
+}
+
+# Give a block instance's gaps at the slow and fast corners on fresh placement estimates.
+proc block_gap_pair {name} {
+    estimate_wires
+    return [list [dict get [block_gaps slow] $name] [dict get [block_gaps fast] $name]]
+}
+
+# Give the worse of the two corners' gaps.
+proc worse_gap {gaps} {
+    return [expr {max(abs([lindex $gaps 0]), abs([lindex $gaps 1]))}]
+}
+
+# Balance each block's clock pin on placement estimates, reading the slow and fast corners. Keep one delay buffer at
+# the pin, so that the pin's slew stays within the slews that the block's views were measured at. Add or remove
+# whole buffers while the middle of the two gaps lies over half a buffer's delay off, then give the buffer at the pin
+# the size, from the sizes given, that leaves the smaller worse gap, trying one buffer fewer where the flops come
+# late. The corners differ by up to 0.03 ns, so aim at the worse one rather than at the slow corner alone.
+proc balance_blocks {buffer sizes tolerance_ns} {
+    global design
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $design(blocks)} { lappend names [$inst getName] }
+    }
+
+    # add or remove whole buffers
+    foreach name [lsort $names] {
+        set added 0
+        set removed 0
+        if {[block_delay_driver $name] eq ""} {
+            delay_block_clock $name $buffer
+            incr added
+        }
+        set gaps [block_gap_pair $name]
+        set step 0.1
+        while {[tcl::mathop::+ {*}$gaps] / 2 > $step / 2 && $added < 40} {
+            delay_block_clock $name $buffer
+            incr added
+            set before [tcl::mathop::+ {*}$gaps]
+            set gaps [block_gap_pair $name]
+            set step [expr {max(($before - [tcl::mathop::+ {*}$gaps]) / 2, 0.02)}]
+        }
+        while {[tcl::mathop::+ {*}$gaps] / 2 < -$step / 2 && [llength [get_cells ${name}_clock_delay*]] > 1} {
+            remove_block_delay [block_delay_driver $name]
+            incr removed
+            set gaps [block_gap_pair $name]
+        }
+        puts [format "balance: %s %d buffers added, %d removed; its flops %.3f ns before the top's mean at slow,\
+            %.3f ns at fast" $name $added $removed {*}$gaps]
+    }
+
+    # Legalise before sizing, because buffers stacked at a pin read shorter wires than they get.
+    detailed_placement
+
+    # size the buffer at each pin, with one buffer fewer too where the flops come late
+    foreach name [lsort $names] {
+        set gaps [block_gap_pair $name]
+        set best [list [worse_gap $gaps] 0 [[[block_delay_driver $name] getMaster] getName]]
+        if {[lindex $best 0] <= $tolerance_ns} continue
+        # Estimate again between any two edits, because an edit on a net whose estimate the last edit dropped stops
+        # with EST-0104.
+        if {[tcl::mathop::+ {*}$gaps] < 0 && [llength [get_cells ${name}_clock_delay*]] > 1} {
+            remove_block_delay [block_delay_driver $name]
+            estimate_wires
+            set driver [block_delay_driver $name]
+            set master [[$driver getMaster] getName]
+            foreach size $sizes {
+                replace_cell [get_cells [$driver getName]] $size
+                set worse [worse_gap [block_gap_pair $name]]
+                if {$worse < [lindex $best 0]} { set best [list $worse 1 $size] }
+            }
+            replace_cell [get_cells [$driver getName]] $master
+            estimate_wires
+            delay_block_clock $name $buffer
+            estimate_wires
+        }
+        set driver [block_delay_driver $name]
+        foreach size $sizes {
+            replace_cell [get_cells [$driver getName]] $size
+            set worse [worse_gap [block_gap_pair $name]]
+            if {$worse < [lindex $best 0]} { set best [list $worse 0 $size] }
+        }
+        if {[lindex $best 1]} {
+            remove_block_delay $driver
+            estimate_wires
+        }
+        replace_cell [get_cells [[block_delay_driver $name] getName]] [lindex $best 2]
+    }
+    foreach name [lsort $names] {
+        set gaps [block_gap_pair $name]
+        puts [format "balance: %s with %d buffers, %s at its pin; its flops %.3f ns before the top's mean at slow,\
+            %.3f ns at fast" $name [llength [get_cells ${name}_clock_delay*]] \
+            [[[block_delay_driver $name] getMaster] getName] {*}$gaps]
     }
 }
 
@@ -123,12 +233,12 @@ proc remove_block_delay {driver} {
 }
 
 # Balance again on extracted wires. Add a buffer while a block's flops lie a whole buffer's delay before the top's
-# registers, and take off its own delay buffers while they lie after them. Then trim with the size of the delay
-# buffer at the pin, from the sizes given slowest first, because one buffer moves the flops by about 0.1 ns. A
-# smaller size delays the pin and slows its slew, and both make the flops later. Reload the parasitics after each edit
-# with the given command, because an edit drops the extracted parasitics of the nets that it touches. Resize the
-# buffer in place: one removed and inserted again at the same spot crashed the router's pin access at the end of
-# the incremental global route. Give the nets whose routes a removal cut.
+# registers, and take off its own delay buffers, all but the one at the pin, while they lie half a buffer's delay
+# after them. Then trim with the size of the delay buffer at the pin, from the sizes given slowest first, because one
+# buffer moves the flops by about 0.1 ns. A smaller size delays the pin and slows its slew, and both make the flops
+# later. Reload the parasitics after each edit with the given command, because an edit drops the extracted parasitics
+# of the nets that it touches. Resize the buffer in place: one removed and inserted again at the same spot crashed the
+# router's pin access at the end of the incremental global route. Give the nets whose routes a removal cut.
 proc balance_routed {buffer sizes tolerance_ns reload} {
     set cut {}
     dict for {name gap} [block_gaps slow] {
@@ -146,7 +256,9 @@ proc balance_routed {buffer sizes tolerance_ns reload} {
             set gap [dict get [block_gaps slow] $name]
             set step [expr {max($before - $gap, 0.02)}]
         }
-        while {$gap < -$tolerance_ns} {
+        # Keep the buffer at the pin and take one off only while the flops lie over half a buffer late, because a
+        # removal moves them by a whole buffer and leaves the size at the pin to trim the rest.
+        while {$gap < -$step / 2 && [llength [get_cells ${name}_clock_delay*]] > 1} {
             set driver [block_delay_driver $name]
             if {$driver eq ""} break
             lappend cut {*}[remove_block_delay $driver]

@@ -37,7 +37,9 @@ detailed_placement
 # Delay the partitions' clock pins, because the tree builder's own balance leaves their flops early against the
 # top's registers.
 if {[llength $design(blocks)]} {
-    balance_blocks $cts(block_delay_buffer) $cts(block_balance_ns)
+    split_block_clocks $cts(block_delay_buffer) $cts(block_wire_um)
+    detailed_placement
+    balance_blocks $cts(block_delay_buffer) $cts(block_trim_buffers) $cts(block_balance_ns)
     detailed_placement
 }
 

@@ -12,7 +12,9 @@ foreach key [array names routed] {
 }
 puts "eco: repairing $routed(input_stage) on extracted wires"
 load $routed(input_stage)
-set_routing_layers -signal $route(min_layer)-$route(max_layer)
+set layers [list -signal $route(min_layer)-$route(max_layer)]
+if {[info exists route(clock_max_layer)]} { lappend layers -clock $route(clock_min_layer)-$route(clock_max_layer) }
+set_routing_layers {*}$layers
 
 # Rebuild the global routes, because repair builds the trees of the nets it changes from them.
 foreach {layer adjustment} $route(layer_adjustments) {

@@ -5,7 +5,9 @@ load 7_cts
 set ::clock_tree_built 1
 read_constraints func
 set_dont_use $kit(dont_use)
-set_routing_layers -signal $route(min_layer)-$route(max_layer)
+set layers [list -signal $route(min_layer)-$route(max_layer)]
+if {[info exists route(clock_max_layer)]} { lappend layers -clock $route(clock_min_layer)-$route(clock_max_layer) }
+set_routing_layers {*}$layers
 source $kit(rc)
 foreach {layer adjustment} $route(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment

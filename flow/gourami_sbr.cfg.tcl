@@ -158,9 +158,19 @@ set cts(arrival_limit_ns) 0.25
 set cts(scan_end_reach_um) 300
 set cts(port_buffer) {}
 set cts(detour_buffer) {}
-# Bring each partition's flops within 0.05 ns of the top's registers at the slow corner, by buffers at its clock pin.
+# Estimate clock wires at 1.0 ohm/um, against the platform's 2.49. Extraction gives Metal2 to Metal5 0.44 ohm/um and
+# each via cut 20 ohm, so that with the via stacks at its ends a hop of the tree comes to about 1.0. On run
+# release-4's routed tree this put the top registers' mean within 0.004 ns of the extracted one at the slow corner,
+# where 2.49 put it 0.16 ns late. The capacitance is the wire RC file's fitted one.
+set cts(wire_rc) {1.0e-3 1.86522e-4}
+# Split a partition's clock branch every 400 um, because the tree builder drives the pins two apiece over nets of 1.2
+# and 1.4 mm, which the router lays on Metal5 at two thirds of the estimate's capacitance.
+set cts(block_wire_um) 400
+# Bring each partition's flops within 0.02 ns of the top's registers at both corners, by buffers at its clock pin and
+# the size of the last one.
 set cts(block_delay_buffer) sg13g2_buf_8
-set cts(block_balance_ns) 0.05
+set cts(block_trim_buffers) {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts(block_balance_ns) 0.02
 
 # timing repair
 # Repair setup to 0.05 ns, because sign-off's extraction read up to 0.036 ns worse than the flow's.
@@ -176,6 +186,11 @@ set repair(max_wire_um) 400
 # routing
 set route(min_layer) Metal2
 set route(max_layer) TopMetal1
+# Route the clock nets above the leaves on Metal2 to Metal4, where the tree's hops run and its wire estimate was
+# fitted, because on Metal5 their load per micron is two thirds of that. The global router still lifts a few onto
+# Metal5. The partitions' clock pins lie on Metal4.
+set route(clock_min_layer) Metal2
+set route(clock_max_layer) Metal4
 # Derate Metal2 and Metal3 less than in the partition, because the band's horizontal tracks bind at the centre.
 set route(layer_adjustments) {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
 set route(congestion_iterations) 50

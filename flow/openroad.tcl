@@ -55,8 +55,16 @@ proc free_clock_port_drive {} {
 }
 
 proc estimate_wires {} {
-    global kit
+    global kit cts
     source $kit(rc)
+    if {[info exists cts(wire_rc)]} {
+        lassign $cts(wire_rc) resistance capacitance
+        foreach corner $kit(corners) {
+            if {[sta::find_scene $corner] eq "NULL"} continue
+            set_wire_rc -clock -corner $corner -resistance $resistance \
+                -capacitance [expr {$capacitance * $kit(cap_factor,$corner)}]
+        }
+    }
     estimate_parasitics -placement
 }
 
