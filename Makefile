@@ -236,7 +236,7 @@ ci:
 	    bash scripts/ci_signoff.sh || status=1; exit $$status
 
 # These run on the final databases as they stand and rebuild no stage.
-.PHONY: pins check-views picture
+.PHONY: pins check-views picture spare-picture
 
 # Write the pin page, checking pins and the partition's budgets, and stop if a pin differs from the committed page.
 # Only the partner distances may change with the layout.
@@ -257,6 +257,13 @@ check-views:
 picture:
 	klayout -zz -rd gds=build/gourami_sbr/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    -rd out=runs/gourami_sbr_floorplan.png -rd width=2000 -rd power=hide -r flow/picture.py
+
+# draw both levels with their spare cells marked
+spare-picture:
+	klayout -zz -rd gds=build/gourami_sbr/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=runs/gourami_sbr_spares.png -rd width=2000 -rd power=hide -rd highlight='^spare_' -r flow/picture.py
+	klayout -zz -rd gds=build/stub_finder/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    -rd out=runs/stub_finder_spares.png -rd width=900 -rd power=hide -rd highlight='^spare_' -r flow/picture.py
 
 # prove the mutants that no bench run can see equivalent to the design
 PROOFS := empty_slot config_address crossing_reset read_window read_hold read_pins

@@ -313,9 +313,93 @@ The bench runs named below are those of the ECO level's testbench, and
      - bench run ``dense`` with ``bend_cuts`` (ten stubs of small bend under
        each cut) and the model's own tests
 
-The review also found these sound: clearing the valid bits at the merge-to-sort
+For ECO 1 the review also found these sound: clearing the valid bits at the merge-to-sort
 register gives the planned frame and ranks, a tie at the cut is kept, a frame
 with every stub cut holds eight empty slots and the full count, a write to
 ``0x04`` never reaches the partitions, the register keeps its value over a
 resync and returns to 7 on reset, and crossings captured at E-8-D or later get
 the new cut.
+
+Release 2.0, the respin with spare cells
+----------------------------------------
+
+The plan of release 2.0 (the plan's sections Spare cells and Clock between
+the levels) was reviewed against the statement of work, the released plan,
+flow settings and run records, hunting cases where the respin fails its
+sign-off or a target, or where the next metal-only change cannot be made.
+``release-5`` is the clean-checkout ``make signoff`` of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 150 um distance from every top cell to a spare module cannot be
+       met. Modules stay out of the channels and strip buffer rows, so the
+       512 strip port buffers lie about 870 um from the nearest module in the
+       band, and one module in the band covers only about 96 um of its length
+       in x plus y.
+     - high
+     - The distance (x plus y) is measured over the partition's standard
+       cells and the top's north band, with the strip buffer rows and
+       channels left out, and the target is 250 um. The layout check says
+       which cells it measured.
+     - the layout check's spare figures, run ``release-5``, and its failure
+       on the layouts of ``release-4``, which have no spares
+   * - R2
+     - Release 1.2 is at 52.5% against the layout check's 52% plus or minus
+       1 point. Modules of twelve cells with two scan flops and four ties
+       (about 261 um2), 25 a partition and 45 in the band, add about 0.7
+       point and the check fails at 53.2%.
+     - high
+     - The spares may raise utilization by at most 0.4 point, partition
+       modules counted four times, with one scan flop a module. The module
+       holds 14 cells in 196 um2.
+     - the layout check's utilization and spare budget, run ``release-5``
+   * - R3
+     - ECO 1 also needed 160 buffers (119 taps beside drivers and 41 for the
+       fanout limit), and the partition's hold margin is 0.067 ns with no
+       spare delay cell. The ECO scripts remove fill, place new cells and
+       resize, each of which changes the base layers.
+     - high
+     - Modules carry two buffer sizes and a hold delay cell beside the gates
+       and the flop. The next change is planned on the metal and via layers
+       only, mapped onto spares with no fill removed, no new cell, no
+       resizing and no diode; ``make eco-spares`` lists what it can use.
+     - the spare tables in the hand-off views, run ``release-5``; the frozen
+       base layers of the next change are not yet checked
+   * - R4
+     - The tree stage balanced at the slow corner alone with whole buffers of
+       about 0.1 ns and never trimmed or removed, and fast differs from slow
+       by up to 0.03 ns, so an exact estimate could still leave -0.045 ns at
+       slow and -0.075 ns at fast. A target of "the routed balance adds no
+       buffer" passes a 0.09 ns gap.
+     - medium
+     - The tree stage trims and removes as well as adds, reads both corners
+       and aims at 0.02 ns, on a clock wire estimate fitted to extraction.
+       The target is that the routed balance makes no edit and the flat
+       skew is within 0.05 ns at both corners.
+     - the balance lines of the tree stage and the routed ECO, and the flat
+       skew, run ``release-5``; the cause and three trials in run
+       ``clock-1``
+   * - R5
+     - Modules fixed after global placement land in placed logic. The
+       partition had 0.053 ns of headroom over the flat 0.05 ns margin, and
+       in ECO 1 20 to 25 fF more on a weak driver cost 0.22 ns.
+     - medium
+     - Modules are fixed from the floorplan's regions before the grid,
+       global placement and chain stitching, so that placement, repair and
+       the tree work around them.
+     - the partition's setup and the flat setup margin, run ``release-5``
+
+The review also found these sound: chains stay under 500
+flops and within one flop of each other with one spare flop a module, clusters
+of eight keep the clock fanout limit with the spare flops in the tree, tie
+cells marked don't-touch are left alone by tie repair, fill is placed after
+the routed repair, outputs left open make no routing opens, and the outline,
+pins, limits, IR drop and the folded RTL are unchanged.

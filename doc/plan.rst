@@ -198,14 +198,13 @@ to ``core_clk``.
 
 The top's tree holds back its own registers and delays each partition's clock
 pin so that the mean clock arrival of every partition's flops lies within
-0.05 ns of the mean of the top's registers at the slow corner. The partition
+0.05 ns of the mean of the top's registers at both corners. The partition
 measures its flops' mean arrival after ``clk_i`` on its own final layout at
 five slews on the pin, from 0.01 to 0.16 ns, because the slew that the top
 gives the pin moves that mean by about 0.6 ns per ns (1.707 ns at 0.02 ns and
 1.742 ns at 0.08 ns, slow corner, layout of run ``release-2``). The top
-balances on placement estimates after its tree and again in the routed ECO on
-extracted wires. There it adds or removes delay buffers of about 0.1 ns at the
-pin, then trims the size of the last one until the gap is within 0.03 ns.
+balances at the tree stage on placement estimates and checks the balance
+again in the routed ECO on extracted wires (see Clock between the levels).
 
 ``rst_ni`` enters ``reset_sync`` in the top (two stages, asynchronous
 assertion, synchronous release). The synchronised reset is registered at the
@@ -680,3 +679,32 @@ set. It aims at 220 um, leaving 30 um for the 20 um sampling grid, and at
 and readout). Modules keep 20 um from the core's edge and never enter a
 channel, a strip buffer row or an SRAM keep-out. The top's strip buffer rows
 and channels hold only port and repair buffers and get no module.
+
+Clock between the levels
+------------------------
+
+Up to release 1.2 the top balanced its partitions at the tree stage at the
+slow corner alone, with whole delay buffers of about 0.1 ns, and the balance
+moved by up to 0.3 ns once routed (``u_part3`` in run ``release-3``), so that
+the routed ECO added up to four buffers a partition. Run ``clock-1`` measured
+the cause on release 1.2's databases. The tree stage estimated clock wires at
+the platform's 2.49 ohm/um, where extraction gives 0.44 ohm/um on Metal2 to
+Metal5 and 20 ohm a via cut, about 1.0 ohm/um over a hop of the tree. That
+alone put the top registers' mean 0.16 ns late on the estimate. Most of it
+cancelled against the partitions' own trunk, except on the branches into the
+partition pins, which the tree builder drove two pins apiece over single
+nets of 1.2 and 1.4 mm that the router laid on Metal5. ``u_part3`` hung
+straight on such a net, whose estimated 0.52 ns slew at its pin lay far
+outside the partition's clock table. The router made no detours (routed
+lengths within 2 to 4% of the half perimeter).
+
+The tree stage now estimates clock wires at 1.0 ohm/um (``cts(wire_rc)``),
+splits each partition's branch with a buffer every 400 um up the channel and
+along the band channel, keeps one delay buffer at each pin, adds or removes
+whole buffers on the middle of the slow and fast gaps, and then sizes the
+pin's buffer for the smaller of the two, aiming at 0.02 ns. Clock nets above
+the leaves are routed on Metal2 to Metal4, where the estimate was fitted. The
+routed ECO still reads the balance on extracted wires and sizes a pin's
+buffer where a gap exceeds 0.03 ns, and removes a buffer only when the flops
+lie over half a buffer late. A non-default rule on the clock nets was not
+tried, since it would change the load that the estimate is fitted on.

@@ -107,10 +107,18 @@ if power != "show":
     if pattern:
         marks = top.shapes(add_layer(layout, FRAME_LAYER + 100, 0xff0000, True))
         count = 0
+        grow = round(6 / layout.dbu)
         for inst in top.each_inst():
             if re.match(pattern, str(inst.property(1) or "")):
-                marks.insert(inst.bbox().enlarged(round(6 / layout.dbu), round(6 / layout.dbu)))
+                marks.insert(inst.bbox().enlarged(grow, grow))
                 count += 1
+
+            # look one level into the partitions
+            elif is_macro(inst.cell):
+                for inner in inst.cell.each_inst():
+                    if re.match(pattern, str(inner.property(1) or "")):
+                        marks.insert(inner.bbox().transformed(inst.cplx_trans).enlarged(grow, grow))
+                        count += 1
         print(f"picture: {count} instances marked by {pattern}")
 
 view.zoom_fit()
