@@ -42,3 +42,7 @@ release-4,2026-12-26,gourami_sbr,sign-off,0.344,0.000,0.092,0,0,543500,52c5975
 release-4,2026-12-26,both,flat timing,0.103,0.000,0.067,,,,52c5975
 release-4,2026-12-26,gourami_sbr_eco,sign-off,0.198,0.000,0.090,0,0,546192,52c5975
 release-4,2026-12-26,both with ECO,flat timing,0.103,0.000,0.067,,,,52c5975
+eco-2,2026-12-26,gourami_sbr_eco,routed repair,0.198,0.000,0.093,,0,,433caf6
+respin-1,2026-12-26,stub_finder,sign-off,0.188,0.000,0.092,0,0,283030,8bd4e31
+respin-1,2026-12-26,gourami_sbr,detail_route,0.010,0.000,0.079,0,,,8bd4e31
+clock-1,2026-12-26,gourami_sbr,detail_route,0.080,0.000,0.052,0,0,,1176192
