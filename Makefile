@@ -239,14 +239,14 @@ ci:
 .PHONY: pins check-views picture spare-picture
 
 # Write the pin page, checking pins and the partition's budgets, and stop if a pin differs from the committed page.
-# Only the partner distances may change with the layout.
+# The placement notes and the partner distances follow the layout, so only the pin tables are compared.
 PINS_REFERENCE ?= doc/pins.rst
 pins:
 	@mkdir -p build
-	sed -n '/^Placement rules/,/^Partner distances/p' $(PINS_REFERENCE) > build/pins.committed.rst
+	sed -n '/^Top ``gourami_sbr``/,/^Partner distances/p' $(PINS_REFERENCE) > build/pins.committed.rst
 	$(ORPYTHON) scripts/pin_assignment.py --top build/gourami_sbr/final.odb --partition build/stub_finder/final.odb \
 	    --out doc/pins.rst
-	sed -n '/^Placement rules/,/^Partner distances/p' doc/pins.rst > build/pins.built.rst
+	sed -n '/^Top ``gourami_sbr``/,/^Partner distances/p' doc/pins.rst > build/pins.built.rst
 	diff -u build/pins.committed.rst build/pins.built.rst && echo "pins: every pin as on the committed page"
 
 # check the hand-off views

@@ -133,8 +133,8 @@ eco_pin_databases := --top $(ECO_OUT)/final.odb --partition $(eco_block_dir)/fin
 endif
 eco-pins:
 	$(ORPYTHON) scripts/pin_assignment.py $(eco_pin_databases) --out $(ECO_OUT)/pins.rst
-	sed -n '/^Placement rules/,/^Partner distances/p' $(PINS_REFERENCE) > $(ECO_OUT)/pins.release.rst
-	sed -n '/^Placement rules/,/^Partner distances/p' $(ECO_OUT)/pins.rst > $(ECO_OUT)/pins.eco.rst
+	sed -n '/^Top ``gourami_sbr``/,/^Partner distances/p' $(PINS_REFERENCE) > $(ECO_OUT)/pins.release.rst
+	sed -n '/^Top ``gourami_sbr``/,/^Partner distances/p' $(ECO_OUT)/pins.rst > $(ECO_OUT)/pins.eco.rst
 	diff -u $(ECO_OUT)/pins.release.rst $(ECO_OUT)/pins.eco.rst && echo "eco-pins: every pin as on the committed page"
 
 # draw the ECO's level with its new cells and flops marked
