@@ -268,18 +268,35 @@ proc balance_routed {buffer sizes tolerance_ns reload} {
         }
 
         # trim the size
+        set extended 0
+        set upstream ""
         while {abs($gap) > $tolerance_ns} {
             set driver [block_delay_driver $name]
+            if {$upstream ne ""} { set driver $upstream }
             if {$driver eq ""} break
             set size [lsearch -exact $sizes [[$driver getMaster] getName]]
             set next [expr {$gap > 0 ? $size - 1 : $size + 1}]
+
+            # Add one buffer where the flops are early and the pin's buffer is already the slowest size, then trim
+            # the one behind it, which now drives only the new buffer, because a buffer moves the flops by about
+            # 0.1 ns and a size by less.
+            if {$next < 0 && $size == 0 && !$extended} {
+                set upstream $driver
+                delay_block_clock $name $buffer
+                incr added
+                set extended 1
+                eval $reload
+                set gap [dict get [block_gaps slow] $name]
+                puts [format "balance: %s with one more %s at its pin, %.3f ns left" $name $buffer $gap]
+                continue
+            }
             if {$size < 0 || $next < 0 || $next >= [llength $sizes]} break
             replace_cell [get_cells [$driver getName]] [lindex $sizes $next]
             incr trimmed
             eval $reload
             set before $gap
             set gap [dict get [block_gaps slow] $name]
-            puts [format "balance: %s with %s at its pin, %.3f ns left" $name [lindex $sizes $next] $gap]
+            puts [format "balance: %s with %s as %s, %.3f ns left" $name [lindex $sizes $next] [$driver getName] $gap]
             if {abs($gap) < abs($before)} continue
 
             # undo a trim that made it worse
