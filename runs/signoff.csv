@@ -4,51 +4,33 @@ gourami_sbr,bench_cycles,7160
 gourami_sbr,bench_events_lost,0
 gourami_sbr,bench_stub_latency_cycles,14
 gourami_sbr,bench_trigger_rate_mhz,1.0088
-gourami_sbr,cell_area_um2,543500
+gourami_sbr,cell_area_um2,548671
 gourami_sbr,core_area_um2,5.44707e+06
 gourami_sbr,die_area_um2,5.57002e+06
 gourami_sbr,excepted_endpoints,6
 gourami_sbr,exceptions,6
-gourami_sbr,hold_slack_ns,0.092029
+gourami_sbr,hold_slack_ns,0.062567
 gourami_sbr,max_delays_ns,2
 gourami_sbr,period_ns,8.316
-gourami_sbr,power_mw,137.192
-gourami_sbr,setup_slack_ns,0.343893
-gourami_sbr,synth_cells,26148
-gourami_sbr,timed_endpoints,24043
-gourami_sbr,wire_length_um,2.41356e+06
-gourami_sbr-eco,bench_crossing_cycles,3
-gourami_sbr-eco,bench_cycles,7160
-gourami_sbr-eco,bench_events_lost,0
-gourami_sbr-eco,bench_stub_latency_cycles,14
-gourami_sbr-eco,bench_trigger_rate_mhz,1.0088
-gourami_sbr-eco,cell_area_um2,546192
-gourami_sbr-eco,core_area_um2,5.44707e+06
-gourami_sbr-eco,die_area_um2,5.57002e+06
-gourami_sbr-eco,excepted_endpoints,6
-gourami_sbr-eco,exceptions,6
-gourami_sbr-eco,hold_slack_ns,0.089869
-gourami_sbr-eco,max_delays_ns,2
-gourami_sbr-eco,period_ns,8.316
-gourami_sbr-eco,power_mw,137.308
-gourami_sbr-eco,setup_slack_ns,0.197682
-gourami_sbr-eco,synth_cells,26579
-gourami_sbr-eco,timed_endpoints,24061
-gourami_sbr-eco,wire_length_um,2.45324e+06
+gourami_sbr,power_mw,141.068
+gourami_sbr,setup_slack_ns,0.418406
+gourami_sbr,synth_cells,26579
+gourami_sbr,timed_endpoints,24121
+gourami_sbr,wire_length_um,2.3551e+06
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_cycles,7160
 stub_finder,bench_events_lost,0
 stub_finder,bench_stub_latency_cycles,14
 stub_finder,bench_trigger_rate_mhz,1.0088
-stub_finder,cell_area_um2,278260
+stub_finder,cell_area_um2,283032
 stub_finder,core_area_um2,1.02582e+06
 stub_finder,die_area_um2,1.04154e+06
 stub_finder,excepted_endpoints,0
 stub_finder,exceptions,4
-stub_finder,hold_slack_ns,0.06689
+stub_finder,hold_slack_ns,0.091986
 stub_finder,period_ns,8.316
-stub_finder,power_mw,21.6572
-stub_finder,setup_slack_ns,0.102727
+stub_finder,power_mw,22.2541
+stub_finder,setup_slack_ns,0.188121
 stub_finder,synth_cells,13881
-stub_finder,timed_endpoints,10086
-stub_finder,wire_length_um,1.07975e+06
+stub_finder,timed_endpoints,10120
+stub_finder,wire_length_um,1.09046e+06
