@@ -143,3 +143,17 @@ name the clock port's buffers and their distances from the layout. Every pin
 table was identical to release 1.2's page. The check now compares the pin
 tables only (commit 7d6f25a), and the page in ``doc/pins.rst`` is the one
 that this run wrote, with the partner distances measured on its layout.
+
+ECO scripts on this run
+-----------------------
+
+``make eco-patch`` with ``ECO_START`` at this run's routed top and, with
+``ECO_LEVEL=stub_finder``, at its routed partition, and the merged sources
+unchanged, found the spares by query (30 modules and 330 free cells at the
+top, 17 and 187 in the partition), found every output port and partition
+input equal to the start's and no register with a new next state, and
+stopped with nothing to patch::
+
+    eco patch: 30 spare modules, 330 free cells: 30 sg13g2_a21oi_1, 30 sg13g2_buf_2, ...
+    eco patch: 3719 flops: 0 with a new next state, 0 new
+    eco patch: no flop has a new next state and none is new, so the sources match the start and there is nothing to patch
