@@ -706,5 +706,8 @@ pin's buffer for the smaller of the two, aiming at 0.02 ns. Clock nets above
 the leaves are routed on Metal2 to Metal4, where the estimate was fitted. The
 routed ECO still reads the balance on extracted wires and sizes a pin's
 buffer where a gap exceeds 0.03 ns, and removes a buffer only when the flops
-lie over half a buffer late. A non-default rule on the clock nets was not
+lie over half a buffer late. Where the flops are early and the pin's buffer
+is already the slowest size, it adds one buffer and sizes the one behind it,
+which then drives only the new buffer (run ``release-5`` left ``u_part0``
+0.063 ns early with ``sg13g2_buf_1`` at its pin). A non-default rule on the clock nets was not
 tried, since it would change the load that the estimate is fitted on.
