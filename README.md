@@ -23,9 +23,10 @@ signoff` from a fresh clone at commit 1176192, `runs/release-5.rst`) gave
 script but two. The flat timing failed the 0.05 ns skew limit at `u_part0`
 (0.063 ns at the slow corner), and the pin check failed on the page's
 placement notes with every pin unchanged. Both causes are fixed in the flow
-since (commits 7d6f25a and bed39b3), and the fixed routed balance brought
-`u_part0` to +0.011 ns on that run's routed top (run `respin-2`). A new
-clean-checkout `make signoff` is the next step.
+since (commits 7d6f25a and bed39b3). The fixed routed balance brought
+`u_part0` to +0.012 ns at the slow corner and +0.009 ns at the fast one in
+flat timing on that run's routed top (run `respin-2`). A new clean-checkout
+`make signoff` is the next step.
 
 Releases 1.1 and 1.2 stay reproducible from commit 92e1480, where `make
 signoff` rebuilds release 1.1 from its frozen sources, makes ECO 1 on its
