@@ -93,7 +93,7 @@ hops (a 366 um Metal3 branch of ``u_part3`` extracted at 0.28 fF/um against
 0.21 estimated) and about 0.3 mm of Metal5 that the global router kept on one
 net. The routed ECO on trial 3 resized the pin buffers of ``u_part0`` and
 ``u_part3`` and added or removed none (release-4: five added, one removed,
-four resizes), and its second round read -0.011 to +0.023 ns at slow.
+three resizes), and its second round read -0.011 to +0.023 ns at slow.
 
 The partition's own tree, judged the same way on ``release-4``: mean flop
 insertion 1.767 / 0.916 ns on the placement estimate, 1.719 / 0.784 ns

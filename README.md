@@ -47,7 +47,7 @@ another source.
 | hold, top | met at slow and fast | +0.063 ns | +0.090 ns |
 | flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | every path met (setup +0.188 ns, hold +0.063 ns), every port within its budget in both modes at both corners | setup +0.103 ns, hold +0.067 ns, every port within its budget |
 | skew between the levels | each partition's flops within 0.05 ns of the top's registers | +0.063 (missed), -0.015, +0.021, +0.024 ns slow; +0.030, -0.015, +0.004, +0.010 ns fast | +0.015, +0.017, +0.024, -0.026 ns slow; -0.016, +0.006, -0.006, -0.034 ns fast |
-| routed balance | no edit after routing | resized `u_part1`'s pin buffer twice, could not correct `u_part0` | added 5 buffers, removed 1, 4 resizes (release 1.1's top) |
+| routed balance | no edit after routing | resized `u_part1`'s pin buffer twice, could not correct `u_part0` | added 5 buffers, removed 1, 3 resizes (release 1.1's top) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | 1.0088 MHz, 0 lost |
