@@ -23,6 +23,18 @@ proc cell_places {} {
     return $places
 }
 
+# Note each cell's nets pin by pin, to find the cells whose pins repair swapped.
+proc cell_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set nets [$inst getName] [lmap iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            expr {$net eq "NULL" ? "" : [$net getName]}
+        }]
+    }
+    return $nets
+}
+
 # Repair timing on the extracted wires, then route the nets whose cells changed or moved, for up to the given rounds.
 # Extract in a session of its own, because extract_parasitics rewrites the router's wires. With balance, a tolerance,
 # a delay buffer and the sizes to trim with, balance the blocks' clock pins too while their flops lie off the top's
@@ -52,6 +64,7 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         estimate_parasitics -placement
         foreach corner {slow fast} { read_spef -corner $corner $out/$stage.unrepaired_$corner.spef }
         set before [cell_places]
+        set connected [cell_nets]
         set cut {}
         if {$unbalanced} {
             set reload [list apply {{files} {
@@ -77,10 +90,11 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         detailed_placement
         foreach inst $locked { $inst setPlacementStatus PLACED }
         set touched {}
+        set now [cell_nets]
         foreach inst [[ord::get_db_block] getInsts] {
             set name [$inst getName]
             if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] \
-                {*}[$inst getLocation]]} continue
+                {*}[$inst getLocation]] && [dict get $connected $name] eq [dict get $now $name]} continue
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
                 if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
@@ -95,6 +109,9 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         }
         puts "route repair $round: [dict size $touched] nets to route again"
         global_route -end_incremental
+
+        # Stop once a round changes no cell, place or pin, because the next extraction would read the same wires.
+        if {![dict size $touched]} break
         route
     }
 }
