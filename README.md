@@ -132,9 +132,11 @@ Known weaknesses:
   place or tie. Repair may still buffer the chain nets into and out of them.
 - The spare tie nets and gates are don't-touch, so a metal-only change must
   clear that flag before it rewires a spare (ODB-0370 and ODB-0372 otherwise).
-- The top's detailed route ran five repair rounds on extracted wires in
-  `release-5` with nothing to route after the second, because routed repair
-  stayed just under its 0.05 ns target; the stage took 48 minutes.
+- In `release-5` the top's detailed route ran five repair rounds on
+  extracted wires, the last three with nothing to route, and took
+  48 minutes. Routed repair now reroutes the nets of cells whose pins it
+  swapped and stops once a round changes nothing; from the same global route
+  the stage then took 37 minutes and ended at +0.079 ns (run `respin-3`).
 - The routed ECO stopped once in a trial (run `respin-1`) with `GRT-0703`
   while the old routed balance took a delay buffer off a partition's pin; the
   balance now removes one only when the flops lie half a buffer late, and the
