@@ -25,8 +25,11 @@ script but two. The flat timing failed the 0.05 ns skew limit at `u_part0`
 placement notes with every pin unchanged. Both causes are fixed in the flow
 since (commits 7d6f25a and bed39b3). The fixed routed balance brought
 `u_part0` to +0.012 ns at the slow corner and +0.009 ns at the fast one in
-flat timing on that run's routed top (run `respin-2`). A new clean-checkout
-`make signoff` is the next step.
+flat timing on that run's routed top (run `respin-2`). The routed repair
+also changed after that run (commit c591a8b, run `respin-3`): it reroutes
+the nets of cells whose pins it swapped, which took the top's detailed route
+from 48 to 37 minutes. A new clean-checkout `make signoff` is the next step,
+and the figures below stay those of `release-5` until it has run.
 
 Releases 1.1 and 1.2 stay reproducible from commit 92e1480, where `make
 signoff` rebuilds release 1.1 from its frozen sources, makes ECO 1 on its
