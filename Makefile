@@ -253,6 +253,13 @@ pins:
 check-views:
 	$(ORPYTHON) scripts/check_views.py build/views
 
+# the top's clock figures for the integration notes, one corner a session
+clock-figures:
+	for corner in slow typ fast; do \
+	    env FLOW_CFG=flow/gourami_sbr.cfg.tcl FLOW_OUT=build/gourami_sbr FLOW_CORNER=$$corner \
+	        $(OPENROAD) scripts/clock_figures.tcl || exit 1; \
+	done
+
 # draw the top's floorplan without its grid
 picture:
 	klayout -zz -rd gds=build/gourami_sbr/final.gds -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
