@@ -327,7 +327,8 @@ The plan of release 2.0 (the plan's sections Spare cells and Clock between
 the levels) was reviewed against the statement of work, the released plan,
 flow settings and run records, hunting cases where the respin fails its
 sign-off or a target, or where the next metal-only change cannot be made.
-``release-5`` is the clean-checkout ``make signoff`` of release 2.0.
+``release-6`` is the clean-checkout ``make signoff`` of release 2.0;
+``release-5``, an earlier one, failed the flat skew limit at ``u_part0``.
 
 .. list-table::
    :header-rows: 1
@@ -349,7 +350,7 @@ sign-off or a target, or where the next metal-only change cannot be made.
        cells and the top's north band, with the strip buffer rows and
        channels left out, and the target is 250 um. The layout check says
        which cells it measured.
-     - the layout check's spare figures, run ``release-5``, and its failure
+     - the layout check's spare figures, run ``release-6``, and its failure
        on the layouts of ``release-4``, which have no spares
    * - R2
      - Release 1.2 is at 52.5% against the layout check's 52% plus or minus
@@ -360,7 +361,7 @@ sign-off or a target, or where the next metal-only change cannot be made.
      - The spares may raise utilization by at most 0.4 point, partition
        modules counted four times, with one scan flop a module. The module
        holds 14 cells in 196 um2.
-     - the layout check's utilization and spare budget, run ``release-5``
+     - the layout check's utilization and spare budget, run ``release-6``
    * - R3
      - ECO 1 also needed 160 buffers (119 taps beside drivers and 41 for the
        fanout limit), and the partition's hold margin is 0.067 ns with no
@@ -371,7 +372,7 @@ sign-off or a target, or where the next metal-only change cannot be made.
        and the flop. The next change is planned on the metal and via layers
        only, mapped onto spares with no fill removed, no new cell, no
        resizing and no diode; ``make eco-spares`` lists what it can use.
-     - the spare tables in the hand-off views, run ``release-5``; the frozen
+     - the spare tables in the hand-off views, run ``release-6``; the frozen
        base layers of the next change are not yet checked
    * - R4
      - The tree stage balanced at the slow corner alone with whole buffers of
@@ -385,8 +386,9 @@ sign-off or a target, or where the next metal-only change cannot be made.
        The target is that the routed balance makes no edit and the flat
        skew is within 0.05 ns at both corners.
      - the balance lines of the tree stage and the routed ECO, and the flat
-       skew, run ``release-5``; the cause and three trials in run
-       ``clock-1``
+       skew, run ``release-6`` (flat skew met; the routed balance still
+       edited two partitions, listed as open); the cause and three trials
+       in run ``clock-1``
    * - R5
      - Modules fixed after global placement land in placed logic. The
        partition had 0.053 ns of headroom over the flat 0.05 ns margin, and
@@ -395,7 +397,7 @@ sign-off or a target, or where the next metal-only change cannot be made.
      - Modules are fixed from the floorplan's regions before the grid,
        global placement and chain stitching, so that placement, repair and
        the tree work around them.
-     - the partition's setup and the flat setup margin, run ``release-5``
+     - the partition's setup and the flat setup margin, run ``release-6``
 
 The review also found these sound: chains stay under 500
 flops and within one flop of each other with one spare flop a module, clusters

@@ -6,8 +6,10 @@ holds four copies of the hardened partition ``stub_finder`` and their eight
 512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
 IHP SG13G2. This page tells you what the hand-off contains and what the chip
 must provide around the block. Every figure names the run it comes from. The
-clock and supply figures come from the release run ``release-3`` (both
-levels built and signed off from one clean checkout).
+clock and supply figures come from the release run ``release-6`` of release
+2.0 (both levels built and signed off from one clean checkout at commit
+9398565), and the clock figures were printed by ``make clock-figures`` on its
+final top.
 
 Hand-off views
 --------------
@@ -53,7 +55,7 @@ the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
 registers that every budget counts from. Outside this project you must
 provide that file or replace ``{*}$outside`` with the clock and that arrival.
 
-``make views`` built the top's LEF and Liberty in run ``release-3``, and its
+``make views`` built the top's LEF and Liberty in run ``release-6``, and its
 view check read the LEF back with every pin on its planned edge. No sign-off
 run and no chip-level timing has read the top's LEF or Liberty yet.
 
@@ -131,11 +133,11 @@ runs from the west edge of the core (x = 10.08 um) to its east edge
 (x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
 at x = 4,988.18 um. Your ring must meet every strap at both its ends.
 
-The static IR drop of run ``release-3`` assumes exactly that. It puts an
+The static IR drop of run ``release-6`` assumes exactly that. It puts an
 ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
 of ``VSS``) and no other feed, and takes the activity of the bench's workload
-in the functional mode at the typical corner (137 mW, each partition counted
-with the 21.66 mW of its own run). Any drop in your ring or pads adds to the
+in the functional mode at the typical corner (141.07 mW, each partition
+counted with the 22.25 mW of its own run). Any drop in your ring or pads adds to the
 figures below, which share the 3% limit of a rail between the two levels.
 
 .. list-table::
@@ -148,16 +150,16 @@ figures below, which share the 3% limit of a rail between the two levels.
      - run
    * - top
      - ``VSS``
-     - 0.81% (9.71 mV)
-     - ``release-3``
+     - 0.865% (10.38 mV)
+     - ``release-6``
    * - top
      - ``VDD``
-     - 0.74% (8.90 mV)
-     - ``release-3``
+     - 0.783% (9.40 mV)
+     - ``release-6``
    * - partition
      - worst rail
-     - 0.074%
-     - ``release-3``
+     - 0.073%
+     - ``release-6``
 
 Clock
 -----
@@ -165,8 +167,8 @@ Clock
 ``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
 buffers, the root of the tree to the partitions' clock pins and the first of
 a chain of delay buffers ahead of the tree of the top's own registers, so your
-clock driver sees the wire to them. The top's Liberty of ``release-3`` gives
-``clk_i`` an input capacitance of 0.120 pF at the slow corner.
+clock driver sees the wire to them. The top's Liberty of ``release-6`` gives
+``clk_i`` an input capacitance of 0.129 pF at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -179,37 +181,50 @@ clock driver sees the wire to them. The top's Liberty of ``release-3`` gives
      - run
    * - mean clock arrival at the top's registers, with the SDC's
        ``sg13g2_buf_2`` driving ``clk_i``
-     - 3.572 ns
-     - 2.255 ns
-     - 1.543 ns
-     - ``release-3``
-   * - skew between the top's registers
-     - 0.248 ns
-     -
-     -
-     - ``release-3``
-   * - largest offset of the port registers from the mean arrival, any
-       corner
-     - 0.135 ns
-     -
-     -
-     - ``release-3``
+     - 3.681 ns
+     - 2.324 ns
+     - 1.591 ns
+     - ``release-6``
+   * - skew between the top's registers (latest less earliest arrival,
+       without the OCV derate)
+     - 0.264 ns
+     - 0.180 ns
+     - 0.130 ns
+     - ``release-6``
+   * - largest offset from the mean arrival of the port registers (the 86
+       registers whose D or Q pin is on a pin's net, through buffers)
+     - 0.045 ns
+     - 0.027 ns
+     - 0.019 ns
+     - ``release-6``
    * - clock slew at the registers (at most 150 ps)
      -
-     - 89 ps
+     - 64 ps
      -
-     - ``release-3``
-   * - clock insertion from ``clk_i`` in the top's Liberty (min to max),
-       with no driving cell
-     - 1.39 to 1.55 ns
-     - 0.90 to 1.02 ns
-     - 0.62 to 0.70 ns
-     - ``release-3``
+     - ``release-6``
+   * - clock tree paths at ``clk_i`` in the top's Liberty (min to max, rise
+       and fall), with no driving cell; see below
+     - 1.48 to 1.57 ns
+     - 0.95 to 1.96 ns
+     - 0.65 to 0.69 ns
+     - ``release-6``
 
 The chip-level budgets below count from the mean clock arrival at the block's
 registers, so your registers that talk to the block must be clocked close to
-that arrival. Flat timing in run ``release-3`` finds each partition's flops
-within 0.027 ns of the top's registers at the slow corner.
+that arrival. Flat timing in run ``release-6`` finds each partition's flops
+within 0.025 ns of the top's registers at the slow corner and within
+0.015 ns at the fast one.
+
+The clock tree paths in the top's Liberty are not the insertion to its
+registers. ``write_timing_model`` takes the partitions' clock pins as sinks,
+so at the slow and fast corners both figures give the arrival at those pins,
+without the partitions' own trees. At the typical corner the view is
+inconsistent: its minimum rise (1.955 ns) is the earliest top register's
+arrival and exceeds its maximum rise (0.953 ns, the partitions' pins). The
+setup, hold and clock-to-output arcs are traced from ``clk_i`` on their own
+and do not read these attributes; they were not compared with flat timing.
+Balance your clock tree on the mean clock arrival in the table above, not on
+these attributes.
 
 Reset
 -----
@@ -239,13 +254,14 @@ flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
      - flip-flops
      - holds
    * - 0 to 7
-     - 464, 465, 464, 465, 464, 465, 464, 465
-     - the top's 3,716 flip-flops
+     - 468, 469, 468, 469, 469, 468, 469, 469
+     - the top's 3,749 flip-flops, 30 spare ones among them
    * - 8 + 4k to 11 + 4k
-     - 397, 398, 398, 398
-     - the 1,591 flip-flops of ``u_part<k>``, k = 0 to 3
+     - 402, 402, 402, 402
+     - the 1,608 flip-flops of ``u_part<k>``, k = 0 to 3, 17 spare ones
+       among them
 
-The lengths were traced in the final databases of ``release-3`` by the
+The lengths were traced in the final databases of ``release-6`` by the
 floorplan check, and all 24 chains shifted on its final netlists.
 
 Chip-level budgets
@@ -345,4 +361,6 @@ Open points
 -----------
 
 - No sign-off run has read the top's LEF or Liberty.
+- The clock tree paths at ``clk_i`` in the top's Liberty are the partitions'
+  pin arrivals, and inconsistent at the typical corner (see Clock).
 - The supply figures hold only for feeds at both ends of every strap.

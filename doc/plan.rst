@@ -709,5 +709,14 @@ buffer where a gap exceeds 0.03 ns, and removes a buffer only when the flops
 lie over half a buffer late. Where the flops are early and the pin's buffer
 is already the slowest size, it adds one buffer and sizes the one behind it,
 which then drives only the new buffer (run ``release-5`` left ``u_part0``
-0.063 ns early with ``sg13g2_buf_1`` at its pin). A non-default rule on the clock nets was not
-tried, since it would change the load that the estimate is fitted on.
+0.063 ns early with ``sg13g2_buf_1`` at its pin). A non-default rule on the
+clock nets was not tried, since it would change the load that the estimate is
+fitted on.
+
+In release 2.0 (run ``release-6``) the tree stage left every partition within
+0.025 ns of the top's registers at slow and 0.022 ns at fast on its estimate.
+Once routed, ``u_part0`` and ``u_part1`` read 0.063 and 0.051 ns early at slow
+and ``u_part2`` and ``u_part3`` moved by at most 0.013 ns. The routed balance
+added one buffer at ``u_part0`` and made four resizes, and flat timing then
+found every partition within 0.025 ns at both corners. The target of no edit
+after routing is not met.

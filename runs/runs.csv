@@ -52,3 +52,6 @@ release-5,2026-12-26,both,flat timing,0.188,0.000,0.063,,,,1176192
 respin-2,2026-12-26,gourami_sbr,routed ECO,0.366,0.000,0.064,,0,,bed39b3
 respin-3,2026-12-26,gourami_sbr,detail_route,0.079,0.000,0.063,,0,,c591a8b
 respin-3,2026-12-26,gourami_sbr,routed ECO,0.419,0.000,0.064,,0,,c591a8b
+release-6,2026-12-26,stub_finder,sign-off,0.188,0.000,0.092,0,0,283032,9398565
+release-6,2026-12-26,gourami_sbr,sign-off,0.353,0.000,0.062,0,0,548684,9398565
+release-6,2026-12-26,both,flat timing,0.188,0.000,0.062,,,,9398565
