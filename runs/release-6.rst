@@ -71,11 +71,17 @@ worst slack stayed between -0.020 and -0.004 ns::
     route repair 4: 5 nets to route again
     route repair 5: setup -0.008 ns, hold 0.064 ns on extracted wires
 
-Each round changed a few cells, so the stop after a round that changes
-nothing did not apply, and each cost about six minutes of pin access and
-routing. A stop when a round does not improve the worst slack would have
-saved about 20 minutes; it was not tried. The routed ECO then ended at
-+0.353 ns.
+The log shows why. From round 2 on, one endpoint failed
+(``u_sort.stub_o[30]``), and each round's repair swapped the pins of one gate
+on its path, which read +0.092 to +0.150 ns on the repair's estimate and
+-0.004 to -0.020 ns once the five nets were routed again and extracted. Each
+round thus changed a pin, so the stop after a round that changes nothing did
+not apply, and each cost about six minutes of pin access and routing. The
+routed ECO, whose repair aims at 0.4 ns, resized 11 cells and swapped 8 pins
+in its first round and read +0.339 ns in its second; it ended at +0.353 ns.
+Pin swaps left out after the first round, or a stop when a round repairs the
+same endpoint without gain on extracted wires, would have saved about
+20 minutes; neither was tried.
 
 Results
 -------

@@ -131,11 +131,12 @@ Known weaknesses:
 - The spare tie nets and gates are don't-touch, so a metal-only change must
   clear that flag before it rewires a spare (ODB-0370 and ODB-0372 otherwise).
 - The top's detailed route took 53 minutes in `release-6`: its routed
-  repair ran all five rounds, each rerouting five nets, with the worst slack
-  between -0.020 and -0.004 ns, so the stop after a round that changes
-  nothing never applied (in run `respin-3`, from `release-5`'s global route,
-  the same stage met its target in three rounds and 37 minutes). A stop when
-  a round does not improve the slack was not tried.
+  repair ran all five rounds, each swapping the pins of one gate on the path
+  into `u_sort.stub_o[30]`, which the estimate read at +0.09 to +0.15 ns and
+  the extraction after rerouting at -0.020 to -0.004 ns, so the stop after a
+  round that changes nothing never applied (in run `respin-3`, from
+  `release-5`'s global route, the stage met its target in three rounds and
+  37 minutes). Leaving pin swaps out after the first round was not tried.
 - The top's typical Liberty view gives `clk_i` a minimum clock tree path
   (rise 1.955 ns) above its maximum (0.953 ns): `write_timing_model` takes
   the partitions' clock pins as sinks for some figures and a top register for
