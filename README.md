@@ -22,7 +22,8 @@ RTL, the bench, the model and the proofs, and both levels carry spare cells
 for a later change on the metal and via layers only
 (`runs/gourami_sbr_spares.png` marks them). The tree stage balances the
 partitions' clocks on a clock wire estimate fitted to extraction, at both
-corners. One target of the respin is not met and is listed in
+corners. The commits after 9398565 add only `make clock-figures` and
+documents, so main builds the same layout. One target of the respin is not met and is listed in
 `signoff/pending`: the routed balance still edits after routing (see Open).
 
 Release 1.2 (release 1.1 with ECO 1 on its routed top) stays signed off on
