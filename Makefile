@@ -136,9 +136,9 @@ build/$(1)/final.png: build/$(1)/final.gds flow/picture.py
 	    -rd lyp=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd out=build/$(1)/final.png -rd width=900 -r flow/picture.py)
 
 # views, one corner a session
-build/$(1)/views.stamp: build/$(1)/final.stamp FORCE
+build/$(1)/views.stamp: build/$(1)/final.stamp $$(clock_trees_$(1)) FORCE
 	@$(STAMP) $$@ flow/$(1).cfg.tcl "kit" build/$(1)/final.stamp flow/views.tcl $$($(1)_or) \
-	    $$(wildcard constraints/$(1).*.sdc)
+	    $$(wildcard constraints/$(1).*.sdc) $$(clock_trees_$(1))
 $$($(1)_views) &: build/$(1)/views.stamp build/$(1)/final.odb
 	$$(call run,$(1),12_views_slow,env FLOW_CORNER=slow $(OPENROAD) flow/views.tcl)
 	$$(call run,$(1),12_views_typ,env FLOW_CORNER=typ $(OPENROAD) flow/views.tcl)
@@ -188,9 +188,11 @@ build/stub_finder/stub_finder_%.clock: build/stub_finder/final_%.spef flow/block
 
 # The top reads the routed partition's views and merges its GDS.
 stub_finder_views := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib) \
-    $(foreach corner,slow typ fast,build/stub_finder/final_$(corner).spef)
+    $(foreach corner,slow typ fast,build/stub_finder/final_$(corner).spef build/stub_finder/stub_finder_$(corner)_clock_tree.rpt)
 gourami_sbr_views := build/gourami_sbr/gourami_sbr.lef $(foreach corner,slow typ fast,build/gourami_sbr/gourami_sbr_$(corner).lib) \
-    $(foreach corner,slow typ fast,build/gourami_sbr/final_$(corner).spef)
+    $(foreach corner,slow typ fast,build/gourami_sbr/final_$(corner).spef build/gourami_sbr/gourami_sbr_$(corner)_clock_tree.rpt)
+# The top's clock tree paths add the partition's insertion at each clock pin's slew.
+clock_trees_gourami_sbr := $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner)_clock_tree.rpt)
 abstract_gourami_sbr := build/stub_finder/stub_finder.lef $(foreach corner,slow typ fast,build/stub_finder/stub_finder_$(corner).lib) \
     $(foreach corner,slow fast,build/stub_finder/stub_finder_$(corner).clock)
 gds_gourami_sbr := build/stub_finder/final.gds
@@ -210,7 +212,7 @@ views: stub_finder-views gourami_sbr-views
 	    cp build/$$level/$$level.lef build/views/$$level/; \
 	    for corner in slow typ fast; do \
 	        cp build/$$level/final_$$corner.spef build/views/$$level/$${level}_$$corner.spef; \
-	        cp build/$$level/$${level}_$$corner.lib build/views/$$level/; \
+	        cp build/$$level/$${level}_$$corner.lib build/$$level/$${level}_$${corner}_clock_tree.rpt build/views/$$level/; \
 	    done; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc build/views/$$level/; \
 	    $(ORPYTHON) scripts/spare_table.py build/$$level/final.odb build/views/$$level/$${level}_spares.csv || exit 1; \

@@ -327,6 +327,48 @@ scan output of a partition through the partition's clock-to-output arc. The
 SDC's driving cell on ``clk_i`` is left out of the model, since
 ``write_timing_model`` would count it into every arc.
 
+The clock insertion at ``clk_i`` is given as a minimum and a maximum clock
+tree path for each edge. They are the earliest and the latest clock arrival
+over every flip-flop of the block, the top's own and those inside the four
+partitions, from an ideal edge at ``clk_i``. A partition's flip-flops count at
+the arrival at its clock pin plus the partition's own insertion at that pin's
+slew. Like the other arcs of the model, these figures carry no OCV derate, so
+you apply your own. The partition's Liberty gives its own flip-flops in the
+same way.
+
+The views stage writes the arrivals behind each figure into
+``LEVEL_CORNER_clock_tree.rpt`` beside the Liberty. ``make check-views`` fails
+when a minimum exceeds its maximum, or when a figure lies more than 0.01 ns
+from the arrivals in that report. Flat timing of both netlists on the views'
+own parasitics, without the derate and without a driving cell on ``clk_i``,
+gives the same figures within 0.004 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - clock tree path at ``clk_i``, min to max
+     - slow
+     - typical
+     - fast
+     - run
+   * - rising edge
+     - 3.061 to 3.799 ns
+     - 1.955 to 2.452 ns
+     - 1.368 to 1.699 ns
+     - ``release-6``, views rebuilt
+   * - falling edge
+     - 3.182 to 3.926 ns
+     - 2.076 to 2.566 ns
+     - 1.423 to 1.761 ns
+     - ``release-6``, views rebuilt
+
+These figures come from the layout of run ``release-6`` with its views rebuilt
+by the current views stage. The Liberty views released with ``release-6`` give
+the arrivals at the partitions' clock pins instead, and at the typical corner a
+minimum rise (1.955 ns) above the maximum (0.953 ns), so you should use the
+rebuilt views.
+
 What the chip must provide
 --------------------------
 

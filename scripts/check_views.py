@@ -10,8 +10,8 @@ import openroad
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from pin_assignment import Unreadable, planned_sides  # noqa: E402
-from spare_table import (COLUMNS, FLOP, MODULE_MIX, ORIENTS, TIE_NET, group_modules, module_faults,  # noqa: E402
-                         module_of)
+from spare_table import (COLUMNS, FLOP, MODULE_MIX, ORIENTS, TIE_NET, TIES, USES, group_modules,  # noqa: E402
+                         module_faults, module_of)
 
 LEVELS = ("stub_finder", "gourami_sbr")
 CORNERS = ("slow", "typ", "fast")
@@ -53,13 +53,26 @@ def number(text):
 def row_faults(row):
     if len(row) != len(COLUMNS):
         return [f"{len(row)} fields"]
-    name, master, x, y, orient, ties, clock = row
+    name, master, x, y, orient, ties, clock, use = row
     faults = [] if number(x) and number(y) else [f"place ({x}, {y})"]
     if orient not in ORIENTS:
         faults.append(f"orientation {orient}")
-    owners = {found.group(1) if found else None for found in map(TIE_NET.match, ties.split())}
-    if owners != {module_of(name)}:
+    if use not in USES:
+        faults.append(f"use '{use}', not {' or '.join(USES)}")
+    found = [TIE_NET.match(net) for net in ties.split()]
+    owners = {tie.group(1) if tie else None for tie in found}
+    kinds = {tie.group(2) for tie in found if tie}
+
+    # A used spare keeps the ties of the inputs that were not rewired, so it may list fewer or none.
+    if use == "used":
+        if not owners <= {module_of(name)}:
+            faults.append(f"tie nets '{ties}' not all of its own module")
+    elif owners != {module_of(name)}:
         faults.append(f"tie nets '{ties}' not all of its own module")
+    elif master == FLOP and kinds != {"lo", "hi"}:
+        faults.append(f"tie nets '{ties}' lack the flop's low or high tie")
+    elif master in TIES and kinds != {TIES[master]}:
+        faults.append(f"tie nets '{ties}' not the {TIES[master]} net that the cell drives")
     if master == FLOP and not clock:
         faults.append("no clock net")
     return faults
@@ -82,8 +95,12 @@ for level in LEVELS:
         check(False, f"{name} cannot be read: {error}")
         continue
     check(lines[0].startswith("#") and "spare_table.py" in lines[0], f"first line names its generator: {lines[0][:60]}")
-    check(bool(rows) and rows[0] == COLUMNS, f"columns {','.join(rows[0]) if rows else 'none'}")
-    body = rows[1:]
+    header = rows[0] if rows else []
+    legacy = [column for column in COLUMNS if column != "use"]
+    check(header in (COLUMNS, legacy), f"columns {','.join(header) or 'none'}")
+
+    # Read a table without the use column, as written up to release 2.0, as one whose spares are all unused.
+    body = [row + ["spare"] if header == legacy and len(row) == len(legacy) else row for row in rows[1:]]
 
     # check every row
     bad = []
@@ -93,7 +110,8 @@ for level in LEVELS:
             bad.append(f"line {index + 3}: {', '.join(faults)}")
     names = [row[0] for row in body if row]
     bad += [f"{cell} twice" for cell in sorted({cell for cell in names if names.count(cell) > 1})]
-    check(bool(body) and not bad, f"{len(body)} spare cells, {len(bad)} rows wrong {'; '.join(bad[:3])}")
+    used = sum(1 for row in body if row[-1:] == ["used"])
+    check(bool(body) and not bad, f"{len(body)} spare cells, {used} used, {len(bad)} rows wrong {'; '.join(bad[:3])}")
 
     # check every module
     modules, strays = group_modules((row[0], row[1]) for row in body if len(row) == len(COLUMNS))
@@ -156,6 +174,10 @@ for level in LEVELS:
     check(not wrong, f"{len(expected)} planned pins on their edges, {len(wrong)} not: {'; '.join(wrong[:4])}")
     unplanned = sorted(set(places) - set(expected))
     check(not unplanned, f"{len(places)} signal pins, {len(unplanned)} outside the plan {' '.join(unplanned[:4])}")
+
+# check the clock tree paths against the clock reports
+from view_clocks import check_clock_trees  # noqa: E402
+check_clock_trees(views, LEVELS, CORNERS, check)
 
 print(f"check_views: {'VIEWS FAIL' if misses else 'VIEWS PASS'} ({len(misses)} misses)", flush=True)
 
