@@ -13,7 +13,7 @@ import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from spare_table import (CLOCK_PIN, FLOP, HIGH_PINS, MODULE_MIX, SCAN_PINS, TIE_NET, TIES, group_modules,  # noqa: E402
-                         is_spare, module_faults, module_of)
+                         is_spare, module_faults, module_of, read_used)
 
 # plan targets
 UTILIZATION_PCT = 52.0
@@ -42,10 +42,14 @@ parser.add_argument("--gds", default="build/gourami_sbr/final.gds", help="top GD
 parser.add_argument("--top-report", default="build/signoff/gourami_sbr/report.json")
 parser.add_argument("--partition-report", default="build/signoff/stub_finder/report.json")
 parser.add_argument("--layers", default=os.path.join(kit_tech, "sg13g2.lyp"), help="kit layer properties")
-parser.add_argument("--top-spares", help="top spare report, default spares.rpt beside --top")
+parser.add_argument("--top-spares", help="top spare report, default spares.rpt beside --start or else --top")
 parser.add_argument("--partition-spares", help="partition spare report, default spares.rpt beside --partition")
+parser.add_argument("--used", metavar="FILE", help="top spares that an ECO used, one instance a line; with --start")
+parser.add_argument("--start", metavar="DATABASE", help="top database that the ECO started from; with --used")
 parser.add_argument("--only", nargs="+", metavar="WORD", help="run only the checks whose names hold one of these words")
 args = parser.parse_args()
+if (args.used is None) != (args.start is None):
+    parser.error("--used and --start go together")
 
 
 class Missing(Exception):
@@ -333,9 +337,15 @@ def check_spares(level):
             faults.append(f"{inst.getName()} at ({x / unit:.1f}, {y / unit:.1f}) um is {gap:.1f} um from a module")
     reach = f"{gaps[worst]:.1f} um at {measured[worst].getName()}" if worst is not None else "not measured"
     cell_count = sum(MODULE_MIX.values())
-    return not faults, (f"{len(complete)} complete modules of {cell_count} cells, {len(cells)} spare cells, "
-                        f"{area_um2(block, cells):.0f} um2; farthest of {len(measured)} cells from a module "
-                        f"(|dx|+|dy|) {reach}, at most {SPARE_REACH_UM:.0f}; {scope}"), faults
+    text = (f"{len(complete)} complete modules of {cell_count} cells, {len(cells)} spare cells, "
+            f"{area_um2(block, cells):.0f} um2; farthest of {len(measured)} cells from a module "
+            f"(|dx|+|dy|) {reach}, at most {SPARE_REACH_UM:.0f}; {scope}")
+
+    # A module with a used spare still counts as complete here, so the reach is the one that the release placed.
+    if level == "top" and args.used:
+        used = set(read_used(args.used)) & set(by_name)
+        text += f"; {len(used)} used spares in {len({module_of(name) for name in used})} of these modules"
+    return not faults, text, faults
 
 
 # check spare budget
@@ -435,7 +445,27 @@ def reaches_clock_port(net):
     return False
 
 
-def wiring_faults(inst):
+def pin_label(pin):
+    owner, name = pin
+    return f"port {name}" if owner is None else f"{owner}/{name}"
+
+
+def net_drivers(net):
+    pins = [(i.getInst().getName(), i.getMTerm().getName()) for i in net.getITerms() if i.isOutputSignal()]
+    return pins + [(None, b.getName()) for b in net.getBTerms() if b.getIoType() in ("INPUT", "INOUT")]
+
+
+def net_loads(net):
+    pins = [(i.getInst().getName(), i.getMTerm().getName()) for i in net.getITerms() if not i.isOutputSignal()]
+    return pins + [(None, b.getName()) for b in net.getBTerms() if b.getIoType() in ("OUTPUT", "INOUT")]
+
+
+def tie_driven(net):
+    return net is not None and any(iterm.isOutputSignal() and iterm.getInst().getMaster().getName() in TIES
+                                   for iterm in net.getITerms())
+
+
+def wiring_faults(inst, used=False):
     name = inst.getName()
     prefix = module_of(name)
     master = inst.getMaster().getName()
@@ -453,6 +483,10 @@ def wiring_faults(inst):
             continue
 
         # check outputs
+        if iterm.isOutputSignal() and used:
+            if net is not None and len(net_drivers(net)) != 1:
+                faults.append(f"{pin} drives {net_name}, which has {len(net_drivers(net))} drivers")
+            continue
         if iterm.isOutputSignal():
             if master in TIES:
                 tie = TIE_NET.match(net_name)
@@ -478,7 +512,13 @@ def wiring_faults(inst):
             if not reaches_clock_port(net):
                 faults.append(f"{pin} on {net_name}, which does not lead back to {CLOCK_PORT}")
             continue
+
+        # A rewired input of a used spare only needs a driver, while an input left on a tie keeps the tie rules.
         tie = TIE_NET.match(net_name)
+        if used and net is not None and tie is None and not tie_driven(net):
+            if not net_drivers(net):
+                faults.append(f"{pin} on {net_name}, which nothing drives")
+            continue
         high = iterm.getMTerm().getName() in HIGH_PINS
         if tie is None or tie.group(1) != prefix or (high and tie.group(2) != "hi"):
             faults.append(f"{pin} on {net_name}, not a {'hi ' if high else ''}tie net of {prefix}")
@@ -490,14 +530,96 @@ def wiring_faults(inst):
     return faults
 
 
+def connection(iterm):
+    # Know an input by its net's drivers and an output by its loads, so that a renamed net reads as unchanged.
+    net = iterm.getNet()
+    if net is None:
+        return None
+    pins = net_loads(net) if iterm.isOutputSignal() else net_drivers(net)
+    return frozenset(pin for pin in pins if pin != (iterm.getInst().getName(), iterm.getMTerm().getName()))
+
+
+def described(pins):
+    if pins is None:
+        return "nothing"
+    names = sorted(pin_label(pin) for pin in pins)
+    more = f" and {len(names) - 3} more" if len(names) > 3 else ""
+    return " ".join(names[:3]) + more if names else "a net without other pins"
+
+
+def start_changes(block, start, used):
+    unit = block.getDbUnitsPerMicron()
+    before = {i.getName(): i for i in start.getInsts() if is_spare(i.getName())}
+    after = {i.getName(): i for i in block.getInsts() if is_spare(i.getName())}
+    changes = [f"{name} added since the start" for name in sorted(set(after) - set(before))]
+    changes += [f"{name} of the start is missing" for name in sorted(set(before) - set(after))]
+    for name in sorted(set(before) & set(after)):
+        old, new = before[name], after[name]
+        master = old.getMaster().getName()
+        if new.getMaster().getName() != master:
+            changes.append(f"{name} changed to {new.getMaster().getName()} from {master} in the start")
+        if new.getLocation() != old.getLocation() or new.getOrient() != old.getOrient():
+            (x, y), (at_x, at_y) = old.getLocation(), new.getLocation()
+            changes.append(f"{name} moved to ({at_x / unit:.3f}, {at_y / unit:.3f}) {new.getOrient()} from "
+                           f"({x / unit:.3f}, {y / unit:.3f}) {old.getOrient()} in the start")
+
+        # compare every signal pin
+        for old_pin in old.getITerms():
+            if old_pin.getSigType() in ("POWER", "GROUND"):
+                continue
+            pin_name = old_pin.getMTerm().getName()
+            new_pin = new.findITerm(pin_name)
+            if new_pin is None:
+                continue
+            was, now = connection(old_pin), connection(new_pin)
+            if was == now:
+                continue
+
+            # skip what a used spare may change
+            output = old_pin.isOutputSignal()
+            tie_input = not output and tie_driven(old_pin.getNet())
+            if name in used and (tie_input or (output and (was is None or master in TIES))):
+                continue
+
+            # Let loads on used spares come and go, since a used spare's input may leave or join a tie.
+            if output and was is not None and now is not None:
+                strangers = {pin for pin in was ^ now if pin[0] not in used}
+                if name in used:
+                    strangers -= now - was
+                if not strangers:
+                    continue
+                changes.append(f"{name}/{pin_name} gained {described(now - was or None)} and lost "
+                               f"{described(was - now or None)} against the start")
+                continue
+            role = "driving" if output else "driven by"
+            changes.append(f"{name}/{pin_name} {role} {described(now)}, {described(was)} in the start")
+    return changes
+
+
 def check_spares_kept(level):
     block = level_block(level)
     database = args.top if level == "top" else args.partition
+    eco = level == "top" and args.start is not None
+
+    # Take the start's spare report by default, since an ECO's folder holds none.
+    beside = args.start if eco else database
     path = (args.top_spares if level == "top" else args.partition_spares) or \
-        os.path.join(os.path.dirname(database), "spares.rpt")
+        os.path.join(os.path.dirname(beside), "spares.rpt")
     recorded = read_spare_report(path)
     unit = block.getDbUnitsPerMicron()
     cells = {i.getName(): i for i in block.getInsts() if is_spare(i.getName())}
+
+    # compare with the start
+    used, changes = set(), []
+    if eco:
+        used = set(read_used(args.used))
+        changes += [f"{name} listed as used but no spare cell of {block.getName()}"
+                    for name in sorted(used - set(cells))]
+        start = load(args.start)
+        if start is None:
+            raise Missing(f"cannot read {args.start}")
+        changes += start_changes(block, start, used)
+        print(f"check_layout: {len(used)} used spares in {args.used}, start {args.start}", flush=True)
 
     # compare with the report
     added = [f"added {name} {cells[name].getMaster().getName()}" for name in sorted(set(cells) - set(recorded))]
@@ -516,11 +638,14 @@ def check_spares_kept(level):
             unfixed.append(f"{name} is {inst.getPlacementStatus()}, not fixed")
 
     # check the wiring
-    wiring = [fault for name in sorted(cells) for fault in wiring_faults(cells[name])]
-    problems = added + missing + moved + resized + unfixed + wiring
-    return not problems, (f"{len(cells)} spare cells against {len(recorded)} in {path}: {len(added)} added, "
-                          f"{len(missing)} missing, {len(moved)} moved, {len(resized)} resized, "
-                          f"{len(unfixed)} not fixed, {len(wiring)} wiring faults"), problems
+    wiring = [fault for name in sorted(cells) for fault in wiring_faults(cells[name], name in used)]
+    problems = added + missing + moved + resized + unfixed + wiring + changes
+    text = (f"{len(cells)} spare cells against {len(recorded)} in {path}: {len(added)} added, "
+            f"{len(missing)} missing, {len(moved)} moved, {len(resized)} resized, "
+            f"{len(unfixed)} not fixed, {len(wiring)} wiring faults")
+    if eco:
+        text += f"; {len(used)} used, {len(changes)} faults against the start {args.start}"
+    return not problems, text, problems
 
 
 # choose the checks
