@@ -21,7 +21,7 @@ eco_block_views := $(foreach block,$(eco_blocks),$(eco_block_dir)/$(block).lef \
 eco_rtl := $(addprefix $(ECO_SOURCES)/,$(shell cd $(ECO_SOURCES) && tclsh $(CURDIR)/flow/sources.tcl $(ECO_LEVEL)))
 eco_or := flow/openroad.tcl $(wildcard flow/$(ECO_LEVEL).rc.tcl) $(wildcard constraints/$(ECO_LEVEL).*.sdc)
 eco_views := $(ECO_OUT)/$(ECO_LEVEL).lef $(foreach corner,slow typ fast,$(ECO_OUT)/$(ECO_LEVEL)_$(corner).lib) \
-    $(foreach corner,slow typ fast,$(ECO_OUT)/final_$(corner).spef)
+    $(foreach corner,slow typ fast,$(ECO_OUT)/final_$(corner).spef $(ECO_OUT)/$(ECO_LEVEL)_$(corner)_clock_tree.rpt)
 
 # Run one ECO step with its log and time: $(1) log name, $(2) command.
 define eco_run
@@ -117,9 +117,10 @@ eco-handoff: eco-views
 	    cp $$dir/$$level.lef $(ECO_HANDOFF)/$$level/; \
 	    for corner in slow typ fast; do \
 	        cp $$dir/final_$$corner.spef $(ECO_HANDOFF)/$$level/$${level}_$$corner.spef; \
-	        cp $$dir/$${level}_$$corner.lib $(ECO_HANDOFF)/$$level/; \
+	        cp $$dir/$${level}_$$corner.lib $$dir/$${level}_$${corner}_clock_tree.rpt $(ECO_HANDOFF)/$$level/; \
 	    done; \
 	    cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(ECO_HANDOFF)/$$level/; \
+	    $(ORPYTHON) scripts/spare_table.py $$dir/final.odb $(ECO_HANDOFF)/$$level/$${level}_spares.csv || exit 1; \
 	done
 	@ls -l $(ECO_HANDOFF)/*
 	$(ORPYTHON) scripts/check_views.py $(ECO_HANDOFF)

@@ -1,6 +1,6 @@
 # Layout picture
 # usage: klayout -zz -rd gds=GDS -rd lyp=LYP -rd out=PNG -rd width=PIXELS [-rd power=fade|hide]
-#        [-rd highlight=REGEX] flow/picture.py
+#        [-rd highlight=REGEX] [-rd inside=no] [-rd wires=FILE] flow/picture.py
 import os
 import re
 import sys
@@ -114,12 +114,26 @@ if power != "show":
                 count += 1
 
             # look one level into the partitions
-            elif is_macro(inst.cell):
+            elif is_macro(inst.cell) and globals().get("inside", "yes") != "no":
                 for inner in inst.cell.each_inst():
                     if re.match(pattern, str(inner.property(1) or "")):
                         marks.insert(inner.bbox().transformed(inst.cplx_trans).enlarged(grow, grow))
                         count += 1
         print(f"picture: {count} instances marked by {pattern}")
+
+    # Draw the wires that a file lists as net, layer and two points in um, wide enough to see on the whole die.
+    wires = globals().get("wires")
+    if wires:
+        lines = [line.split() for line in open(wires) if line.strip() and not line.startswith("#")]
+        shapes = top.shapes(add_layer(layout, FRAME_LAYER + 101, 0x0050ff, True))
+        half = round(3 / layout.dbu)
+        for fields in lines:
+            if len(fields) != 6:
+                print(f"picture: {wires} holds a line not understood: {' '.join(fields)}")
+                sys.exit(1)
+            x1, y1, x2, y2 = (round(float(value) / layout.dbu) for value in fields[2:])
+            shapes.insert(pya.Box(min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half))
+        print(f"picture: {len(lines)} wire segments drawn from {wires}")
 
 view.zoom_fit()
 
