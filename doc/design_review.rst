@@ -405,3 +405,87 @@ of eight keep the clock fanout limit with the spare flops in the tree, tie
 cells marked don't-touch are left alone by tie repair, fill is placed after
 the routed repair, outputs left open make no routing opens, and the outline,
 pins, limits, IR drop and the folded RTL are unchanged.
+
+Release 2.1, ECO 2 on metal only
+--------------------------------
+
+The plan of ECO 2 (the plan's section ECO 2, the tag check switch) was
+reviewed against the statement of work, the interface page, the RTL of the
+configuration registers, link receiver and edge window, the spare plan and
+release 2.0's run records, hunting faults between the parts. The bench runs
+named below are those of the ECO level's testbench. ``link-1`` is the
+development build of the change on release 2.0's routed top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - With the bit set, the tag check no longer confirms that the
+       neighbour's words belong to the crossing. A west neighbour that
+       captures one edge late with delays of 0 gives the chip its previous
+       tag word as seed strips -8 to -1 and its seed word as correlation
+       strips, so one cluster on the shared edge can be reported by both
+       chips, and a seed can take a phantom correlation and report a wrong
+       bend. This reopens review fault 7.
+     - high
+     - The bit is specified for a neighbour whose captures line up and whose
+       tag numbering differs, and both facing chips set it. The interface
+       page says that otherwise stubs with seed centres within 12 strips of
+       that edge may be duplicated, misplaced or wrong, and that a
+       neighbour whose words cannot be used gets its edge enable cleared.
+     - bench run ``chip_edges`` with ``link_pair_west`` and
+       ``link_pair_east`` (two facing chips with aligned captures and tags
+       one apart, both bits set), and the model's test that every
+       straddling cluster is reported exactly once
+   * - T2
+     - A gate on the bit in front of ``mismatch_i`` lands in the path from
+       ``u_link_rx_east.mismatch_o`` into ``u_edge_east`` (23 cells, the
+       top's second worst after global route in run ``top-route-2``), and
+       the east bit's wire of about 3 mm from ``u_config`` arrives about
+       1.6 ns after ``mismatch_q``. A metal-only change cannot resize to win
+       it back.
+     - high
+     - A second mismatch register per side, a spare flop beside the link
+       receiver fed by the D net of ``mismatch_q`` gated with the bit, drives
+       the edge window, while the counter keeps ``mismatch_q``. The long
+       wire ends at a D pin with a whole cycle.
+     - the ECO level's sign-off timing and the slack of the new paths in
+       the change's path report, run ``link-1``
+   * - T3
+     - A view check that fails when the minimum clock tree path exceeds the
+       maximum would fail release 2.0's typical view (1.955 ns against
+       0.953 ns), while release 2.0 is to be rebuilt unchanged, and the
+       views stage is shared by both releases.
+     - medium
+     - The views stage takes the clock tree paths of every level from one
+       set of sinks. Release 2.0's databases and GDS are rebuilt unchanged
+       and its Liberty views are re-issued with release 2.1.
+     - the view check on both releases' views, and its failure on the
+       views of ``release-6``
+   * - T4
+     - Release 2.0's page says that unnamed ``CTRL`` bits are ignored on
+       write, so ``CTRL = 0x000F`` is a legal 2.0 setting, which would also
+       turn both tag checks off if the bits were in ``CTRL``.
+     - medium
+     - The bits go into a new register ``LINK`` at ``0x05``, an address that
+       release 2.0 ignored, decoded from spare gates.
+     - bench run ``bc0`` with ``link_legacy`` (``CTRL = 0x000F``, nothing
+       at ``0x05``), which passes on release 2.0's RTL and on the patched one
+
+The review also found these sound: within one chip each frame sees one value
+of the bit and the partition's skip never meets an edge window report, the
+bits reset to 0 and keep their value over a resync, scan shift, test-mode
+reset and capture are unaffected, moving a spare flop's reset changes no
+clock-tree keep, two modules with a flop and a MUX2 lie near ``u_config`` and
+about 16 modules with ``sg13g2_buf_4`` lie between it and the east edge, the
+new paths are long enough for hold, and the equivalence check handles the
+renamed registers. Two risks could not be shown without the routed layout:
+with Metal5 kept, Metal3 would be the only horizontal layer for the east run
+(the plan allows Metal5), and a net that gains a pin may be routed again
+whole, on the kept layers too (the plan chooses taps with short local wire).

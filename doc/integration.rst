@@ -202,12 +202,12 @@ clock driver sees the wire to them. The top's Liberty of ``release-6`` gives
      - 64 ps
      -
      - ``release-6``
-   * - clock tree paths at ``clk_i`` in the top's Liberty (min to max, rise
-       and fall), with no driving cell; see below
-     - 1.48 to 1.57 ns
-     - 0.95 to 1.96 ns
-     - 0.65 to 0.69 ns
-     - ``release-6``
+   * - clock tree paths at ``clk_i`` in the top's Liberty (min to max, rise),
+       with no driving cell and no derate; see What the top's Liberty models
+     - 3.06 to 3.80 ns
+     - 1.96 to 2.45 ns
+     - 1.37 to 1.70 ns
+     - ``release-6``, views rebuilt
 
 The chip-level budgets below count from the mean clock arrival at the block's
 registers, so your registers that talk to the block must be clocked close to
@@ -215,16 +215,10 @@ that arrival. Flat timing in run ``release-6`` finds each partition's flops
 within 0.025 ns of the top's registers at the slow corner and within
 0.015 ns at the fast one.
 
-The clock tree paths in the top's Liberty are not the insertion to its
-registers. ``write_timing_model`` takes the partitions' clock pins as sinks,
-so at the slow and fast corners both figures give the arrival at those pins,
-without the partitions' own trees. At the typical corner the view is
-inconsistent: its minimum rise (1.955 ns) is the earliest top register's
-arrival and exceeds its maximum rise (0.953 ns, the partitions' pins). The
-setup, hold and clock-to-output arcs are traced from ``clk_i`` on their own
-and do not read these attributes; they were not compared with flat timing.
-Balance your clock tree on the mean clock arrival in the table above, not on
-these attributes.
+The clock tree paths in the top's Liberty span the earliest to the latest
+flip-flop clock arrival, the partitions' flip-flops included (see What the
+top's Liberty models). Balance your clock tree on the mean clock arrival in
+the table above.
 
 Reset
 -----
@@ -403,6 +397,27 @@ Open points
 -----------
 
 - No sign-off run has read the top's LEF or Liberty.
-- The clock tree paths at ``clk_i`` in the top's Liberty are the partitions'
-  pin arrivals, and inconsistent at the typical corner (see Clock).
-- The supply figures hold only for feeds at both ends of every strap.
+- The supply figures hold only for feeds at both ends of every strap, and
+  assume that the chip's ring meets each TopMetal2 strap there and nowhere
+  else.
+- The top's DRC runs without the kit's extra rules, as sign-off does at a
+  release for any design over 10,000 cells. In run ``top-signoff-1`` they ran
+  for over 75 minutes a deck on the top and found nothing. The partition's
+  runs have them.
+- The band registers of some partition ports lie far from their partition
+  (up to 2.9 mm for ``u_part3``'s ``edge_skip_east_i``). The pin page gives
+  the distances measured on the layout.
+- The top's signal wire estimate uses capacitance fitted to the extraction of
+  run ``top-route-5`` (``flow/gourami_sbr.rc.tcl``), and its clock wire
+  estimate a resistance fitted to ``release-4``'s routed tree.
+- The spare flops are not don't-touch, because the tree builder stops on a
+  don't-touch sink and hold repair on a chain net into one (RSZ-3009). Their
+  fixed place holds them, and the layout check fails on any change of master,
+  place or tie. The spare tie nets and gates are don't-touch, so a
+  metal-only change clears that flag for its edit (ODB-0370 and ODB-0372
+  otherwise).
+- The top's routed repair in ``release-6`` ran all five rounds, each swapping
+  the pins of one gate on the path into ``u_sort.stub_o[30]`` (+0.09 to
+  +0.15 ns on the estimate, -0.020 to -0.004 ns once extracted), 53 minutes
+  of detailed routing. Leaving pin swaps out after the first round is left
+  for the next respin.

@@ -608,9 +608,9 @@ merged sources give the same cells, places and slack at global route and
 after the routed repair.
 
 This flow places new cells and removes fill, so it changes the base layers.
-The next change is planned on the metal and via layers only, mapped onto the
-spares below with no fill removed, no new cell, no resizing and no diode.
-Only the spare listing exists for it so far.
+A change on the metal and via layers only, mapped onto the spares below with
+no fill removed, no new cell, no resizing and no diode, has flows of its own
+(see ECO 2, the tag check switch).
 
 Spare cells
 -----------
@@ -679,6 +679,67 @@ set. It aims at 220 um, leaving 30 um for the 20 um sampling grid, and at
 and readout). Modules keep 20 um from the core's edge and never enter a
 channel, a strip buffer row or an SRAM keep-out. The top's strip buffer rows
 and channels hold only port and repair buffers and get no module.
+
+ECO 2, the tag check switch
+--------------------------
+
+Release 2.1 adds the ``LINK`` register (interface page, Configuration
+registers and Link) as a change on the metal and via layers of release 2.0's
+routed top. The RTL, model and bench changes are patches in ``eco/``, which
+``make gourami_sbr_link-src`` applies to a copy of the sources, and the
+change has its own sign-off level, ``gourami_sbr-eco``. The partition does
+not change.
+
+In the RTL, ``config_registers`` gains ``link_q``, written from the
+registered write like ``BEND``, and each ``link_rx`` a second mismatch
+register, ``window_mismatch_q``, loaded with ``check and tag differs and not
+check off``. The edge window reads the new register and the counter keeps
+``mismatch_q``, so the bit's long wire from ``u_config`` ends at a D pin with
+a whole cycle and stays out of the edge window's path.
+
+``flow/link_map.py`` maps this onto the top's spares and finds every object
+by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - function
+     - spare cells
+     - how they are found
+   * - write decode of ``0x05``
+     - two ``sg13g2_nand2_1``, shared by both bits
+     - the truth tables of every net that depends only on ``write_q`` and
+       ``addr_q`` (51 nets, simulated from the Liberty functions over all
+       512 values), searched for the smallest decode
+   * - ``LINK`` bit
+     - per bit a scan flop and a MUX2 in the module nearest the config
+       registers, the flop's reset on a branch of their reset net
+     - the modules with a free flop, MUX2 and ``sg13g2_buf_4`` nearest the
+       write and address registers
+   * - window mismatch
+     - per side a scan flop, an inverter and a NOR2 beside the link
+       receiver, on the D net of ``mismatch_q`` and the bit
+     - the loads of ``mismatch_q`` are split by the registers that they
+       reach, so that only those of the edge window move to the new flop
+   * - repeaters
+     - ``sg13g2_buf_4``, one in the bit's own module and one every 900 um
+       or less along the band
+     - the modules nearest equal steps between the two ends
+
+A used flop keeps its clock pin and its scan chain net, which gains the new
+loads, so the chains and the clock tree stay as released. The used gates and
+their tie nets are cleared of don't-touch for the edit and set again after
+it. ``flow/link_route.tcl`` makes the edits inside the router's incremental
+mode, destroys the wires of every net that gained or lost a pin, routes
+those nets globally on Metal2 to Metal5 and then in detail, and stops on any
+router marker or antenna, since the change may add no diode. A start net
+with wire on TopMetal1, TopMetal2 or their vias is never tapped.
+
+``make gourami_sbr_link`` builds the change, ``make gourami_sbr_link-paths``
+reports its paths against the same paths of the start, and ``make
+gourami_sbr_link-masks`` lists the masks that differ from the start's DEF
+(``scripts/mask_changes.py``) and fails if a kept mask changed.
 
 Clock between the levels
 ------------------------

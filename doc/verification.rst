@@ -696,6 +696,36 @@ fell in the bend cut's logic, so each of its single-bit faults (the compare,
 each cut bit stuck, the reset value, the write edge and the address decode)
 was tried in a scratch copy in run ``eco-1`` and failed the runs above.
 
+Known limits
+------------
+
+These limits of the verification are known and not yet closed.
+
+- Mutant 111 (``read_done_q`` in ``hit_pipeline`` inverted, in ``u_part2``)
+  is covered by three proofs that meet at the hit pipeline. The step that
+  joins them (the held rows reach the pins only through band 2 and the
+  readout) is read from the RTL, not proved, and nothing is checked before
+  the first reset or through the scan chains. The whole-path proof
+  (``make proof-read_done``) stays undecided after an hour. Mutant 95 is
+  proved in both modes under two rules of the interface's Reset section (a
+  test-mode reset spans a clock edge, ``test_mode_i`` changes only in reset
+  or after R+1), with ``scan_en_i`` held at 0.
+- The proofs cover the part of the chip that each mutant can reach, not the
+  whole chip, and they are not part of ``make signoff``.
+- Yosys (``read_slang``) reads a part-select write with a variable base into
+  wrong logic, so the RTL avoids that form (run record
+  ``sign-off-yosys-reading``).
+- The lock compare reads N/A in a clean clone that has no locked copy beside
+  it. CI compares it on the main checkout.
+- The two facing chips of the tag check switch runs are one design played in
+  turn, so the arrangement assumes that a chip's link outputs do not depend
+  on its link inputs, which is read from the RTL and not proved. The count
+  of straddling clusters reported exactly once is checked by a model test on
+  the model's frames, and the bench checks both chips against the model.
+- Three mutants of the tag check switch are not tried, because no input can
+  show them: the write strobe dropped from the ``LINK`` write, the window
+  flag's reset value and the ``check_i`` term of that flag.
+
 Regenerating
 ------------
 

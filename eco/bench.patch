@@ -1071,6 +1071,6 @@
 +the ``check_i`` term in it are both masked by the window, which drops
 +every stub of a crossing that is not valid or not enabled.
 +
- Regenerating
+ Known limits
  ------------
  
