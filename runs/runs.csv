@@ -55,3 +55,4 @@ respin-3,2026-12-26,gourami_sbr,routed ECO,0.419,0.000,0.064,,0,,c591a8b
 release-6,2026-12-26,stub_finder,sign-off,0.188,0.000,0.092,0,0,283032,9398565
 release-6,2026-12-26,gourami_sbr,sign-off,0.353,0.000,0.062,0,0,548684,9398565
 release-6,2026-12-26,both,flat timing,0.188,0.000,0.062,,,,9398565
+link-1,2026-12-26,gourami_sbr_eco,sign-off,0.353,0.000,0.063,0,0,548684,9c246de
