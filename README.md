@@ -10,148 +10,88 @@ hardened partition `stub_finder`.
 
 ![Top level gourami_sbr from run release-6: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
 
-Release 2.0, the respin, is signed off on run `release-6` (`make signoff`
-from a fresh clone at commit 9398565, 117 minutes, `runs/release-6.rst`):
-`SIGNOFF PASS` with `--release` at `stub_finder` and `gourami_sbr`, and every
-project script passed (scan shift through all 24 chains, four-state reset,
-floorplan and scan checks, pin page, hand-off views, layout picture, flat
-timing with the budgets, the skew limit and the setup margin at both corners
-in both modes, and the layout targets with the spare figures). The bend cut
-of ECO 1 (register `BEND` at `0x04`, see the interface page) is part of the
-RTL, the bench, the model and the proofs, and both levels carry spare cells
-for a later change on the metal and via layers only
-(`runs/gourami_sbr_spares.png` marks them). The tree stage balances the
-partitions' clocks on a clock wire estimate fitted to extraction, at both
-corners. The commits after 9398565 add only `make clock-figures` and
-documents, so main builds the same layout. One target of the respin is not met and is listed in
-`signoff/pending`: the routed balance still edits after routing (see Open).
+## Releases
 
-Release 1.2 (release 1.1 with ECO 1 on its routed top) stays signed off on
-run `release-4` (commit 52c5975). Releases 1.1 and 1.2 are reproducible from
-commit 92e1480, where `make signoff` rebuilds release 1.1 from its frozen
-sources, makes ECO 1 on its routed top and signs off all three levels.
+| release | what it is | run | commit | status |
+|---|---|---|---|---|
+| 2.1 | release 2.0 with ECO 2, the tag check switch (register `LINK` at `0x05`), made on the metal and via layers of its routed top with 16 spare cells | `link-1` (development build) | 9c246de | not yet signed off: its clean-checkout `make signoff` has not finished |
+| 2.0 | the respin with spare cells and the bend cut in the RTL | `release-6` | 9398565 | signed off at `stub_finder` and `gourami_sbr` |
+| 1.2 | release 1.1 with ECO 1, the bend cut, on its routed top | `release-4` | 52c5975 | signed off; rebuilt by `make signoff` at 92e1480 |
+
+`make signoff` rebuilds release 2.0's two levels exactly as
+in `release-6` (only its Liberty views change, see below), makes ECO 2 on the
+routed top and signs off `stub_finder`, `gourami_sbr` and `gourami_sbr-eco`.
+Release 2.0's Liberty views are re-issued with release 2.1, because the
+views stage now gives `clk_i` clock tree paths from one set of sinks
+(the integration notes, What the top's Liberty models).
+
+![ECO 2 on release 2.0's top from run link-1: the 16 used spare cells in red and the change's new wires in blue](runs/gourami_sbr_link.png)
 
 ## Targets and results
 
-The release 2.0 column comes from run `release-6` (commit 9398565) and the
-release 1.2 column from run `release-4` (commit 52c5975), unless a row names
-another source.
+Release 2.1's column is the ECO level `gourami_sbr-eco` from run `link-1`
+(ECO 2 built on a copy of `release-6`'s layout, flow of commit 9c246de), and
+release 2.0's comes from run `release-6`, unless a row names
+another source. The partition is the same in both.
 
-| target | specification | release 2.0 (`release-6`) | release 1.2 (`release-4`) |
+| target | specification | release 2.1 | release 2.0 |
 |---|---|---|---|
-| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.188 ns | +0.103 ns |
-| hold, partition | met at slow and fast | +0.092 ns | +0.067 ns |
-| clock, top | as above | WNS +0.353 ns | +0.198 ns (ECO level) |
-| hold, top | met at slow and fast | +0.062 ns | +0.090 ns |
-| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | setup +0.188 ns, hold +0.062 ns, every port within its budget in both modes at both corners | setup +0.103 ns, hold +0.067 ns, every port within its budget |
-| skew between the levels | each partition's flops within 0.05 ns of the top's registers | +0.010, -0.014, +0.021, +0.025 ns slow; +0.008, -0.015, +0.004, +0.010 ns fast | +0.015, +0.017, +0.024, -0.026 ns slow; -0.016, +0.006, -0.006, -0.034 ns fast |
-| routed balance | no edit after routing | missed: added 1 buffer at `u_part0`, 4 resizes at `u_part0` and `u_part1` (pending) | added 5 buffers, removed 1, 3 resizes (release 1.1's top) |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | the same partition | WNS +0.188 ns |
+| hold, partition | met at slow and fast | the same partition | +0.092 ns |
+| clock, top | as above | WNS +0.353 ns | WNS +0.353 ns |
+| hold, top | met at slow and fast | +0.063 ns | +0.062 ns |
+| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | not run on `link-1` | setup +0.188 ns, hold +0.062 ns, every port within its budget |
+| skew between the levels | each partition's flops within 0.05 ns of the top's registers | not run on `link-1` | +0.010, -0.014, +0.021, +0.025 ns slow; +0.008, -0.015, +0.004, +0.010 ns fast |
+| metal-only change | no cell added, removed, resized or moved, TopMetal1, TopMetal2 and their vias kept | met: 0 added, removed, resized or moved; 43 nets routed again and 9 neighbours touched (bound 100); masks Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1, TopVia2 kept | |
+| routed balance | no edit after routing | not redone by the change | missed: 1 buffer added, 4 resizes (pending) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | 1.0088 MHz, 0 lost |
-| size | about 77,000 cells | 4 x 13,881 + 26,579 = 82,103 after synthesis | the same RTL |
-| spare cells | every cell of the partition and of the top's band within 250 um of a module, at most 0.4 point of utilization | partition 17 modules (232.9 um), top 30 (238.0 um), 0.35 point | none |
-| utilization | 52% at the start, within 1 point | 52.9% | 52.5% |
-| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um (4.50:1) | the same |
-| channels | at most 25 um | 20.16 between partitions, 24.48 at the ends, 18.90 under the band | the same |
-| scan | 4 chains a partition, 8 in the top, within one flop | 4 x 402, 8 x 468 to 469; all 24 shift | 4 x 397 to 398, 7 x 465 and 1 x 464; all 24 shift |
-| static IR drop | 1.5% in each level, 3% in all | partition 0.07%, top 0.87% | 0.074%, 0.81% |
-| DRC and LVS | clean with the kit's decks | both levels clean (without the kit's extra rules at the top) | the same |
-| routing, antennas | no router violation | 0 markers at both levels | 0 markers |
-| clock-pin slew | 150 ps at the typical corner | 110 ps partition, 64 ps top | 98 ps, 89 ps |
-| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%, partition 100% and 75%; each of the four survivors at the top has a decided proof (`make proofs`) | the same |
-| coverage | 90% of lines and branches | top 100% and 100%, partition 100% and 98.7% | the same |
+| size | about 77,000 cells | 16 spare cells used | 4 x 13,881 + 26,579 = 82,103 after synthesis |
+| spare cells | every cell of the partition and of the top's band within 250 um of a module, at most 0.4 point of utilization | 16 of the top's 420 used | partition 17 modules (232.9 um), top 30 (238.0 um), 0.35 point |
+| utilization | 52% at the start, within 1 point | 52.9% | 52.9% |
+| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um | 5,006.40 x 1,112.58 um (4.50:1) |
+| scan | 4 chains a partition, 8 in the top, within one flop | the same chains, all 24 shift | 4 x 402, 8 x 468 to 469; all 24 shift |
+| static IR drop | 1.5% in each level, 3% in all | top 0.87% | partition 0.07%, top 0.87% |
+| DRC and LVS | clean with the kit's decks | clean (the top without the kit's extra rules) | both levels clean (the top without the kit's extra rules) |
+| routing, antennas | no router violation | 0 markers, 0 antenna violations | 0 markers at both levels |
+| clock-pin slew | 150 ps at the typical corner | 64 ps top | 110 ps partition, 64 ps top |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%; the tag check switch's 23 mutants all killed | top 96.7% and 85%, partition 100% and 75% |
+| coverage | 90% of lines and branches | top 100% and 100% on the patched copy | top 100% and 100%, partition 100% and 98.7% |
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/design_review.rst`, `doc/verification.rst`), the pin assignment
-(`doc/pins.rst`, generated, with the partner distances measured on the
-layout of `release-6`) and the partition's port budgets in the plan, the
-integration notes (`doc/integration.rst`), the Python reference model and its
-vector sets, the RTL of both levels with the bend cut, the self-checking
-testbench with its twelve runs, four of which play a bend cut set after their
-own, the proofs of the four top-level mutants that no bench run can show
-(`make proofs`), the constraints of both modes, and the flow of both levels
-from synthesis to GDS with spare cells, the routed ECO stage and the hand-off
-views with a spare table per level. The review rows R1 to R5 of the respin
-are in the review page with their covering runs. Release 2.0's
-clean-checkout `make signoff` (run `release-6`) passed at both levels with
-every project script, so the flat skew limit that `release-5` missed at
-`u_part0` is met. The top's clock figures for the integration notes come
-from `make clock-figures` on that run. The ECO scripts (`flow/eco.mk`) run on any routed
-release of either level and list its spares (`make eco-spares`); on release
-1.1's top with the merged sources they made ECO 1 again with the same cells
-and slack (run `eco-2`).
+`doc/design_review.rst` with rows T1 to T4 of release 2.1, `doc/verification.rst`),
+the pin assignment (`doc/pins.rst`), the integration notes
+(`doc/integration.rst`), the reference model and its vector sets, the RTL of
+both levels, the testbench, the proofs of the four top-level mutants that no
+bench run can show (`make proofs`), the constraints of both modes, the flow of
+both levels from synthesis to GDS and views, the ECO scripts, and ECO 2 with
+its patches in `eco/` (RTL, model, vector generator, testbench and interface
+page, applied to a copy of the sources) and its metal-only flow
+(`flow/link_eco.mk`).
 
 Open:
 
-- The routed balance still edits. In `release-6` the tree stage's balance
-  moved by up to 0.076 ns at the slow corner once routed (`u_part0`), against
-  0.30 ns in release 1.2, and the routed balance added one buffer and made
-  four resizes at two partitions. Three trials of the clock fix (run
-  `clock-1`) left 0.028 to 0.034 ns; the causes left are coupling on single
-  hops and Metal5 on some clock wires. Listed in `signoff/pending`.
-- The metal-only change's own flow (mapping a change onto spares only, judged
-  by a `[frozen]` table that keeps `base_layers`) is planned and not built.
+- The routed balance of release 2.0 still edits after routing (listed in
+  `signoff/pending`): the tree stage's balance moved by up to 0.076 ns at the
+  slow corner once routed (`u_part0`), and the routed balance added one
+  buffer and made four resizes. Flat skew is within its limit.
+- The top's routed repair in `release-6` ran all five rounds on a toggling
+  pin swap (53 minutes of detailed routing). It stays as it is for release
+  2.0's rebuild and is listed for the next respin.
+- Release 2.1 is not signed off yet: its clean-checkout `make signoff` has
+  not finished, so flat timing and the layout targets of the ECO level have
+  not run.
+- ECO 2's detailed route changed the wires of 9 neighbour nets in a few
+  places beside its own 43, one of them a leaf clock net
+  (`clknet_7_121_0_clk_i_regs`), whatever their wire type or don't-touch
+  flag (run record `link-1`).
 
-Known weaknesses:
-
-- Mutant 111 (`read_done_q` in `hit_pipeline` inverted, in `u_part2`) is
-  covered by three proofs that meet at the hit pipeline. The step that joins
-  them (the held rows reach the pins only through band 2 and the readout) is
-  read from the RTL, not proved, and nothing is checked before the first
-  reset or through the scan chains. Its earlier whole-path proof
-  (`make proof-read_done`) stays undecided after an hour. Mutant 95 is
-  proved in both modes under two rules of the interface's Reset section (a
-  test-mode reset spans a clock edge, `test_mode_i` changes only in reset or
-  after R+1), with `scan_en_i` held at 0.
-- The proofs cover the part of the chip that each mutant can reach, not the
-  whole chip, and they are not part of `make signoff`; `make proofs` passed on
-  the merged sources.
-- Yosys (`read_slang`) reads a part-select write with a variable base into
-  wrong logic; the RTL avoids that form (see `runs/sign-off-yosys-reading.rst`).
-- The top's DRC runs without the kit's extra rules, as `signoff` does at a
-  release for any design over 10,000 cells; on the top they ran for over
-  75 minutes a deck in `top-signoff-1` and found nothing. The partition's
-  recording run has them.
-- The top's supply feeds assume that the chip's ring meets each TopMetal2
-  strap at both ends of the core and nowhere else.
-- The top's signal wire estimate uses capacitance fitted to the extraction of
-  run `top-route-5` (`flow/gourami_sbr.rc.tcl`), and its clock wire estimate
-  a resistance fitted to `release-4`'s routed tree (`cts(wire_rc)`).
-- The band registers of some partition ports lie far from their partition
-  (up to 2.9 mm for `u_part3`'s `edge_skip_east_i`). The pin page gives the
-  distances measured on the layout of `release-6`.
-- The lock compare reads N/A in the clean clones of the release runs, which
-  have no locked copy beside them; CI compares it on main.
-- The spare flops are not don't-touch, because the tree builder stops on a
-  don't-touch sink and hold repair on a chain net into one (RSZ-3009); their
-  fixed place holds them, and the layout check fails on any change of master,
-  place or tie. Repair may still buffer the chain nets into and out of them.
-- The spare tie nets and gates are don't-touch, so a metal-only change must
-  clear that flag before it rewires a spare (ODB-0370 and ODB-0372 otherwise).
-- The top's detailed route took 53 minutes in `release-6`: its routed
-  repair ran all five rounds, each swapping the pins of one gate on the path
-  into `u_sort.stub_o[30]`, which the estimate read at +0.09 to +0.15 ns and
-  the extraction after rerouting at -0.020 to -0.004 ns, so the stop after a
-  round that changes nothing never applied (in run `respin-3`, from
-  `release-5`'s global route, the stage met its target in three rounds and
-  37 minutes). Leaving pin swaps out after the first round was not tried.
-- The top's typical Liberty view gives `clk_i` a minimum clock tree path
-  (rise 1.955 ns) above its maximum (0.953 ns): `write_timing_model` takes
-  the partitions' clock pins as sinks for some figures and a top register for
-  that one. The view's setup, hold and clock-to-output arcs are traced from
-  `clk_i` on their own and do not read these attributes, but they were not
-  compared with flat timing; the integration notes give the mean clock
-  arrival to balance on.
-- The routed ECO stopped once in a trial (run `respin-1`) with `GRT-0703`
-  while the old routed balance took a delay buffer off a partition's pin; the
-  balance now removes one only when the flops lie half a buffer late, and the
-  step was not traced further.
-- ECO 1 as made on release 1.1 cost that top 0.15 ns of setup slack, and the
-  ECO scripts route globally in full after their edits, because the router's
-  incremental mode crashed in pin access (`runs/eco-1.rst`).
+Known limits that a user must know are listed in the verification page
+(Known limits) and the integration notes (Open points). The run records in
+`runs/` give the figures of every run.
 
 ## Tools
 
@@ -165,8 +105,10 @@ OpenROAD platform in `$FLOW_HOME/platforms/ihp-sg13g2`.
 The test command is `make ci`. It runs the model's tests, the flow of
 `stub_finder` through global placement with the floorplan and scan check,
 `signoff run --only lock,design,bench` at both levels with coverage and
-mutants at the top, the early sign-off of both levels, and the four-state
-reset check. `.ci/run` installs pytest and calls it.
+mutants at the top, the same on the ECO level's patched copy with its model
+tests and the tag check switch's mutants, the early sign-off of all three
+levels, and the four-state reset check. `.ci/run` installs pytest and calls
+it.
 
 | command | what it does |
 |---|---|
@@ -179,8 +121,11 @@ reset check. `.ci/run` installs pytest and calls it.
 | `make LEVEL-spares` | places the spare modules of a level (`flow/spares.py`, writes `build/LEVEL/spares.rpt`) |
 | `make eco ECO_LEVEL=LEVEL ECO_START=FOLDER ECO_SOURCES=TREE ECO_PREFIX=PREFIX` | a change on a routed release of either level (`flow/eco.mk`): synthesis of the changed sources, the patch, placement and global route, detailed route, routed repair, fill, GDS and views in `build/LEVEL_eco` |
 | `make eco-spares`, `make eco-pins`, `make eco-handoff`, `make eco-picture` | the spare modules of a release with their free cells and tie nets, and the pin check, hand-off views and picture of an ECO |
+| `make gourami_sbr_link` | ECO 2 on metal only on the routed top (`flow/link_eco.mk`): the patched copy of the sources and its synthesis, the mapping onto spares, the routed change, GDS and views in `build/gourami_sbr_link` |
+| `make gourami_sbr_link-paths`, `-masks`, `-pins`, `-handoff`, `-picture` | ECO 2's new paths against release 2.0's, the masks that it changes, its pin check, hand-off views (`build/views_link`) and picture (`runs/gourami_sbr_link.png`) |
+| `python3 scripts/link_mutants.py` | the mutants of the tag check switch against the bench's LINK runs |
 | `make pins` | regenerates `doc/pins.rst` from the final databases, checks the pins and the partition's budgets against the plan, and fails if a pin moved from the committed page |
-| `make check-views` | checks the hand-off views in `build/views`, their spare tables, and reads both LEFs back |
+| `make check-views` | checks the hand-off views in `build/views`, their spare tables and clock tree paths, and reads both LEFs back |
 | `make clock-figures` | prints the top's clock figures for the integration notes at each corner from its final database and Liberty (`scripts/clock_figures.tcl`) |
 | `make picture` | draws `runs/gourami_sbr_floorplan.png` from the top's GDS without its grid |
 | `make spare-picture` | draws both levels with their spare cells marked (`runs/gourami_sbr_spares.png`, `runs/stub_finder_spares.png`) |
@@ -209,5 +154,6 @@ Results go to `build/`, which you can make a link to a cache folder.
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | the sign-off configuration of both levels |
 | `doc/` | plan, interface, pin assignment, integration, review and verification pages |
+| `eco/` | the patches of ECO 2 to the RTL, testbench, model, vector generator and interface page |
 | `proofs/` | equivalence proofs of mutants, with the script that writes the mutated copies |
 | `runs/` | the run table, run records and layout pictures |
