@@ -635,13 +635,32 @@ it needs is missing.
        of that distance. It also fails on a module cell in a channel, a
        strip buffer row, a keep-out or a macro, and on a spare that was
        moved, resized, removed or rewired since ``flow/spares.py`` placed it
-       (``spares.rpt`` beside each level's databases).
+       (``spares.rpt`` beside each level's databases). On a metal-only
+       change, given the change's list of used spares and its start
+       database, it lets a listed spare change its ties and open outputs and
+       still fails on any other spare that moved, changed master or
+       orientation, or changed a connection. It was seen failing on a copy of
+       release 2.0's top with one unused NAND2 rewired.
    * - ``scripts/check_views.py``
      - The hand-off views of both levels in ``build/views``: every file
-       present and not empty, the LEF pins on their planned edges, and each
+       present and not empty, the LEF pins on their planned edges, each
        level's spare table (``LEVEL_spares.csv``, written from the final
-       database by ``scripts/spare_table.py``) readable with every module
-       complete.
+       database by ``scripts/spare_table.py``, with a column that marks used
+       spares) readable with every module complete, and the clock tree paths
+       of ``clk_i`` in each Liberty (``scripts/view_clocks.py``): minimum at
+       most maximum, and within 0.01 ns of the flip-flop arrivals that the
+       views stage lists beside it. It fails on release 2.0's views as
+       released with ``release-6`` (typical minimum rise 1.955 ns, maximum
+       0.953 ns).
+   * - ``scripts/mask_changes.py``
+     - Compares the DEF of a change with its start net by net and lists the
+       layers whose wires or vias differ, and fails if a kept layer changed.
+       It was seen failing with Metal5 named as kept on ECO 2.
+   * - ``scripts/link_mutants.py``
+     - Builds 23 mutants of the lines that ECO 2 adds to the RTL with
+       Verilator and plays the bench's five ``LINK`` runs on each, and fails
+       unless every mutant is killed. It was seen failing with only the
+       ``link`` run given (19 survivors).
    * - ``make pins``
      - Writes the pin page again from the final databases and fails if any
        pin's position, layer or order differs from the committed page. Only
