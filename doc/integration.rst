@@ -43,10 +43,15 @@ you can run flat timing yourself.
      - extracted parasitics at each corner
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the constraints of the functional and the scan shift mode
+   * - ``LEVEL_slow_clock_tree.rpt``, ``LEVEL_typ_clock_tree.rpt``,
+       ``LEVEL_fast_clock_tree.rpt``
+     - the flip-flop clock arrivals behind the Liberty's clock tree paths at
+       ``clk_i``, and for the top each partition's pin arrival, slew and
+       insertion
    * - ``LEVEL_spares.csv``
      - every spare cell of the level: instance, master, lower-left corner in
        um, orientation, the tie nets on its inputs and, for the spare scan
-       flop, its clock net
+       flop, its clock net, and whether a change has used it
 
 The top's SPEF covers the top's own nets only. For flat timing, read it with
 the partition's SPEF once for each instance (``read_spef -path u_part<k>``) on
@@ -58,6 +63,11 @@ provide that file or replace ``{*}$outside`` with the clock and that arrival.
 ``make views`` built the top's LEF and Liberty in run ``release-6``, and its
 view check read the LEF back with every pin on its planned edge. No sign-off
 run and no chip-level timing has read the top's LEF or Liberty yet.
+
+Release 2.1's views are collected by ``make gourami_sbr_link-handoff`` into
+``build/views_link``: the top after ECO 2 beside the unchanged partition. Its
+spare table marks the 16 spares that ECO 2 used. Its configuration software
+has the ``LINK`` register at ``0x05`` (the interface page of release 2.1).
 
 Release 2.0 carries the bend cut of release 1.2 (ECO 1) in its RTL, so the
 configuration software has the ``BEND`` register at ``0x04`` (reset 7, which
