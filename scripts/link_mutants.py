@@ -11,6 +11,9 @@ import sys
 import time
 from pathlib import Path
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from scan_shift import CLOCK_GATE_MODEL  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 MOST_JOBS = 4
 BUILD_SECONDS = 900
@@ -25,26 +28,6 @@ RUNS = (
     "+test=link_legacy",
 )
 
-CLOCK_GATE_MODEL = """\
-// Written by scripts/link_mutants.py: sg13g2_slgcp_1 for Verilator
-
-module sg13g2_slgcp_1 (
-  input GATE,
-  input SCE,
-  input CLK,
-  output GCLK
-);
-
-  reg enable;
-
-  always_latch begin
-    if (!CLK) enable = GATE | SCE;
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule
-"""
 
 # name: (what it breaks, [(file, text, replacement), ...]), each text found exactly once
 MUTANTS = {
