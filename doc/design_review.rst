@@ -414,7 +414,8 @@ reviewed against the statement of work, the interface page, the RTL of the
 configuration registers, link receiver and edge window, the spare plan and
 release 2.0's run records, hunting faults between the parts. The bench runs
 named below are those of the ECO level's testbench. ``link-1`` is the
-development build of the change on release 2.0's routed top.
+development build of the change on release 2.0's routed top, and
+``release-7`` the clean-checkout ``make signoff`` of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +457,7 @@ development build of the change on release 2.0's routed top.
        the edge window, while the counter keeps ``mismatch_q``. The long
        wire ends at a D pin with a whole cycle.
      - the ECO level's sign-off timing and the slack of the new paths in
-       the change's path report, run ``link-1``
+       the change's path report, runs ``link-1`` and ``release-7``
    * - T3
      - A view check that fails when the minimum clock tree path exceeds the
        maximum would fail release 2.0's typical view (1.955 ns against
@@ -466,8 +467,8 @@ development build of the change on release 2.0's routed top.
      - The views stage takes the clock tree paths of every level from one
        set of sinks. Release 2.0's databases and GDS are rebuilt unchanged
        and its Liberty views are re-issued with release 2.1.
-     - the view check on both releases' views, and its failure on the
-       views of ``release-6``
+     - the view check on both releases' views in run ``release-7``, and its
+       failure on the views released with ``release-6``
    * - T4
      - Release 2.0's page says that unnamed ``CTRL`` bits are ignored on
        write, so ``CTRL = 0x000F`` is a legal 2.0 setting, which would also

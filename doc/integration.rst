@@ -367,11 +367,12 @@ gives the same figures within 0.004 ns.
      - 1.423 to 1.761 ns
      - ``release-6``, views rebuilt
 
-These figures come from the layout of run ``release-6`` with its views rebuilt
-by the current views stage. The Liberty views released with ``release-6`` give
-the arrivals at the partitions' clock pins instead, and at the typical corner a
-minimum rise (1.955 ns) above the maximum (0.953 ns), so you should use the
-rebuilt views.
+These figures come from the layout of run ``release-6``, whose views run
+``release-7`` rebuilt with the current views stage and re-issued with release
+2.1. The Liberty views released with ``release-6`` give the arrivals at the
+partitions' clock pins instead, and at the typical corner a minimum rise
+(1.955 ns) above the maximum (0.953 ns), so you should use the re-issued
+views. The top of release 2.1 gives the same figures within 0.001 ns.
 
 What the chip must provide
 --------------------------

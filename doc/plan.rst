@@ -741,6 +741,13 @@ reports its paths against the same paths of the start, and ``make
 gourami_sbr_link-masks`` lists the masks that differ from the start's DEF
 (``scripts/mask_changes.py``) and fails if a kept mask changed.
 
+In run ``release-7`` the change used 16 spare cells in six modules, routed 43
+nets again (12 new, 13 spare tie nets and 18 start nets) and changed the
+wires of 9 neighbours beside them, and it changed Metal1 to Metal5 and Via1
+to Via4 while TopMetal1, TopMetal2 and their vias were kept. The top's
+setup and hold slack stayed at +0.353 and +0.063 ns, and the edge window's
+path lost 0.204 ns in the west and 0.009 ns in the east.
+
 Clock between the levels
 ------------------------
 

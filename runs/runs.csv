@@ -56,3 +56,8 @@ release-6,2026-12-26,stub_finder,sign-off,0.188,0.000,0.092,0,0,283032,9398565
 release-6,2026-12-26,gourami_sbr,sign-off,0.353,0.000,0.062,0,0,548684,9398565
 release-6,2026-12-26,both,flat timing,0.188,0.000,0.062,,,,9398565
 link-1,2026-12-26,gourami_sbr_eco,sign-off,0.353,0.000,0.063,0,0,548684,9c246de
+release-7,2026-12-26,stub_finder,sign-off,0.188,0.000,0.092,0,0,283032,81e475f
+release-7,2026-12-26,gourami_sbr,sign-off,0.353,0.000,0.062,0,0,548684,81e475f
+release-7,2026-12-26,both,flat timing,0.188,0.000,0.062,,,,81e475f
+release-7,2026-12-26,gourami_sbr_eco,sign-off,0.353,0.000,0.063,0,0,548684,81e475f
+release-7,2026-12-26,both with ECO,flat timing,0.188,0.000,0.063,,,,81e475f

@@ -17,6 +17,24 @@ gourami_sbr,setup_slack_ns,0.353086
 gourami_sbr,synth_cells,26579
 gourami_sbr,timed_endpoints,24121
 gourami_sbr,wire_length_um,2.35521e+06
+gourami_sbr-eco,bench_crossing_cycles,3
+gourami_sbr-eco,bench_cycles,7160
+gourami_sbr-eco,bench_events_lost,0
+gourami_sbr-eco,bench_stub_latency_cycles,14
+gourami_sbr-eco,bench_trigger_rate_mhz,1.0088
+gourami_sbr-eco,cell_area_um2,548684
+gourami_sbr-eco,core_area_um2,5.44707e+06
+gourami_sbr-eco,die_area_um2,5.57002e+06
+gourami_sbr-eco,excepted_endpoints,6
+gourami_sbr-eco,exceptions,6
+gourami_sbr-eco,hold_slack_ns,0.06325
+gourami_sbr-eco,max_delays_ns,2
+gourami_sbr-eco,period_ns,8.316
+gourami_sbr-eco,power_mw,141.075
+gourami_sbr-eco,setup_slack_ns,0.353229
+gourami_sbr-eco,synth_cells,26537
+gourami_sbr-eco,timed_endpoints,24137
+gourami_sbr-eco,wire_length_um,2.35984e+06
 stub_finder,bench_crossing_cycles,3
 stub_finder,bench_cycles,7160
 stub_finder,bench_events_lost,0

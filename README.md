@@ -14,24 +14,28 @@ hardened partition `stub_finder`.
 
 | release | what it is | run | commit | status |
 |---|---|---|---|---|
-| 2.1 | release 2.0 with ECO 2, the tag check switch (register `LINK` at `0x05`), made on the metal and via layers of its routed top with 16 spare cells | `link-1` (development build) | 9c246de | not yet signed off: its clean-checkout `make signoff` has not finished |
+| 2.1 | release 2.0 with ECO 2, the tag check switch (register `LINK` at `0x05`), made on the metal and via layers of its routed top with 16 spare cells | `release-7` | 81e475f | signed off at `stub_finder`, `gourami_sbr` and `gourami_sbr-eco` |
 | 2.0 | the respin with spare cells and the bend cut in the RTL | `release-6` | 9398565 | signed off at `stub_finder` and `gourami_sbr` |
 | 1.2 | release 1.1 with ECO 1, the bend cut, on its routed top | `release-4` | 52c5975 | signed off; rebuilt by `make signoff` at 92e1480 |
 
-`make signoff` rebuilds release 2.0's two levels exactly as
-in `release-6` (only its Liberty views change, see below), makes ECO 2 on the
-routed top and signs off `stub_finder`, `gourami_sbr` and `gourami_sbr-eco`.
+Run `release-7` is `make signoff` from a fresh clone at 81e475f (135
+minutes, `runs/release-7.rst`). It rebuilt release 2.0's two levels with
+DEFs and GDS equal to `release-6`'s, made ECO 2 on the routed top, and gave
+`SIGNOFF PASS` with `--release` at all three levels, with every project
+script passing on both releases. The commits after 81e475f change only
+run records, documents and one script's copy of a simulation model, so main
+builds the same layouts.
 Release 2.0's Liberty views are re-issued with release 2.1, because the
 views stage now gives `clk_i` clock tree paths from one set of sinks
 (the integration notes, What the top's Liberty models).
 
-![ECO 2 on release 2.0's top from run link-1: the 16 used spare cells in red and the change's new wires in blue](runs/gourami_sbr_link.png)
+![ECO 2 on release 2.0's top from run release-7: the 16 used spare cells in red and the change's new wires in blue](runs/gourami_sbr_link.png)
 
 ## Targets and results
 
-Release 2.1's column is the ECO level `gourami_sbr-eco` from run `link-1`
-(ECO 2 built on a copy of `release-6`'s layout, flow of commit 9c246de), and
-release 2.0's comes from run `release-6`, unless a row names
+Release 2.1's column is the ECO level `gourami_sbr-eco` from run
+`release-7` (commit 81e475f), and release 2.0's comes from run `release-6`
+(commit 9398565), unless a row names
 another source. The partition is the same in both.
 
 | target | specification | release 2.1 | release 2.0 |
@@ -40,9 +44,9 @@ another source. The partition is the same in both.
 | hold, partition | met at slow and fast | the same partition | +0.092 ns |
 | clock, top | as above | WNS +0.353 ns | WNS +0.353 ns |
 | hold, top | met at slow and fast | +0.063 ns | +0.062 ns |
-| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | not run on `link-1` | setup +0.188 ns, hold +0.062 ns, every port within its budget |
-| skew between the levels | each partition's flops within 0.05 ns of the top's registers | not run on `link-1` | +0.010, -0.014, +0.021, +0.025 ns slow; +0.008, -0.015, +0.004, +0.010 ns fast |
-| metal-only change | no cell added, removed, resized or moved, TopMetal1, TopMetal2 and their vias kept | met: 0 added, removed, resized or moved; 43 nets routed again and 9 neighbours touched (bound 100); masks Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1, TopVia2 kept | |
+| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | setup +0.188 ns, hold +0.063 ns, every port within its budget | setup +0.188 ns, hold +0.062 ns, every port within its budget |
+| skew between the levels | each partition's flops within 0.05 ns of the top's registers | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast | +0.010, -0.014, +0.021, +0.025 ns slow; +0.008, -0.015, +0.004, +0.010 ns fast |
+| metal-only change | no cell added, removed, resized or moved, TopMetal1, TopMetal2 and their vias kept | met: 0 added, removed, resized or moved; 43 nets routed again and 9 neighbours touched, 52 in all (bound 100); masks Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1, TopVia2 kept | |
 | routed balance | no edit after routing | not redone by the change | missed: 1 buffer added, 4 resizes (pending) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
@@ -81,13 +85,10 @@ Open:
 - The top's routed repair in `release-6` ran all five rounds on a toggling
   pin swap (53 minutes of detailed routing). It stays as it is for release
   2.0's rebuild and is listed for the next respin.
-- Release 2.1 is not signed off yet: its clean-checkout `make signoff` has
-  not finished, so flat timing and the layout targets of the ECO level have
-  not run.
 - ECO 2's detailed route changed the wires of 9 neighbour nets in a few
   places beside its own 43, one of them a leaf clock net
   (`clknet_7_121_0_clk_i_regs`), whatever their wire type or don't-touch
-  flag (run record `link-1`).
+  flag (run records `link-1` and `release-7`).
 
 Known limits that a user must know are listed in the verification page
 (Known limits) and the integration notes (Open points). The run records in
