@@ -715,6 +715,168 @@ fell in the bend cut's logic, so each of its single-bit faults (the compare,
 each cut bit stuck, the reset value, the write edge and the address decode)
 was tried in a scratch copy in run ``eco-1`` and failed the runs above.
 
+Tag check switch runs
+---------------------
+
+The tag check switch (``LINK`` at address ``0x05``, ECO 2, release 2.1) has
+six vector sets. They are played after base runs, as the bend cut sets are,
+because the sign-off allows twelve bench runs. ``+then=`` takes a list of
+sets separated by commas and plays them in turn, each from the reset that
+ends the one before. With ``+face=NAME`` the set ``NAME`` plays the east
+neighbour of the set before it (see Two facing chips below).
+
+Every crossing of ``link_sides``, ``link_writes``, ``link_resets`` and
+``link_legacy`` holds seeds 3 and 251, which pair only with the neighbours'
+strips -3 and 258, and seeds 10 and 243, which pair only with the chip's own
+strips 11 and 242. An edge window that reports nothing drops two stubs, so every checked frame with a
+wrong tag on a side shows whether that side's check was on. ``link_sides``,
+``link_resets`` and ``link_legacy`` give every fourth crossing a wrong tag on
+the west, on both sides or on the east in turn, so that triggers read both
+mismatch counters before they saturate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - run
+     - cycles
+     - stimulus and checks
+   * - ``link`` then ``link_sides`` and ``link_writes``
+     - 2,480 and 1,500
+     - ``link_sides`` runs ten blocks of 240 cycles: both checks at the
+       reset value, the west bit, the east bit and both bits, each after a
+       resync that clears the counters and keeps ``LINK`` and ``CTRL``, then
+       both bits with the west and then the east edge disabled, ``LINK``
+       written as ``0xFFFC`` and ``0xFFFD``, ``0x0003`` (``0x0007`` for
+       ``BEND``) written to the eight addresses one bit away from ``0x05``,
+       and the east neighbour one cycle late with D = 2 and link delays 2 and
+       1. ``link_writes`` gives every crossing a wrong tag on both sides and
+       writes ``LINK`` in traffic at D = 0 and D = 15, with S3 at each phase of
+       the captures, two writes four edges apart, ``0xFFFF``, and two
+       ``LINK`` packets abandoned at S3. At every write, the last crossing
+       that must use the old bits and the first that must use the new ones
+       are both checked, and each shows the bits that the write changed.
+   * - ``chip_edges`` then ``link_pair_west`` and ``link_pair_east``, with
+       ``+face=link_pair_east``
+     - 1,400 each
+     - Two facing chips whose captures line up and whose tags differ by
+       one. Every crossing holds a seed cluster of width 2 to 4 over the
+       shared edge. The west chip sets its east bit and the east chip its
+       west bit. The outer sides keep their checks and see a few wrong tags,
+       with seeds 3 and 251 at the outer ends.
+   * - ``resets`` then ``bend_resets`` and ``link_resets``, and the same
+       with ``+reset=mixed``
+     - 1,500
+     - ``LINK`` at its reset value, kept through four resyncs (one of them
+       right after a write with S3 at S-1), packets cut by a resync with S3
+       after it and inside its ignored edges, a packet cut by ``rst_ni``, a
+       write just before ``rst_ni`` falls, and 0 after every reset.
+   * - ``bc0`` then ``link_legacy``
+     - 1,500
+     - A release 2.0 configuration. ``CTRL`` is written as ``0x000F``,
+       ``0xFFFF``, ``0x000D``, ``0x000E`` and ``0x000F`` and nothing is
+       written at ``0x05``, so both checks stay on throughout.
+
+Five model tests check that the sets still reach what they were written for:
+
+- at every ``LINK`` write of ``link_writes``, both boundary crossings are
+  checked and would give other frames with the other bits,
+- ``link_sides`` shows each bit set and clear with the other either way and
+  both bits with each edge disabled, and its triggers read both counters
+  below saturation,
+- ``link_resets`` shows the value that each resync keeps and each reset
+  clears,
+- ``link_legacy`` never turns a check off, and its frames show both checks,
+- the two facing chips report every cluster over the shared edge once, and
+  their outer sides keep their checks.
+
+With these sets the twelve runs take about 5.5 s of simulation, and they
+reach 100% of the lines and branches of the patched sources (``signoff run
+--only design,bench,coverage`` on the ECO level).
+
+Two facing chips
+~~~~~~~~~~~~~~~~
+
+The sign-off's bench may hold ``gourami_sbr`` only once, so the pair is
+played by the one design in turn, first as the west chip and then as the
+east chip. Both are released at the same edge. The west chip's BC0 at edge 8
+moves its phase to edge 16 and the east chip's BC0 at edge 11 moves its phase
+to edge 19, so the captures fall on the same edges and the east chip's bunch
+numbers are one lower. The generator draws one row of strips over both chips
+and gives each seed cluster over the shared edge a correlation cluster that
+the chip owning its centre can see.
+
+A chip's link outputs depend only on its own strips, control stream and
+resets. The generator therefore plays each chip through the model to write
+the other chip's link inputs, as they arrive over the planned 2-cycle link.
+In ``link_pair_east`` the bench drives ``link_west_i`` at edge n with the
+word that the design sent on ``link_east_o`` after edge n-2 in
+``link_pair_west``, and misses if the vectors hold another word. It also
+checks ``link_west_o`` after every edge n against the word that
+``link_pair_west`` gave ``link_east_i`` at edge n+2. A pass therefore means
+that each chip met exactly the words that the other sent, as two chips wired
+link to link would. The frames of both chips are checked against the model,
+and a model test checks that every cluster over the shared edge is reported
+in exactly one of the two frames of its crossing, with the bend that its
+owner sees, and that its owner would lose it with the bit clear. Each chip
+reports such a cluster in more than 100 crossings.
+
+Release 2.0 RTL
+~~~~~~~~~~~~~~~
+
+The new sets were played on the patched sources and on the unpatched RTL of
+release 2.0, with the patched testbench and vectors. Release 2.0 has no
+``LINK`` register, so a wrong tag always empties the edge window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - set
+     - release 2.0
+     - first miss and cause
+   * - ``link_sides``
+     - FAIL
+     - 73 of 754 frames, first at T0 301, the first crossing after the west
+       bit is set whose west tag is wrong
+   * - ``link_writes``
+     - FAIL
+     - 300 of 463 frames, first at T0 198, the first crossing that must use
+       the first write
+   * - ``link_pair_west``, ``link_pair_east``
+     - FAIL
+     - 365 of 455 and 192 of 454 frames, first at T0 19, the first crossing
+       with the edges enabled
+   * - ``link_resets``, also with ``+reset=mixed``
+     - FAIL
+     - 57 of 442 frames, first at T0 108, after ``LINK`` is set to ``0x0003``
+   * - ``link_legacy``
+     - PASS
+     - 490 of 490 frames and 13 of 13 events correct on both
+
+Mutants of the switch
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/link_mutants.py`` writes 23 mutants of the lines that the change
+adds to ``config_registers``, ``link_rx`` and ``gourami_sbr``, and of the
+counter's flag beside them, each in a copy under ``build/link_mutants/``. They cover the address and its decode, the
+write edge, each data bit, the reset value, the gate of the window's flag
+(inverted, dropped, applied one edge late, or the counter's flag used
+instead), the counter gated as well, and the bits taken by the wrong side.
+The script builds each copy with Verilator (4 jobs at most, one compiler
+each) and plays the ``LINK`` sets on it, and it fails unless every mutant
+fails a set and the unchanged copy passes them all. Run
+``make gourami_sbr_link-src`` first, since it reads the patched copy.
+``--run PLUSARGS`` plays other runs instead, and ``--only NAME`` tries one
+mutant. All 23 are killed, in about 5 minutes. Played with the ``link`` run
+alone (``--run +test=link``), 19 survive and the script fails.
+
+Three changes were left out because no input can show them. Dropping
+``write_q`` from the ``LINK`` write changes nothing, because ``addr_q`` and
+``data_q`` load only with a write. The reset value of the window's flag and
+the ``check_i`` term in it are both masked by the window, which drops
+every stub of a crossing that is not valid or not enabled.
+
 Known limits
 ------------
 

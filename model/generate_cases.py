@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from gourami_model import (  # noqa: E402
-    BC0, BEND, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, MASK_BASE, RESYNC, TRIGGER, WINDOW_HALF_WIDTH,
+    BC0, BEND, CLUSTER, CONTROL, DELAYS, IDLE, LATENCY, LINK, MASK_BASE, RESYNC, TRIGGER, WINDOW_HALF_WIDTH,
     ChipModel, StimulusError, Timeline, cluster_value, delays_value, packet_symbols, word_of,
 )
 
@@ -16,6 +16,7 @@ ROOT = Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 START_RESET = 4
 END_RESET = 4
+LINK_FLIGHT = 2
 
 
 class Run:
@@ -30,6 +31,7 @@ class Run:
         self.lateness_changes = {"west": [], "east": []}
         self.wrong_tags = {"west": set(), "east": set()}
         self.silent_from = {"west": length, "east": length}
+        self.facing = {}
         self.make_hits = lambda capture: random_crossing(self.random, 6)
         self.release = self.hold_reset(0, START_RESET) if start_reset else None
         self.hold_reset(length - END_RESET, END_RESET)
@@ -169,7 +171,7 @@ def build(run):
 
         # send the neighbours' words
         for side, first_strip in (("west", -8), ("east", 256)):
-            if capture.edge >= run.silent_from[side]:
+            if capture.edge >= run.silent_from[side] or side in run.facing:
                 continue
             tag = capture.tag
             if capture.edge in run.wrong_tags[side]:
@@ -185,7 +187,53 @@ def build(run):
                 owner[side][edge] = capture.edge
                 links[side][edge] = word
 
+    for side, partner in run.facing.items():
+        links[side] = facing_words(run, partner, side)
+
     return ChipModel(run.reset_n, run.control, links["west"], links["east"], hits), links
+
+
+def sent_words(chip, reset_n, side):
+    """What link_<side>_o holds after each edge, None where the model leaves it open."""
+    words = [0] * chip.length
+    for capture in chip.captures():
+        for edge in range(capture.edge + 2, min(capture.edge + 5, chip.length)):
+            words[edge] = None
+    for check in chip.links:
+        for step, word in enumerate(check.west if side == "west" else check.east):
+            words[check.capture_edge + 2 + step] = word
+
+    # open after a resync, 0 in reset
+    for epoch in chip.timeline.epochs:
+        if epoch.ended_by == "resync":
+            for edge in range(epoch.quiet[0], min(epoch.quiet[1] + 1, chip.length)):
+                words[edge] = None
+    return [word if reset_n[edge] else 0 for edge, word in enumerate(words)]
+
+
+def facing_words(run, partner, side):
+    # Play the partner chip through the model. Its link outputs depend on its
+    # own strips and control stream alone, so any link inputs will do here.
+    if partner.length != run.length or partner.reset_n != run.reset_n:
+        raise StimulusError(f"{run.name}: the facing chip must share the length and the resets")
+    timeline = Timeline(partner.reset_n, partner.control)
+    hits = {}
+    for capture in (capture for epoch in timeline.epochs for capture in epoch.captures):
+        seed, corr = partner.make_hits(capture)
+        hits[capture.edge] = (word_of(seed, 0, 256), word_of(corr, 0, 256))
+    idle = [0] * partner.length
+    chip = ChipModel(partner.reset_n, partner.control, idle, idle, hits)
+    sent = sent_words(chip, partner.reset_n, "east" if side == "west" else "west")
+
+    words = []
+    for edge in range(run.length):
+        word = sent[edge - LINK_FLIGHT] if edge >= LINK_FLIGHT else 0
+        if word is None:
+            if run.reset_n[edge]:
+                raise StimulusError(f"{run.name}: the {side} partner's word at edge {edge} is not known")
+            word = 0
+        words.append(word)
+    return words
 
 
 def wrong_tag(rng, avoided):
@@ -945,8 +993,268 @@ def bend_resets():
     return run
 
 
+# Tag check switch
+
+def link_probe_hits(rng, capture):
+    # Seeds 3 and 251 pair only with the neighbours' strips -3 and 258, and
+    # seeds 10 and 243 only with the chip's own strips 11 and 242, so an edge
+    # window that reports nothing loses two stubs of the frame.
+    seed, corr = random_crossing(rng, 4, noise=0.0, low=40, high=200)
+    seed |= {3, 10, 243, 251}
+    corr |= {-3, 11, 242, 258}
+    return seed, corr
+
+
+def mixed_tags(run, first, last):
+    # Give every fourth crossing a wrong tag on the west, both sides or the
+    # east in turn, so that the counters are read before they saturate.
+    for edge in range(first, last):
+        turn = edge // 3 % 12
+        if turn in (0, 4):
+            run.wrong_tags["west"].add(edge)
+        if turn in (4, 8):
+            run.wrong_tags["east"].add(edge)
+
+
+def link_sides():
+    block_cycles = 240
+    length = 40 + 10 * block_cycles + 40
+    run = Run("link_sides", 1500, length, "tag check on both sides at the reset value, each LINK bit alone "
+              "and both, each side's edge disabled, unnamed bits, addresses one bit off 0x05, a neighbour "
+              "one cycle late, with wrong tags on both sides")
+    run.make_hits = lambda capture: link_probe_hits(run.random, capture)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 10)
+    starts = [40 + block_cycles * block for block in range(10)]
+    for start in starts:
+        mixed_tags(run, start + 20, start + 200)
+        run.triggers(start + 70, start + 150)
+
+    # Clear the counters with a resync before each new LINK value, which
+    # also shows that LINK and CTRL keep their values.
+    for start, value in zip(starts[1:4], (0x0001, 0x0002, 0x0003)):
+        run.put(start, RESYNC)
+        run.write(start + 10, LINK, value)
+
+    # each edge disabled, with both checks off
+    run.write(starts[4], CONTROL, 0x0002)
+    run.write(starts[5], CONTROL, 0x0001)
+
+    # unnamed bits
+    run.put(starts[6], RESYNC)
+    run.write(starts[6] + 10, CONTROL, 0x0003)
+    run.write(starts[6] + 14, LINK, 0xFFFC)
+    run.write(starts[7], LINK, 0xFFFD)
+
+    # Write 0x0003 or a value with bits 1:0 set to every address one bit off
+    # 0x05. BEND and CLUSTER keep their values, and the two mask words each
+    # mask two correlation strips away from the edges.
+    run.write(starts[8], LINK, 0x0000)
+    neighbours = ((0x04, 0x0007), (0x01, 0x0003), (0x07, 0x0003), (0x0D, 0x0003), (0x15, 0x0003),
+                  (0x25, 0x0003), (0x45, 0x0003), (0x85, 0x0003))
+    for step, (address, data) in enumerate(neighbours):
+        run.write(starts[8] + 4 + 4 * step, address, data)
+
+    # east neighbour one cycle late with D = 2 and link delays 2 and 1
+    run.write(starts[9] - 40, CONTROL, 0x0000)
+    run.write(starts[9], DELAYS, delays_value(2, 1, 2))
+    run.late_from("east", starts[9] + 4, 1)
+    run.write(starts[9] + 40, CONTROL, 0x0003)
+    run.write(starts[9] + 44, LINK, 0x0002)
+    return run
+
+
+def link_writes():
+    length = 1500
+    run = Run("link_writes", 1600, length, "LINK written in traffic at D = 0 and D = 15 with S3 at each phase "
+              "of the captures, two writes four edges apart, unnamed bits, abandoned packets, wrong tags on "
+              "both sides throughout")
+    run.make_hits = lambda capture: link_probe_hits(run.random, capture)
+    for side in ("west", "east"):
+        run.wrong_tags[side] |= set(range(length))
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 30)
+
+    # S3 at edges 2, 0 and 1 modulo 3, then two writes four edges apart
+    writes = (((200, 0x0001), (300, 0xFFFF), (400, 0x0002), (500, 0x0000), (504, 0x0003)),
+              ((800, 0x0000), (900, 0x0001), (1000, 0xFFFF), (1100, 0x0002), (1104, 0x0000)))
+    for group in writes:
+        for last_symbol, data in group:
+            run.write(last_symbol - 3, LINK, data)
+    run.write(620, DELAYS, delays_value(15, 15, 15))
+
+    # abandoned by another packet's start, each visible if it wrote LINK
+    for first, data, next_address, next_data in ((1200, 0x0003, CONTROL, 0x0003), (1300, 0x0003, LINK, 0x0001)):
+        for step, symbol in enumerate(packet_symbols(LINK, data)[:3]):
+            run.put(first + step, symbol)
+        run.write(first + 3, next_address, next_data)
+
+    run.triggers(*range(150, 1450, 110))
+    return run
+
+
+def link_resets():
+    length = 1500
+    run = Run("link_resets", 1700, length, "LINK at its reset value, kept through resyncs, a write just before "
+              "a resync, packets cut by resync and by rst_ni, a write just before rst_ni falls, cleared by "
+              "rst_ni")
+    run.make_hits = lambda capture: link_probe_hits(run.random, capture)
+    mixed_tags(run, 0, length)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x0003)
+    run.write(decode + 4, LATENCY, 25)
+    run.write(104, LINK, 0x0003)
+
+    # resync keeps LINK, and a write at S-1 still lands
+    run.put(200, RESYNC)
+    run.write(396, LINK, 0x0001)
+    run.put(400, RESYNC)
+
+    # packets open at a resync, with S3 after it and inside its blind edges
+    for first, resync, last in ((496, 500, 508), (596, 600, 603)):
+        symbols = packet_symbols(LINK, 0x0003)
+        for step in range(3):
+            run.put(first + step, symbols[step])
+        run.put(resync, RESYNC)
+        run.put(last, symbols[3])
+
+    # rst_ni with a packet open, then the reset value
+    run.write(700, LINK, 0x0003)
+    symbols = packet_symbols(LINK, 0x0002)
+    for step in range(3):
+        run.put(797 + step, symbols[step])
+    release = run.hold_reset(800, 2)
+    run.put(release + 4, symbols[3])
+    run.write(release + 8, CONTROL, 0x0003)
+    run.write(release + 12, LATENCY, 25)
+
+    # a write whose S3 comes just before rst_ni falls
+    run.write(1000, LINK, 0x0002)
+    run.write(1096, LINK, 0x0003)
+    release = run.hold_reset(1100, 2)
+    run.write(release + 4, CONTROL, 0x0003)
+    run.write(release + 8, LATENCY, 25)
+    run.write(1300, LINK, 0x0002)
+
+    run.triggers(100, 300, 450, 560, 680, 760, 900, 960, 1060, 1200, 1280, 1380)
+    return run
+
+
+def link_legacy():
+    length = 1500
+    run = Run("link_legacy", 1800, length, "release 2.0 configuration: CTRL with unnamed bits set, nothing "
+              "written at 0x05, wrong tags on both sides")
+    run.make_hits = lambda capture: link_probe_hits(run.random, capture)
+    mixed_tags(run, 0, length)
+
+    decode = run.release + 4
+    run.write(decode, CONTROL, 0x000F)
+    run.write(decode + 4, LATENCY, 10)
+    for edge, value in ((420, 0xFFFF), (720, 0x000D), (1020, 0x000E), (1220, 0x000F)):
+        run.write(edge, CONTROL, value)
+    run.triggers(*range(100, 1400, 100))
+    return run
+
+
+# Two facing chips
+
+PAIR_EDGE = 256
+
+
+def owner_view(centre):
+    # strips that the chip owning this seed centre sees, in the west chip's numbers
+    return (-8, 263) if centre < PAIR_EDGE else (PAIR_EDGE - 8, 2 * PAIR_EDGE + 7)
+
+
+def visible_corr(rng, centre):
+    low, high = owner_view(centre)
+    while True:
+        width = rng.randint(1, 2)
+        first = centre + rng.randint(-6, 6) - (width - 1) // 2
+        if low <= first and first + width - 1 <= high:
+            return cluster_run(first, width)
+
+
+def pair_hits(rng):
+    """One row over both chips, in the west chip's strip numbers (-8 to 519)."""
+    seed, corr = set(), set()
+
+    # a seed cluster over the shared edge, and now and then one more in an edge window
+    width = rng.randint(2, 4)
+    first = rng.randint(PAIR_EDGE + 1 - width, PAIR_EDGE - 1)
+    seed |= cluster_run(first, width)
+    corr |= visible_corr(rng, first + (width - 1) // 2)
+    if rng.random() < 0.5:
+        centre = rng.choice((rng.randint(243, 250), rng.randint(PAIR_EDGE + 5, PAIR_EDGE + 12)))
+        seed.add(centre)
+        corr |= visible_corr(rng, centre)
+
+    # seeds 3 and 251 of the outer ends, which pair only with the outer neighbours' strips
+    seed |= {3, 2 * PAIR_EDGE - 5}
+    corr |= {-3, 2 * PAIR_EDGE + 2}
+
+    # tracks away from the edges, and the outer neighbours' strips
+    for low, high in ((20, 220), (PAIR_EDGE + 36, PAIR_EDGE + 236)):
+        for _ in range(rng.randint(0, 2)):
+            track_seed, track_corr = track_hits(rng, low, high, 0)
+            seed |= track_seed
+            corr |= track_corr
+    for strip in list(range(-8, 0)) + list(range(2 * PAIR_EDGE, 2 * PAIR_EDGE + 8)):
+        if rng.random() < 0.15:
+            seed.add(strip)
+        if rng.random() < 0.15:
+            corr.add(strip)
+    return seed, corr
+
+
+def link_pair():
+    length = 1400
+    west = Run("link_pair_west", 1900, length, "west chip of two facing chips whose captures line up and whose "
+               "tags differ by one, east tag check off, clusters over the shared edge")
+    east = Run("link_pair_east", 1901, length, "east chip of the pair, its BC0 one crossing later, west tag "
+               "check off, driven by the west chip's link words")
+    west.facing["east"] = east
+    east.facing["west"] = west
+
+    # The west chip's BC0 moves its phase to edge 16, the east chip's to
+    # edge 19, so the captures line up and the east tags are one lower.
+    for run, bc0_edge, value in ((west, 8, 0x0002), (east, 11, 0x0001)):
+        run.put(bc0_edge, BC0)
+        run.write(12, CONTROL, 0x0003)
+        run.write(16, LINK, value)
+        run.write(20, LATENCY, 20)
+        run.triggers(*range(100, length - 150, 110))
+    west.wrong_tags["west"] |= set(range(301, 400, 9))
+    east.wrong_tags["east"] |= set(range(601, 700, 9))
+
+    rng = random.Random(1902)
+    edges = sorted({capture.edge for run in (west, east)
+                    for epoch in Timeline(run.reset_n, run.control).epochs for capture in epoch.captures})
+    row = {edge: pair_hits(rng) for edge in edges}
+    west.make_hits = lambda capture: tuple({strip for strip in hits if -8 <= strip < PAIR_EDGE + 8}
+                                           for hits in row[capture.edge])
+    east.make_hits = lambda capture: tuple({strip - PAIR_EDGE for strip in hits if strip >= PAIR_EDGE - 8}
+                                           for hits in row[capture.edge])
+    return west, east, row
+
+
+def link_pair_west():
+    return link_pair()[0]
+
+
+def link_pair_east():
+    return link_pair()[1]
+
+
 RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, bc0, random_start,
-        bend_cuts, bend_writes, bend_resets]
+        bend_cuts, bend_writes, bend_resets, link_sides, link_writes, link_resets, link_legacy, link_pair_west,
+        link_pair_east]
+
 
 
 def write_readme(runs, cases=CASES):

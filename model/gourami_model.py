@@ -31,6 +31,7 @@ CAPTURE_AFTER_RELEASE = 8
 RELEASE_AFTER_RESYNC = 4
 FRAME_AFTER_CAPTURE = 12
 SORT_LOAD_AFTER_CAPTURE = 11
+TAG_FLAG_AFTER_CAPTURE = 7
 BC0_TO_CAPTURE = 8
 PHASE_HAZARD_EDGES = 15
 
@@ -120,6 +121,7 @@ class EdgeInput:
     seed: int = 0
     corr: int = 0
     tag_matches: bool = True
+    tag_check: bool = True
 
 
 @dataclass
@@ -168,7 +170,7 @@ def crossing_sources(seed, corr, cut, offset, west, east):
         sources.append(source_report(f"u_part{partition}", owned))
     for name, edge, owned in (("west", west, west_owned), ("east", east, east_owned)):
         found = [(position, stubs[position]) for position in owned if position in stubs]
-        if not edge.tag_matches:
+        if not edge.tag_matches and edge.tag_check:
             found = []
         sources.append(source_report(name, found))
     return sources
@@ -210,10 +212,13 @@ CLUSTER = 0x01
 LATENCY = 0x02
 DELAYS = 0x03
 BEND = 0x04
+LINK = 0x05
 MASK_BASE = 0x10
 MASK_WORDS = 32
-REGISTER_BITS = {CONTROL: 0x0003, CLUSTER: 0x0073, LATENCY: 0x01FF, DELAYS: 0x0FFF, BEND: 0x0007}
-REGISTER_NAMES = {CONTROL: "control", CLUSTER: "cluster", LATENCY: "latency", DELAYS: "delays", BEND: "bend"}
+REGISTER_BITS = {CONTROL: 0x0003, CLUSTER: 0x0073, LATENCY: 0x01FF, DELAYS: 0x0FFF, BEND: 0x0007, LINK: 0x0003}
+REGISTER_NAMES = {CONTROL: "control", CLUSTER: "cluster", LATENCY: "latency", DELAYS: "delays", BEND: "bend",
+                  LINK: "link"}
+SIDE_BITS = {"west": 1, "east": 2}
 
 
 @dataclass(frozen=True)
@@ -223,6 +228,7 @@ class Settings:
     latency: int = 0x0040
     delays: int = 0x0000
     bend: int = 0x0007
+    link: int = 0x0000
     masks: tuple = (0,) * MASK_WORDS
 
     def written(self, address, data):
@@ -355,6 +361,7 @@ class Capture:
     delays: Settings = None
     delay_choices: tuple = ()
     bend_cut: int = None
+    link: int = None
 
     @property
     def row(self):
@@ -554,6 +561,12 @@ class Timeline:
             load = edge + SORT_LOAD_AFTER_CAPTURE + capture.delays.align_delay
             capture.bend_cut = self.settings_at(load, generation).bend_cut
 
+        # Read LINK where the edge window registers its mismatch flag, at
+        # T0+7+D, so a write at E reaches exactly the crossings from E-4-D on.
+        if capture.delays is not None:
+            flag = edge + TAG_FLAG_AFTER_CAPTURE + capture.delays.align_delay
+            capture.link = self.settings_at(flag, generation).link
+
 
 # Expected outputs
 
@@ -650,13 +663,14 @@ class ChipModel:
         if first < capture.epoch.decode_from or first + 2 >= self.length:
             return None
         words = self.link_inputs[side][first:first + 3]
+        check = not capture.link & SIDE_BITS[side]
 
         # a tag that fits neither numbering is a mismatch either way
         if not capture.tag_known:
             if words[2] in (capture.tag, capture.other_tag):
                 return None
-            return EdgeInput(True, words[0], words[1], False)
-        return EdgeInput(True, words[0], words[1], words[2] == capture.tag)
+            return EdgeInput(True, words[0], words[1], False, check)
+        return EdgeInput(True, words[0], words[1], words[2] == capture.tag, check)
 
     # frame, link words and mismatch counts of one crossing
 

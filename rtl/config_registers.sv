@@ -20,6 +20,7 @@ module config_registers (
   output logic [3:0]  east_delay_o,
   output logic [3:0]  alignment_o,
   output logic [2:0]  bend_o,
+  output logic [1:0]  link_o,
 
   // partitions' mask and cluster registers, through the band
   output logic [3:0]  cfg_we_o,
@@ -32,6 +33,7 @@ module config_registers (
   localparam logic [7:0] LATENCY = 8'h02;
   localparam logic [7:0] DELAYS = 8'h03;
   localparam logic [7:0] BEND = 8'h04;
+  localparam logic [7:0] LINK = 8'h05;
   localparam logic [7:0] MASK_FIRST = 8'h10;
   localparam logic [7:0] MASK_LAST = 8'h2F;
   localparam int CLUSTER_WAIT = 7;
@@ -42,6 +44,7 @@ module config_registers (
   logic [8:0]  latency_q;
   logic [11:0] delays_q;
   logic [2:0]  bend_q;
+  logic [1:0]  link_q;
   logic        write_q;
   logic [7:0]  addr_q;
   logic [15:0] data_q;
@@ -96,6 +99,16 @@ module config_registers (
     end
   end
 
+  // Write LINK like BEND, in a register of its own: bit 0 turns the west
+  // tag check off, bit 1 the east one.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      link_q <= '0;
+    end else if (write_q && addr_q == LINK) begin
+      link_q <= data_q[1:0];
+    end
+  end
+
   // Apply LATENCY one edge later, so that a trigger decoded at its own edge
   // uses the value sampled there.
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -132,6 +145,7 @@ module config_registers (
   assign east_delay_o = delays_q[7:4];
   assign alignment_o = delays_q[11:8];
   assign bend_o = bend_q;
+  assign link_o = link_q;
 
   // forward masks and cluster settings
   assign mask_write = write_q && addr_q >= MASK_FIRST && addr_q <= MASK_LAST;

@@ -45,6 +45,7 @@ module gourami_sbr (
   logic [3:0]  east_delay;
   logic [3:0]  alignment;
   logic [2:0]  bend;
+  logic [1:0]  check_off;
   logic [3:0]  cfg_we;
   logic [3:0]  cfg_addr;
   logic [15:0] cfg_data;
@@ -102,8 +103,8 @@ module gourami_sbr (
   logic        east_check;
   logic [7:0]  west_tag;
   logic [7:0]  east_tag;
-  logic        west_mismatch;
-  logic        east_mismatch;
+  logic        west_window_mismatch;
+  logic        east_window_mismatch;
   logic [3:0]  west_mismatch_count;
   logic [3:0]  east_mismatch_count;
   logic [2:0]  west_stub_valid;
@@ -165,6 +166,7 @@ module gourami_sbr (
     .east_delay_o(east_delay),
     .alignment_o(alignment),
     .bend_o(bend),
+    .link_o(check_off),
     .cfg_we_o(cfg_we),
     .cfg_addr_o(cfg_addr),
     .cfg_data_o(cfg_data)
@@ -498,7 +500,8 @@ module gourami_sbr (
     .corr_o(west_corr),
     .check_i(west_check),
     .tag_i(west_tag),
-    .mismatch_o(west_mismatch),
+    .check_off_i(check_off[0]),
+    .window_mismatch_o(west_window_mismatch),
     .mismatch_count_o(west_mismatch_count)
   );
 
@@ -511,7 +514,8 @@ module gourami_sbr (
     .corr_o(east_corr),
     .check_i(east_check),
     .tag_i(east_tag),
-    .mismatch_o(east_mismatch),
+    .check_off_i(check_off[1]),
+    .window_mismatch_o(east_window_mismatch),
     .mismatch_count_o(east_mismatch_count)
   );
 
@@ -532,7 +536,7 @@ module gourami_sbr (
     .neighbour_corr_i(west_corr),
     .check_o(west_check),
     .tag_o(west_tag),
-    .mismatch_i(west_mismatch),
+    .mismatch_i(west_window_mismatch),
     .cut_i(cut),
     .offset_i(offset),
     .stub_valid_o(west_stub_valid),
@@ -559,7 +563,7 @@ module gourami_sbr (
     .neighbour_corr_i(east_corr),
     .check_o(east_check),
     .tag_o(east_tag),
-    .mismatch_i(east_mismatch),
+    .mismatch_i(east_window_mismatch),
     .cut_i(cut),
     .offset_i(offset),
     .stub_valid_o(east_stub_valid),

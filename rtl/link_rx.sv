@@ -11,10 +11,12 @@ module link_rx (
   output logic [7:0] seed_o,
   output logic [7:0] corr_o,
 
-  // tag check at C6+D
+  // tag check at C6+D, for the counter and for the edge window, which
+  // ignores a mismatch while the check is off
   input  logic       check_i,
   input  logic [7:0] tag_i,
-  output logic       mismatch_o,
+  input  logic       check_off_i,
+  output logic       window_mismatch_o,
   output logic [3:0] mismatch_count_o
 );
 
@@ -22,6 +24,7 @@ module link_rx (
   logic [7:0] word;
   logic [7:0] seed_q;
   logic       mismatch_q;
+  logic       window_mismatch_q;
   logic [3:0] count_q;
 
   // register the pin
@@ -69,7 +72,16 @@ module link_rx (
     end
   end
 
-  assign mismatch_o = mismatch_q;
+  // tell the edge window, unless the check is off
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      window_mismatch_q <= 1'b0;
+    end else begin
+      window_mismatch_q <= check_i && word != tag_i && !check_off_i;
+    end
+  end
+
+  assign window_mismatch_o = window_mismatch_q;
   assign mismatch_count_o = count_q;
 
 endmodule

@@ -60,6 +60,12 @@ load_ff = 20
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# power on the bench's workload, functional mode, typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
 [routing]
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal2"
@@ -84,3 +90,9 @@ max = 14
 [[goal]]
 figure = "die_area_um2"
 max = 5570021
+
+# power on the workload, each partition counted with its own run: at least
+# 10% under release 2.1's 141.07 mW
+[[goal]]
+figure = "power_mw"
+max = 126.9

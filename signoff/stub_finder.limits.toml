@@ -19,6 +19,12 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
 
+# power on the bench's workload, functional mode, typical corner
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "test=workload"
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"

@@ -25,6 +25,7 @@ module gourami_sbr_tb;
   localparam int TEST_MODE_LEAD = 3;
   localparam int TEST_MODE_HOLD = 2;
   localparam logic [11:0] EMPTY_SLOT = 12'h008;
+  localparam int LINK_FLIGHT = 2;
 
   typedef enum int {
     NORMAL,
@@ -83,6 +84,8 @@ module gourami_sbr_tb;
   // run settings
   string test_name = "";
   string then_name = "";
+  string then_names[$];
+  string face_name = "";
   string cases_root = "tests/cases/";
   string case_dir = "";
   string reset_style = "";
@@ -120,6 +123,14 @@ module gourami_sbr_tb;
 
   // Gate-level runs fill uninitialised variables with random bits, so every
   // piece of bench state below starts from an explicit value.
+
+  // Link words of the set before, for a set that plays its east neighbour.
+  // The words that this chip sends east are kept for the next set.
+  bit facing = 1'b0;
+  logic [24:0] facing_cycles[$];
+  logic [7:0] facing_sent[int];
+  logic [7:0] east_sent[int];
+  int facing_words_checked = 0;
 
   // check results
   int errors[CHECKS] = '{default: 0};
@@ -545,6 +556,9 @@ module gourami_sbr_tb;
     ctrl_i = cycle[23:16];
     link_west_i = cycle[15:8];
     link_east_i = cycle[7:0];
+    if (facing) begin
+      drive_facing(edge_number, cycle);
+    end
     if (hits_at.exists(edge_number)) begin
       {strip_seed_i, strip_corr_i} = hits_at[edge_number];
     end else begin
@@ -559,6 +573,21 @@ module gourami_sbr_tb;
       rst_ni = 1'b1;
     end
   endtask
+
+  // Drive link_west_i from the words that the chip of the set before sent
+  // east, over the 2-cycle link, and check that the vectors expect them.
+  function automatic void drive_facing(int edge_number, logic [24:0] cycle);
+    logic [7:0] word;
+
+    word = 8'h00;
+    if (facing_sent.exists(edge_number - LINK_FLIGHT)) begin
+      word = facing_sent[edge_number - LINK_FLIGHT];
+    end
+    link_west_i = word;
+    if (cycle[24] && edge_number < cycle_count && word !== cycle[15:8]) begin
+      miss(LINKS, $sformatf("edge %0d: the west chip drives %h, the vectors hold %h", edge_number, word, cycle[15:8]));
+    end
+  endfunction
 
   // Follow resets and accepted resyncs from the inputs, because both cut an
   // event in progress and restart the idle checks on the outputs.
@@ -641,6 +670,14 @@ module gourami_sbr_tb;
   // check the link outputs
   function automatic void check_links(int edge_number);
     logic [15:0] pair;
+
+    // the west chip of the set before must have been given these words
+    if (facing && edge_number + LINK_FLIGHT < facing_cycles.size() && facing_cycles[edge_number + LINK_FLIGHT][24]) begin
+      facing_words_checked++;
+      if (link_west_o !== facing_cycles[edge_number + LINK_FLIGHT][7:0]) begin
+        miss(LINKS, $sformatf("edge %0d: link_west_o %h, the west chip was given %h at edge %0d", edge_number, link_west_o, facing_cycles[edge_number + LINK_FLIGHT][7:0], edge_number + LINK_FLIGHT));
+      end
+    end
 
     if (link_words_at.exists(edge_number)) begin
       pair = link_words_at[edge_number];
@@ -812,6 +849,9 @@ module gourami_sbr_tb;
     $display("summary reset: %0d cycles checked, %0d errors", reset_cycles_checked, errors[RESET]);
     $display("summary frames: %0d stub cycles checked, %0d of %0d frames correct, %0d frame words not correct or not checked, %0d errors", stub_cycles_checked, frames_correct, frame_e0.size(), frame_words_unchecked, errors[FRAMES]);
     $display("summary links: %0d words checked, %0d errors", link_words_checked, errors[LINKS]);
+    if (facing) begin
+      $display("summary facing: %0d words checked against the west chip's inputs, %0d driven from its outputs", facing_words_checked, facing_sent.size());
+    end
     $display("summary events: %0d expected, %0d received, %0d correct, %0d runs cut by reset or resync, %0d resyncs seen, %0d errors", event_trigger.size(), events_received, events_correct, runs_cut, resync_count, errors[EVENTS]);
 
     if (test_name == "workload") begin
@@ -840,6 +880,11 @@ module gourami_sbr_tb;
   function automatic void clear_set();
     earlier_errors += errors.sum();
     errors = '{default: 0};
+    facing = 1'b0;
+    facing_cycles = cycles;
+    facing_sent = east_sent;
+    east_sent.delete();
+    facing_words_checked = 0;
     counts.delete();
     cycles.delete();
     cycle_count = 0;
@@ -893,6 +938,32 @@ module gourami_sbr_tb;
     last_event_edge = -1;
   endfunction
 
+  // split a comma-separated list of set names
+  function automatic void split_names(string text, ref string names[$]);
+    int first;
+
+    names.delete();
+    first = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i > first) begin
+          names.push_back(text.substr(first, i - 1));
+        end
+        first = i + 1;
+      end
+    end
+  endfunction
+
+  // look a set name up in a list
+  function automatic bit listed(string name, string names[$]);
+    foreach (names[i]) begin
+      if (names[i] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // read or build one vector set
   task automatic load_set(string name);
     test_name = name;
@@ -903,6 +974,13 @@ module gourami_sbr_tb;
     end else begin
       $display("test %s, clock period %0.3f ns, vectors from %s", test_name, period_ns, case_dir);
       load_vectors();
+    end
+    if (test_name == face_name) begin
+      facing = 1'b1;
+      if (facing_cycles.size() != cycle_count) begin
+        miss(VECTORS, $sformatf("+face=%s: the set before has %0d cycles, this one %0d", face_name, facing_cycles.size(), cycle_count));
+      end
+      $display("%s plays the east neighbour of the set before, linked over %0d cycles", test_name, LINK_FLIGHT);
     end
     if (errors[VECTORS] == 0) begin
       plan_resets();
@@ -924,6 +1002,7 @@ module gourami_sbr_tb;
       @(posedge clk_i);
       @(negedge clk_i);
       check_edge(edge_number);
+      east_sent[edge_number] = link_east_o;
       if (edge_number > 0 && edge_number % PROGRESS_CYCLES == 0) begin
         print_progress(edge_number);
       end
@@ -964,6 +1043,11 @@ module gourami_sbr_tb;
       cases_root = {cases_root, "/"};
     end
     void'($value$plusargs("then=%s", then_name));
+    split_names(then_name, then_names);
+    void'($value$plusargs("face=%s", face_name));
+    if (face_name != "" && !listed(face_name, then_names)) begin
+      miss(VECTORS, $sformatf("+face=%s names no set after the first", face_name));
+    end
 
     // read or build the first set
     if (errors[VECTORS] == 0) begin
@@ -987,12 +1071,12 @@ module gourami_sbr_tb;
       join_none
       run_set();
 
-      // Play the second set from the reset that ends the first, so that
-      // both sets' checks stand as they are.
-      if (then_name != "") begin
-        $display("then %s, after %0d edges", then_name, edges_total);
+      // Play each further set from the reset that ends the one before, so
+      // that every set's checks stand as they are.
+      foreach (then_names[i]) begin
+        $display("then %s, after %0d edges", then_names[i], edges_total);
         clear_set();
-        load_set(then_name);
+        load_set(then_names[i]);
         if (errors[VECTORS] == 0) begin
           drive(0);
           run_set();

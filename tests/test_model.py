@@ -10,8 +10,8 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "model"))
 
 from gourami_model import (  # noqa: E402
-    BC0, BEND, EMPTY_SLOT, RESYNC, TRIGGER, ChipModel, EdgeInput, Settings, StimulusError, Timeline,
-    cluster_centres, cluster_value, crossing_frame, delays_value, find_stubs, packet_symbols,
+    BC0, BEND, CONTROL, EMPTY_SLOT, LINK, RESYNC, TRIGGER, ChipModel, EdgeInput, Settings, StimulusError,
+    Timeline, cluster_centres, cluster_value, crossing_frame, delays_value, find_stubs, packet_symbols,
     word_of,
 )
 
@@ -24,12 +24,12 @@ def neighbour(*numbers, first):
     return word_of(numbers, first, 8)
 
 
-def west_edge(seed=(), corr=(), tag_matches=True):
-    return EdgeInput(True, neighbour(*seed, first=-8), neighbour(*corr, first=-8), tag_matches)
+def west_edge(seed=(), corr=(), tag_matches=True, tag_check=True):
+    return EdgeInput(True, neighbour(*seed, first=-8), neighbour(*corr, first=-8), tag_matches, tag_check)
 
 
-def east_edge(seed=(), corr=(), tag_matches=True):
-    return EdgeInput(True, neighbour(*seed, first=256), neighbour(*corr, first=256), tag_matches)
+def east_edge(seed=(), corr=(), tag_matches=True, tag_check=True):
+    return EdgeInput(True, neighbour(*seed, first=256), neighbour(*corr, first=256), tag_matches, tag_check)
 
 
 def stubs_of(result):
@@ -237,6 +237,82 @@ def test_bend_survives_resync_and_returns_to_7_on_reset():
     reset_n, control = stream(200, low=(0, 1, 120, 121), symbols=symbols)
     timeline = Timeline(reset_n, control)
     assert [epoch.captures[1].bend_cut for epoch in timeline.epochs] == [2, 2, 7]
+
+
+# Tag check switch
+
+def test_link_register_reset_and_unnamed_bits():
+    assert Settings().link == 0
+    assert Settings().written(LINK, 0xFFFD).link == 1
+    assert Settings().written(LINK, 0x0006).link == 2
+    assert Settings().written(CONTROL, 0x000F).link == 0
+    assert Settings().written(CONTROL, 0x000F).control == 3
+
+
+def test_link_bit_reports_edge_stubs_under_a_mismatch():
+    seed, corr = strips(3, 10, 100, 243, 251), strips(11, 100, 242)
+    matched = crossing_frame(0, seed, corr, 4, 0, west_edge(corr=(-3,)), east_edge(corr=(258,)))
+    west_off = crossing_frame(0, seed, corr, 4, 0, west_edge(corr=(-3,), tag_matches=False, tag_check=False),
+                              east_edge(corr=(258,), tag_matches=False))
+    assert stubs_of(west_off) == [(100, 0), (10, 1), (3, 0xA)]
+    assert west_off.count == 3
+    assert matched.count == 5
+    both_off = crossing_frame(0, seed, corr, 4, 0, west_edge(corr=(-3,), tag_matches=False, tag_check=False),
+                              east_edge(corr=(258,), tag_matches=False, tag_check=False))
+    assert both_off.words == matched.words
+
+
+def test_link_bit_changes_nothing_on_a_disabled_edge():
+    seed, corr = strips(3, 10), strips(11)
+    plain = crossing_frame(0, seed, corr, 4, 0)
+    switched = crossing_frame(0, seed, corr, 4, 0, EdgeInput(False, 0xFF, 0xFF, False, False))
+    assert switched.words == plain.words
+    assert stubs_of(switched) == [(10, 1)]
+    assert switched.sources[0].count == 1
+
+
+@pytest.mark.parametrize("align", [0, 15])
+def test_link_write_reaches_crossings_from_e_minus_4_minus_d(align):
+    writes = ((200, 0, 1), (300, 1, 3), (400, 3, 2))
+    symbols = {}
+    place(symbols, 6, packet_symbols(0x03, delays_value(0, 0, align)))
+    for last_symbol, _, value in writes:
+        place(symbols, last_symbol - 3, packet_symbols(LINK, value))
+    timeline = Timeline(*stream(500, symbols=symbols))
+    values = {capture.edge: capture.link for capture in timeline.epochs[0].captures}
+
+    # S3 at each phase of the captures
+    for last_symbol, old, new in writes:
+        boundary = last_symbol - 4 - align
+        for edge in range(boundary - 6, boundary + 6):
+            if edge in values:
+                assert values[edge] == (new if edge >= boundary else old), edge
+
+
+def test_link_survives_resync_and_clears_on_reset():
+    symbols = {}
+    place(symbols, 6, packet_symbols(LINK, 0x0002))
+    symbols[60] = RESYNC
+    reset_n, control = stream(200, low=(0, 1, 120, 121), symbols=symbols)
+    timeline = Timeline(reset_n, control)
+    assert [epoch.captures[1].link for epoch in timeline.epochs] == [2, 2, 0]
+
+
+def test_mismatch_counted_with_the_check_off():
+    symbols = {}
+    place(symbols, 6, packet_symbols(CONTROL, 0x0001))
+    place(symbols, 10, packet_symbols(LINK, 0x0001))
+    symbols[100] = TRIGGER
+    reset_n, control = stream(300, symbols=symbols)
+    timeline = Timeline(reset_n, control)
+    hits = {capture.edge: (strips(10), strips(11)) for epoch in timeline.epochs for capture in epoch.captures}
+    links = [0xFF] * 300
+    model = ChipModel(reset_n, control, links, [0] * 300, hits)
+    checked = [capture for capture in model.captures()
+               if capture.enables.west_enable and capture.link == 1 and capture.edge < 250]
+    assert checked and all(not model.edge_input(capture, "west").tag_matches for capture in checked)
+    assert model.events[0].data[3] & 0x0F == 15
+    assert all(stubs_of(model.frame_results[capture.edge]) == [(10, 1)] for capture in checked)
 
 
 def test_mask_drops_hits():
@@ -663,6 +739,152 @@ def test_bend_cuts_reach_the_review_cases():
     for cut in (0, 3, 7):
         assert {("more than eight", cut), ("tie kept", cut)} <= reached
     assert {("every stub cut", 0), ("every stub cut", 3)} <= reached
+
+
+def flipped_frame(chip, capture, link):
+    """The frame words of a crossing had it used another LINK value."""
+    swapped = dataclasses.replace(capture, link=link)
+    sides = [chip.edge_input(swapped, side) for side in ("west", "east")]
+    seed, corr = chip.masked_hits(capture)
+    function = capture.function
+    return crossing_frame(capture.tag, seed, corr, function.cut, function.offset, *sides, capture.bend_cut).words
+
+
+def visible_bits(chip, capture):
+    """The LINK bits that this crossing's checked frame shows."""
+    words = chip.frame_results[capture.edge].words
+    return {bit for bit in (1, 2) if flipped_frame(chip, capture, capture.link ^ bit) != words}
+
+
+def test_link_writes_check_both_sides_of_every_boundary():
+    chip = generated("link_writes")
+    captures = sorted(chip.captures(), key=lambda capture: capture.edge)
+    checked = {frame.capture_edge for frame in chip.frames}
+    phases = set()
+    changes = set()
+    for write in chip.timeline.writes:
+        if write.before.link == write.after.link:
+            continue
+        align = write.after.align_delay
+        boundary = write.edge - 4 - align
+        last_old = [capture for capture in captures if capture.edge < boundary][-1]
+        first_new = [capture for capture in captures if capture.edge >= boundary][0]
+        assert (last_old.link, first_new.link) == (write.before.link, write.after.link)
+
+        # both frames are listed and show the bits that the write changed
+        changed = write.before.link ^ write.after.link
+        for capture in (last_old, first_new):
+            assert capture.edge in checked
+            assert {bit for bit in (1, 2) if changed & bit} <= visible_bits(chip, capture)
+        phases.add((align, (boundary - first_new.edge) % 3))
+        changes |= {(bit, bool(write.after.link & bit)) for bit in (1, 2) if changed & bit}
+    assert phases == {(align, phase) for align in (0, 15) for phase in range(3)}
+    assert changes == {(bit, value) for bit in (1, 2) for value in (False, True)}
+
+
+def test_link_sides_show_each_bit_with_the_other_either_way():
+    chip = generated("link_sides")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    shown = set()
+    disabled = set()
+    for frame in chip.frames:
+        capture = captures[frame.capture_edge]
+        for side, bit in (("west", 1), ("east", 2)):
+            if bit in visible_bits(chip, capture):
+                shown.add((side, bool(capture.link & bit), bool(capture.link & 3 - bit)))
+            if not chip.edge_input(capture, side).enabled and capture.link & bit:
+                disabled.add(side)
+    states = (False, True)
+    assert shown == {(side, own, other) for side in ("west", "east") for own in states for other in states}
+    assert disabled == {"west", "east"}
+
+    # the counters are read unsaturated with either bit set
+    counts = [(event.data[3] & 0xF, event.data[3] >> 4) for event in chip.events if event.care[3] == 0xFF]
+    assert sum(1 for west, east in counts if 0 < west < 15 and 0 < east < 15) >= 8
+
+
+def test_link_resets_show_kept_and_cleared_values():
+    chip = generated("link_resets")
+    checked = {frame.capture_edge for frame in chip.frames}
+    shown = []
+    for epoch in chip.timeline.epochs:
+        values = []
+        for capture in epoch.captures:
+            if capture.edge in checked and visible_bits(chip, capture) == {1, 2} and capture.link not in values:
+                values.append(capture.link)
+        shown.append((epoch.kind, values))
+
+    # kept by each resync, the packets cut by a resync write nothing, and rst_ni clears it
+    assert shown == [("reset", [0, 3]), ("resync", [3]), ("resync", [1]), ("resync", [1]), ("resync", [1, 3]),
+                     ("reset", [0, 2]), ("reset", [0, 2])]
+
+
+def test_link_legacy_keeps_both_checks_on():
+    chip = generated("link_legacy")
+    captures = {capture.edge: capture for capture in chip.captures()}
+    assert {capture.link for capture in captures.values()} == {0}
+    assert {write.after.control for write in chip.timeline.writes} == {1, 2, 3}
+    shown = set()
+    for frame in chip.frames:
+        shown |= visible_bits(chip, captures[frame.capture_edge])
+    assert shown == {1, 2}
+
+
+def straddling_centre(seed, edge):
+    if edge - 1 not in seed or edge not in seed:
+        return None
+    first, last = edge - 1, edge
+    while first - 1 in seed:
+        first -= 1
+    while last + 1 in seed:
+        last += 1
+    return first + (last - first) // 2
+
+
+def test_pair_reports_every_cluster_over_the_shared_edge_once():
+    import generate_cases
+
+    edge = generate_cases.PAIR_EDGE
+    chips = {"west": generated("link_pair_west"), "east": generated("link_pair_east")}
+    row = generate_cases.link_pair()[2]
+    captures = {side: {capture.edge: capture for capture in chip.captures()} for side, chip in chips.items()}
+    checked = {side: {frame.capture_edge for frame in chip.frames} for side, chip in chips.items()}
+    reported = {False: 0, True: 0}
+    for t0, (seed, corr) in sorted(row.items()):
+        if t0 not in checked["west"] or t0 not in checked["east"]:
+            continue
+        west, east = captures["west"][t0], captures["east"][t0]
+        assert west.tag != east.tag
+        assert not chips["west"].edge_input(west, "east").tag_matches
+        assert not chips["east"].edge_input(east, "west").tag_matches
+
+        # every stub of both frames, in the west chip's strip numbers
+        stubs = []
+        for side, shift in (("west", 0), ("east", edge)):
+            slots = chips[side].frame_results[t0].slots
+            stubs += [((slot >> 4) + shift, signed(slot & 0xF)) for slot in slots if slot != EMPTY_SLOT]
+
+        # the stub as its owner sees the row
+        centre = straddling_centre(seed, edge)
+        owner, shift = ("east", edge) if centre >= edge else ("west", 0)
+        low, high = generate_cases.owner_view(centre)
+        visible = [{strip - shift for strip in hits if low <= strip <= high} for hits in (seed, corr)]
+        bend = find_stubs(*visible, 4, 0)[centre - shift]
+        assert [stub for stub in stubs if stub[0] == centre] == [(centre, bend)], t0
+
+        # the owner loses it with its LINK bit clear
+        cleared = flipped_frame(chips[owner], captures[owner][t0], 0)
+        assert cleared != chips[owner].frame_results[t0].words
+        reported[centre >= edge] += 1
+    assert min(reported.values()) >= 100
+
+    # the outer sides keep their checks
+    for side, outer, bit in (("west", "west", 1), ("east", "east", 2)):
+        chip = chips[side]
+        wrong = [capture for capture in captures[side].values() if capture.edge in checked[side]
+                 and not chip.edge_input(capture, outer).tag_matches]
+        assert all(not capture.link & bit for capture in wrong)
+        assert sum(1 for capture in wrong if bit in visible_bits(chip, capture)) >= 3, side
 
 
 def test_committed_vectors_match_the_generator(tmp_path):
