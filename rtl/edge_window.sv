@@ -165,6 +165,8 @@ module edge_window
   ) u_window (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
+    .scan_en_i(1'b0),
+    .load_i(1'b1),
     .seed_centre_i(seed_centre),
     .corr_centre_i(corr_centre),
     .skip_i('0),

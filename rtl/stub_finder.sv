@@ -190,6 +190,8 @@ module stub_finder
   ) u_window (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(scan_en_i),
+    .load_i(1'b1),
     .seed_centre_i(seed_centre),
     .corr_centre_i(corr_centre),
     .skip_i(skip),

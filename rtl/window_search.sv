@@ -9,6 +9,12 @@ module window_search
 ) (
   input  logic                    clk_i,
   input  logic                    rst_ni,
+  input  logic                    scan_en_i,
+
+  // The centres are sampled at edges where load_i is high, and the stubs
+  // load at the edge after. The caller holds load_i high whenever an input
+  // may have changed, so the registers match an ungated search.
+  input  logic                    load_i,
 
   // Bit 0 of corr_centre_i is the strip HALF_WIDTH + 4 below seed 0, so the
   // vector covers every offset from -4 to +3.
@@ -28,6 +34,9 @@ module window_search
   logic [SHIFTED-1:0] shifted_q;
   logic [SHIFTED-1:0] shifted;
   logic [2:0]         offset_index;
+  logic               load_q;
+  logic               centre_clk;
+  logic               stub_clk;
 
   // Shift by the offset. Inverting its sign bit maps -4 to +3 onto 0 to 7.
   assign offset_index = {~offset_i[2], offset_i[1:0]};
@@ -38,7 +47,15 @@ module window_search
     end
   end
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // register the centres
+  clock_gate u_centre_gate (
+    .clk_i(clk_i),
+    .enable_i(load_i),
+    .test_enable_i(scan_en_i),
+    .clk_o(centre_clk)
+  );
+
+  always_ff @(posedge centre_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       seed_q <= '0;
       shifted_q <= '0;
@@ -47,6 +64,22 @@ module window_search
       shifted_q <= shifted;
     end
   end
+
+  // load the stubs one edge later
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load_i;
+    end
+  end
+
+  clock_gate u_stub_gate (
+    .clk_i(clk_i),
+    .enable_i(load_q),
+    .test_enable_i(scan_en_i),
+    .clk_o(stub_clk)
+  );
 
   // nearest centre per seed
   for (genvar s = 0; s < SEEDS; s++) begin : g_seed
@@ -89,7 +122,7 @@ module window_search
 
     assign negative = |(nearest & below);
 
-    always_ff @(posedge clk_i or negedge rst_ni) begin
+    always_ff @(posedge stub_clk or negedge rst_ni) begin
       if (!rst_ni) begin
         stub_valid_o[s] <= 1'b0;
         bend_o[s] <= '0;
