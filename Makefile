@@ -203,9 +203,6 @@ $(eval $(call level_rules,gourami_sbr))
 # ECO on a routed release of either level
 include flow/eco.mk
 
-# ECO 2 on metal only
-include flow/link_eco.mk
-
 # collect hand-off views
 views: stub_finder-views gourami_sbr-views
 	@for level in stub_finder gourami_sbr; do \

@@ -26,13 +26,8 @@ step "stub_finder lock, design, bench" \
 step "gourami_sbr lock, design, bench, coverage, mutants" \
     signoff run signoff/gourami_sbr.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/gourami_sbr"
 
-# function checks of ECO 2 on the patched copy of the sources
-step "gourami_sbr_link patched sources" make gourami_sbr_link-src
-step "gourami_sbr_link model tests" python3 -m pytest -q build/gourami_sbr_link/src/tests
-step "gourami_sbr-eco lock, design, bench" \
-    signoff run signoff/gourami_sbr_eco.toml --only lock,design,bench -j 8 --out "$out/gourami_sbr_eco"
-step "gourami_sbr_link tag check switch mutants" \
-    python3 scripts/link_mutants.py --source build/gourami_sbr_link/src --out "$out/link_mutants"
+# tag check switch mutants
+step "tag check switch mutants" python3 scripts/link_mutants.py --out "$out/link_mutants"
 
 # constraints of both levels before routing
 step "stub_finder early" \
@@ -40,11 +35,6 @@ step "stub_finder early" \
 step "gourami_sbr synthesis" make gourami_sbr-synth
 step "gourami_sbr early" \
     signoff run signoff/gourami_sbr.toml --early build/gourami_sbr/1_synth.v -j 8 --out "$out/gourami_sbr.early"
-step "gourami_sbr_link synthesis" make gourami_sbr_link-synth
-step "gourami_sbr-eco early" \
-    signoff run signoff/gourami_sbr_eco.toml --early build/gourami_sbr_link/1_synth.v -j 8 \
-    --out "$out/gourami_sbr_eco.early"
-
 
 # four-state reset check
 step "four-state reset check" bash scripts/xcheck.sh

@@ -22,7 +22,7 @@ set partitions {u_part0 u_part1 u_part2 u_part3}
 set checks [dict get {slow {max min} fast {min}} $corner]
 
 # Close setup with a margin, so that the result does not hang on which extraction is read. Hold the partitions' flops
-# within a tolerance of the top's registers at the slow corner.
+# within a tolerance of the top's registers at every corner.
 set setup_margin [setting SETUP_MARGIN 0.05]
 set skew_limit [setting SKEW_LIMIT 0.05]
 
@@ -263,7 +263,7 @@ say "clock at the flip-flops, mean of the middle (of early, of late): [join $mea
 foreach name $linked {
     set offset [expr {([dict get $mean top 2] - [dict get $mean $name 2]) * 1e9}]
     say [format "skew: %s flops %.3f ns before the top's registers" $name $offset]
-    if {$corner eq "slow" && abs($offset) > $skew_limit} {
+    if {abs($offset) > $skew_limit} {
         fail [format "%s flops lie %.3f ns from the top's registers, over %.3f ns" $name $offset $skew_limit]
     }
 }

@@ -195,8 +195,7 @@ def try_mutant(name, source, out, files, models, cases, runs):
 
 def main():
     parser = argparse.ArgumentParser(description="Build each mutant of the tag check switch and play the LINK runs.")
-    parser.add_argument("--source", default="build/gourami_sbr_link/src",
-                        help="patched copy made by make gourami_sbr_link-src")
+    parser.add_argument("--source", default=".", help="source tree")
     parser.add_argument("--out", default="build/link_mutants")
     parser.add_argument("--jobs", type=int, default=MOST_JOBS)
     parser.add_argument("--run", action="append", dest="runs", metavar="PLUSARGS",

@@ -53,14 +53,13 @@ wait $partition_signoff || status=1
 wait $partition_scan || status=1
 (( top_build == 0 )) || { echo "signoff: the top's build failed"; exit 1; }
 
-# Sign off the top, with the project's checks beside it, while ECO 2 is made on its routed database.
+# Sign off the top, with the project's checks beside it.
 signoff_level gourami_sbr "$threads" &
 top_signoff=$!
-step "gourami_sbr_link build" make gourami_sbr_link gourami_sbr_link-paths &
-link_build=$!
 step "gourami_sbr scan shift" \
     python3 scripts/scan_shift.py gourami_sbr build/gourami_sbr/final.v build/stub_finder/final.v || status=1
 step "four-state reset check" bash scripts/xcheck.sh || status=1
+step "tag check switch mutants" python3 scripts/link_mutants.py || status=1
 step "stub_finder floorplan" \
     openroad -python -no_splash -exit scripts/check_floorplan.py build/stub_finder/final.odb flow/stub_finder.cfg.tcl \
     || status=1
@@ -76,43 +75,13 @@ wait $top_signoff || status=1
 step "flat timing" bash scripts/flat_timing.sh || status=1
 step "layout targets" openroad -python -no_splash -exit scripts/check_layout.py || status=1
 
-# sign off ECO 2, with the same checks
-if wait $link_build; then
-    signoff_level gourami_sbr-eco "$threads" gourami_sbr_eco &
-    link_signoff=$!
-    step "gourami_sbr_link scan shift" \
-        python3 scripts/scan_shift.py gourami_sbr build/gourami_sbr_link/final.v build/stub_finder/final.v \
-        --out build/scan_shift/gourami_sbr_link || status=1
-    step "gourami_sbr_link four-state reset check" \
-        env XCHECK_ROOT=build/gourami_sbr_link/src XCHECK_OUT=build/xcheck_link bash scripts/xcheck.sh || status=1
-    step "gourami_sbr_link tag check switch mutants" \
-        python3 scripts/link_mutants.py --source build/gourami_sbr_link/src || status=1
-    step "gourami_sbr_link floorplan" \
-        openroad -python -no_splash -exit scripts/check_floorplan.py build/gourami_sbr_link/final.odb \
-        flow/gourami_sbr_link.cfg.tcl || status=1
-    step "gourami_sbr_link pin assignment" make gourami_sbr_link-pins || status=1
-    step "gourami_sbr_link hand-off views" make gourami_sbr_link-handoff || status=1
-    step "gourami_sbr_link picture" make gourami_sbr_link-picture || status=1
-    wait $link_signoff || status=1
-    step "gourami_sbr_link flat timing" env FLAT_OUT=build/signoff_scripts/flat_link \
-        FLAT_TOP_NETLIST=build/signoff/gourami_sbr-eco/layout/final.v \
-        FLAT_TOP_SPEF=build/signoff/gourami_sbr-eco/parasitics/CORNER.spef bash scripts/flat_timing.sh || status=1
-    step "gourami_sbr_link layout targets" openroad -python -no_splash -exit scripts/check_layout.py \
-        --top build/gourami_sbr_link/final.odb --gds build/gourami_sbr_link/final.gds \
-        --top-report build/signoff/gourami_sbr-eco/report.json \
-        --used build/gourami_sbr_link/spares_used.txt --start build/gourami_sbr/final.odb || status=1
-else
-    echo "signoff: ECO 2's build failed, nothing judged there"
-    status=1
-fi
-
 # clock balance between the levels, at the tree and after routing
 for level in stub_finder gourami_sbr; do
     grep -h "^balance:" build/$level/7_cts.log build/$level/9_eco.log | sed "s/^/signoff: $level /"
 done
 
 # stage times
-for level in stub_finder gourami_sbr gourami_sbr_link; do
+for level in stub_finder gourami_sbr; do
     for file in build/$level/*.time; do
         printf "signoff: time %s %s %s\n" "$level" "$(basename "$file" .time)" "$(cat "$file")"
     done
@@ -120,7 +89,7 @@ done
 echo "signoff: $(( ($(date +%s) - started) / 60 )) minutes in all"
 
 # Only SIGNOFF PASS counts, since an open run also ends with status 0.
-for level in stub_finder gourami_sbr gourami_sbr-eco; do
+for level in stub_finder gourami_sbr; do
     verdict=$(grep -h "^SIGNOFF" "$log/${level}_sign-off.log" | tail -1)
     echo "signoff: $level: ${verdict:-no verdict}"
     [[ $verdict == "SIGNOFF PASS"* ]] || status=1
