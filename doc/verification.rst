@@ -877,6 +877,100 @@ Three changes were left out because no input can show them. Dropping
 the ``check_i`` term in it are both masked by the window, which drops
 every stub of a crossing that is not valid or not enabled.
 
+Register trace
+--------------
+
+A clock gate may only be added where it leaves every flip-flop of the chip
+unchanged in every cycle, idle and reset values included. A gated register
+must therefore hold D equal to Q in every cycle its gate is closed.
+``scripts/register_trace.py`` checks this by simulation, and it also counts
+how often each flip-flop needs a load, which is the baseline for choosing
+where a gate pays off.
+
+Both commands find the flip-flops by structure. Yosys reads the tree's file
+list from ``designs/gourami_sbr.json`` with ``read_slang``, runs ``proc``
+and flattens ``gourami_sbr``, and every flop cell (``$aldff``, ``$adff``,
+``$dff`` and the like) gives a register named by its hierarchical path, for
+example ``u_part2.u_window.seed_q``. The SRAM macros and
+``sg13g2_slgcp_1`` are read as empty boxes, so the SRAM contents are not
+traced, and a flop whose clock comes from a gate's ``GCLK`` is counted as
+gated by that ``clock_gate`` instance. A memory cell or a flop without a
+name stops the script. Verilator then builds the locked testbench with the
+kit's SRAM model, the scan shift script's model of ``sg13g2_slgcp_1`` and a
+small bound module that writes every traced flop once per rising edge of
+``clk_i``. Line N of a trace holds the values loaded at edge N-1, counted
+from the first rising edge.
+
+Register compare
+~~~~~~~~~~~~~~~~
+
+Run this from the repository root::
+
+    python3 scripts/register_trace.py compare
+
+The reference is ``rtl/`` and ``designs/`` of a commit (``--reference``,
+b47ca5c by default, the ungated release 2.1 RTL), taken with
+``git archive`` from ``--repository``. The candidate is a working tree
+(``--candidate``, the repository root by default). Both trees are played
+with the testbench, vector sets and bench runs of the repository root,
+with ``+period_ns=8.316`` added last as the sign-off does. ``--run`` plays
+one run of your choice instead of the bench list and may be repeated.
+
+Registers are matched by name. Every register found in both trees is
+compared at every edge of every run, and any difference fails the compare.
+The script prints the first differences of each run (``--show``, 10 by
+default) with the cycle, the register and both values in hex, then the
+registers that differ and in how many cycles. A register found in one tree
+only, such as a new load strobe, is listed and not compared. A register
+whose flop bits differ between the trees fails the compare. A run also
+fails when it does not build, times out, crashes, writes traces of unequal
+length, or when the last line of its bench output is not ``BENCH PASS``.
+The script ends with ``REGISTER COMPARE PASS`` and status 0, or with
+``REGISTER COMPARE FAIL`` and status 1. The twelve runs take about a
+minute on four threads from a clean build folder.
+
+Note that the compare cannot see what is not held in a flip-flop:
+
+- the SRAM contents and outputs, except through the flops they load,
+- the clock gate latches and enables, which the reference does not have,
+- a register renamed in the candidate, which shows up as one register in
+  each tree and is not compared,
+- any input pattern outside the twelve runs.
+
+Load activity
+~~~~~~~~~~~~~
+
+Run this from the repository root, here on the release 2.1 RTL::
+
+    python3 scripts/register_trace.py activity --commit b47ca5c
+
+Without ``--commit`` the tree at ``--tree`` is used, and ``--run`` selects
+the run (``+test=workload`` by default). A flop needs a load in a cycle when
+its value after the edge differs from its value before. Each flop is placed
+in one of three classes by the fraction of cycles in which it needs a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - class
+     - loads needed in
+   * - every cycle
+     - more than 40% of cycles
+   * - once a crossing
+     - more than 2% and up to 40% of cycles
+   * - event
+     - 2% of cycles or less (writes, triggers and other events)
+
+The script prints a table by module instance with the flops of each class,
+the gated flops, the number of gates and the range of their enable duty.
+The duty is the fraction of rising edges at which the gate's ``GATE`` input
+is high, and a tied enable counts at its constant value. The figures per
+register and per gate are written as TSV files beside the build output
+(``build/register_trace/activity`` by default). Reset cycles are part of
+the run, so a gate that is open in every cycle after the reset shows a duty
+just below 1.
+
 Known limits
 ------------
 
