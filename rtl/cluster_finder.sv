@@ -17,11 +17,16 @@ module cluster_finder #(
   input  logic [STRIPS-1:0]  strip_i,
   input  logic [2:0]         cut_i,
 
+  // high in the cycle after cut_i changes
+  input  logic               cut_written_i,
+
   // strip_i sampled at edge E gives centre_o from E+1
   output logic [CENTRES-1:0] centre_o
 );
 
   logic               load_clk;
+  logic               load_q;
+  logic               centre_clk;
   logic [STRIPS-1:0]  strip_q;
   logic [STRIPS+4:0]  padded;
   logic [4:1]         allowed;
@@ -67,7 +72,24 @@ module cluster_finder #(
     assign centre[k] = |(run & allowed);
   end
 
+  // Reload the centres at the edge after a strip load or a cut change. The
+  // strips reset to empty, which gives no centre at any cut.
   always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load_i;
+    end
+  end
+
+  clock_gate u_centre_gate (
+    .clk_i(clk_i),
+    .enable_i(load_q || cut_written_i),
+    .test_enable_i(scan_en_i),
+    .clk_o(centre_clk)
+  );
+
+  always_ff @(posedge centre_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       centre_o <= '0;
     end else begin

@@ -22,6 +22,8 @@ module hit_pipeline (
   logic [3:0]   read_byte_q;
   logic         pending_q;
   logic [8:0]   pending_addr_q;
+  logic         pending_clk;
+  logic         address_clk;
   logic         sram_enable_q;
   logic         sram_write_q;
   logic         sram_read_q;
@@ -60,33 +62,59 @@ module hit_pipeline (
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pending_q <= 1'b0;
-      pending_addr_q <= '0;
       sram_enable_q <= 1'b0;
       sram_write_q <= 1'b0;
       sram_read_q <= 1'b0;
-      sram_addr_q <= '0;
     end else begin
       pending_q <= write_i && (read_req_q || pending_q);
-
-      if (read_req_q) begin
-        pending_addr_q <= read_addr_q;
-      end
 
       if (write_i) begin
         sram_enable_q <= 1'b1;
         sram_write_q <= 1'b1;
         sram_read_q <= 1'b0;
-        sram_addr_q <= write_addr_i;
       end else if (read_req_q || pending_q) begin
         sram_enable_q <= 1'b1;
         sram_write_q <= 1'b0;
         sram_read_q <= 1'b1;
-        sram_addr_q <= read_req_q ? read_addr_q : pending_addr_q;
       end else begin
         sram_enable_q <= 1'b0;
         sram_write_q <= 1'b0;
         sram_read_q <= 1'b0;
       end
+    end
+  end
+
+  // keep the waiting address
+  clock_gate u_pending_gate (
+    .clk_i(clk_i),
+    .enable_i(read_req_q),
+    .test_enable_i(scan_en_i),
+    .clk_o(pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      pending_addr_q <= '0;
+    end else begin
+      pending_addr_q <= read_addr_q;
+    end
+  end
+
+  // load the address with every access
+  clock_gate u_address_gate (
+    .clk_i(clk_i),
+    .enable_i(write_i || read_req_q || pending_q),
+    .test_enable_i(scan_en_i),
+    .clk_o(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sram_addr_q <= '0;
+    end else if (write_i) begin
+      sram_addr_q <= write_addr_i;
+    end else begin
+      sram_addr_q <= read_req_q ? read_addr_q : pending_addr_q;
     end
   end
 

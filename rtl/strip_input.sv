@@ -22,6 +22,9 @@ module strip_input
   input  logic [63:0]            seed_mask_i,
   input  logic [63:0]            corr_mask_i,
 
+  // high in the cycle after a mask changes
+  input  logic                   mask_written_i,
+
   // captured_o is high in the cycle after the capture edge
   output logic                   captured_o,
   output logic [8:0]             write_addr_o,
@@ -40,6 +43,7 @@ module strip_input
   logic        skip_west_q;
   logic        skip_east_q;
   logic        capture_clk;
+  logic        hit_clk;
   logic        margin_clk;
   logic [63:0] seed_q;
   logic [63:0] corr_q;
@@ -91,7 +95,16 @@ module strip_input
   assign seed_masked = seed_q & ~seed_mask_i;
   assign corr_masked = corr_q & ~corr_mask_i;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  // Reload the hits after a capture and after a mask write, the only edges
+  // at which the masked hits can change.
+  clock_gate u_hit_gate (
+    .clk_i(clk_i),
+    .enable_i(captured_o || mask_written_i),
+    .test_enable_i(scan_en_i),
+    .clk_o(hit_clk)
+  );
+
+  always_ff @(posedge hit_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       seed_hits_o <= '0;
       corr_hits_o <= '0;

@@ -57,6 +57,10 @@ module stub_finder
   logic [63:0]             corr_mask;
   logic [2:0]              cut;
   logic signed [2:0]       offset;
+  logic                    mask_written;
+  logic                    cluster_written;
+  logic                    cluster_written_q;
+  logic                    search_load;
   logic                    captured;
   logic [8:0]              write_addr;
   logic                    skip_west;
@@ -89,13 +93,16 @@ module stub_finder
   partition_config u_config (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(scan_en_i),
     .cfg_we_i(cfg_we_i),
     .cfg_addr_i(cfg_addr_i),
     .cfg_data_i(cfg_data_i),
     .seed_mask_o(seed_mask),
     .corr_mask_o(corr_mask),
     .cut_o(cut),
-    .offset_o(offset)
+    .offset_o(offset),
+    .mask_written_o(mask_written),
+    .cluster_written_o(cluster_written)
   );
 
   // capture and mask
@@ -113,6 +120,7 @@ module stub_finder
     .edge_skip_east_i(edge_skip_east_i),
     .seed_mask_i(seed_mask),
     .corr_mask_i(corr_mask),
+    .mask_written_i(mask_written),
     .captured_o(captured),
     .write_addr_o(write_addr),
     .skip_west_o(skip_west),
@@ -150,6 +158,7 @@ module stub_finder
     .load_i(stage_q[1]),
     .strip_i({margin_east_i[MARGIN_IN-1 -: 3], seed_hits, margin_west_i[MARGIN_IN-1 -: 3]}),
     .cut_i(cut),
+    .cut_written_i(cluster_written),
     .centre_o(seed_centre)
   );
 
@@ -164,6 +173,7 @@ module stub_finder
     .load_i(stage_q[1]),
     .strip_i({margin_east_i[MARGIN_CORR-1:0], corr_hits, margin_west_i[MARGIN_CORR-1:0]}),
     .cut_i(cut),
+    .cut_written_i(cluster_written),
     .centre_o(corr_centre)
   );
 
@@ -172,9 +182,11 @@ module stub_finder
     if (!reset_n) begin
       skip_q <= '0;
       stage_q <= '0;
+      cluster_written_q <= 1'b0;
     end else begin
       skip_q <= {skip_q[2:1], {skip_east, skip_west}};
       stage_q <= {stage_q[4:1], captured};
+      cluster_written_q <= cluster_written;
     end
   end
 
@@ -184,6 +196,10 @@ module stub_finder
     end
   end
 
+  // Load the search when the centres and skips move on (stage 3), when the
+  // offset changes, and one edge later when the centres follow a new cut.
+  assign search_load = stage_q[3] || cluster_written || cluster_written_q;
+
   window_search #(
     .SEEDS(64),
     .HALF_WIDTH(HALF_WIDTH)
@@ -191,7 +207,7 @@ module stub_finder
     .clk_i(clk_i),
     .rst_ni(reset_n),
     .scan_en_i(scan_en_i),
-    .load_i(1'b1),
+    .load_i(search_load),
     .seed_centre_i(seed_centre),
     .corr_centre_i(corr_centre),
     .skip_i(skip),
@@ -207,6 +223,7 @@ module stub_finder
   ) u_encoder (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(scan_en_i),
     .start_i(stage_q[5]),
     .valid_i(stub_valid),
     .bend_i(bend),

@@ -118,6 +118,7 @@ class Tree:
         self.gates = {}
         self.units = {}
         self.latches = 0
+        self.nets = {}
         self.fields = []
         self.program = None
 
@@ -230,6 +231,7 @@ def find_registers(tree, boxes, seconds=YOSYS_SECONDS):
     flat = json.loads(flat_json.read_text())["modules"][TOP]
     flat_json.unlink()
     netnames = flat["netnames"]
+    tree.nets = {name: len(net["bits"]) for name, net in netnames.items() if not name.startswith("$")}
     names = public_names(netnames)
     clock_bits = netnames[CLOCK]["bits"]
 
@@ -460,6 +462,13 @@ def compare(arguments):
     common = [name for name in common if name not in reshaped]
     only_reference = sorted(set(reference.registers) - set(candidate.registers))
     only_candidate = sorted(set(candidate.registers) - set(reference.registers))
+
+    # Compare a register that the candidate keeps only as a signal of the same name and width, such as an output
+    # assembled from gated words, against that signal.
+    as_signal = [name for name in only_reference if candidate.nets.get(name) == reference.registers[name]["width"]]
+    only_reference = [name for name in only_reference if name not in as_signal]
+    for name in as_signal:
+        say(f"register of the reference compared with the candidate's signal of that name: {name}")
     for label, names, tree in (("only in the reference", only_reference, reference),
                                ("only in the candidate", only_candidate, candidate)):
         for name in names:
@@ -471,15 +480,18 @@ def compare(arguments):
             f"{candidate.registers[name]['width']})")
     gated = sum(len(candidate.registers[name]["bits"]) for name in common
                 if candidate.registers[name]["clock"] != CLOCK)
-    compared_bits = sum(len(reference.registers[name]["bits"]) for name in common)
-    say(f"{len(common)} registers with {compared_bits} flip-flops compared, {gated} of them gated in the candidate")
+    compared_bits = sum(len(reference.registers[name]["bits"]) for name in common + as_signal)
+    say(f"{len(common) + len(as_signal)} registers with {compared_bits} flip-flops compared, {gated} of them gated "
+        f"in the candidate")
     if not common:
         fail("no register in common", verdict_fail)
 
     # dump the common registers first, in the same order in both trees
     for tree, own in ((reference, only_reference + reshaped), (candidate, only_candidate + reshaped)):
-        tree.fields = [(name, tree.registers[name]["width"], tree.registers[name]["bits"]) for name in common + own]
-    spans, compared_digits = layout(reference.fields[:len(common)])
+        tree.fields = [(name, tree.registers[name]["width"], tree.registers[name]["bits"]) for name in common] + \
+            [(name, reference.registers[name]["width"], reference.registers[name]["bits"]) for name in as_signal] + \
+            [(name, tree.registers[name]["width"], tree.registers[name]["bits"]) for name in own]
+    spans, compared_digits = layout(reference.fields[:len(common) + len(as_signal)])
 
     # build both benches
     try:
@@ -524,7 +536,7 @@ def compare(arguments):
             for name, count in sorted(differing.items(), key=lambda item: -item[1])[:arguments.show]:
                 say(f"  {name}: {count} cycles")
 
-    say(f"{len(runs) - len(failures)} of {len(runs)} runs equal, {len(common)} registers compared, "
+    say(f"{len(runs) - len(failures)} of {len(runs)} runs equal, {len(common) + len(as_signal)} registers compared, "
         f"{len(only_reference)} only in the reference, {len(only_candidate)} only in the candidate")
     if reshaped:
         failures.append("reshaped registers")
