@@ -220,6 +220,13 @@ views: stub_finder-views gourami_sbr-views
 	@ls -l build/views/*
 	$(ORPYTHON) scripts/check_views.py build/views
 
+# Estimate a level's power on a saved stage, to judge a change before sign-off's power check.
+POWER_STAGE ?= 7_cts
+.PHONY: stub_finder-power gourami_sbr-power
+stub_finder-power gourami_sbr-power: %-power:
+	$(call run,$*,power_$(POWER_STAGE),env FLOW_STAGE=$(POWER_STAGE) $(OPENROAD) flow/power.tcl)
+	@grep -A9 "^Group" build/$*/power_$(POWER_STAGE).log
+
 # rebuild both levels and run the full sign-off
 signoff:
 	bash scripts/signoff_all.sh

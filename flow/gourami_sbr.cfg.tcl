@@ -141,6 +141,10 @@ set cts(macro_cluster_size) 4
 set cts(macro_cluster_diameter_um) 1200
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Drive leaves with buf_4 and the tree with buf_8, because the builder's own choice of buf_16 everywhere drew 12.6 mW
+# of clock power in a partition on the estimate, against 6.9 mW with these (run power-1).
+set cts(sink_buffer) sg13g2_buf_4
+set cts(tree_buffer) sg13g2_buf_8
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25
