@@ -31,6 +31,10 @@ module cluster_finder #(
   logic [STRIPS+4:0]  padded;
   logic [4:1]         allowed;
   logic [CENTRES-1:0] centre;
+  logic               resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // register the strips
   clock_gate u_load_gate (
@@ -84,7 +88,7 @@ module cluster_finder #(
 
   clock_gate u_centre_gate (
     .clk_i(clk_i),
-    .enable_i(load_q || cut_written_i),
+    .enable_i(load_q || cut_written_i || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(centre_clk)
   );

@@ -3,6 +3,7 @@
 module crossing_timer (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
 
   // control and settings
   input  logic        bc0_i,
@@ -31,6 +32,7 @@ module crossing_timer (
 
   localparam logic [11:0] LAST_BUNCH = 12'd3563;
   localparam int ALIGNED_STAGES = 4;
+  logic resetting;
 
   logic [2:0]  countdown_q;
   logic [11:0] bunch_q;
@@ -43,9 +45,15 @@ module crossing_timer (
   logic        capture;
   logic        same_phase;
   logic [3:0]  delayed;
+  logic        count_clk;
 
   logic [ALIGNED_STAGES-1:0]      aligned_valid_q;
   logic [ALIGNED_STAGES-1:0][2:0] aligned_slot_q;
+
+  // Clock the gated registers while the reset is applied. A simulator
+  // enters an asynchronous reset branch only at an edge, and a reset that
+  // is already low when it starts gives it none.
+  assign resetting = !rst_ni;
 
   // decide this edge's capture
   assign capture = countdown_q == 3'd1 && !bc0_i;
@@ -67,20 +75,29 @@ module crossing_timer (
     end
   end
 
+  // Clock the counters only at a capture edge or a BC0, the only edges at
+  // which any of them moves.
+  clock_gate u_count_gate (
+    .clk_i(clk_i),
+    .enable_i(bc0_i || countdown_q == 3'd1 || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(count_clk)
+  );
+
   // preset or advance the bunch number
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge count_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       bunch_q <= LAST_BUNCH;
     end else if (bc0_i) begin
       bunch_q <= same_phase ? LAST_BUNCH - 12'd2 : LAST_BUNCH;
-    end else if (capture) begin
+    end else begin
       bunch_q <= bunch_q == LAST_BUNCH ? 12'd0 : bunch_q + 12'd1;
     end
   end
 
   // Restart the depth on a BC0 that moves the counter or the phase, so
   // that older crossings read as stale. It saturates at 512.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  always_ff @(posedge count_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       depth_q <= '0;
     end else if (bc0_i && !(same_phase && bunch_q == LAST_BUNCH - 12'd2)) begin
@@ -93,15 +110,19 @@ module crossing_timer (
   // count captures
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      sequence_q <= '1;
-      slot_q <= 3'd5;
       capture_q <= 1'b0;
     end else begin
       capture_q <= capture;
-      if (capture) begin
-        sequence_q <= sequence_q + 10'd1;
-        slot_q <= slot_q == 3'd5 ? 3'd0 : slot_q + 3'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      sequence_q <= '1;
+      slot_q <= 3'd5;
+    end else if (capture) begin
+      sequence_q <= sequence_q + 10'd1;
+      slot_q <= slot_q == 3'd5 ? 3'd0 : slot_q + 3'd1;
     end
   end
 
@@ -110,14 +131,16 @@ module crossing_timer (
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       pending_enable_q <= '0;
+    end else if (crossing_o) begin
+      pending_enable_q <= edge_enable_i;
+    end
+  end
+
+  always_ff @(posedge count_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       crossing_enable_q <= '0;
-    end else begin
-      if (crossing_o) begin
-        pending_enable_q <= edge_enable_i;
-      end
-      if (capture) begin
-        crossing_enable_q <= pending_enable_q;
-      end
+    end else if (capture) begin
+      crossing_enable_q <= pending_enable_q;
     end
   end
 

@@ -18,6 +18,7 @@ module edge_window
 ) (
   input  logic                            clk_i,
   input  logic                            rst_ni,
+  input  logic                            scan_en_i,
 
   // crossing captured at this edge
   input  logic                            capture_i,
@@ -35,12 +36,14 @@ module edge_window
   // neighbour's strips at C5+D and tag check at C6+D
   input  logic [7:0]                      neighbour_seed_i,
   input  logic [7:0]                      neighbour_corr_i,
+  input  logic                            neighbour_moved_i,
   output logic                            check_o,
   output logic [7:0]                      tag_o,
   input  logic                            mismatch_i,
 
   input  logic [1:0]                      cut_i,
   input  logic [2:0]                      offset_i,
+  input  logic                            cluster_moved_i,
 
   // stubs at C8+D, with the crossing record
   output logic [SOURCE_STUBS-1:0]         stub_valid_o,
@@ -48,7 +51,10 @@ module edge_window
   output logic [3:0]                      count_o,
   output logic                            record_valid_o,
   output logic [2:0]                      record_slot_o,
-  output logic [7:0]                      record_tag_o
+  output logic [7:0]                      record_tag_o,
+
+  // the stubs or the record were loaded at the last edge
+  output logic                            moved_o
 );
 
   typedef struct packed {
@@ -56,6 +62,7 @@ module edge_window
     logic [7:0]  tag;
     logic        enable;
   } entry_t;
+  logic resetting;
 
   typedef struct packed {
     logic       valid;
@@ -87,6 +94,25 @@ module edge_window
   logic [SOURCE_STUBS-1:0]                stub_valid;
   logic [SOURCE_STUBS-1:0][11:0]          stub;
   logic [3:0]                             count;
+  logic [SLOTS-1:0]                       slot_clk;
+  logic [2:0]                             previous_slot_q;
+  logic                                   rewrite_q;
+  logic [2:0]                             rewrite_slot_q;
+  logic                                   cluster_move;
+  logic                                   window_move_q;
+  logic                                   bend_move_q;
+  logic                                   record_move_q;
+  logic                                   stub_move;
+  logic                                   output_move_q;
+  logic                                   window_load;
+  logic                                   cluster_clk;
+  logic                                   record_clk;
+  logic                                   stub_clk;
+
+  // Clock the gated registers while the reset is applied. A simulator
+  // enters an asynchronous reset branch only at an edge, and a reset that
+  // is already low when it starts gives it none.
+  assign resetting = !rst_ni;
 
   // Find a cluster centre at index p: a run of width 1 to 4 within the cut,
   // centred on its first strip plus floor((width - 1) / 2).
@@ -110,24 +136,72 @@ module edge_window
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       stored_q <= 1'b0;
-      store_q <= '0;
     end else begin
       stored_q <= capture_i;
-      if (stored_q) begin
-        store_q[slot_i] <= {margin_i, tag_i, enable_i};
+    end
+  end
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    clock_gate u_slot_gate (
+      .clk_i(clk_i),
+      .enable_i((stored_q && slot_i == 3'(k)) || resetting),
+      .test_enable_i(scan_en_i),
+      .clk_o(slot_clk[k])
+    );
+
+    always_ff @(posedge slot_clk[k] or negedge rst_ni) begin
+      if (!rst_ni) begin
+        store_q[k] <= '0;
+      end else begin
+        store_q[k] <= {margin_i, tag_i, enable_i};
       end
     end
   end
 
+  // Load the cluster stage when the aligned slot moves or when the slot it
+  // reads was written at the last edge. The second case arises at the
+  // longest alignment delays, where a slot is reused while it is still read.
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      previous_slot_q <= '0;
+      rewrite_q <= 1'b0;
+      rewrite_slot_q <= '0;
+    end else begin
+      previous_slot_q <= aligned_slot_i;
+      rewrite_q <= stored_q;
+      rewrite_slot_q <= slot_i;
+    end
+  end
+
+  assign cluster_move = aligned_slot_i != previous_slot_q || (rewrite_q && rewrite_slot_q == aligned_slot_i);
+
+  clock_gate u_cluster_gate (
+    .clk_i(clk_i),
+    .enable_i(cluster_move || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(cluster_clk)
+  );
+
   // meet the neighbour's strips
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
+      cluster_record_q.valid <= 1'b0;
+    end else begin
+      cluster_record_q.valid <= aligned_valid_i;
+    end
+  end
+
+  always_ff @(posedge cluster_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
       local_q <= '0;
-      cluster_record_q <= '0;
+      cluster_record_q.slot <= '0;
+      cluster_record_q.tag <= '0;
+      cluster_record_q.enable <= 1'b0;
     end else begin
       local_q <= store_q[aligned_slot_i].margin;
-      cluster_record_q <= {aligned_valid_i, aligned_slot_i, store_q[aligned_slot_i].tag,
-                           store_q[aligned_slot_i].enable};
+      cluster_record_q.slot <= aligned_slot_i;
+      cluster_record_q.tag <= store_q[aligned_slot_i].tag;
+      cluster_record_q.enable <= store_q[aligned_slot_i].enable;
     end
   end
 
@@ -159,14 +233,18 @@ module edge_window
     end
   end
 
+  // Load the window search whenever one of its inputs moved at the last
+  // edge: the local strips, either neighbour word, or the cut and offset.
+  assign window_load = window_move_q || neighbour_moved_i || cluster_moved_i || resetting;
+
   // search the windows
   window_search #(
     .SEEDS(EDGE_SEEDS)
   ) u_window (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
-    .scan_en_i(1'b0),
-    .load_i(1'b1),
+    .scan_en_i(scan_en_i),
+    .load_i(window_load),
     .seed_centre_i(seed_centre),
     .corr_centre_i(corr_centre),
     .skip_i('0),
@@ -178,11 +256,51 @@ module edge_window
   // follow the crossing
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      window_record_q <= '0;
-      bend_record_q <= '0;
+      window_record_q.valid <= 1'b0;
+      bend_record_q.valid <= 1'b0;
+      window_move_q <= 1'b0;
+      bend_move_q <= 1'b0;
+      record_move_q <= 1'b0;
     end else begin
-      window_record_q <= cluster_record_q;
-      bend_record_q <= window_record_q;
+      window_record_q.valid <= cluster_record_q.valid;
+      bend_record_q.valid <= window_record_q.valid;
+      window_move_q <= cluster_move;
+      bend_move_q <= window_move_q;
+      record_move_q <= bend_move_q;
+    end
+  end
+
+  // Share one gate between the two record stages. The east window uses
+  // little more than the tag of either, so separate gates would clock only
+  // a few registers each.
+  clock_gate u_record_gate (
+    .clk_i(clk_i),
+    .enable_i(window_move_q || bend_move_q || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      window_record_q.slot <= '0;
+      window_record_q.tag <= '0;
+      window_record_q.enable <= 1'b0;
+    end else begin
+      window_record_q.slot <= cluster_record_q.slot;
+      window_record_q.tag <= cluster_record_q.tag;
+      window_record_q.enable <= cluster_record_q.enable;
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      bend_record_q.slot <= '0;
+      bend_record_q.tag <= '0;
+      bend_record_q.enable <= 1'b0;
+    end else begin
+      bend_record_q.slot <= window_record_q.slot;
+      bend_record_q.tag <= window_record_q.tag;
+      bend_record_q.enable <= window_record_q.enable;
     end
   end
 
@@ -239,24 +357,46 @@ module edge_window
     end
   end
 
-  // register the stubs
+  // Outside the crossing's own edge the stubs are all zero, so the stub
+  // register moves only at that edge and the edge after it, and the record
+  // only one edge behind the bend stage.
+  assign stub_move = bend_record_q.valid || record_valid_q || record_move_q;
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      record_valid_q <= 1'b0;
+      output_move_q <= 1'b0;
+    end else begin
+      record_valid_q <= bend_record_q.valid;
+      output_move_q <= stub_move;
+    end
+  end
+
+  clock_gate u_stub_gate (
+    .clk_i(clk_i),
+    .enable_i(stub_move || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(stub_clk)
+  );
+
+  // register the stubs
+  always_ff @(posedge stub_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       stub_valid_o <= '0;
       stub_o <= '0;
       count_o <= '0;
-      record_valid_q <= 1'b0;
       record_slot_q <= '0;
       record_tag_q <= '0;
     end else begin
       stub_valid_o <= stub_valid;
       stub_o <= stub;
       count_o <= count;
-      record_valid_q <= bend_record_q.valid;
       record_slot_q <= bend_record_q.slot;
       record_tag_q <= bend_record_q.tag;
     end
   end
+
+  assign moved_o = output_move_q;
 
   assign record_valid_o = record_valid_q;
   assign record_slot_o = record_slot_q;

@@ -49,6 +49,10 @@ module gourami_sbr (
   logic [3:0]  cfg_we;
   logic [3:0]  cfg_addr;
   logic [15:0] cfg_data;
+  logic        alignment_moved;
+  logic        cluster_moved;
+  logic        cfg_moved;
+  logic        band_load;
 
   // crossing timer
   logic        crossing;
@@ -105,6 +109,10 @@ module gourami_sbr (
   logic [7:0]  east_tag;
   logic        west_window_mismatch;
   logic        east_window_mismatch;
+  logic        west_link_moved;
+  logic        east_link_moved;
+  logic        west_moved;
+  logic        east_moved;
   logic [3:0]  west_mismatch_count;
   logic [3:0]  east_mismatch_count;
   logic [2:0]  west_stub_valid;
@@ -155,6 +163,7 @@ module gourami_sbr (
   config_registers u_config (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(scan_en_i),
     .write_i(write),
     .write_addr_i(write_addr),
     .write_data_i(write_data),
@@ -167,14 +176,18 @@ module gourami_sbr (
     .alignment_o(alignment),
     .bend_o(bend),
     .link_o(check_off),
+    .delays_moved_o(alignment_moved),
+    .cluster_moved_o(cluster_moved),
     .cfg_we_o(cfg_we),
     .cfg_addr_o(cfg_addr),
-    .cfg_data_o(cfg_data)
+    .cfg_data_o(cfg_data),
+    .cfg_moved_o(cfg_moved)
   );
 
   crossing_timer u_timer (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .bc0_i(bc0),
     .edge_enable_i(edge_enable_ahead),
     .alignment_i(alignment),
@@ -197,11 +210,18 @@ module gourami_sbr (
   assign skip_ahead[2] = 2'b00;
   assign skip_ahead[3] = {edge_enable_ahead[1], 1'b0};
 
+  // Load the band's held registers after a capture, a configuration write
+  // or a read request, and while the timer and readout are held in restart,
+  // which clears the write row and read address without a band reset.
+  assign band_load = capture || cfg_moved || read_req || !restart_n;
+
   // register everything at the partitions' north edges
   partition_band u_band0 (
     .clk_i(clk_i),
     .reset_ni(reset_n),
     .test_mode_i(test_mode_i),
+    .scan_en_i(scan_en_i),
+    .load_i(band_load),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
     .edge_skip_west_i(skip_ahead[0][0]),
@@ -237,6 +257,8 @@ module gourami_sbr (
     .clk_i(clk_i),
     .reset_ni(reset_n),
     .test_mode_i(test_mode_i),
+    .scan_en_i(scan_en_i),
+    .load_i(band_load),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
     .edge_skip_west_i(skip_ahead[1][0]),
@@ -272,6 +294,8 @@ module gourami_sbr (
     .clk_i(clk_i),
     .reset_ni(reset_n),
     .test_mode_i(test_mode_i),
+    .scan_en_i(scan_en_i),
+    .load_i(band_load),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
     .edge_skip_west_i(skip_ahead[2][0]),
@@ -307,6 +331,8 @@ module gourami_sbr (
     .clk_i(clk_i),
     .reset_ni(reset_n),
     .test_mode_i(test_mode_i),
+    .scan_en_i(scan_en_i),
+    .load_i(band_load),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
     .edge_skip_west_i(skip_ahead[3][0]),
@@ -473,6 +499,7 @@ module gourami_sbr (
   link_tx u_link_tx_west (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .capture_i(capture),
     .tag_i(tag),
     .seed_i(part_margin_west[0][33:26]),
@@ -483,6 +510,7 @@ module gourami_sbr (
   link_tx u_link_tx_east (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .capture_i(capture),
     .tag_i(tag),
     .seed_i(part_margin_east[3][41:34]),
@@ -498,6 +526,7 @@ module gourami_sbr (
     .delay_i(west_delay),
     .seed_o(west_seed),
     .corr_o(west_corr),
+    .moved_o(west_link_moved),
     .check_i(west_check),
     .tag_i(west_tag),
     .check_off_i(check_off[0]),
@@ -512,6 +541,7 @@ module gourami_sbr (
     .delay_i(east_delay),
     .seed_o(east_seed),
     .corr_o(east_corr),
+    .moved_o(east_link_moved),
     .check_i(east_check),
     .tag_i(east_tag),
     .check_off_i(check_off[1]),
@@ -525,6 +555,7 @@ module gourami_sbr (
   ) u_edge_west (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .capture_i(capture),
     .slot_i(slot),
     .tag_i(tag),
@@ -534,17 +565,20 @@ module gourami_sbr (
     .aligned_slot_i(aligned_slot),
     .neighbour_seed_i(west_seed),
     .neighbour_corr_i(west_corr),
+    .neighbour_moved_i(west_link_moved),
     .check_o(west_check),
     .tag_o(west_tag),
     .mismatch_i(west_window_mismatch),
     .cut_i(cut),
     .offset_i(offset),
+    .cluster_moved_i(cluster_moved),
     .stub_valid_o(west_stub_valid),
     .stub_o(west_stub),
     .count_o(west_count),
     .record_valid_o(record_valid),
     .record_slot_o(record_slot),
-    .record_tag_o(record_tag)
+    .record_tag_o(record_tag),
+    .moved_o(west_moved)
   );
 
   edge_window #(
@@ -552,6 +586,7 @@ module gourami_sbr (
   ) u_edge_east (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .capture_i(capture),
     .slot_i(slot),
     .tag_i(tag),
@@ -561,25 +596,30 @@ module gourami_sbr (
     .aligned_slot_i(aligned_slot),
     .neighbour_seed_i(east_seed),
     .neighbour_corr_i(east_corr),
+    .neighbour_moved_i(east_link_moved),
     .check_o(east_check),
     .tag_o(east_tag),
     .mismatch_i(east_window_mismatch),
     .cut_i(cut),
     .offset_i(offset),
+    .cluster_moved_i(cluster_moved),
     .stub_valid_o(east_stub_valid),
     .stub_o(east_stub),
     .count_o(east_count),
     .record_valid_o(unused_east_valid),
     .record_slot_o(unused_east_slot),
-    .record_tag_o(unused_east_tag)
+    .record_tag_o(unused_east_tag),
+    .moved_o(east_moved)
   );
 
   // merge and sort the stubs
   stub_merge u_merge (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .capture_i(capture),
     .alignment_i(alignment),
+    .alignment_moved_i(alignment_moved),
     .partition_valid_i(band_stub_valid),
     .partition_stub_i(band_stub),
     .partition_count_i(band_stub_count),
@@ -592,6 +632,8 @@ module gourami_sbr (
     .record_valid_i(record_valid),
     .record_slot_i(record_slot),
     .record_tag_i(record_tag),
+    .west_moved_i(west_moved),
+    .east_moved_i(east_moved),
     .load_o(merge_load),
     .tag_o(merge_tag),
     .partition_count_o(merge_partition_count),
@@ -604,6 +646,7 @@ module gourami_sbr (
   stub_sort u_sort (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .load_i(merge_load),
     .tag_i(merge_tag),
     .partition_count_i(merge_partition_count),
@@ -620,6 +663,7 @@ module gourami_sbr (
   readout u_readout (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .trigger_i(trigger),
     .latency_i(latency),
     .sequence_i(capture_number),

@@ -43,6 +43,10 @@ module hit_pipeline (
   logic [7:0]   corr_byte;
   logic [7:0]   seed_byte_q;
   logic [7:0]   corr_byte_q;
+  logic         resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // register the read port
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -87,7 +91,7 @@ module hit_pipeline (
   // keep the waiting address
   clock_gate u_pending_gate (
     .clk_i(clk_i),
-    .enable_i(read_req_q),
+    .enable_i(read_req_q || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(pending_clk)
   );
@@ -103,7 +107,7 @@ module hit_pipeline (
   // load the address with every access
   clock_gate u_address_gate (
     .clk_i(clk_i),
-    .enable_i(write_i || read_req_q || pending_q),
+    .enable_i(write_i || read_req_q || pending_q || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(address_clk)
   );

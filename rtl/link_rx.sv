@@ -10,6 +10,7 @@ module link_rx (
   // neighbour's strips, complete at C5+D
   output logic [7:0] seed_o,
   output logic [7:0] corr_o,
+  output logic       moved_o,
 
   // tag check at C6+D, for the counter and for the edge window, which
   // ignores a mismatch while the check is off
@@ -26,6 +27,8 @@ module link_rx (
   logic       mismatch_q;
   logic       window_mismatch_q;
   logic [3:0] count_q;
+  logic       corr_moved;
+  logic       seed_moved_q;
 
   // register the pin
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -58,6 +61,20 @@ module link_rx (
 
   assign seed_o = seed_q;
   assign corr_o = word;
+
+  // Flag a word that differs from the last edge's. The seed word is the
+  // corr word one edge later, so it moves one edge after.
+  assign corr_moved = word != seed_q;
+
+  always_ff @(posedge clk_i or negedge rst_ni) begin
+    if (!rst_ni) begin
+      seed_moved_q <= 1'b0;
+    end else begin
+      seed_moved_q <= corr_moved;
+    end
+  end
+
+  assign moved_o = corr_moved || seed_moved_q;
 
   // check the tag
   always_ff @(posedge clk_i or negedge rst_ni) begin

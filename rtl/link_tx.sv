@@ -3,6 +3,7 @@
 module link_tx (
   input  logic        clk_i,
   input  logic        rst_ni,
+  input  logic        scan_en_i,
 
   // crossing captured at this edge
   input  logic        capture_i,
@@ -17,17 +18,36 @@ module link_tx (
 
   logic [2:0] word_q;
   logic [7:0] tag_q;
+  logic       tag_clk;
+  logic resetting;
+
+  // Clock the gated registers while the reset is applied. A simulator
+  // enters an asynchronous reset branch only at an edge, and a reset that
+  // is already low when it starts gives it none.
+  assign resetting = !rst_ni;
 
   // step through the three words
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       word_q <= '0;
-      tag_q <= '0;
     end else begin
       word_q <= {word_q[1:0], capture_i};
-      if (capture_i) begin
-        tag_q <= tag_i;
-      end
+    end
+  end
+
+  // hold the tag from the capture
+  clock_gate u_tag_gate (
+    .clk_i(clk_i),
+    .enable_i(capture_i || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tag_q <= '0;
+    end else begin
+      tag_q <= tag_i;
     end
   end
 

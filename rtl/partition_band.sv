@@ -4,6 +4,11 @@ module partition_band (
   input  logic        clk_i,
   input  logic        reset_ni,
   input  logic        test_mode_i,
+  input  logic        scan_en_i,
+
+  // the write row, the configuration write or the read address may have
+  // moved at the last edge
+  input  logic        load_i,
 
   // from the top
   input  logic        crossing_i,
@@ -44,6 +49,7 @@ module partition_band (
 );
 
   logic reset_q;
+  logic load_clk;
 
   // Keep these registers apart from the other partitions' copies, which
   // have the same inputs. Each must stay at its own partition's north edge.
@@ -52,27 +58,42 @@ module partition_band (
     if (!reset_ni) begin
       reset_q <= 1'b0;
       crossing_o <= 1'b0;
-      write_addr_o <= '0;
       edge_skip_west_o <= 1'b0;
       edge_skip_east_o <= 1'b0;
       cfg_we_o <= 1'b0;
-      cfg_addr_o <= '0;
-      cfg_data_o <= '0;
       read_req_o <= 1'b0;
-      read_addr_o <= '0;
       read_byte_o <= '0;
     end else begin
       reset_q <= 1'b1;
       crossing_o <= crossing_i;
-      write_addr_o <= write_addr_i;
       edge_skip_west_o <= edge_skip_west_i;
       edge_skip_east_o <= edge_skip_east_i;
       cfg_we_o <= cfg_we_i;
+      read_req_o <= read_req_i;
+      read_byte_o <= read_byte_i;
+    end
+  end
+
+  // clock the held addresses and data only when they may move
+  clock_gate u_load_gate (
+    .clk_i(clk_i),
+    .enable_i(load_i),
+    .test_enable_i(scan_en_i),
+    .clk_o(load_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge load_clk or negedge reset_ni) begin
+    if (!reset_ni) begin
+      write_addr_o <= '0;
+      cfg_addr_o <= '0;
+      cfg_data_o <= '0;
+      read_addr_o <= '0;
+    end else begin
+      write_addr_o <= write_addr_i;
       cfg_addr_o <= cfg_addr_i;
       cfg_data_o <= cfg_data_i;
-      read_req_o <= read_req_i;
       read_addr_o <= read_addr_i;
-      read_byte_o <= read_byte_i;
     end
   end
 

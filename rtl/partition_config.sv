@@ -22,6 +22,10 @@ module partition_config (
   logic        we_q;
   logic [3:0]  addr_q;
   logic [15:0] data_q;
+  logic        resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // register the write port
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -46,14 +50,14 @@ module partition_config (
 
     clock_gate u_seed_gate (
       .clk_i(clk_i),
-      .enable_i(we_q && addr_q == {2'b00, 2'(word)}),
+      .enable_i(we_q && addr_q == {2'b00, 2'(word)} || resetting),
       .test_enable_i(scan_en_i),
       .clk_o(seed_clk)
     );
 
     clock_gate u_corr_gate (
       .clk_i(clk_i),
-      .enable_i(we_q && addr_q == {2'b01, 2'(word)}),
+      .enable_i(we_q && addr_q == {2'b01, 2'(word)} || resetting),
       .test_enable_i(scan_en_i),
       .clk_o(corr_clk)
     );

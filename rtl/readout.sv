@@ -7,6 +7,7 @@ module readout #(
 ) (
   input  logic                           clk_i,
   input  logic                           rst_ni,
+  input  logic                           scan_en_i,
 
   // trigger, for the symbol sampled at the last edge
   input  logic                           trigger_i,
@@ -31,6 +32,7 @@ module readout #(
 
   localparam int LAST_STEP = EVENT_BYTES;
   localparam logic [11:0] ORBIT = 12'd3564;
+  logic resetting;
 
   typedef struct packed {
     logic [7:0] number;
@@ -63,16 +65,31 @@ module readout #(
   logic [6:0]  byte_q;
   logic [1:0]  partition;
   logic [7:0]  outgoing;
+  logic        trigger_clk;
+  logic [QUEUE_DEPTH-1:0] entry_clk;
+  logic        event_clk;
+
+  // Clock the gated registers while the reset is applied. A simulator
+  // enters an asynchronous reset branch only at an edge, and a reset that
+  // is already low when it starts gives it none.
+  assign resetting = !rst_ni;
 
   // accept or drop the trigger
   assign full = waiting_q == 4'(QUEUE_DEPTH);
   assign push = trigger_i && !full;
 
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  clock_gate u_trigger_gate (
+    .clk_i(clk_i),
+    .enable_i(trigger_i || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(trigger_clk)
+  );
+
+  always_ff @(posedge trigger_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       number_q <= '0;
       dropped_q <= '0;
-    end else if (trigger_i) begin
+    end else begin
       number_q <= number_q + 8'd1;
       if (full && dropped_q != 4'd15) begin
         dropped_q <= dropped_q + 4'd1;
@@ -95,15 +112,30 @@ module readout #(
   // update the queue
   assign take = waiting_q != 4'd0 && (!busy_q || step_q == 7'(LAST_STEP));
 
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
+    clock_gate u_entry_gate (
+      .clk_i(clk_i),
+      .enable_i((push && tail_q == 3'(k)) || resetting),
+      .test_enable_i(scan_en_i),
+      .clk_o(entry_clk[k])
+    );
+
+    always_ff @(posedge entry_clk[k] or negedge rst_ni) begin
+      if (!rst_ni) begin
+        queue_q[k] <= '0;
+      end else begin
+        queue_q[k] <= arriving;
+      end
+    end
+  end
+
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
-      queue_q <= '0;
       head_q <= '0;
       tail_q <= '0;
       waiting_q <= '0;
     end else begin
       if (push) begin
-        queue_q[tail_q] <= arriving;
         tail_q <= tail_q + 3'd1;
       end
       if (take) begin
@@ -119,22 +151,36 @@ module readout #(
     if (!rst_ni) begin
       busy_q <= 1'b0;
       step_q <= '0;
-      event_q <= '0;
       read_req_q <= 1'b0;
-      read_addr_q <= '0;
     end else begin
       read_req_q <= take;
       if (take) begin
         busy_q <= 1'b1;
         step_q <= '0;
-        event_q <= queue_q[head_q];
-        read_addr_q <= queue_q[head_q].selected[8:0];
       end else if (busy_q) begin
         step_q <= step_q + 7'd1;
         if (step_q == 7'(LAST_STEP)) begin
           busy_q <= 1'b0;
         end
       end
+    end
+  end
+
+  // take the event from the queue
+  clock_gate u_event_gate (
+    .clk_i(clk_i),
+    .enable_i(take || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      event_q <= '0;
+      read_addr_q <= '0;
+    end else begin
+      event_q <= queue_q[head_q];
+      read_addr_q <= queue_q[head_q].selected[8:0];
     end
   end
 

@@ -49,6 +49,10 @@ module strip_input
   logic [63:0] corr_q;
   logic [63:0] seed_masked;
   logic [63:0] corr_masked;
+  logic        resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // register the crossing inputs
   always_ff @(posedge clk_i or negedge rst_ni) begin
@@ -99,7 +103,7 @@ module strip_input
   // at which the masked hits can change.
   clock_gate u_hit_gate (
     .clk_i(clk_i),
-    .enable_i(captured_o || mask_written_i),
+    .enable_i(captured_o || mask_written_i || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(hit_clk)
   );

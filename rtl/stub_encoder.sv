@@ -43,6 +43,10 @@ module stub_encoder
   logic                              remaining_any_q;
   logic                              remaining_clk;
   logic                              slot_clk;
+  logic                              resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // Walk a binary tree from the leaves, so that the lowest hit, its index and
   // its sign are found in POSITION_BITS levels of 2:1 multiplexers.
@@ -178,7 +182,7 @@ module stub_encoder
 
   clock_gate u_remaining_gate (
     .clk_i(clk_i),
-    .enable_i(start_i || remaining_any_q),
+    .enable_i(start_i || remaining_any_q || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(remaining_clk)
   );
@@ -196,7 +200,7 @@ module stub_encoder
   // lane with stub_valid_o low is already zero.
   clock_gate u_slot_gate (
     .clk_i(clk_i),
-    .enable_i(start_i || remaining_any_q || stub_valid_o[0]),
+    .enable_i(start_i || remaining_any_q || stub_valid_o[0] || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(slot_clk)
   );

@@ -10,6 +10,7 @@ module stub_sort
 ) (
   input  logic                           clk_i,
   input  logic                           rst_ni,
+  input  logic                           scan_en_i,
 
   // merge register, sources from west to east
   input  logic                           load_i,
@@ -32,12 +33,19 @@ module stub_sort
   logic [FRAME_STUBS-1:0][11:0]          sorted;
   logic [5:0]                            total;
   logic [3:0]                            count;
+  logic resetting;
 
   logic [CANDIDATES-1:0]                 valid_q;
   logic [CANDIDATES-1:0][11:0]           stub_q;
   logic [CANDIDATES-1:0][4:0]            rank_q;
   logic [11:0]                           header_q;
   logic [2:0]                            word_q;
+  logic                                  frame_clk;
+
+  // Clock the gated registers while the reset is applied. A simulator
+  // enters an asynchronous reset branch only at an edge, and a reset that
+  // is already low when it starts gives it none.
+  assign resetting = !rst_ni;
 
   // take absolute bends
   always_comb begin
@@ -101,13 +109,20 @@ module stub_sort
   // cycle before it is sent, so that the rank sum and the slot select fall in
   // different cycles. Word 0 needs only slots 0 and 1, one cycle after the
   // ranks.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
+  clock_gate u_frame_gate (
+    .clk_i(clk_i),
+    .enable_i(load_i || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_ni) begin
     if (!rst_ni) begin
       valid_q <= '0;
       stub_q <= '0;
       rank_q <= '0;
       header_q <= '0;
-    end else if (load_i) begin
+    end else begin
       valid_q <= kept;
       stub_q <= stub_i;
       rank_q <= rank;

@@ -37,6 +37,10 @@ module window_search
   logic               load_q;
   logic               centre_clk;
   logic               stub_clk;
+  logic               resetting;
+
+  // Open the gates in reset, so that gated registers take their reset values on the clock.
+  assign resetting = !rst_ni;
 
   // Shift by the offset. Inverting its sign bit maps -4 to +3 onto 0 to 7.
   assign offset_index = {~offset_i[2], offset_i[1:0]};
@@ -50,7 +54,7 @@ module window_search
   // register the centres
   clock_gate u_centre_gate (
     .clk_i(clk_i),
-    .enable_i(load_i),
+    .enable_i(load_i || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(centre_clk)
   );
@@ -76,7 +80,7 @@ module window_search
 
   clock_gate u_stub_gate (
     .clk_i(clk_i),
-    .enable_i(load_q),
+    .enable_i(load_q || resetting),
     .test_enable_i(scan_en_i),
     .clk_o(stub_clk)
   );
