@@ -96,7 +96,7 @@ build/$(1)/6_detail_place.odb: build/$(1)/6_detail_place.stamp build/$(1)/5_glob
 
 # clock tree
 build/$(1)/7_cts.stamp: build/$(1)/6_detail_place.stamp FORCE
-	@$(STAMP) $$@ flow/$(1).cfg.tcl "cts repair place" build/$(1)/6_detail_place.stamp flow/cts.tcl flow/reports.tcl flow/scan_ends.tcl flow/balance_blocks.tcl \
+	@$(STAMP) $$@ flow/$(1).cfg.tcl "cts repair place" build/$(1)/6_detail_place.stamp flow/cts.tcl flow/reports.tcl flow/scan_ends.tcl flow/balance_blocks.tcl flow/balance_gates.tcl \
 	    flow/detours.tcl $$($(1)_or) $$(wildcard constraints/$(1).*.sdc)
 build/$(1)/7_cts.odb: build/$(1)/7_cts.stamp build/$(1)/6_detail_place.odb
 	$$(call run,$(1),7_cts,$(OPENROAD) flow/cts.tcl)

@@ -4,6 +4,7 @@ source flow/reports.tcl
 source flow/detours.tcl
 source flow/scan_ends.tcl
 source flow/balance_blocks.tcl
+source flow/balance_gates.tcl
 load 6_detail_place
 read_constraints func
 set_dont_use $kit(dont_use)
@@ -33,6 +34,10 @@ if {[llength $cts(port_buffer)]} {
 if {[llength $cts(detour_buffer)]} {
     buffer_around_macros $cts(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um) 1
 }
+detailed_placement
+
+# Delay the gated subtrees to the ungated registers' arrival.
+balance_gates $cts(gate_delay_buffer) $cts(gate_balance_ns) $cts(gate_most_buffers)
 detailed_placement
 
 # Delay the partitions' clock pins, because the tree builder's own balance leaves their flops early against the

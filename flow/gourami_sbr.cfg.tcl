@@ -145,6 +145,10 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # of clock power in a partition on the estimate, against 6.9 mW with these (run power-1).
 set cts(sink_buffer) sg13g2_buf_4
 set cts(tree_buffer) sg13g2_buf_8
+# Bring each gate's registers within this of the ungated registers' mean at slow, with buffers after the gate.
+set cts(gate_delay_buffer) sg13g2_buf_4
+set cts(gate_balance_ns) 0.03
+set cts(gate_most_buffers) 10
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.
 set cts(arrival_limit_ns) 0.25

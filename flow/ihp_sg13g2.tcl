@@ -39,6 +39,7 @@ set kit(tie_hi) {sg13g2_tiehi L_HI}
 set kit(tie_lo) {sg13g2_tielo L_LO}
 set kit(min_buffer) {sg13g2_buf_1 A X}
 set kit(dont_use) {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set kit(clock_gate) sg13g2_slgcp_1
 set kit(diode) {sg13g2_antennanp A}
 # Fill with plain fill cells only, because the decap cells break rule M1.b.
 set kit(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -73,7 +73,9 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
             }} [list slow $out/$stage.unrepaired_slow.spef fast $out/$stage.unrepaired_fast.spef]]
             set cut [balance_routed {*}[lrange $balance 1 2] [lindex $balance 0] $reload]
         }
-        repair_timing -setup -skip_buffer_removal -setup_margin $setup_margin_ns \
+        # Swap no pins, because a swapped net is timed here on its placement estimate and read 0.15 ns better than
+        # once routed, so one swap went back and forth for five rounds.
+        repair_timing -setup -skip_buffer_removal -skip_pin_swap -setup_margin $setup_margin_ns \
             -max_utilization $repair(max_utilization_pct) {*}$options
         repair_timing -hold -hold_margin $repair(hold_margin_ns) -max_utilization $repair(max_utilization_pct)
 

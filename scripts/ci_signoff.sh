@@ -26,6 +26,9 @@ step "stub_finder lock, design, bench" \
 step "gourami_sbr lock, design, bench, coverage, mutants" \
     signoff run signoff/gourami_sbr.toml --only lock,design,bench,coverage,mutants -j 8 --out "$out/gourami_sbr"
 
+# every register against the ungated release 2.1 RTL
+step "register compare" python3 scripts/register_trace.py compare --out "$out/register_compare"
+
 # tag check switch mutants
 step "tag check switch mutants" python3 scripts/link_mutants.py --out "$out/link_mutants"
 

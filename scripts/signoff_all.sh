@@ -60,6 +60,7 @@ step "gourami_sbr scan shift" \
     python3 scripts/scan_shift.py gourami_sbr build/gourami_sbr/final.v build/stub_finder/final.v || status=1
 step "four-state reset check" bash scripts/xcheck.sh || status=1
 step "tag check switch mutants" python3 scripts/link_mutants.py || status=1
+step "register compare" python3 scripts/register_trace.py compare || status=1
 step "stub_finder floorplan" \
     openroad -python -no_splash -exit scripts/check_floorplan.py build/stub_finder/final.odb flow/stub_finder.cfg.tcl \
     || status=1
