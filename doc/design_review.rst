@@ -490,3 +490,61 @@ renamed registers. Two risks could not be shown without the routed layout:
 with Metal5 kept, Metal3 would be the only horizontal layer for the east run
 (the plan allows Metal5), and a net that gains a pin may be routed again
 whole, on the kept layers too (the plan chooses taps with short local wire).
+
+Release 3.0, the power recovery respin
+--------------------------------------
+
+The plan of release 3.0 (the plan's section Clocking and power) was reviewed
+against the statement of work, the released RTL, plan, run records, flow,
+sign-off configuration and the typical Liberty, for cases in which the
+respin misses a target, its sign-off or its function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A goal of 127.0 mW lets a build at 126.98 mW pass while only 9.99%
+       under release 2.1's 141.07 mW. The saving estimate also left out the
+       cells that the tree adds to balance ungated sinks against gated ones,
+       which toggle with their clock.
+     - high
+     - The goal is 126.9 mW. The breakdown estimates the balancing cells
+       from the first tree with gates.
+     - sign-off's power goal at the top in run ``release-8``, and run
+       records ``power-1`` (before) and ``release-8`` (after, with the
+       balancing buffers' power)
+   * - P2
+     - An enable stuck at 1 on a group whose extra loads nothing reads
+       behaves as release 2.1 does, so the locked bench cannot catch it,
+       and sign-off's proof may not decide it on a large design. The
+       partition had one control mutant to spare.
+     - medium
+     - Enables come from the strobes that travel with the crossing.
+       Sign-off's mutants run on the gated RTL of each level, and every
+       survivor is listed with its cause. No gate is removed for a mutant.
+     - sign-off's mutants at both levels in run ``release-8``, and the
+       register compare (every flip-flop against the ungated RTL in the 12
+       bench runs), which fails on a gate left open or shut where the bench
+       passes
+   * - P3
+     - The flat timing script failed on the skew between the levels at the
+       slow corner only, so a partition at +0.06 ns at the fast corner
+       would pass.
+     - medium
+     - The script fails at both corners.
+     - flat timing in run ``release-8``, and its failure at the fast
+       corner on release-7's netlists with a 0.012 ns limit
+
+The review also found these sound: the flip-flop counts that gating can
+reach (about 3,065 in the top and 867 a partition) and a saving of about
+13 mW from the Liberty, configuration writes, reset, resync and BC0 phase
+moves in traffic, gates open on ``scan_en_i`` in shift, enable setup with
+most of a cycle across the die, and utilization within 52% plus or minus 1
+point. Late gated clocks against the port-register bounds could not be
+shown before the tree was built, because the tree pads to balance them.

@@ -683,6 +683,11 @@ and channels hold only port and repair buffers and get no module.
 ECO 2, the tag check switch
 --------------------------
 
+Release 3.0 carries this change in its RTL, model and bench, and the
+patches, the metal-only flow and the ``gourami_sbr-eco`` level described here
+are no longer in the repository. Release 2.1 and its ECO level rebuild from
+commit 81e475f with ``make signoff``.
+
 Release 2.1 adds the ``LINK`` register (interface page, Configuration
 registers and Link) as a change on the metal and via layers of release 2.0's
 routed top. The RTL, model and bench changes are patches in ``eco/``, which
@@ -788,3 +793,50 @@ and ``u_part2`` and ``u_part3`` moved by at most 0.013 ns. The routed balance
 added one buffer at ``u_part0`` and made four resizes, and flat timing then
 found every partition within 0.025 ns at both corners. The target of no edit
 after routing is not met.
+
+Clocking and power
+------------------
+
+Release 3.0 cuts the power on the bench's workload by at least 10% from
+release 2.1's 141.07 mW, to 126.9 mW or less, with every other target held.
+Run ``power-1`` found the clock to be most of it: the tree builder had put
+``sg13g2_buf_16`` at every node of both levels' trees, and the clock tree and
+the flip-flops' clock pins drew 18 of a partition's 22 mW and 45 of the top's
+own 52 mW, while only 86 of the top's 3,779 flip-flops and 12 of a
+partition's 1,592 need a new value in most cycles.
+
+Two changes follow from that. The tree is built with ``sg13g2_buf_4`` at the
+leaves and ``sg13g2_buf_8`` above them (``cts(sink_buffer)``,
+``cts(tree_buffer)``), which the trial in run ``power-1`` put at about half the
+clock power of each level. Every group of at least 8 flip-flops that loads at
+most once a crossing, or only on a write, trigger, store slot or event, is
+behind a ``clock_gate`` whose enable is the group's own load condition: the
+merge's store slots and hops, the edge windows' slots, records, stubs and
+searches, the sort's frame, the readout's trigger, queue and event, the
+configuration registers with ``LINK``, the band loads, the timer's count and
+the link tags in the top, and the window search, cluster centres, masked
+hits, mask words, encoder and SRAM addresses in each partition. The delay
+lines, link words and symbol decoder take new data every cycle and keep
+``clk_i``.
+
+Each enable is high in every cycle in which the group's next value can
+differ from its present value, and in reset, so every register holds in
+every cycle exactly what release 2.1 holds, idle values included. Enables
+come from registers: the stage's valid or load strobe that travels with the
+crossing, the slot's write select, the registered configuration write, or
+the readout's state. ``scripts/register_trace.py compare`` checks this by
+simulating the 12 bench runs on the ungated RTL (commit b47ca5c) and on the
+gated RTL and comparing every flip-flop at every edge.
+
+The tree builder hangs the gates on the macro tree, which is shallower than
+the register tree, so gated registers came up to 0.3 ns early against the
+ungated ones in a partition. The tree stage therefore delays each gate's
+subtree with ``sg13g2_buf_4`` cells after the gate until its registers' mean
+arrival lies within 0.03 ns of the ungated registers' mean at the slow
+corner (``flow/balance_gates.tcl``). These buffers toggle only while their
+gate is open. The partitions are then balanced against the top's registers
+as before.
+
+In scan shift ``scan_en_i`` opens every gate, so the chains shift as in
+release 2.1, and the stitching keeps gated flip-flops off the chain ends.
+

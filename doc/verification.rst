@@ -617,8 +617,13 @@ it needs is missing.
        both modes at the slow and fast corners. It reports the flat setup
        and hold slack, the worst endpoints and every partition port against
        the partition's budget, counted from that partition's mean clock
-       arrival. It fails on negative slack, a port over its budget, or a
-       loaded net without parasitics.
+       arrival. It fails on negative slack, a port over its budget, a
+       partition whose flops' mean clock arrival lies more than 0.05 ns
+       from the top's registers' mean at either corner, or a loaded net
+       without parasitics. The skew check at the fast corner was seen
+       failing on release 2.1's sign-off netlists with the limit set to
+       0.012 ns (``u_part1`` at -0.015 ns); up to release 2.1 only the slow
+       corner was judged.
    * - ``scripts/check_layout.py``
      - On the final databases and GDS: utilization over both levels (every
        standard cell of each level and the eight SRAMs over the die's core,
@@ -652,12 +657,12 @@ it needs is missing.
        views stage lists beside it. It fails on release 2.0's views as
        released with ``release-6`` (typical minimum rise 1.955 ns, maximum
        0.953 ns).
-   * - ``scripts/mask_changes.py``
-     - Compares the DEF of a change with its start net by net and lists the
-       layers whose wires or vias differ, and fails if a kept layer changed.
-       It was seen failing with Metal5 named as kept on ECO 2.
+   * - ``scripts/register_trace.py compare``
+     - Simulates the 12 bench runs on the ungated release 2.1 RTL and on the
+       sources and compares every flip-flop at every edge (see Register
+       trace). CI runs it at every landing.
    * - ``scripts/link_mutants.py``
-     - Builds 23 mutants of the lines that ECO 2 adds to the RTL with
+     - Builds 23 mutants of the lines that ECO 2 added to the RTL with
        Verilator and plays the bench's five ``LINK`` runs on each, and fails
        unless every mutant is killed. It was seen failing with only the
        ``link`` run given (19 survivors).
@@ -824,8 +829,9 @@ reports such a cluster in more than 100 crossings.
 Release 2.0 RTL
 ~~~~~~~~~~~~~~~
 
-The new sets were played on the patched sources and on the unpatched RTL of
-release 2.0, with the patched testbench and vectors. Release 2.0 has no
+The new sets were played on ECO 2's patched sources and on the RTL of
+release 2.0, with the patched testbench and vectors (release 2.1, before
+the patches were folded into the sources in release 3.0). Release 2.0 has no
 ``LINK`` register, so a wrong tag always empties the edge window.
 
 .. list-table::
@@ -865,9 +871,8 @@ write edge, each data bit, the reset value, the gate of the window's flag
 instead), the counter gated as well, and the bits taken by the wrong side.
 The script builds each copy with Verilator (4 jobs at most, one compiler
 each) and plays the ``LINK`` sets on it, and it fails unless every mutant
-fails a set and the unchanged copy passes them all. Run
-``make gourami_sbr_link-src`` first, since it reads the patched copy.
-``--run PLUSARGS`` plays other runs instead, and ``--only NAME`` tries one
+fails a set and the unchanged copy passes them all. It reads the sources
+of the repository (``--source`` names another tree). ``--run PLUSARGS`` plays other runs instead, and ``--only NAME`` tries one
 mutant. All 23 are killed, in about 5 minutes. Played with the ``link`` run
 alone (``--run +test=link``), 19 survive and the script fails.
 

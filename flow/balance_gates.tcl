@@ -44,20 +44,44 @@ proc mean_register_arrival {registers pins corner} {
     return [expr {$sum / [llength $registers]}]
 }
 
-# Delay each gate's subtree with buffers after the gate until its registers' mean clock arrival lies within the
-# tolerance of the ungated registers' mean at the slow corner. The tree builder hangs the gates on the macro tree and
-# the ungated registers on a deeper register tree, so gated registers come early. The buffers toggle only while
-# their gate is open.
-proc balance_gates {buffer tolerance_ns most_buffers} {
+# Delay one group of registers with buffers in front of them on the given net, until their mean clock arrival at the
+# slow corner lies within the tolerance of the target, and give the number of buffers.
+proc delay_group {net_of registers pins target tolerance_ns buffer most_buffers prefix} {
+    set gap [expr {$target - [mean_register_arrival $registers $pins slow]}]
+    set count 0
+    while {$gap > $tolerance_ns && $count < $most_buffers} {
+        set net [{*}$net_of]
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        lassign [$driver getLocation] x y
+        insert_buffer -net [$net getName] -buffer_cell $buffer \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name ${prefix}_delay_$count -net_name ${prefix}_delayed_$count
+        estimate_wires
+        set gap [expr {$target - [mean_register_arrival $registers $pins slow]}]
+        incr count
+    }
+    return [list $count $gap]
+}
+
+# Bring the gated registers and the ungated port registers to the late end of the ungated port registers' arrivals
+# at the slow corner: each gate's subtree with buffers after the gate, and each early ungated leaf net that holds a
+# port register with buffers in front of its registers. The tree builder hangs the gates on the macro tree, which is
+# shallower than the register tree, so gated registers come up to 0.3 ns early, and the register tree spreads its
+# few remaining sinks, the port registers among them, over 0.5 ns. Other ungated registers keep their place, since
+# their paths are timed as they are. Gate buffers toggle only while their gate is open.
+proc balance_gates {buffer gate_tolerance_ns leaf_tolerance_ns percentile most_buffers} {
     global kit
     set block [ord::get_db_block]
-    set gates [lsearch -all -inline -exact -index 1 [lmap inst [$block getInsts] {
-        list $inst [[$inst getMaster] getName]
-    }] $kit(clock_gate)]
-    set gates [lmap pair $gates {lindex $pair 0}]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $kit(clock_gate)} { lappend gates $inst }
+    }
     if {![llength $gates]} return
 
-    # find the ungated registers' mean
+    # find the registers below each gate
     lassign [clock_mid_arrivals] mid means
     set pins {}
     foreach pin [sta::all_registers -clock_pins] {
@@ -67,46 +91,62 @@ proc balance_gates {buffer tolerance_ns most_buffers} {
     set below {}
     foreach gate $gates {
         set registers [gate_registers $gate]
-        set unknown [lmap name $registers { expr {[dict exists $pins $name] ? [continue] : $name} }]
-        if {[llength $unknown]} { error "balance_gates: the timer has no clock pin for [lindex $unknown 0]" }
+        foreach name $registers {
+            if {![dict exists $pins $name]} { error "balance_gates: the timer has no clock pin for $name" }
+            dict set gated $name 1
+        }
         dict set below [$gate getName] $registers
-        foreach name $registers { dict set gated $name 1 }
     }
-    set ungated {}
-    foreach name [dict keys $mid] {
-        if {![dict exists $gated $name]} { lappend ungated $name }
-    }
-    set target {}
-    foreach corner {slow fast} {
-        set sum 0.0
-        foreach name $ungated { set sum [expr {$sum + [dict get $mid $name $corner]}] }
-        dict set target $corner [expr {$sum / [llength $ungated]}]
-    }
-    puts [format "balance gates: %d ungated registers at %.3f ns slow, %.3f ns fast; %d gates" [llength $ungated] \
-        [dict get $target slow] [dict get $target fast] [llength $gates]]
 
+    # group the ungated registers by their leaf net
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set name [timer_name $inst]
+        if {[dict exists $gated $name] || ![dict exists $mid $name]} continue
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+        dict lappend leaves [[$clock getNet] getName] $inst
+    }
+
+    # take the target at the late end of the ungated port registers
+    set on_ports [port_registers $mid]
+    set arrivals [lsort -real [lmap name [dict keys $on_ports] {
+        if {[dict exists $gated $name]} continue
+        dict get $mid $name slow
+    }]]
+    if {![llength $arrivals]} { error "balance_gates: no ungated register on a port path" }
+    set target [lindex $arrivals [expr {int($percentile / 100.0 * ([llength $arrivals] - 1))}]]
+    puts [format "balance gates: %d ungated port registers from %.3f to %.3f ns at slow, target %.3f ns; %d gates" \
+        [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $target [llength $gates]]
+
+    # delay the gated subtrees after their gates
     set added 0
     foreach gate $gates {
         set name [$gate getName]
         set registers [dict get $below $name]
         if {![llength $registers]} continue
-        set gap [expr {[dict get $target slow] - [mean_register_arrival $registers $pins slow]}]
-        set before $gap
-        set count 0
-        lassign [$gate getLocation] x y
-        while {$gap > $tolerance_ns && $count < $most_buffers} {
-            set net [[$gate findITerm GCLK] getNet]
-            insert_buffer -net [$net getName] -buffer_cell $buffer \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name ${name}_delay_$count -net_name ${name}_delayed_$count
-            estimate_wires
-            set gap [expr {[dict get $target slow] - [mean_register_arrival $registers $pins slow]}]
-            incr count
-        }
+        set before [expr {$target - [mean_register_arrival $registers $pins slow]}]
+        lassign [delay_group [list apply {{gate} {[$gate findITerm GCLK] getNet}} $gate] $registers $pins $target \
+            $gate_tolerance_ns $buffer $most_buffers [string map {/ _} $name]] count gap
         incr added $count
-        set fast [expr {[dict get $target fast] - [mean_register_arrival $registers $pins fast]}]
-        puts [format "balance gates: %s, %d registers %.3f ns early at slow, %d buffers, then %.3f ns slow, %.3f ns fast" \
-            $name [llength $registers] $before $count $gap $fast]
+        puts [format "balance gates: %s, %d registers %.3f ns early at slow, %d buffers, then %.3f ns" \
+            $name [llength $registers] $before $count $gap]
+    }
+
+    # delay the early ungated leaves that hold a port register, in front of their registers
+    set index 0
+    dict for {net insts} $leaves {
+        set registers [lmap inst $insts {timer_name $inst}]
+        if {![llength [lmap name $registers { expr {[dict exists $on_ports $name] ? $name : [continue]} }]]} continue
+        set before [expr {$target - [mean_register_arrival $registers $pins slow]}]
+        if {$before <= $leaf_tolerance_ns} continue
+        lassign [delay_group [list apply {{inst} {[$inst findITerm CLK] getNet}} [lindex $insts 0]] $registers $pins \
+            $target $leaf_tolerance_ns $buffer $most_buffers leaf_$index] count gap
+        incr added $count
+        incr index
+        puts [format "balance gates: leaf %s, %d registers %.3f ns early at slow, %d buffers, then %.3f ns" \
+            $net [llength $registers] $before $count $gap]
     }
     puts "balance gates: $added buffers added"
 }

@@ -15,8 +15,7 @@ estimate_wires
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter_um) -distance_between_buffers $cts(buffer_distance_um) \
     -macro_clustering_size $cts(macro_cluster_size) -macro_clustering_max_diameter $cts(macro_cluster_diameter_um) \
-    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -apply_ndr none -repair_clock_nets \
-    -sink_clustering_buffer $cts(sink_buffer) -tree_buf $cts(tree_buffer)
+    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Buffer the clock port at its pin, so that the level above drives one buffer and not the wire to the tree's root.
@@ -36,8 +35,9 @@ if {[llength $cts(detour_buffer)]} {
 }
 detailed_placement
 
-# Delay the gated subtrees to the ungated registers' arrival.
-balance_gates $cts(gate_delay_buffer) $cts(gate_balance_ns) $cts(gate_most_buffers)
+# Delay the gated subtrees and the early ungated leaves to the late end of the ungated registers.
+balance_gates $cts(gate_delay_buffer) $cts(gate_balance_ns) $cts(leaf_balance_ns) $cts(gate_target_percentile) \
+    $cts(gate_most_buffers)
 detailed_placement
 
 # Delay the partitions' clock pins, because the tree builder's own balance leaves their flops early against the

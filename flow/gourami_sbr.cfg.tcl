@@ -141,13 +141,12 @@ set cts(macro_cluster_size) 4
 set cts(macro_cluster_diameter_um) 1200
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# Drive leaves with buf_4 and the tree with buf_8, because the builder's own choice of buf_16 everywhere drew 12.6 mW
-# of clock power in a partition on the estimate, against 6.9 mW with these (run power-1).
-set cts(sink_buffer) sg13g2_buf_4
-set cts(tree_buffer) sg13g2_buf_8
-# Bring each gate's registers within this of the ungated registers' mean at slow, with buffers after the gate.
+# Bring each gate's registers within 0.03 ns, and each early ungated leaf with a port register within 0.05 ns, of the
+# 90th percentile of the ungated port registers' arrivals at slow, with buf_4 cells.
 set cts(gate_delay_buffer) sg13g2_buf_4
 set cts(gate_balance_ns) 0.03
+set cts(leaf_balance_ns) 0.05
+set cts(gate_target_percentile) 90
 set cts(gate_most_buffers) 10
 # Hold registers on port paths within 3% of the period of the mean clock arrival, the tighter of sign-off's two
 # bounds for a level with macros.

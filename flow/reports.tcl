@@ -108,11 +108,8 @@ proc clock_mid_arrivals {} {
 
 # Write each register's clock arrival against the mean at each corner, and stop when a register on a port path lies
 # further from the mean than the limit.
-proc report_clock_arrivals {file limit_ns} {
-    lassign [clock_mid_arrivals] mid means
-    set corners [dict keys $means]
-
-    # collect registers on port paths
+# Give the registers on port paths, each with one of its ports, among the registers of a clock_mid_arrivals dict.
+proc port_registers {mid} {
     set on_ports {}
     foreach port [all_inputs -no_clocks] {
         foreach pin [get_fanout -from $port -endpoints_only -flat] {
@@ -128,6 +125,15 @@ proc report_clock_arrivals {file limit_ns} {
             if {[dict exists $mid $name]} { dict set on_ports $name [get_full_name $port] }
         }
     }
+    return $on_ports
+}
+
+proc report_clock_arrivals {file limit_ns} {
+    lassign [clock_mid_arrivals] mid means
+    set corners [dict keys $means]
+
+    # collect registers on port paths
+    set on_ports [port_registers $mid]
 
     # rank by distance from the mean
     set report [open $file w]

@@ -14,7 +14,6 @@ module stub_encoder
 ) (
   input  logic                                clk_i,
   input  logic                                rst_ni,
-  input  logic                                scan_en_i,
 
   // start_i is high in the first cycle of a crossing's valid_i and bend_i,
   // which must then hold for STUBS cycles.
@@ -40,13 +39,6 @@ module stub_encoder
   logic [PICK_BITS-1:0]              picks_q;
   logic [COUNT_BITS-1:0]             count;
   logic                              emit;
-  logic                              remaining_any_q;
-  logic                              remaining_clk;
-  logic                              slot_clk;
-  logic                              resetting;
-
-  // Open the gates in reset, so that gated registers take their reset values on the clock.
-  assign resetting = !rst_ni;
 
   // Walk a binary tree from the leaves, so that the lowest hit, its index and
   // its sign are found in POSITION_BITS levels of 2:1 multiplexers.
@@ -132,7 +124,7 @@ module stub_encoder
       end
     end
 
-    always_ff @(posedge slot_clk or negedge rst_ni) begin
+    always_ff @(posedge clk_i or negedge rst_ni) begin
       if (!rst_ni) begin
         stub_valid_o[lane] <= 1'b0;
         stub_o[lane] <= '0;
@@ -159,57 +151,21 @@ module stub_encoder
 
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
+      remaining_q <= '0;
       picks_q <= '0;
+      stub_count_o <= '0;
     end else begin
+      remaining_q <= g_pick[LANES-1].candidate & ~g_pick[LANES-1].winner;
+
       if (start_i) begin
         picks_q <= PICK_BITS'(STUBS - 1);
       end else if (picks_q != '0) begin
         picks_q <= picks_q - 1'b1;
       end
-    end
-  end
 
-  // Note whether stubs remain. An empty remainder stays empty and gives an
-  // empty lane, so the remainder only needs a clock at a start or while
-  // stubs remain.
-  always_ff @(posedge clk_i or negedge rst_ni) begin
-    if (!rst_ni) begin
-      remaining_any_q <= 1'b0;
-    end else begin
-      remaining_any_q <= |(g_pick[LANES-1].candidate & ~g_pick[LANES-1].winner);
-    end
-  end
-
-  clock_gate u_remaining_gate (
-    .clk_i(clk_i),
-    .enable_i(start_i || remaining_any_q || resetting),
-    .test_enable_i(scan_en_i),
-    .clk_o(remaining_clk)
-  );
-
-  always_ff @(posedge remaining_clk or negedge rst_ni) begin
-    if (!rst_ni) begin
-      remaining_q <= '0;
-    end else begin
-      remaining_q <= g_pick[LANES-1].candidate & ~g_pick[LANES-1].winner;
-    end
-  end
-
-  // Clock the lanes and the count at a start, while stubs remain and once
-  // more to clear a valid lane. An empty pick gives an all-zero lane, so a
-  // lane with stub_valid_o low is already zero.
-  clock_gate u_slot_gate (
-    .clk_i(clk_i),
-    .enable_i(start_i || remaining_any_q || stub_valid_o[0] || resetting),
-    .test_enable_i(scan_en_i),
-    .clk_o(slot_clk)
-  );
-
-  always_ff @(posedge slot_clk or negedge rst_ni) begin
-    if (!rst_ni) begin
-      stub_count_o <= '0;
-    end else if (start_i) begin
-      stub_count_o <= count;
+      if (start_i) begin
+        stub_count_o <= count;
+      end
     end
   end
 

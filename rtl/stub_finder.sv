@@ -223,7 +223,6 @@ module stub_finder
   ) u_encoder (
     .clk_i(clk_i),
     .rst_ni(reset_n),
-    .scan_en_i(scan_en_i),
     .start_i(stage_q[5]),
     .valid_i(stub_valid),
     .bend_i(bend),

@@ -332,6 +332,7 @@ its enable duty (one third for once a crossing, near zero for event only).
      - basis
      - expected saving
    * - leaves on ``sg13g2_buf_4``, tree on ``sg13g2_buf_8``, both levels
+       (tried, not taken, see below)
      - trial below
      - 6 mW a partition, 12 mW at the top, 36 mW in all
    * - top: merge store slots, edge windows, sort frame, readout queue,
@@ -343,7 +344,7 @@ its enable duty (one third for once a crossing, near zero for event only).
      - 950 flip-flops, 9 mW of clock and flip-flops
      - about 5 mW a partition before, 3 mW after, 12 mW in all
 
-Together these put the release at about 80 to 95 mW against the goal of
+Gating alone puts the release at about 95 to 110 mW against the goal of
 126.9 mW, so the delay lines, the symbol decoder and the data path stay as
 they are.
 
@@ -386,14 +387,24 @@ partition (``6_detail_place``) with one change each:
 The top's tree with ``buf_4`` leaves and a ``buf_8`` tree, rebuilt from
 release-7's placement against release-7's partition views, drew 14.0 mW
 of clock against 25.7 mW, with setup and hold met after the tree and the
-port registers at 0.119 ns. The flow now builds both levels with ``buf_4``
-leaves and a ``buf_8`` tree (``cts(sink_buffer)``, ``cts(tree_buffer)``).
-``buf_2`` leaves saved only 0.5 mW more, with less slew margin at the
-slow corner, so they were not taken.
+port registers at 0.119 ns. With the old partition views, though, the
+top's balance left the partitions' flops 0.04 to 0.07 ns early at the slow
+corner and 0.04 to 0.06 ns late at the fast one, because the two trees
+scale differently between the corners, against the flat limit of 0.05 ns.
 
-With the old partition views, the top's balance left the partitions'
-flops 0.04 to 0.07 ns early at the slow corner and 0.04 to 0.06 ns late at
-the fast one, because the top's new tree and release-7's partition tree
-scale differently between the corners. Both levels are rebuilt with the
-same buffers in release 3.0, and the flat skew is judged at both corners
-there.
+The smaller buffers were then carried through a whole partition build on
+the ungated RTL (``buf_4`` leaves, ``buf_8`` tree). The encoder's one-cycle
+pick from the crossing's start strobe (``stage_q[5]`` to
+``u_encoder.remaining_q``, 38 to 45 levels), which release 2.1 closes at
++0.188 ns once routed, ended at -0.077 ns after the routed repair and the
+routed ECO, neither of which could move it::
+
+    route repair 1: setup -0.077 ns, hold 0.080 ns on extracted wires
+    route repair 3: setup -0.077 ns, hold 0.077 ns on extracted wires
+
+The buffer change was therefore not taken, and both levels keep the tree
+builder's own buffers. The power goal rests on clock gating alone, which
+the table above puts at about 20 mW in the top and 5 mW a partition.
+
+``buf_2`` leaves saved only 0.5 mW more than ``buf_4`` ones, with less slew
+margin at the slow corner.
