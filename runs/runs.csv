@@ -61,3 +61,9 @@ release-7,2026-12-26,gourami_sbr,sign-off,0.353,0.000,0.062,0,0,548684,81e475f
 release-7,2026-12-26,both,flat timing,0.188,0.000,0.062,,,,81e475f
 release-7,2026-12-26,gourami_sbr_eco,sign-off,0.353,0.000,0.063,0,0,548684,81e475f
 release-7,2026-12-26,both with ECO,flat timing,0.188,0.000,0.063,,,,81e475f
+power-1,2026-12-27,stub_finder,final (ungated RTL; buf_4 leaves and buf_8 tree),-0.077,,0.077,,0,,4c56078
+repair-1,2026-12-27,gourami_sbr,detail_route (release-7 global route; no pin swaps),0.054,0.000,0.064,,0,,c965409
+release-8,2026-12-27,stub_finder,cts (failed: port register 0.262 ns off the mean),,,,,,,c965409
+gate-1,2026-12-27,stub_finder,cts (gates and port leaves to the 90th percentile; encoder gated),-0.112,-0.266,0.000,,,,242e0a2
+gate-1,2026-12-27,stub_finder,final,0.052,0.000,0.068,0,0,,242e0a2
+gate-1,2026-12-27,gourami_sbr,global_route (release-7 partition views),0.000,0.000,0.000,,,,242e0a2
