@@ -282,7 +282,7 @@ spare-picture:
 	    -rd out=runs/stub_finder_spares.png -rd width=900 -rd power=hide -rd highlight='^spare_' -r flow/picture.py
 
 # prove the mutants that no bench run can see equivalent to the design
-PROOFS := empty_slot config_address crossing_reset read_window read_hold read_pins
+PROOFS := empty_slot crossing_reset read_window read_hold read_pins
 
 # Undecided when its hour runs out, so it runs only on its own. read_window,
 # read_hold and read_pins decide its mutant.

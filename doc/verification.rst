@@ -308,10 +308,11 @@ proofs to change no output.
        valid bit is set, and the valid bit looks at the bend alone.
    * - 93
      - ``write_i`` inverted as the condition that loads ``u_config.addr_q``
-     - Proof ``config_address``. The decoder holds the address from S1 to
-       S3 and never writes in two edges in a row, so the register loaded at
-       the edge before the write holds the same address, and the address is
-       only used with a write.
+     - Proof ``config_address`` up to release 2.1. The decoder holds the
+       address from S1 to S3 and never writes in two edges in a row, so the
+       register loaded at the edge before the write holds the same address,
+       and the address is only used with a write. In release 3.0 the
+       condition is the enable of a clock gate.
    * - 95
      - ``u_part2.u_input.crossing_q`` never reset
      - Proof ``crossing_reset``, in both modes. A functional reset holds
@@ -337,12 +338,20 @@ proofs to change no output.
 Equivalence proofs
 ------------------
 
-``make proofs`` runs the SBY proofs ``empty_slot``, ``config_address`` and
-``crossing_reset`` for mutants 8, 93 and 95, and ``read_window``,
-``read_hold`` and ``read_pins``, which together cover mutant 111. It ends
-with ``proofs: PASS`` (70 s in all). ``make proof-read_done`` runs an
-earlier proof of mutant 111 on the whole read path, which is still
-undecided after its hour and is no longer needed.
+``make proofs`` runs the SBY proofs ``empty_slot`` and ``crossing_reset``
+for mutants 8 and 95, and ``read_window``, ``read_hold`` and ``read_pins``,
+which together cover mutant 111. It ends with ``proofs: PASS``. ``make
+proof-read_done`` runs an earlier proof of mutant 111 on the whole read
+path, which is still undecided after its hour and is no longer needed.
+These mutants come from the draw on release 2.1's RTL. Release 3.0's clock
+gates changed the harnesses: each module with a gate takes ``scan_en_i``
+low, the bands take the load enable that the top derives from the capture,
+the configuration write and the read request (``read_window``,
+``crossing_reset``, ``read_done``), or a free one (``read_pins``), and the
+merge takes free hop and alignment strobes (``empty_slot``), which cover
+the top's. The proof of mutant 93 (``config_address``) was retired,
+because the line that it changed is now the enable of the configuration
+write's clock gate and no longer holds a register.
 
 ``proofs/mutate.py`` writes the mutated copy of the one RTL file to
 ``build/proofs/mutants/`` at run time, and stops when the text that it
@@ -382,16 +391,10 @@ holds in the chip.
      - result
    * - ``empty_slot``
      - ``merge_sort.sv``: ``stub_merge`` and ``stub_sort``, every merge
-       input free. Compares ``stub_o`` and ``stub_frame_o``, which are chip
-       outputs; the merge feeds nothing else.
-     - PASS, 20 s
-   * - ``config_address``
-     - ``config_path.sv``: the reset synchroniser, decoder, configuration
-       registers, and the four bands and partition configurations. Compares
-       every setting of the top, the bands' partition resets and every
-       partition's masks, cut and offset. Each partition configuration takes
-       its reset from a free input.
-     - PASS, 7 s
+       input free, the hop and alignment strobes included. Compares
+       ``stub_o`` and ``stub_frame_o``, which are chip outputs; the merge
+       feeds nothing else.
+     - PASS, 111 s (20 s before the gates)
    * - ``read_done``
      - ``read_path.sv``: the reset synchroniser, decoder, configuration
        registers, crossing timer, band 2, all of ``u_part2`` and the
@@ -404,14 +407,14 @@ holds in the chip.
        ``reset_rules.v`` around it keeps ``rst_ni`` and ``test_mode_i`` to
        the rules under Mutant 95. Compares every output of
        ``u_part2.u_input``, the only reader of ``crossing_q``.
-     - PASS, 7 to 8 s
+     - PASS, 6 s
    * - ``read_window``
      - ``read_window.sv``: the parts of ``read_path.sv``, wired as in
        ``gourami_sbr``, with the clock, ``scan_en_i``, ``test_mode_i`` and
        the margins free as well. No miter. Asserts that ``ready_o`` of
        ``hold_ready`` on ``u_part2.u_hits`` is high at every step where
        ``u_readout.byte_q`` is 35 to 50, from the first reset on.
-     - PASS, 15 to 24 s
+     - PASS, 22 s
    * - ``read_hold``
      - ``read_hold.sv``: ``hit_pipeline`` with ``hold_ready``, every input
        free. Compares ``read_data_o`` at the steps where the free input
@@ -423,12 +426,12 @@ holds in the chip.
        step where ``byte_q`` is outside 35 to 50. Compares ``readout_o``,
        ``readout_valid_o`` and the read request, address and byte select
        that band 2 sends to ``u_part2``.
-     - PASS, 3 s
+     - PASS, 2 s
 
-Every proof except ``empty_slot`` and ``config_address`` runs with SBY's
-``multiclock on``, which models the clock gates and the asynchronous resets
-step by step. In ``crossing_reset`` and the three proofs of mutant 111 the
-clock is a free input, so the edges may come in any pattern and a reset
+Every proof runs with SBY's ``multiclock on``, which models the clock gates
+and the asynchronous resets step by step. In ``empty_slot``,
+``crossing_reset`` and the three proofs of mutant 111 the clock is a free
+input, so the edges may come in any pattern and a reset
 pulse may lie between two edges. In ``read_done`` the clock toggles at every
 step, and ``rst_ni`` may change in either half of a cycle. Where a harness
 holds the hit pipeline, the SRAM macro is replaced by a model whose output
@@ -437,7 +440,7 @@ the same in both copies, and the kit's clock-gate cell by a latch that is
 open while the clock is low. Both models are in ``proofs/sram_model.sv``.
 
 Each proof was seen to fail with a visible mutant of the same file in place
-of the copy. ``python3 proofs/mutate.py NAME build/proofs/mutants/PROOF``
+of the copy, again on release 3.0's RTL and harnesses. ``python3 proofs/mutate.py NAME build/proofs/mutants/PROOF``
 writes one, and ``cd proofs && sby -f -d ../build/proofs/PROOF PROOF.sby``
 runs the proof on it.
 
@@ -450,10 +453,7 @@ runs the proof on it.
      - result
    * - ``empty_slot``
      - ``empty_slot_bend``: the empty slot's bend is 1001
-     - FAIL at step 13
-   * - ``config_address``
-     - ``config_data``: ``data_q`` loads outside a write as well
-     - FAIL at step 9
+     - FAIL at step 25 (13 before the gates)
    * - ``read_done``
      - ``read_select``: the byte pick between the two held rows inverted
      - FAIL at step 101
@@ -471,7 +471,7 @@ runs the proof on it.
    * - ``read_pins``
      - ``byte_early``: the readout takes each partition's bytes one byte
        early
-     - FAIL at step 85
+     - FAIL at step 71 (85 before the gates)
 
 The three mutants added for mutant 111 are visible at the pins. Each fails
 at least 11 of the twelve bench runs.

@@ -20,6 +20,9 @@ module merge_sort
   input  logic [2:0]                    record_slot_i,
   input  logic [7:0]                    record_tag_i,
   input  logic [2:0]                    bend_cut_i,
+  input  logic                          alignment_moved_i,
+  input  logic                          west_moved_i,
+  input  logic                          east_moved_i,
   output logic [35:0]                   stub_o,
   output logic                          stub_frame_o
 );
@@ -35,6 +38,10 @@ module merge_sort
   stub_merge u_merge (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
+    .scan_en_i(1'b0),
+    .alignment_moved_i(alignment_moved_i),
+    .west_moved_i(west_moved_i),
+    .east_moved_i(east_moved_i),
     .capture_i(capture_i),
     .alignment_i(alignment_i),
     .partition_valid_i(partition_valid_i),
@@ -61,6 +68,7 @@ module merge_sort
   stub_sort u_sort (
     .clk_i(clk_i),
     .rst_ni(rst_ni),
+    .scan_en_i(1'b0),
     .load_i(load),
     .tag_i(tag),
     .partition_count_i(partition_count),

@@ -13,19 +13,6 @@ CHANGES = {
         ("partition_stub_i[k] : {6'b000000, NO_BEND};",
          "partition_stub_i[k] : {6'b100000, NO_BEND};", 1),
     ]),
-    # u_config.addr_q loads outside a write and holds during one
-    "config_address": ("rtl/config_registers.sv", [
-        ("      if (write_i) begin\n"
-         "        addr_q <= write_addr_i;\n"
-         "        data_q <= write_data_i;\n"
-         "      end\n",
-         "      if (!write_i) begin\n"
-         "        addr_q <= write_addr_i;\n"
-         "      end\n"
-         "      if (write_i) begin\n"
-         "        data_q <= write_data_i;\n"
-         "      end\n", 1),
-    ]),
     # read_done_q inverted where both hold gates read it, on the whole read
     # path and on the hit pipeline alone
     "read_done": ("rtl/hit_pipeline.sv", [
@@ -49,20 +36,13 @@ CHANGES = {
     ]),
 
     # Visible mutants of the same files, to see each proof fail: the empty
-    # slot's bend, the data register loading outside a write, the byte
+    # slot's bend, the byte
     # select of the read path, the reset value of captured_o, the hold
     # registers loading at the read edge, every partition's bytes taken one
     # byte early and the read request leaving at step 35 of an event.
     "empty_slot_bend": ("rtl/stub_merge.sv", [
         ("partition_stub_i[k] : {6'b000000, NO_BEND};",
          "partition_stub_i[k] : {6'b000000, 4'b1001};", 1),
-    ]),
-    "config_data": ("rtl/config_registers.sv", [
-        ("        data_q <= write_data_i;\n",
-         "        data_q <= write_data_i;\n"
-         "      end\n"
-         "      if (!write_i) begin\n"
-         "        data_q <= write_data_i;\n", 1),
     ]),
     "read_select": ("rtl/hit_pipeline.sv", [
         ("      corr_pick_d <= corr_pick_q;\n", "      corr_pick_d <= !corr_pick_q;\n", 1),

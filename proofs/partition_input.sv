@@ -32,6 +32,9 @@ module partition_input (
   logic [8:0]  part_read_addr;
   logic [3:0]  part_read_byte;
   logic [7:0]  part_read_data;
+  logic        capture;
+  logic        cfg_moved;
+  logic        band_load;
 
   reset_sync u_reset (
     .clk_i(clk_i),
@@ -57,6 +60,7 @@ module partition_input (
   config_registers u_config (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(1'b0),
     .write_i(write),
     .write_addr_i(write_addr),
     .write_data_i(write_data),
@@ -69,18 +73,20 @@ module partition_input (
     .alignment_o(alignment),
     .cfg_we_o(),
     .cfg_addr_o(),
-    .cfg_data_o()
+    .cfg_data_o(),
+    .cfg_moved_o(cfg_moved)
   );
 
   crossing_timer u_timer (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(1'b0),
     .bc0_i(bc0),
     .edge_enable_i(edge_enable),
     .alignment_i(alignment),
     .crossing_o(crossing),
     .write_addr_o(crossing_row),
-    .capture_o(),
+    .capture_o(capture),
     .slot_o(),
     .tag_o(),
     .edge_enable_o(),
@@ -91,9 +97,14 @@ module partition_input (
     .depth_o()
   );
 
+  // load the band as the top does, the read request being free here
+  assign band_load = capture || cfg_moved || read_req_i || !restart_n;
+
   partition_band u_band2 (
     .clk_i(clk_i),
     .reset_ni(reset_n),
+    .scan_en_i(1'b0),
+    .load_i(band_load),
     .test_mode_i(test_mode_i),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),

@@ -37,6 +37,9 @@ module read_path (
   logic        part_crossing;
   logic [8:0]  part_write_addr;
   logic        part_read_req;
+  logic        capture;
+  logic        cfg_moved;
+  logic        band_load;
   logic [8:0]  part_read_addr;
   logic [3:0]  part_read_byte;
   logic [7:0]  part_read_data;
@@ -66,6 +69,7 @@ module read_path (
   config_registers u_config (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(1'b0),
     .write_i(write),
     .write_addr_i(write_addr),
     .write_data_i(write_data),
@@ -78,18 +82,20 @@ module read_path (
     .alignment_o(alignment),
     .cfg_we_o(),
     .cfg_addr_o(),
-    .cfg_data_o()
+    .cfg_data_o(),
+    .cfg_moved_o(cfg_moved)
   );
 
   crossing_timer u_timer (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(1'b0),
     .bc0_i(bc0),
     .edge_enable_i(edge_enable),
     .alignment_i(alignment),
     .crossing_o(crossing),
     .write_addr_o(crossing_row),
-    .capture_o(),
+    .capture_o(capture),
     .slot_o(),
     .tag_o(),
     .edge_enable_o(),
@@ -100,9 +106,14 @@ module read_path (
     .depth_o(depth)
   );
 
+  // load the band as the top does
+  assign band_load = capture || cfg_moved || read_req || !restart_n;
+
   partition_band u_band2 (
     .clk_i(clk_i),
     .reset_ni(reset_n),
+    .scan_en_i(1'b0),
+    .load_i(band_load),
     .test_mode_i(test_mode_i),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
@@ -172,6 +183,7 @@ module read_path (
   readout u_readout (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(1'b0),
     .trigger_i(trigger),
     .latency_i(latency),
     .sequence_i(capture_number),

@@ -17,6 +17,7 @@ module read_pins #(
   input  logic [3:0][7:0] band_read_data_i,
   input  logic [7:0]      taken_data_i,
   input  logic [7:0]      other_data_i,
+  input  logic            band_load_i,
   output logic            part_read_req_o,
   output logic [8:0]      part_read_addr_o,
   output logic [3:0]      part_read_byte_o,
@@ -37,9 +38,13 @@ module read_pins #(
   assign taken = u_readout.byte_q >= 7'd35 && u_readout.byte_q <= 7'd50;
   assign part_read_data = SPLIT && !taken ? other_data_i : taken_data_i;
 
+  // The band's load enable is free here, which covers the one that the top
+  // derives from the crossing, the write and the read request.
   partition_band u_band2 (
     .clk_i(clk_i),
     .reset_ni(reset_ni),
+    .scan_en_i(1'b0),
+    .load_i(band_load_i),
     .test_mode_i(test_mode_i),
     .crossing_i(1'b0),
     .write_addr_i(9'd0),
@@ -80,6 +85,7 @@ module read_pins #(
   readout u_readout (
     .clk_i(clk_i),
     .rst_ni(restart_ni),
+    .scan_en_i(1'b0),
     .trigger_i(trigger_i),
     .latency_i(latency_i),
     .sequence_i(sequence_i),

@@ -50,6 +50,9 @@ module read_window (
   logic [3:0]  part_read_byte;
   logic [7:0]  part_read_data;
   logic [3:0][7:0] read_data;
+  logic        capture;
+  logic        cfg_moved;
+  logic        band_load;
   logic        reset_seen_q = 1'b0;
   logic        ready;
   logic        taken;
@@ -78,6 +81,7 @@ module read_window (
   config_registers u_config (
     .clk_i(clk_i),
     .rst_ni(reset_n),
+    .scan_en_i(scan_en_i),
     .write_i(write),
     .write_addr_i(write_addr),
     .write_data_i(write_data),
@@ -90,18 +94,20 @@ module read_window (
     .alignment_o(alignment),
     .cfg_we_o(cfg_we),
     .cfg_addr_o(cfg_addr),
-    .cfg_data_o(cfg_data)
+    .cfg_data_o(cfg_data),
+    .cfg_moved_o(cfg_moved)
   );
 
   crossing_timer u_timer (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .bc0_i(bc0),
     .edge_enable_i(edge_enable),
     .alignment_i(alignment),
     .crossing_o(crossing),
     .write_addr_o(crossing_row),
-    .capture_o(),
+    .capture_o(capture),
     .slot_o(),
     .tag_o(),
     .edge_enable_o(),
@@ -113,9 +119,13 @@ module read_window (
   );
 
   // wire band 2 and partition 2 as the chip does
+  assign band_load = capture || cfg_moved || read_req || !restart_n;
+
   partition_band u_band2 (
     .clk_i(clk_i),
     .reset_ni(reset_n),
+    .scan_en_i(scan_en_i),
+    .load_i(band_load),
     .test_mode_i(test_mode_i),
     .crossing_i(crossing),
     .write_addr_i(crossing_row),
@@ -185,6 +195,7 @@ module read_window (
   readout u_readout (
     .clk_i(clk_i),
     .rst_ni(restart_n),
+    .scan_en_i(scan_en_i),
     .trigger_i(trigger),
     .latency_i(latency),
     .sequence_i(capture_number),
