@@ -44,21 +44,38 @@ proc mean_register_arrival {registers pins corner} {
     return [expr {$sum / [llength $registers]}]
 }
 
-# Delay one group of registers with buffers in front of them on the given net, until their mean clock arrival at the
-# slow corner lies within the tolerance of the target, and give the number of buffers.
-proc delay_group {net_of registers pins target tolerance_ns buffer most_buffers prefix} {
+# Give the buffer that drives a leaf net.
+proc leaf_driver {name} {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[$inst findITerm A] eq "NULL"} { error "balance_gates: leaf $name is driven by [$inst getName], no buffer" }
+            return $inst
+        }
+    }
+    error "balance_gates: leaf $name has no driver"
+}
+
+# Delay one group of registers with buffers until their mean clock arrival at the slow corner lies within the
+# tolerance of the target, and give the number of buffers. A gate's buffers go after it and drive its whole load,
+# so that they toggle only while it is open. A leaf's buffers go in front of its buffer, which keeps driving its
+# registers, because a small buffer driving the leaf itself broke the clock slew limit.
+proc delay_group {where registers pins target tolerance_ns buffer most_buffers prefix} {
+    lassign $where kind inst
     set gap [expr {$target - [mean_register_arrival $registers $pins slow]}]
     set count 0
     while {$gap > $tolerance_ns && $count < $most_buffers} {
-        set net [{*}$net_of]
-        set driver {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        lassign [$inst getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        if {$kind eq "gate"} {
+            insert_buffer -net [[[$inst findITerm GCLK] getNet] getName] -buffer_cell $buffer -location $location \
+                -buffer_name ${prefix}_delay_$count -net_name ${prefix}_delayed_$count
+        } else {
+            insert_buffer -net [[[$inst findITerm A] getNet] getName] -load_pins [list [$inst getName]/A] \
+                -buffer_cell $buffer -location $location -buffer_name ${prefix}_delay_$count \
+                -net_name ${prefix}_delayed_$count
         }
-        lassign [$driver getLocation] x y
-        insert_buffer -net [$net getName] -buffer_cell $buffer \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-            -buffer_name ${prefix}_delay_$count -net_name ${prefix}_delayed_$count
         estimate_wires
         set gap [expr {$target - [mean_register_arrival $registers $pins slow]}]
         incr count
@@ -127,7 +144,7 @@ proc balance_gates {buffer gate_tolerance_ns leaf_tolerance_ns percentile most_b
         set registers [dict get $below $name]
         if {![llength $registers]} continue
         set before [expr {$target - [mean_register_arrival $registers $pins slow]}]
-        lassign [delay_group [list apply {{gate} {[$gate findITerm GCLK] getNet}} $gate] $registers $pins $target \
+        lassign [delay_group [list gate $gate] $registers $pins $target \
             $gate_tolerance_ns $buffer $most_buffers [string map {/ _} $name]] count gap
         incr added $count
         puts [format "balance gates: %s, %d registers %.3f ns early at slow, %d buffers, then %.3f ns" \
@@ -141,7 +158,7 @@ proc balance_gates {buffer gate_tolerance_ns leaf_tolerance_ns percentile most_b
         if {![llength [lmap name $registers { expr {[dict exists $on_ports $name] ? $name : [continue]} }]]} continue
         set before [expr {$target - [mean_register_arrival $registers $pins slow]}]
         if {$before <= $leaf_tolerance_ns} continue
-        lassign [delay_group [list apply {{inst} {[$inst findITerm CLK] getNet}} [lindex $insts 0]] $registers $pins \
+        lassign [delay_group [list leaf [leaf_driver $net]] $registers $pins \
             $target $leaf_tolerance_ns $buffer $most_buffers leaf_$index] count gap
         incr added $count
         incr index
