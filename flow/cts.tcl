@@ -35,14 +35,13 @@ if {[llength $cts(detour_buffer)]} {
 }
 detailed_placement
 
-# Buffer long clock wires before the balance, because the register tree of the few ungated sinks left some flops on
-# 900 um nets at over 400 ps of slew.
-repair_clock_nets -max_wire_length $cts(max_wire_um)
-estimate_wires
-
 # Delay the gated subtrees and the early ungated leaves to the late end of the ungated registers.
 balance_gates $cts(gate_delay_buffer) $cts(gate_balance_ns) $cts(leaf_balance_ns) $cts(gate_target_percentile) \
     $cts(gate_most_buffers)
+
+# Buffer long clock wires after the balance, because the register tree of the few ungated sinks left some flops on
+# 900 um nets at 245 ps of slew at typical. Buffered before it, the gated subtrees' far registers came 0.3 ns late.
+repair_clock_nets -max_wire_length $cts(max_wire_um)
 detailed_placement
 
 # Delay the partitions' clock pins, because the tree builder's own balance leaves their flops early against the

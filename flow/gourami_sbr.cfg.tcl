@@ -143,9 +143,9 @@ set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # Bring each gate's registers within 0.03 ns, and each early ungated leaf with a port register within 0.05 ns, of the
 # 90th percentile of the ungated port registers' arrivals at slow, with buf_4 cells.
-# Buffer clock wires over 400 um, which kept every clock pin under 110 ps at slow in a partition, against 126
-# buffers at 200 um.
-set cts(max_wire_um) 400
+# Buffer clock wires over 600 um, which put every clock pin of a partition under 150 ps at typical on the estimate
+# with 7 buffers; at 400 um the 29 buffers left a gated margin register 0.28 ns late.
+set cts(max_wire_um) 600
 set cts(gate_delay_buffer) sg13g2_buf_4
 set cts(gate_balance_ns) 0.03
 set cts(leaf_balance_ns) 0.05
