@@ -64,10 +64,13 @@ provide that file or replace ``{*}$outside`` with the clock and that arrival.
 view check read the LEF back with every pin on its planned edge. No sign-off
 run and no chip-level timing has read the top's LEF or Liberty yet.
 
-Release 2.1's views are collected by ``make gourami_sbr_link-handoff`` into
-``build/views_link``: the top after ECO 2 beside the unchanged partition. Its
-spare table marks the 16 spares that ECO 2 used. Its configuration software
-has the ``LINK`` register at ``0x05`` (the interface page of release 2.1).
+Release 3.0 is a new layout of both levels. Its function is release 2.1's,
+so the configuration software has the ``LINK`` register at ``0x05`` and
+the ``BEND`` register at ``0x04`` (the interface page), and every register
+of the block holds in every cycle what it holds in release 2.1. Most
+registers are behind clock gates, which ``scan_en_i`` opens in scan shift.
+Release 2.1's views (the top after ECO 2, made on metal only) rebuild from
+commit 81e475f.
 
 Release 2.0 carries the bend cut of release 1.2 (ECO 1) in its RTL, so the
 configuration software has the ``BEND`` register at ``0x04`` (reset 7, which

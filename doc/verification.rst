@@ -335,6 +335,74 @@ proofs to change no output.
        because partition 0 selects that byte at the edge after its registers
        load when its read waits for a write.
 
+Survivors on release 3.0's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 3.0 changed the draw. With the locked bench the
+top catches 30 of 30 mutants over all modules and 14 of 20 in control logic,
+at its bar, and the partition 29 of 30 and 13 of 20, one under its bar of
+14. The bench may not change, so the partition's item is listed in
+``signoff/pending``. The register compare (see Register trace) was played
+on a copy with each change in place wherever it applies, since it sees
+changes that leave the pins alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - mutant
+     - change
+     - answer
+   * - top 90
+     - ``u_part1.u_window.load_q`` never reset
+     - none. ``load_q`` follows the load strobe, which is high in reset,
+       and the stub gate is open in reset, so the registers do not change.
+       Sign-off's proof does not decide it in its minute.
+   * - top 96
+     - ``u_part2.u_input.crossing_q`` never reset
+     - proof ``crossing_reset`` (mutant 95 of release 2.1's draw)
+   * - top 106
+     - the band load enable loses ``!restart_n``
+     - register compare: FAIL in 4 of 12 runs. After a resync the bands
+       keep their last write row and read address until the next capture
+       or read, and nothing reads them before then.
+   * - top 107
+     - ``corr_moved`` stuck at 0 in ``u_link_rx_east.moved_o``
+     - register compare: FAIL in 11 of 12 runs
+   * - top 108
+     - ``cluster_written_o`` of ``u_part1.u_config`` inverted
+     - register compare: FAIL in 4 of 12 runs
+   * - top 110
+     - ``rewrite_q`` inverted in ``u_edge_east``'s cluster load
+     - register compare: FAIL in 2 of 12 runs
+   * - partition 14
+     - ``u_window.shifted_q`` never reset
+     - none. It is read only through the stub registers, which load one
+       edge after it.
+   * - partition 94
+     - ``picks_q != 0`` inverted as the encoder's decrement condition
+     - none (release 2.1's logic). With a crossing every third cycle the
+       count restarts before it matters.
+   * - partition 97, 101
+     - ``pending_q``'s condition and ``read_req_q`` stuck at 1
+     - none (release 2.1's logic). They read the held row again, which
+       shows only if that row is written while held.
+   * - partition 103
+     - ``stage_q[3]`` stuck at 1 in the window search's load strobe
+     - none needed: the search loads every cycle as in release 2.1, and the
+       register compare passes with it. Sign-off's proof does not decide it
+       in its minute.
+   * - partition 104
+     - the encoder's ``stub_valid_o`` never reset
+     - none (release 2.1's logic). It takes the pick at the first edge.
+   * - partition 113
+     - ``rst_ni`` inverted in the test-mode reset mux
+     - none. Test mode only.
+   * - partition 121
+     - ``cluster_written_q`` inverted
+     - register compare: FAIL in 4 of 12 runs. The search misses its load
+       one edge after a cut write.
+
 Equivalence proofs
 ------------------
 
