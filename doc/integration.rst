@@ -264,8 +264,8 @@ flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
      - 468, 469, 468, 469, 469, 468, 469, 469
      - the top's 3,749 flip-flops, 30 spare ones among them
    * - 8 + 4k to 11 + 4k
-     - 402, 402, 402, 402
-     - the 1,608 flip-flops of ``u_part<k>``, k = 0 to 3, 17 spare ones
+     - 403, 404, 403, 404
+     - the 1,614 flip-flops of ``u_part<k>``, k = 0 to 3, 17 spare ones
        among them
 
 The lengths were traced in the final databases of ``release-6`` by the

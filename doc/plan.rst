@@ -799,25 +799,24 @@ Clocking and power
 
 Release 3.0 cuts the power on the bench's workload by at least 10% from
 release 2.1's 141.07 mW, to 126.9 mW or less, with every other target held.
-Run ``power-1`` found the clock to be most of it: the tree builder had put
-``sg13g2_buf_16`` at every node of both levels' trees, and the clock tree and
-the flip-flops' clock pins drew 18 of a partition's 22 mW and 45 of the top's
+Run ``power-1`` found the clock to be most of it: the clock tree and the
+flip-flops' clock pins drew 18 of a partition's 22 mW and 45 of the top's
 own 52 mW, while only 86 of the top's 3,779 flip-flops and 12 of a
 partition's 1,592 need a new value in most cycles.
 
-Two changes follow from that. The tree is built with ``sg13g2_buf_4`` at the
-leaves and ``sg13g2_buf_8`` above them (``cts(sink_buffer)``,
-``cts(tree_buffer)``), which the trial in run ``power-1`` put at about half the
-clock power of each level. Every group of at least 8 flip-flops that loads at
-most once a crossing, or only on a write, trigger, store slot or event, is
-behind a ``clock_gate`` whose enable is the group's own load condition: the
-merge's store slots and hops, the edge windows' slots, records, stubs and
-searches, the sort's frame, the readout's trigger, queue and event, the
-configuration registers with ``LINK``, the band loads, the timer's count and
-the link tags in the top, and the window search, cluster centres, masked
-hits, mask words, encoder and SRAM addresses in each partition. The delay
-lines, link words and symbol decoder take new data every cycle and keep
-``clk_i``.
+Every group of at least 8 flip-flops that loads at most once a crossing, or
+only on a write, trigger, store slot or event, is behind a ``clock_gate``
+whose enable is the group's own load condition: the merge's store slots and
+hops, the edge windows' slots, records, stubs and searches, the sort's
+frame, the readout's trigger, queue and event, the configuration registers
+with ``LINK``, the band loads, the timer's count and the link tags in the
+top (66 gates, 3,102 of 3,815 flip-flops), and the window search, cluster
+strips and centres, captured and masked hits, margins, mask words, hold
+registers and SRAM addresses in each partition (21 gates, 1,396 of 1,598
+flip-flops). On the workload the gates are open in 27% of cycles, weighted
+by their flip-flops. The delay lines, link words, symbol decoder and the
+encoder take new data every cycle or sit on the partition's longest path,
+and keep ``clk_i``.
 
 Each enable is high in every cycle in which the group's next value can
 differ from its present value, and in reset, so every register holds in
@@ -829,14 +828,18 @@ simulating the 12 bench runs on the ungated RTL (commit b47ca5c) and on the
 gated RTL and comparing every flip-flop at every edge.
 
 The tree builder hangs the gates on the macro tree, which is shallower than
-the register tree, so gated registers came up to 0.3 ns early against the
-ungated ones in a partition. The tree stage therefore delays each gate's
-subtree with ``sg13g2_buf_4`` cells after the gate until its registers' mean
-arrival lies within 0.03 ns of the ungated registers' mean at the slow
-corner (``flow/balance_gates.tcl``). These buffers toggle only while their
-gate is open. The partitions are then balanced against the top's registers
-as before.
+the register tree, so gated registers came up to 0.3 ns early, and the
+register tree left with few sinks spreads them over 0.5 ns. The tree stage
+therefore takes the 90th percentile of the ungated port registers' clock
+arrivals at the slow corner as its target. It delays each gate's subtree
+with ``sg13g2_buf_4`` cells after the gate until its registers' mean lies
+within 0.03 ns of the target, and each early ungated leaf that holds a port
+register with ``sg13g2_buf_4`` cells in front of its buffer until it lies
+within 0.05 ns (``flow/balance_gates.tcl``). The buffers after a gate toggle
+only while it is open. The stage then buffers clock wires over 600 um, and
+balances the partitions against the top's registers as before. Run record
+``gate-1`` gives the trials. Smaller buffers in the whole tree were tried
+and dropped, since they cost the encoder's path 0.26 ns (run ``power-1``).
 
 In scan shift ``scan_en_i`` opens every gate, so the chains shift as in
 release 2.1, and the stitching keeps gated flip-flops off the chain ends.
-

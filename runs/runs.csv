@@ -67,3 +67,6 @@ release-8,2026-12-27,stub_finder,cts (failed: port register 0.262 ns off the mea
 gate-1,2026-12-27,stub_finder,cts (gates and port leaves to the 90th percentile; encoder gated),-0.112,-0.266,0.000,,,,242e0a2
 gate-1,2026-12-27,stub_finder,final,0.052,0.000,0.068,0,0,,242e0a2
 gate-1,2026-12-27,gourami_sbr,global_route (release-7 partition views),0.000,0.000,0.000,,,,242e0a2
+release-9,2026-12-27,stub_finder,sign-off (failed: clock slew 245 ps on one pin; control mutants 13 of 20),0.052,0.000,0.079,0,0,289622,242e0a2
+release-9,2026-12-27,gourami_sbr,detail_route (stopped in the routed ECO),0.061,0.000,0.029,0,0,,242e0a2
+release-10,2026-12-27,stub_finder,sign-off (failed: control mutants 13 of 20),0.080,0.000,0.078,0,0,289226,a6344b0
