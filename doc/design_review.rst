@@ -516,8 +516,9 @@ respin misses a target, its sign-off or its function.
      - high
      - The goal is 126.9 mW. The breakdown estimates the balancing cells
        from the first tree with gates.
-     - sign-off's power goal at the top in run ``release-10``, and run
-       records ``power-1`` (before) and ``release-10`` (after, with the
+     - sign-off's power goal at the top, not yet run (run ``release-10``
+       stopped in the top's routing), and run records ``power-1``
+       (before), ``gate-1`` and ``release-10`` (the partition after, with the
        balancing buffers' power)
    * - P2
      - An enable stuck at 1 on a group whose extra loads nothing reads
@@ -528,17 +529,20 @@ respin misses a target, its sign-off or its function.
      - Enables come from the strobes that travel with the crossing.
        Sign-off's mutants run on the gated RTL of each level, and every
        survivor is listed with its cause. No gate is removed for a mutant.
-     - sign-off's mutants at both levels in run ``release-10``, and the
+     - sign-off's mutants: the top at its bar in CI, the partition one
+       under it in run ``release-10`` (pending), and the
        register compare (every flip-flop against the ungated RTL in the 12
-       bench runs), which fails on a gate left open or shut where the bench
-       passes
+       bench runs), which fails on a gate shut in a cycle where release
+       2.1's register loads, where the bench passes. A gate left open
+       changes no register, so nothing but a proof can tell it apart.
    * - P3
      - The flat timing script failed on the skew between the levels at the
        slow corner only, so a partition at +0.06 ns at the fast corner
        would pass.
      - medium
      - The script fails at both corners.
-     - flat timing in run ``release-10``, and its failure at the fast
+     - flat timing in the next release run (not reached in run
+       ``release-10``), and its failure at the fast
        corner on release-7's netlists with a 0.012 ns limit
 
 The review also found these sound: the flip-flop counts that gating can

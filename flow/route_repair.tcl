@@ -110,7 +110,9 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
         puts "route repair $round: [dict size $touched] nets to route again"
-        global_route -end_incremental
+        # Accept congestion as the full global route does, because the detailed router clears what is left and an
+        # incremental route of 27 nets stopped release-10's top with GRT-0116.
+        global_route -end_incremental {*}[expr {$::route(allow_congestion) ? "-allow_congestion" : ""}]
 
         # Stop once a round changes no cell, place or pin, because the next extraction would read the same wires.
         if {![dict size $touched]} break

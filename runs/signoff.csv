@@ -40,15 +40,15 @@ stub_finder,bench_cycles,7160
 stub_finder,bench_events_lost,0
 stub_finder,bench_stub_latency_cycles,14
 stub_finder,bench_trigger_rate_mhz,1.0088
-stub_finder,cell_area_um2,283032
+stub_finder,cell_area_um2,289226
 stub_finder,core_area_um2,1.02582e+06
 stub_finder,die_area_um2,1.04154e+06
 stub_finder,excepted_endpoints,0
 stub_finder,exceptions,4
-stub_finder,hold_slack_ns,0.091986
+stub_finder,hold_slack_ns,0.077738
 stub_finder,period_ns,8.316
-stub_finder,power_mw,22.2535
-stub_finder,setup_slack_ns,0.188121
-stub_finder,synth_cells,13881
-stub_finder,timed_endpoints,10120
-stub_finder,wire_length_um,1.09047e+06
+stub_finder,power_mw,16.0984
+stub_finder,setup_slack_ns,0.079919
+stub_finder,synth_cells,13473
+stub_finder,timed_endpoints,10186
+stub_finder,wire_length_um,1.08375e+06

@@ -14,81 +14,90 @@ hardened partition `stub_finder`.
 
 | release | what it is | run | commit | status |
 |---|---|---|---|---|
+| 3.0 | the power recovery respin: release 2.1's function with ECO 2 folded into the RTL, clock gates on every group of registers that loads at most once a crossing, at both levels | `release-10` | a6344b0 | not signed off: the partition misses its control mutants (13 of 20), and the top's build stopped in detailed routing |
 | 2.1 | release 2.0 with ECO 2, the tag check switch (register `LINK` at `0x05`), made on the metal and via layers of its routed top with 16 spare cells | `release-7` | 81e475f | signed off at `stub_finder`, `gourami_sbr` and `gourami_sbr-eco` |
 | 2.0 | the respin with spare cells and the bend cut in the RTL | `release-6` | 9398565 | signed off at `stub_finder` and `gourami_sbr` |
 | 1.2 | release 1.1 with ECO 1, the bend cut, on its routed top | `release-4` | 52c5975 | signed off; rebuilt by `make signoff` at 92e1480 |
 
-Run `release-7` is `make signoff` from a fresh clone at 81e475f (135
-minutes, `runs/release-7.rst`). It rebuilt release 2.0's two levels with
-DEFs and GDS equal to `release-6`'s, made ECO 2 on the routed top, and gave
-`SIGNOFF PASS` with `--release` at all three levels, with every project
-script passing on both releases. The commits after 81e475f change only
-run records, documents and one script's copy of a simulation model, so main
-builds the same layouts.
-Release 2.0's Liberty views are re-issued with release 2.1, because the
-views stage now gives `clk_i` clock tree paths from one set of sinks
-(the integration notes, What the top's Liberty models).
+Run `release-10` is `make signoff` from a fresh clone at a6344b0 with an
+empty build link (`runs/release-10.rst`). It built and signed off the
+partition, which passed every check but its control mutants and draws
+16.10 mW on the workload against 22.25 mW. The top's build stopped after
+67 minutes in the routed repair of its detailed route stage, whose
+incremental global route did not allow the congestion that the full global
+route allows (GRT-0116). The repair now allows it, and that fix has not been
+through a whole run. The top's power, its sign-off, flat timing and the
+project's checks of the top were therefore not measured for release 3.0.
 
-![ECO 2 on release 2.0's top from run release-7: the 16 used spare cells in red and the change's new wires in blue](runs/gourami_sbr_link.png)
+Releases 2.1 and 2.0 rebuild from commit 81e475f: clone the repository,
+`git checkout 81e475f`, link `build/` to an empty folder and run
+`make signoff`, as run `release-7` did (135 minutes). Their ECO patches, the
+metal-only flow and the `gourami_sbr-eco` level are no longer on main,
+since release 3.0 carries ECO 2 in its sources.
 
 ## Targets and results
 
-Release 2.1's column is the ECO level `gourami_sbr-eco` from run
-`release-7` (commit 81e475f), and release 2.0's comes from run `release-6`
-(commit 9398565), unless a row names
-another source. The partition is the same in both.
+Release 3.0's column comes from run `release-10` (commit a6344b0), and
+release 2.1's from run `release-7` (commit 81e475f, its ECO level
+`gourami_sbr-eco`), unless a row names another source.
 
-| target | specification | release 2.1 | release 2.0 |
+| target | specification | release 3.0 | release 2.1 |
 |---|---|---|---|
-| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | the same partition | WNS +0.188 ns |
-| hold, partition | met at slow and fast | the same partition | +0.092 ns |
-| clock, top | as above | WNS +0.353 ns | WNS +0.353 ns |
-| hold, top | met at slow and fast | +0.063 ns | +0.062 ns |
-| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | setup +0.188 ns, hold +0.063 ns, every port within its budget | setup +0.188 ns, hold +0.062 ns, every port within its budget |
-| skew between the levels | each partition's flops within 0.05 ns of the top's registers | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast | +0.010, -0.014, +0.021, +0.025 ns slow; +0.008, -0.015, +0.004, +0.010 ns fast |
-| metal-only change | no cell added, removed, resized or moved, TopMetal1, TopMetal2 and their vias kept | met: 0 added, removed, resized or moved; 43 nets routed again and 9 neighbours touched, 52 in all (bound 100); masks Metal1 to Metal5 and Via1 to Via4 changed, TopMetal1, TopMetal2, TopVia1, TopVia2 kept | |
-| routed balance | no edit after routing | not redone by the change | missed: 1 buffer added, 4 resizes (pending) |
+| power | at most 126.9 mW on the bench's workload, functional mode, typical corner (10% under release 2.1) | not measured, since the top was not built; each partition 16.10 mW | 141.07 mW (22.25 mW, 52.07 mW) |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.080 ns | WNS +0.188 ns |
+| hold, partition | met at slow and fast | +0.078 ns | +0.092 ns |
+| clock, top | as above | not measured (the top stopped in routing at +0.007 ns setup after its first repair round) | WNS +0.353 ns |
+| hold, top | met at slow and fast | not measured | +0.063 ns |
+| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | not measured | setup +0.188 ns, hold +0.063 ns, every port within its budget |
+| skew between the levels | each partition's flops within 0.05 ns of the top's registers, at both corners | not measured; the tree stage put every partition within 0.023 ns of the top's registers at both corners on its estimate | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast |
+| clock gates | every group of 8 or more flip-flops that loads at most once a crossing | 66 in the top (3,102 of its 3,815 flip-flops), 21 a partition (1,396 of 1,598), open in 27% of cycles on the workload | 6 a partition, none in the top |
+| routed repair | ends within two rounds | two repair rounds at the partition; two at the top in run `release-9` (2,885 s), and run `repair-1` on release 2.1's top (2,400 s); `release-10`'s top stopped in its second | five rounds, 3,151 s of detailed routing at the top |
+| routed balance | no edit after routing | not measured | not redone by ECO 2 (release 2.0: 1 buffer added, 4 resizes) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | 1.0088 MHz, 0 lost |
-| size | about 77,000 cells | 16 spare cells used | 4 x 13,881 + 26,579 = 82,103 after synthesis |
-| spare cells | every cell of the partition and of the top's band within 250 um of a module, at most 0.4 point of utilization | 16 of the top's 420 used | partition 17 modules (232.9 um), top 30 (238.0 um), 0.35 point |
-| utilization | 52% at the start, within 1 point | 52.9% | 52.9% |
-| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um | 5,006.40 x 1,112.58 um (4.50:1) |
-| scan | 4 chains a partition, 8 in the top, within one flop | the same chains, all 24 shift | 4 x 402, 8 x 468 to 469; all 24 shift |
-| static IR drop | 1.5% in each level, 3% in all | top 0.87% | partition 0.07%, top 0.87% |
-| DRC and LVS | clean with the kit's decks | clean (the top without the kit's extra rules) | both levels clean (the top without the kit's extra rules) |
-| routing, antennas | no router violation | 0 markers, 0 antenna violations | 0 markers at both levels |
-| clock-pin slew | 150 ps at the typical corner | 64 ps top | 110 ps partition, 64 ps top |
-| bench mutants | 85% of 30, and 70% of 20 in control logic | top 96.7% and 85%; the tag check switch's 23 mutants all killed | top 96.7% and 85%, partition 100% and 75% |
-| coverage | 90% of lines and branches | top 100% and 100% on the patched copy | top 100% and 100%, partition 100% and 98.7% |
+| size | about 77,000 cells | 4 x 13,473 + 19,954 = 73,846 after synthesis | 4 x 13,881 + 26,579 = 82,103 after synthesis |
+| spare cells | every cell of the partition and of the top's band within 250 um of a module, at most 0.4 point of utilization | the same modules; not measured on release 3.0's layout | 16 of the top's 420 used by ECO 2 |
+| utilization | 52% at the start, within 1 point | not measured | 52.9% |
+| outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um | 5,006.40 x 1,112.58 um |
+| scan | 4 chains a partition, 8 in the top, within one flop | partition chains 403, 404, 403, 404, shifting; the top's 8 chains of 475 were stitched but not built to a netlist | the same chains, all 24 shift |
+| static IR drop | 1.5% in each level, 3% in all | partition 0.068%; the top not measured | top 0.87%, partition 0.07% |
+| DRC and LVS | clean with the kit's decks | partition clean; the top not built | clean (the top without the kit's extra rules) |
+| routing, antennas | no router violation | partition 0 markers, 0 antenna violations; the top not built | 0 markers, 0 antenna violations |
+| clock-pin slew | 150 ps at the typical corner | partition 93 ps; the top not built | 64 ps top, 110 ps partition |
+| bench mutants | 85% of 30, and 70% of 20 in control logic | top 100% and 70% (CI on a6344b0), partition 96.7% and 65% (missed, pending) | top 96.7% and 85%, partition 100% and 75% |
+| coverage | 90% of lines and branches | top 100% and 100% (CI), partition 100% and 100% | top 100% and 100% |
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`,
-`doc/design_review.rst` with rows T1 to T4 of release 2.1, `doc/verification.rst`),
-the pin assignment (`doc/pins.rst`), the integration notes
-(`doc/integration.rst`), the reference model and its vector sets, the RTL of
-both levels, the testbench, the proofs of the four top-level mutants that no
-bench run can show (`make proofs`), the constraints of both modes, the flow of
-both levels from synthesis to GDS and views, the ECO scripts, and ECO 2 with
-its patches in `eco/` (RTL, model, vector generator, testbench and interface
-page, applied to a copy of the sources) and its metal-only flow
-(`flow/link_eco.mk`).
+Closed: the specification (`doc/plan.rst` with its section on clocking and
+power, `doc/interface.rst`, `doc/design_review.rst` with rows P1 to P3 of
+release 3.0, `doc/verification.rst`), the pin assignment (`doc/pins.rst`),
+the integration notes (`doc/integration.rst`), the reference model and its
+vector sets, the RTL of both levels with ECO 2 folded in and its clock
+gates, the testbench, the register compare against release 2.1's RTL, the
+proofs of the top-level mutants of release 2.1's draw (`make proofs`), the
+constraints of both modes, the flow of both levels from synthesis to GDS and
+views with the gated tree's balance, the ECO scripts, the power breakdown
+(run records `power-1`, `gate-1` and `release-10`), and the routed repair that ends in
+two rounds (run record `repair-1`).
 
 Open:
 
-- The routed balance of release 2.0 still edits after routing (listed in
-  `signoff/pending`): the tree stage's balance moved by up to 0.076 ns at the
-  slow corner once routed (`u_part0`), and the routed balance added one
-  buffer and made four resizes. Flat skew is within its limit.
-- The top's routed repair in `release-6` ran all five rounds on a toggling
-  pin swap (53 minutes of detailed routing). It stays as it is for release
-  2.0's rebuild and is listed for the next respin.
-- ECO 2's detailed route changed the wires of 9 neighbour nets in a few
-  places beside its own 43, one of them a leaf clock net
-  (`clknet_7_121_0_clk_i_regs`), whatever their wire type or don't-touch
-  flag (run records `link-1` and `release-7`).
+- Release 3.0 is not signed off. Its top has not been built past detailed
+  routing, so the power goal of 126.9 mW is not yet measured at the top.
+  The partition draws 16.10 mW (22.25 mW in release 2.1), so the four
+  partitions alone save 24.6 mW, 17.5% of release 2.1's 141.07 mW; the
+  top's own 52.07 mW is not measured. The next run is `make signoff` from
+  a clean clone of main, which carries the routed repair's fix.
+- The partition's control mutants on the gated RTL: 13 of 20 caught, 14
+  needed (listed in `signoff/pending`, with each survivor's cause in the
+  verification page). The bench is locked, and the register compare, which
+  CI runs, fails on the one survivor there that changes a register.
+- The routed balance (pending since release 2.0) is not measured on
+  release 3.0's top.
+- The top's tree stage now takes 19 minutes (4 in release 2.1), because
+  the gate balance times the design again after every buffer.
 
 Known limits that a user must know are listed in the verification page
 (Known limits) and the integration notes (Open points). The run records in
@@ -106,10 +115,9 @@ OpenROAD platform in `$FLOW_HOME/platforms/ihp-sg13g2`.
 The test command is `make ci`. It runs the model's tests, the flow of
 `stub_finder` through global placement with the floorplan and scan check,
 `signoff run --only lock,design,bench` at both levels with coverage and
-mutants at the top, the same on the ECO level's patched copy with its model
-tests and the tag check switch's mutants, the early sign-off of all three
-levels, and the four-state reset check. `.ci/run` installs pytest and calls
-it.
+mutants at the top, the register compare against release 2.1's RTL, the tag
+check switch's mutants, the early sign-off of both levels, and the
+four-state reset check. `.ci/run` installs pytest and calls it.
 
 | command | what it does |
 |---|---|
@@ -122,9 +130,11 @@ it.
 | `make LEVEL-spares` | places the spare modules of a level (`flow/spares.py`, writes `build/LEVEL/spares.rpt`) |
 | `make eco ECO_LEVEL=LEVEL ECO_START=FOLDER ECO_SOURCES=TREE ECO_PREFIX=PREFIX` | a change on a routed release of either level (`flow/eco.mk`): synthesis of the changed sources, the patch, placement and global route, detailed route, routed repair, fill, GDS and views in `build/LEVEL_eco` |
 | `make eco-spares`, `make eco-pins`, `make eco-handoff`, `make eco-picture` | the spare modules of a release with their free cells and tie nets, and the pin check, hand-off views and picture of an ECO |
-| `make gourami_sbr_link` | ECO 2 on metal only on the routed top (`flow/link_eco.mk`): the patched copy of the sources and its synthesis, the mapping onto spares, the routed change, GDS and views in `build/gourami_sbr_link` |
-| `make gourami_sbr_link-paths`, `-masks`, `-pins`, `-handoff`, `-picture` | ECO 2's new paths against release 2.0's, the masks that it changes, its pin check, hand-off views (`build/views_link`) and picture (`runs/gourami_sbr_link.png`) |
 | `python3 scripts/link_mutants.py` | the mutants of the tag check switch against the bench's LINK runs |
+| `python3 scripts/register_trace.py compare` | every flip-flop of the chip at every edge of the 12 bench runs against the ungated RTL of release 2.1 (commit b47ca5c) |
+| `python3 scripts/register_trace.py activity` | how often each flip-flop needs a load on the workload, by unit and class, and each clock gate's enable duty |
+| `make LEVEL-power` | the flow's power estimate of a saved stage (`POWER_STAGE`, default `7_cts`), with the clock at full rate |
+| `openroad -python scripts/power_units.py DATABASE INSTANCES OUTPUT` | sign-off's instance power table (`power/instances.tsv`) summed by unit and class |
 | `make pins` | regenerates `doc/pins.rst` from the final databases, checks the pins and the partition's budgets against the plan, and fails if a pin moved from the committed page |
 | `make check-views` | checks the hand-off views in `build/views`, their spare tables and clock tree paths, and reads both LEFs back |
 | `make clock-figures` | prints the top's clock figures for the integration notes at each corner from its final database and Liberty (`scripts/clock_figures.tcl`) |
@@ -155,6 +165,5 @@ Results go to `build/`, which you can make a link to a cache folder.
 | `scripts/` | the project's own checks |
 | `designs/`, `signoff/` | the sign-off configuration of both levels |
 | `doc/` | plan, interface, pin assignment, integration, review and verification pages |
-| `eco/` | the patches of ECO 2 to the RTL, testbench, model, vector generator and interface page |
 | `proofs/` | equivalence proofs of mutants, with the script that writes the mutated copies |
 | `runs/` | the run table, run records and layout pictures |
