@@ -173,6 +173,10 @@ figures below, which share the 3% limit of a rail between the two levels.
      - worst rail
      - 0.073%
      - ``release-6``
+   * - partition, release 3.0
+     - worst rail
+     - 0.068%
+     - ``release-10``
 
 Clock
 -----
@@ -430,8 +434,12 @@ Open points
   place or tie. The spare tie nets and gates are don't-touch, so a
   metal-only change clears that flag for its edit (ODB-0370 and ODB-0372
   otherwise).
-- The top's routed repair in ``release-6`` ran all five rounds, each swapping
-  the pins of one gate on the path into ``u_sort.stub_o[30]`` (+0.09 to
-  +0.15 ns on the estimate, -0.020 to -0.004 ns once extracted), 53 minutes
-  of detailed routing. Leaving pin swaps out after the first round is left
-  for the next respin.
+- Release 3.0's layout of the top has not been built through sign-off (run
+  ``release-10`` stopped in the top's detailed routing), so every figure of
+  the top on this page, and the hand-off views of the top, are release
+  2.0's and 2.1's. The partition figures of release 3.0 come from run
+  ``release-10``.
+- The routed repair no longer swaps pins, since a swapped net timed on its
+  placement estimate read 0.15 ns better than routed and the top's repair
+  ran all five rounds in ``release-6`` and ``release-7``. On release 2.1's
+  top it ended after two rounds (run ``repair-1``).
