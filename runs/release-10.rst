@@ -189,8 +189,24 @@ overflow to the detailed router, but the routed repair's incremental global
 route did not, so the first repair round whose 27 nets could not be routed
 globally without overflow stopped the stage. Runs ``release-6`` to
 ``release-9`` never met it. The routed repair now passes the same setting
-to its incremental route (``flow/route_repair.tcl``). That fix has not been
-through a whole run yet.
+to its incremental route (``flow/route_repair.tcl``).
+
+Run ``rec-10`` resumed release-10's top from its global route with that fix
+(10 router threads; the partition's views and database are release-10's).
+The stage then routed to the end with no marker, but in three repair rounds
+instead of two, since the second and third ended just under the stage's
+0.05 ns target::
+
+    route repair 2: setup 0.007 ns, hold 0.020 ns on extracted wires
+    route repair 2: 27 nets to route again
+    route repair 3: setup 0.037 ns, hold 0.021 ns on extracted wires
+    route repair 3: 2 nets to route again
+    route repair 4: setup 0.059 ns, hold 0.021 ns on extracted wires
+    detail route: 0 markers left
+
+It took 3,107 s. Its routed ECO, finish, views and sign-off had not ended
+when this record was written, so ``rec-10`` gives no power or sign-off
+figure of the top either.
 
 What failed or was not checked
 ------------------------------
@@ -200,7 +216,8 @@ What failed or was not checked
   goal (126.9 mW), flat timing at both corners, the skew between the
   levels, the top's scan shift, the layout targets, the views and the pin
   check were not run. The routed repair's round count is known from run
-  ``release-9`` only (two repair rounds there).
+  ``release-9`` (two repair rounds) and ``rec-10`` (three, against the
+  target of two).
 - The four-state reset check, the register compare and the tag check
   switch's mutants run after the top's build in ``make signoff`` and did
   not run here. The CI command ran them on a clean clone of a6344b0 with an

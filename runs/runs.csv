@@ -71,3 +71,4 @@ release-9,2026-12-27,stub_finder,sign-off (failed: clock slew 245 ps on one pin;
 release-9,2026-12-27,gourami_sbr,detail_route (stopped in the routed ECO),0.061,0.000,0.029,0,0,,242e0a2
 release-10,2026-12-27,stub_finder,sign-off (failed: control mutants 13 of 20),0.080,0.000,0.078,0,0,289226,a6344b0
 release-10,2026-12-27,gourami_sbr,detail_route (stopped: GRT-0116 in routed repair's incremental global route),0.007,,0.020,,,,a6344b0
+rec-10,2026-12-27,gourami_sbr,detail_route (release-10 resumed with the incremental route fix; three repair rounds),0.059,,0.021,,0,,d494bc5

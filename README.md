@@ -25,9 +25,11 @@ partition, which passed every check but its control mutants and draws
 16.10 mW on the workload against 22.25 mW. The top's build stopped after
 67 minutes in the routed repair of its detailed route stage, whose
 incremental global route did not allow the congestion that the full global
-route allows (GRT-0116). The repair now allows it, and that fix has not been
-through a whole run. The top's power, its sign-off, flat timing and the
-project's checks of the top were therefore not measured for release 3.0.
+route allows (GRT-0116). The repair now allows it, and with that fix the
+top's detailed route ran to the end in run `rec-10` (release-10's build
+resumed from the top's global route), though in three repair rounds. The
+top's power, its sign-off, flat timing and the project's checks of the top
+were not measured for release 3.0.
 
 Releases 2.1 and 2.0 rebuild from commit 81e475f: clone the repository,
 `git checkout 81e475f`, link `build/` to an empty folder and run
@@ -51,7 +53,7 @@ release 2.1's from run `release-7` (commit 81e475f, its ECO level
 | flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | not measured | setup +0.188 ns, hold +0.063 ns, every port within its budget |
 | skew between the levels | each partition's flops within 0.05 ns of the top's registers, at both corners | not measured; the tree stage put every partition within 0.023 ns of the top's registers at both corners on its estimate | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast |
 | clock gates | every group of 8 or more flip-flops that loads at most once a crossing | 66 in the top (3,102 of its 3,815 flip-flops), 21 a partition (1,396 of 1,598), open in 27% of cycles on the workload | 6 a partition, none in the top |
-| routed repair | ends within two rounds | two repair rounds at the partition; two at the top in run `release-9` (2,885 s), and run `repair-1` on release 2.1's top (2,400 s); `release-10`'s top stopped in its second | five rounds, 3,151 s of detailed routing at the top |
+| routed repair | ends within two rounds | two repair rounds at the partition; at the top two in run `release-9` (2,885 s) and in run `repair-1` on release 2.1's top (2,400 s), three in run `rec-10` (3,107 s, missed) | five rounds, 3,151 s of detailed routing at the top |
 | routed balance | no edit after routing | not measured | not redone by ECO 2 (release 2.0: 1 buffer added, 4 resizes) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
