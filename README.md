@@ -96,6 +96,9 @@ Open:
   needed (listed in `signoff/pending`, with each survivor's cause in the
   verification page). The bench is locked, and the register compare, which
   CI runs, fails on the one survivor there that changes a register.
+- The top's routed repair must end within two rounds. Without pin swaps it
+  did on release 2.1's top (`repair-1`) and in `release-9`, but took three
+  in `rec-10`, where two rounds ended just under the stage's 0.05 ns target.
 - The routed balance (pending since release 2.0) is not measured on
   release 3.0's top.
 - The top's tree stage now takes 19 minutes (4 in release 2.1), because
