@@ -53,11 +53,11 @@
       "+test=workload",
       "+test=chip_edges +then=link_pair_west,link_pair_east +face=link_pair_east",
       "+test=partition_edges",
-      "+test=bc0 +then=link_legacy",
+      "+test=bc0 +then=link_legacy,bc0_captures",
       "+test=dense +then=bend_cuts",
       "+test=link +then=link_sides,link_writes",
       "+test=config +then=bend_writes",
-      "+test=readout",
+      "+test=readout +then=readout_rows",
       "+test=resets +then=bend_resets,link_resets",
       "+test=random_start",
       "+test=resets +reset=mixed +then=bend_resets,link_resets",

@@ -716,6 +716,33 @@ def readout():
     return run
 
 
+def readout_rows():
+    length = 2700
+    run = Run("readout_rows", 750, length, "latency 510 with a trigger at each phase of the crossing, a queued "
+              "event whose row is written again two edges after its take, latency 488 with two triggers in "
+              "one crossing")
+    run.make_hits = lambda capture: random_crossing(run.random, 8)
+    first_capture = run.release + 8
+
+    # one idle trigger at each phase, once 512 rows are written
+    decode = run.release + 4
+    run.write(decode, LATENCY, 510)
+    capture = first_capture + 3 * 520
+    run.triggers(capture, capture + 91, capture + 182)
+
+    # Queue two triggers behind one taken at phase 2, so that the second
+    # one's row is written again exactly two edges after its take.
+    run.write(capture + 260, LATENCY, 468)
+    start = capture + 3 * 100 + 2
+    run.triggers(start, start + 10, start + 11)
+
+    # two triggers in one crossing, the readout idle
+    run.write(start + 300, LATENCY, 488)
+    capture = start + 3 * 110 + 1
+    run.triggers(capture, capture + 1)
+    return run
+
+
 # Resets and resyncs
 
 def resets():
@@ -795,6 +822,38 @@ def bc0():
     run.put(1000, BC0)
     run.write(1030, CONTROL, 0x0001)
     run.triggers(990, 1004, 1020, 1120)
+    return run
+
+
+def bc0_captures():
+    length = 1200
+    run = Run("bc0_captures", 950, length, "BC0 sampled at a capture edge, at the first capture edge after a "
+              "reset and after a resync and twice in traffic, both edges enabled with matching neighbour tags, "
+              "triggers that read the mismatch counts")
+    run.make_hits = lambda capture: link_hits(run.random, capture)
+    release = run.release
+
+    # first capture edge after the reset
+    run.write(release + 4, CONTROL, 0x0003)
+    run.put(release + 8, BC0)
+    run.write(release + 12, LATENCY, 4)
+    run.triggers(release + 60, release + 160)
+
+    # in traffic, with the phase restarted at release + 16
+    bc0_edge = release + 16 + 3 * 100
+    run.put(bc0_edge, BC0)
+    run.triggers(bc0_edge + 1, bc0_edge + 40, bc0_edge + 120)
+
+    # first capture edge after a resync, which keeps the settings
+    resync = 620
+    run.put(resync, RESYNC)
+    run.put(resync + 12, BC0)
+    run.triggers(resync + 60, resync + 150)
+
+    # in traffic again
+    bc0_edge = resync + 20 + 3 * 70
+    run.put(bc0_edge, BC0)
+    run.triggers(bc0_edge + 2, bc0_edge + 50, bc0_edge + 140)
     return run
 
 
@@ -1251,7 +1310,8 @@ def link_pair_east():
     return link_pair()[1]
 
 
-RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, bc0, random_start,
+RUNS = [workload, chip_edges, dense, partition_edges, link, resets, config, readout, readout_rows, bc0, bc0_captures,
+        random_start,
         bend_cuts, bend_writes, bend_resets, link_sides, link_writes, link_resets, link_legacy, link_pair_west,
         link_pair_east]
 

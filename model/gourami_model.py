@@ -44,6 +44,9 @@ DELAY_WINDOW = 32
 # Readout bounds
 READOUT_WAIT = 16
 TAKE_SPACING = 68
+TAKE_AFTER_TRIGGER = 2
+TAKE_PERIOD = EVENT_BYTES + 1
+READ_COUNTS_CAPTURES_TO = 2
 EVENT_SPACING = EVENT_BYTES + 1
 FIRST_DATA_BYTE = 4
 
@@ -495,7 +498,7 @@ class Timeline:
 
         # restart the phase at the target edge
         for capture in epoch.captures:
-            if edge - PHASE_HAZARD_EDGES <= capture.edge <= edge:
+            if edge - PHASE_HAZARD_EDGES <= capture.edge < edge:
                 capture.phase_hazard = True
         self.next_capture = target
         self.next_bunch = 0
@@ -594,6 +597,7 @@ class Event:
     take_last: int = 0
     start_first: int = 0
     start_last: int = 0
+    take: int = 0
     source_edge: int = None
 
     @property
@@ -767,6 +771,12 @@ class ChipModel:
             event.start_last = max(edge, previous.last_byte) + READOUT_WAIT
         event.take_last = event.start_last
 
+        # The flags need the exact take, which the readout gives at E+2 when idle
+        # and one event period after the take before when triggers wait.
+        event.take = edge + TAKE_AFTER_TRIGGER
+        if previous is not None:
+            event.take = max(event.take, previous.take + TAKE_PERIOD)
+
         # header bytes
         event.data[0] = trigger.number & 0xFF
         self.fill_tag(event, trigger)
@@ -820,10 +830,8 @@ class ChipModel:
         overwritten, source = 0, selected
         if index + ROWS < len(captures):
             later = captures[index + ROWS]
-            if later.edge + CROSSING_CYCLES <= event.take_first:
+            if later.edge <= event.take + READ_COUNTS_CAPTURES_TO:
                 overwritten, source = 1, later
-            elif later.edge <= event.start_last + FIRST_DATA_BYTE:
-                overwritten, source = None, None
         if stale != 0:
             source = None
         return stale, overwritten, source

@@ -72,6 +72,8 @@ module edge_window
   } record_t;
 
   logic                                   stored_q;
+  logic [7:0]                             tag_q;
+  logic                                   tag_clk;
   entry_t [SLOTS-1:0]                     store_q;
   logic [41:0]                            local_q;
   record_t                                cluster_record_q;
@@ -132,6 +134,23 @@ module edge_window
     return |(run & allowed);
   endfunction
 
+  // Hold the tag from the capture. A BC0 sampled at the capture edge presets
+  // the bunch number at the next edge, before the slot below is written.
+  clock_gate u_tag_gate (
+    .clk_i(clk_i),
+    .enable_i(capture_i || resetting),
+    .test_enable_i(scan_en_i),
+    .clk_o(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_ni) begin
+    if (!rst_ni) begin
+      tag_q <= '0;
+    end else begin
+      tag_q <= tag_i;
+    end
+  end
+
   // store the local strips per crossing
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
@@ -153,7 +172,7 @@ module edge_window
       if (!rst_ni) begin
         store_q[k] <= '0;
       end else begin
-        store_q[k] <= {margin_i, tag_i, enable_i};
+        store_q[k] <= {margin_i, tag_q, enable_i};
       end
     end
   end

@@ -185,12 +185,13 @@ module readout #(
   end
 
   // Flag the event as overwritten when the row's next crossing was captured
-  // at or before the edge after the request, because the partition samples
-  // the request one edge later and reads it at the next read slot.
+  // at or before take+2. The partition reads the row at take+4, or at take+5
+  // when the write of a crossing captured at take+2 holds that edge, so the
+  // count at take+3 holds exactly the writes that come before the read.
   always_ff @(posedge clk_i or negedge rst_ni) begin
     if (!rst_ni) begin
       overwritten_q <= 1'b0;
-    end else if (busy_q && step_q == 7'd1) begin
+    end else if (busy_q && step_q == 7'd2) begin
       overwritten_q <= 10'(sequence_i - event_q.selected) >= 10'd512;
     end
   end

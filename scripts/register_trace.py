@@ -422,7 +422,7 @@ def compare(arguments):
     verdict_fail = "REGISTER COMPARE FAIL"
     jobs = max(1, min(arguments.jobs, MOST_JOBS))
     try:
-        for tool in ("yosys", "verilator", "git"):
+        for tool in ("yosys", "verilator", "git", "patch"):
             if shutil.which(tool) is None:
                 raise RuntimeError(f"{tool} not found")
         models = kit_models()
@@ -435,7 +435,18 @@ def compare(arguments):
         reference_root = out / "reference_src"
         say(f"exporting rtl/ and designs/ of {arguments.reference} from {arguments.repository}")
         export_commit(Path(os.path.abspath(ROOT / arguments.repository)), arguments.reference, reference_root)
-        reference = Tree(f"reference {arguments.reference}", reference_root, out / "reference")
+        label = f"reference {arguments.reference}"
+
+        # Apply the repairs made since the reference, so that only the clock gating is compared.
+        if arguments.reference_patch:
+            patch = Path(os.path.abspath(ROOT / arguments.reference_patch))
+            say(f"applying {relative(patch)} to the reference")
+            result = subprocess.run(["patch", "-p1", "--batch", "--forward", "-d", str(reference_root), "-i", str(patch)],
+                                    capture_output=True, text=True, timeout=60)
+            if result.returncode != 0:
+                raise RuntimeError(f"{relative(patch)} does not apply: {(result.stdout + result.stderr).strip()}")
+            label += " with " + patch.name
+        reference = Tree(label, reference_root, out / "reference")
         candidate = Tree(f"candidate {relative(candidate_root)}", candidate_root, out / "candidate")
 
         # find the flops of both trees
@@ -729,6 +740,8 @@ def main():
     compare_parser = commands.add_parser("compare", help="compare a reference commit with a candidate tree")
     compare_parser.add_argument("--reference", default="b47ca5c", help="git commit of the reference RTL")
     compare_parser.add_argument("--repository", default=".", help="git repository that holds the reference")
+    compare_parser.add_argument("--reference-patch", default="scripts/register_reference.patch",
+                                help="patch applied to the reference's sources, or '' for none")
     compare_parser.add_argument("--candidate", default=".", help="candidate tree (rtl/ and designs/)")
     compare_parser.add_argument("--run", action="append", dest="runs", metavar="PLUSARGS",
                                 help="a bench run to play instead of the bench list, repeatable")
