@@ -53,6 +53,50 @@ for path in paths("blocks"):
     layout.read(path, block_options)
     print(f"stream: merged {os.path.basename(path)}, its cells replacing the kit's")
 
+# Snap the SRAM's pin shapes to the kit's 5 nm grid. The kit's SRAM layout
+# draws some Metal1 pin vertices 1 nm off it (in RM_IHPSG13_1P_BLDRV), which
+# the kit's offgrid rule flags in a flat run. Pin shapes make no mask, so the
+# drawn metal is left as it is.
+grid = round(0.005 / layout.dbu)
+
+
+def snap(value):
+    return grid * round(value / grid)
+
+
+def snapped(shape):
+    if shape.is_box():
+        box = shape.box
+        return pya.Box(snap(box.left), snap(box.bottom), snap(box.right), snap(box.top))
+    if shape.is_polygon() or shape.is_simple_polygon():
+        polygon = shape.polygon
+        if polygon.holes():
+            fail(f"pin polygon with holes in {shape.cell.name}")
+        return pya.Polygon([pya.Point(snap(point.x), snap(point.y)) for point in polygon.each_point_hull()])
+    return None
+
+
+snaps = {}
+for cell in layout.each_cell():
+    if not cell.name.startswith("RM_IHPSG13_"):
+        continue
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype != 2:
+            continue
+        for shape in list(cell.shapes(index).each()):
+            new = snapped(shape)
+            if new is None:
+                continue
+            if shape.is_box() and new != shape.box:
+                shape.box = new
+            elif not shape.is_box() and new != shape.polygon:
+                shape.polygon = new
+            else:
+                continue
+            snaps[cell.name] = snaps.get(cell.name, 0) + 1
+for name, count in sorted(snaps.items()):
+    print(f"stream: {count} pin shapes of {name} snapped to the {grid * layout.dbu * 1000:.0f} nm grid")
+
 # Stop on a placed cell that no GDS filled, or on vias that the DEF reader could not build.
 empty = sorted(name for name in placeholders
                if layout.cell(name) is not None and layout.cell(name).is_empty()

@@ -70,6 +70,7 @@ step "gourami_sbr floorplan" \
 step "pin assignment" make pins || status=1
 step "hand-off views" make views || status=1
 step "layout picture" make picture || status=1
+step "drawing grid" python3 scripts/grid_check.py || status=1
 wait $top_signoff || status=1
 
 # checks that read both sign-off runs
