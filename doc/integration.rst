@@ -404,7 +404,7 @@ What the chip must provide
      - one clock on ``clk_i``, balanced with the block's insertion so that
        the budgets above hold
    * - reset
-     - ``rst_ni`` low for at least two clock edges with the clock running,
+     - ``rst_ni`` low for at least two rising edges with the clock running,
        and within 2.0 ns of wire
    * - test ports
      - ``scan_en_i`` and ``test_mode_i`` tied low in functional use

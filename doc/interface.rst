@@ -108,7 +108,8 @@ low, every output is 0. The release edge ``R`` is the first edge at which
    * - edge
      - what happens
    * - R to R+3
-     - control symbols are ignored, and no strip or link input is used
+     - control symbols are ignored, and no strip input is used; link words
+       sampled before R+3 read as 0
    * - R+4
      - the first control symbol that is decoded
    * - R+8
@@ -127,12 +128,10 @@ and the first event.
 
 In functional mode (``test_mode_i`` low), ``rst_ni`` reaches only the two
 flip-flops of the reset synchroniser, and they hold every other flip-flop of
-both levels in reset until they release it. The minimum length of a reset
-in functional mode is therefore 1 ns low, whether or not the pulse spans a
-rising edge, because the kit's flip-flops need 0.85 ns on their reset pin at
-the slow corner with a 0.5 ns slew. ``R`` is then the first edge after the
-pulse, and the table above applies unchanged. The testbench applies such
-pulses 1.04 ns long, between two edges.
+both levels in reset until they release it. A reset in functional mode must
+hold ``rst_ni`` low for two rising edges with the clock running. ``R`` is
+then the first edge at which ``rst_ni`` is sampled high, and the table above
+applies unchanged.
 
 With ``test_mode_i`` high, ``rst_ni`` resets every flip-flop of both levels
 directly, without the synchroniser, and releases all of them together, so
@@ -173,7 +172,19 @@ edge from there. The pipeline row is not touched.
   The partitions may still write such hits into the next row, which the
   capture at B+8 writes again. This BC0 has moved the phase and the counter.
   Crossings captured in the 15 edges before B may give wrong or missing
-  frames, and their events are flagged as stale anyway.
+  frames, and their events are flagged as stale anyway. The crossing
+  captured at B itself keeps its own number in its frame, its tag check and
+  its link words.
+
+From B+1 the bunch number counts toward the 0 at B+8. It reads 3,563 until
+B+8 after a BC0 that moves the phase, and the captures at B+2 and B+5 after
+one that moves only the counter get 3,562 and 3,563. After a reset it reads
+3,563 until R+8. A trigger sampled in these edges takes its tag from this
+number.
+
+Of two BC0s sampled less than 8 edges apart, the later one sets the phase and
+the bunch number, and crossings captured from the earlier one up to B+8 of
+the later one are not defined.
 
 Control stream
 --------------
@@ -203,8 +214,8 @@ middle of a configuration packet.
    * - ``0b10xxxxxx``
      - packet continuation, six payload bits
 
-A configuration packet is four symbols with bit 7 set. Fast commands and idle
-symbols may stand between them and do not disturb the packet.
+A configuration packet is four symbols with bit 7 set. Fast commands, idle
+and reserved symbols may stand between them and do not disturb the packet.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +226,7 @@ symbols may stand between them and do not disturb the packet.
    * - S0 (bit 6 = 1)
      - address[7:2]
    * - S1 (bit 6 = 0)
-     - address[1:0], data[15:12]
+     - bits 5:4 address[1:0], bits 3:0 data[15:12]
    * - S2 (bit 6 = 0)
      - data[11:6]
    * - S3 (bit 6 = 0)
@@ -432,7 +443,8 @@ output register at the pin.
      - crossing tag
      - crossing tag
 
-The words are sent whatever the edge enables. Bit i of a strip word is the
+The words are sent whatever the edge enables. In a cycle that carries no
+link word, ``link_west_o`` and ``link_east_o`` are 0. Bit i of a strip word is the
 lowest strip of its range plus i, so the west neighbour's ``link_east_o``
 carries its strips 248+i, which are strips -8+i here.
 
@@ -483,11 +495,10 @@ number 0. Two triggers in one crossing give two events of the same crossing.
 Events leave in trigger order on ``readout_o``, 68 bytes in 68 consecutive
 cycles, with ``readout_valid_o`` high on each byte and low for at least one
 cycle between events. While ``readout_valid_o`` is low, ``readout_o`` is 0.
-When the readout is idle, the first byte leaves at most 16 cycles after the
-trigger is sampled. When triggers wait, the next event's first byte leaves at
-most 16 cycles after the last byte of the one before.
-The readout takes a trigger from the queue no earlier than 68 cycles after it
-took the one before.
+When the readout is idle, the first byte of the event of a trigger sampled
+at edge E leaves at edge E+8. When triggers wait, each event's first byte
+leaves 69 cycles after the first byte of the one before, so
+``readout_valid_o`` is low for exactly one cycle between them.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +521,8 @@ took the one before.
      - j = 0 to 7: masked corr strips 64k+8j to 64k+8j+7 of partition k
 
 The counters saturate at 15, are cleared by a reset and by resync, and are
-read as they stand at the edge that samples the trigger.
+read as they stand just after the edge that samples the trigger, so a
+mismatch counted at that edge is included.
 
 - Stale is set when the selected crossing was captured before the last reset
   or resync, or before the first capture after the last BC0 that moved the
@@ -518,7 +530,9 @@ read as they stand at the edge that samples the trigger.
 - Overwritten is set when the row was written again by a later crossing at or
   before the SRAM read of the event, which happens when L plus the wait in
   the queue reaches 512 crossings. The data bytes are then those of the later
-  crossing.
+  crossing. With F the edge at which the event's first byte leaves, the read
+  comes after the write of every crossing captured at or before F-4 and
+  before the write of any crossing captured later.
 
 The SRAM is written once per crossing, at edge T0+2, and read in the other two
 cycles of the crossing, so a read never meets a write. A read of the row that

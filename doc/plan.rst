@@ -148,20 +148,19 @@ Readout and trigger latency
 ---------------------------
 
 An event is 68 bytes: 4 header bytes and the 128 hit bits of each of the four
-partitions. One event takes 68 cycles on the 8-bit port. The readout takes the
-next trigger from the queue no earlier than 68 cycles and no later than 84
-cycles after the last one (the interface page bounds the gap at 16 cycles), so
-it serves up to 1.43 MHz sustained, and a 1 MHz average trigger rate (120
-cycles a trigger) loads it to at most 70%.
+partitions. One event takes 68 cycles on the 8-bit port. The readout takes a
+trigger two edges after it is sampled when idle, and a waiting trigger 69
+cycles after the one before, so it serves up to 1.74 MHz sustained, and a
+1 MHz average trigger rate (120 cycles a trigger) loads it to about 58%.
 
 The queue holds 8 triggers. A trigger that enters it as the eighth waits for
-the event in progress and seven more, at most 8 x 84 = 672 cycles, and its
-read starts within a few cycles after that, so within 226 crossings of its
+the event in progress and seven more, at most 8 x 69 = 552 cycles, and its
+read comes four or five edges after its take, so within 186 crossings of its
 arrival. Its row is written again 512 crossings after its crossing, and the
 trigger arrives L crossings after that crossing. No accepted trigger can
 therefore lose its event while
 
-    L + 226 < 512, that is L <= 285 crossings.
+    L + 186 < 512, that is L <= 325 crossings.
 
 At a 1 MHz average, a trigger is lost only when nine arrive within about
 eight event times (about 600 cycles), which a trigger source with the usual
@@ -212,8 +211,8 @@ same depth in the band before every partition, and each partition registers it
 once more at its boundary, so every partition leaves reset in the same cycle.
 In test mode every reset comes straight from ``rst_ni``.
 
-The minimum reset length is two rising edges with ``rst_ni`` low. The
-synchroniser's output then stays low for at least two cycles, the band and
+The minimum reset length is two rising edges with ``rst_ni`` low and the
+clock running. The synchroniser's output then stays low for at least two cycles, the band and
 partition registers pass that pulse on unchanged, and every flip-flop is
 cleared asynchronously by the first cycle of its reset. The crossing timer
 starts after the partitions are out of reset, at R+8.

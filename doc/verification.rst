@@ -44,21 +44,16 @@ Where the interface page leaves room, the model takes the readings below.
    * - trigger number
      - The first trigger after a reset or resync carries number 0.
    * - event timing
-     - The first byte leaves at the earliest one edge after the trigger. The
-       readout takes a trigger no earlier than 68 cycles after the one
-       before and no later than its first byte. The SRAM read lies between
-       the take and byte 4.
-   * - counters at the trigger edge
-     - A mismatch counter that changes at the trigger's own edge may be read
-       either way, so its nibble is not checked.
-   * - BC0 that moves the counter
-     - Crossings captured between B and B+8 may carry the old or the new
-       bunch number. Their frames are quiet and their link words are not
-       checked. Their mismatch counts only where the neighbour's tag fits
-       neither number. Triggers sampled between B and B+8 have their tag,
-       stale flag and data bytes unchecked.
+     - The overwritten flag and the data bytes follow the first-byte edges
+       of the interface page exactly. To list an event before a reset or
+       resync, the model bounds its first byte more loosely, from one edge
+       after the trigger to 16 cycles after the trigger or the event
+       before, and lists it only when it surely ends in time.
+   * - BC0 sampled at B
+     - Triggers sampled from B+1 to B+7 have their stale flag and data bytes
+       unchecked. Their tag is checked.
    * - BC0 that moves the phase
-     - Crossings captured from B-15 to B have quiet frames, unchecked link
+     - Crossings captured from B-15 to B-1 have quiet frames, unchecked link
        words and an unknown mismatch contribution.
    * - mask, cut or offset written at E
      - Crossings captured from E-15 to E+7 have quiet frames, unchecked link
@@ -77,8 +72,7 @@ Where the interface page leaves room, the model takes the readings below.
        only when its last byte leaves by A-2.
    * - stale event
      - The data bytes are not checked. The overwritten flag is not checked
-       when the crossing was captured before the last reset or resync, and
-       the tag is not checked when no crossing has been captured since.
+       when the crossing was captured before the last reset or resync.
 
 An unknown mismatch contribution widens that side's count to a range, and
 the nibble is checked only while the range holds one value.
@@ -152,9 +146,9 @@ holds the last line after the vectors therefore keeps the chip in reset.
 
 Two runs need no files. ``+test=orbit`` builds its inputs and the expected
 frames, link words and events in the bench. ``+reset=mixed`` plays a vector
-set with its resets applied in the two other ways that the interface page
-allows, in turn. Counted from one, each odd reset becomes a pulse that
-spans no rising edge. ``rst_ni`` then stays high at the edges where the
+set with its resets applied in two other ways, in turn. Counted from one,
+each odd reset becomes a pulse that spans no rising edge, shorter than the
+interface page's minimum, which the design also clears on. ``rst_ni`` then stays high at the edges where the
 vectors hold it low, and falls for an eighth of a period just before the
 release edge R. The chip runs on until the pulse, so the reset check of
 those edges is left out. Each even reset is applied in test mode:
@@ -844,7 +838,7 @@ mismatch counters before they saturate.
        right after a write with S3 at S-1), packets cut by a resync with S3
        after it and inside its ignored edges, a packet cut by ``rst_ni``, a
        write just before ``rst_ni`` falls, and 0 after every reset.
-   * - ``bc0`` then ``link_legacy``
+   * - ``bc0`` then ``link_legacy`` (and ``bc0_captures``)
      - 1,500
      - A release 2.0 configuration. ``CTRL`` is written as ``0x000F``,
        ``0xFFFF``, ``0x000D``, ``0x000E`` and ``0x000F`` and nothing is
@@ -950,6 +944,64 @@ Three changes were left out because no input can show them. Dropping
 the ``check_i`` term in it are both masked by the window, which drops
 every stub of a crossing that is not valid or not enabled.
 
+Readout and BC0 runs
+--------------------
+
+Two sets of release 3.0 check the overwritten flag against the data that an
+event carries and the crossing captured at a BC0's own edge. The model
+places each take exactly (E+2 when the readout is idle, 69 edges after the
+take before when triggers wait) and the row's next write against it, and it
+checks the frame, link words and tag check of the crossing captured at B.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - run
+     - cycles
+     - stimulus and checks
+   * - ``readout`` then ``readout_rows``
+     - 2,700
+     - Latency 510 with an idle trigger at each phase of a crossing, so that
+       the row's next crossing is captured at take+4, take+3 and take+2.
+       Then latency 468 with two triggers queued behind one taken at phase
+       2, so that the second one's row is written again at its take+2, and
+       latency 488 with two triggers in one crossing. Random hits in every
+       crossing, so the data bytes show which crossing was read.
+   * - ``bc0`` then ``link_legacy`` and ``bc0_captures``
+     - 1,200
+     - BC0 sampled at a capture edge: at the first capture edge after a
+       reset (R+8), in traffic, at R+8 after a resync that keeps both edge
+       enables set, and in traffic again. The neighbours send each
+       crossing's own tag. Triggers read the mismatch counts after each.
+
+Both sets were played on the RTL before the repairs (commit a3f42eb) and
+after them, with the same testbench and vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - set
+     - before
+     - misses
+   * - ``readout_rows``
+     - FAIL
+     - 2 events: byte 2 reads 0x00 where 0x01 is expected, with the later
+       crossing's data (triggers at 1,754 and 1,885, each with the row
+       written at take+2)
+   * - ``bc0_captures``
+     - FAIL
+     - 4 frame headers that hold 0xEB (3,563) instead of the crossing's
+       tag, one edge stub lost by the tag check, and 2 events whose
+       mismatch byte reads 0x11 where 0x00 is expected, after the resync's
+       BC0
+   * - ``bc0``
+     - FAIL
+     - 1 frame word, the crossing captured at the BC0 that moves the phase
+
+After the repairs all twelve runs pass.
+
 Register trace
 --------------
 
@@ -983,7 +1035,11 @@ Run this from the repository root::
 
 The reference is ``rtl/`` and ``designs/`` of a commit (``--reference``,
 b47ca5c by default, the ungated release 2.1 RTL), taken with
-``git archive`` from ``--repository``. The candidate is a working tree
+``git archive`` from ``--repository``. The patch
+``scripts/register_reference.patch`` (``--reference-patch``, empty for none)
+is then applied to it. It holds release 3.0's two repairs of the overwritten
+flag and the edge window's tag (see Readout and BC0 runs), written for the
+ungated RTL, so that the compare sees only the clock gating. The candidate is a working tree
 (``--candidate``, the repository root by default). Both trees are played
 with the testbench, vector sets and bench runs of the repository root,
 with ``+period_ns=8.316`` added last as the sign-off does. ``--run`` plays

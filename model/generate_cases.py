@@ -175,7 +175,7 @@ def build(run):
                 continue
             tag = capture.tag
             if capture.edge in run.wrong_tags[side]:
-                tag = wrong_tag(run.random, (capture.tag, capture.other_tag))
+                tag = wrong_tag(run.random, (capture.tag,))
             words = (word_of(seed, first_strip, 8), word_of(corr, first_strip, 8), tag)
             first = capture.edge + 4 + run.lateness_at(side, capture.edge)
             for step, word in enumerate(words):

@@ -357,8 +357,6 @@ class Capture:
     index: int
     bunch: int
     enables: Settings
-    tag_known: bool = True
-    other_tag: int = None
     phase_hazard: bool = False
     function: Settings = None
     delays: Settings = None
@@ -477,9 +475,8 @@ class Timeline:
                 capture.bunch = 0
                 self.preset_edge = None
             else:
-                # old or new numbering, whichever the chip takes
-                capture.tag_known = False
-                capture.other_tag = -((self.preset_edge - edge) // CROSSING_CYCLES) % ORBIT & 0xFF
+                # count toward the 0 at the preset edge
+                capture.bunch = -((self.preset_edge - edge) // CROSSING_CYCLES) % ORBIT
         self.next_bunch = (capture.bunch + 1) % ORBIT
         self.next_capture = edge + CROSSING_CYCLES
 
@@ -668,12 +665,6 @@ class ChipModel:
             return None
         words = self.link_inputs[side][first:first + 3]
         check = not capture.link & SIDE_BITS[side]
-
-        # a tag that fits neither numbering is a mismatch either way
-        if not capture.tag_known:
-            if words[2] in (capture.tag, capture.other_tag):
-                return None
-            return EdgeInput(True, words[0], words[1], False, check)
         return EdgeInput(True, words[0], words[1], words[2] == capture.tag, check)
 
     # frame, link words and mismatch counts of one crossing
@@ -693,7 +684,7 @@ class ChipModel:
 
         # stub frame
         first_edges = [capture.edge + FRAME_AFTER_CAPTURE + delay for delay in capture.delay_choices]
-        defined = (capture.function is not None and capture.delays is not None and capture.tag_known
+        defined = (capture.function is not None and capture.delays is not None
                    and not capture.phase_hazard and None not in sides.values())
         if defined:
             seed, corr = self.masked_hits(capture)
@@ -710,7 +701,7 @@ class ChipModel:
             self.quiet.append((min(first_edges), min(max(first_edges) + 2, limit - 1)))
 
         # link words sent
-        if (capture.function is not None and capture.delays is not None and capture.tag_known
+        if (capture.function is not None and capture.delays is not None
                 and not capture.phase_hazard and capture.edge + 4 < limit):
             seed, corr = self.masked_hits(capture)
             west = (seed & 0xFF, corr & 0xFF, capture.tag)
@@ -798,11 +789,20 @@ class ChipModel:
         return event
 
     def fill_tag(self, event, trigger):
+        event.data[1] = (self.bunch_at(trigger) - trigger.latency) % ORBIT & 0xFF
+
+    def bunch_at(self, trigger):
+        """The bunch number that the trigger reads, which counts toward the 0 at B+8 after a BC0."""
         current = trigger.current
-        if current is None or not current.tag_known or trigger.bc0_pending:
-            event.care[1] = 0
-            return
-        event.data[1] = (current.bunch - trigger.latency) % ORBIT & 0xFF
+        for bc0 in trigger.epoch.moving_bc0s:
+            if bc0.edge < trigger.edge < bc0.edge + BC0_TO_CAPTURE:
+                if bc0.moved_phase:
+                    return ORBIT - 1
+                if current is None or current.edge <= bc0.edge:
+                    return ORBIT - 3
+        if current is None:
+            return ORBIT - 1
+        return current.bunch
 
     def selected_row(self, trigger, event):
         """Stale and overwritten flags (None where not defined) and the crossing whose data is read."""
@@ -841,7 +841,7 @@ class ChipModel:
         care = 0xFF
         for shift, side in ((0, "west"), (4, "east")):
             steps = self.increments[side]
-            lowest = min(sum(1 for step in steps if step.certain and step.edge < edge), COUNT_LIMIT)
+            lowest = min(sum(1 for step in steps if step.certain and step.edge <= edge), COUNT_LIMIT)
             highest = min(sum(1 for step in steps if step.edge <= edge), COUNT_LIMIT)
             value |= lowest << shift
             if lowest != highest:

@@ -364,7 +364,7 @@ def test_bc0_that_moves_the_counter():
     timeline = Timeline(*stream(60, symbols={20: BC0}))
     captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
     assert captures[28].bunch == 0 and captures[31].bunch == 1
-    assert not captures[22].tag_known and not captures[25].tag_known
+    assert captures[22].bunch == 3562 and captures[25].bunch == 3563
     assert captures[28].index == 6
     assert timeline.epochs[0].moving_bc0s[0].moved_phase is False
 
@@ -491,7 +491,7 @@ def test_trigger_right_after_reset_is_stale():
     model = run_model(100, {6: TRIGGER})
     event = model.events[0]
     assert event.data[2] & 0x02
-    assert event.care[1] == 0
+    assert (event.data[1], event.care[1]) == ((3563 - 64) & 0xFF, 0xFF)
     assert event.care[4:] == [0] * 64
 
 
@@ -514,23 +514,33 @@ def test_ambiguous_queue_is_refused():
         run_model(2000, symbols)
 
 
-def test_tag_between_numberings_after_bc0():
-    # BC0 at 20 moves the counter; captures 22 and 25 may carry either numbering
+def test_tags_count_toward_the_preset_after_bc0():
+    # BC0 at 20 moves the counter; captures 22 and 25 count toward the 0 at 28
     symbols = {20: BC0}
     place(symbols, 6, packet_symbols(0x00, 0x0001))
     reset_n, control = stream(120, symbols=symbols)
     timeline = Timeline(reset_n, control)
     captures = {capture.edge: capture for capture in timeline.epochs[0].captures}
-    assert (captures[22].tag, captures[22].other_tag) == (4, 3562 & 0xFF)
-    assert (captures[25].tag, captures[25].other_tag) == (5, 3563 & 0xFF)
+    assert (captures[22].tag, captures[25].tag) == (3562 & 0xFF, 3563 & 0xFF)
 
     links = [0] * 120
-    links[22 + 6] = 0x77
-    links[25 + 6] = 5
+    links[22 + 6] = 4
+    links[25 + 6] = 3563 & 0xFF
     hits = {edge: (0, 0) for edge in captures}
     model = ChipModel(reset_n, control, links, [0] * 120, hits)
     assert model.edge_input(captures[22], "west").tag_matches is False
-    assert model.edge_input(captures[25], "west") is None
+    assert model.edge_input(captures[25], "west").tag_matches is True
+
+
+def test_trigger_tags_before_the_capture_after_bc0():
+    # a trigger before the first capture at latency 64, then latency 2 with
+    # the counter moved at 20 and the phase moved at 60
+    symbols = {8: TRIGGER, 20: BC0, 21: TRIGGER, 23: TRIGGER, 60: BC0, 63: TRIGGER}
+    place(symbols, 11, packet_symbols(0x02, 2))
+    model = run_model(300, symbols)
+    tags = [event.data[1] for event in model.events]
+    assert tags == [(3563 - 64) & 0xFF, (3561 - 2) & 0xFF, (3562 - 2) & 0xFF, (3563 - 2) & 0xFF]
+    assert all(event.care[1] == 0xFF for event in model.events)
 
 
 def test_bc0_every_orbit_keeps_the_rows():
@@ -555,8 +565,8 @@ def test_overwritten_behind_a_backlog():
     model = run_model(first + 600, symbols, lambda edge: (strips((edge - 10) // 3 % 256), 0))
     flags = [(event.data[2] & 1, event.care[2] & 1) for event in model.events]
 
-    # the first read may come before or after the rewrite, the others surely after
-    assert flags == [(0, 0), (1, 1), (1, 1), (1, 1)]
+    # the later crossing is captured at take+1 for the first, earlier for the others
+    assert flags == [(1, 1), (1, 1), (1, 1), (1, 1)]
     assert model.events[1].data[4:] == seed_bytes((520 + 1 - 511 + 512) % 256)
 
 
@@ -896,3 +906,17 @@ def test_committed_vectors_match_the_generator(tmp_path):
     assert written == sorted(path.relative_to(committed) for path in committed.rglob("*") if path.is_file())
     for name in written:
         assert (tmp_path / name).read_bytes() == (committed / name).read_bytes(), name
+
+
+def test_overwritten_at_each_phase_of_the_crossing():
+    # latency 510: the row's next crossing is captured six edges after m
+    symbols = {}
+    place(symbols, 6, packet_symbols(0x02, 510))
+    capture = 10 + 3 * 520
+    for phase in range(3):
+        symbols[capture + 90 * 3 * phase + phase] = TRIGGER
+    model = run_model(capture + 1000, symbols, lambda edge: (strips((edge - 10) // 3 % 256), 0))
+    flags = [(event.data[2] & 1, event.care[2] & 1) for event in model.events]
+    assert flags == [(0, 1), (0, 1), (1, 1)]
+    later = (capture + 90 * 3 * 2 - 10) // 3 + 2
+    assert model.events[2].data[4:] == seed_bytes(later % 256)
