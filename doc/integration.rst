@@ -418,6 +418,15 @@ Open points
 - The supply figures hold only for feeds at both ends of every strap, and
   assume that the chip's ring meets each TopMetal2 strap there and nowhere
   else.
+- The kit's SRAM layout draws one Metal1 pin polygon of
+  ``RM_IHPSG13_1P_BLDRV`` 1 nm off the 5 nm grid, which gives 1,024
+  markers of the kit's ``metal1_pin_Offgrid`` rule in each macro and 8,192
+  in the top (run ``top-signoff-1``). The delivered GDS of both levels has
+  these pin shapes snapped to the grid, so its SRAM cells differ from the
+  kit's GDS in that polygon alone. ``make signoff`` runs the kit's offgrid
+  rules on the whole GDS of each level (``scripts/grid_check.py``), since
+  sign-off reads the SRAM and the partition as black boxes. If you merge
+  the kit's own SRAM GDS over these cells, the markers come back.
 - The top's DRC runs without the kit's extra rules, as sign-off does at a
   release for any design over 10,000 cells. In run ``top-signoff-1`` they ran
   for over 75 minutes a deck on the top and found nothing. The partition's

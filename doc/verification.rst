@@ -334,9 +334,9 @@ Survivors on release 3.0's RTL
 
 The clock gates of release 3.0 changed the draw. With the locked bench the
 top catches 30 of 30 mutants over all modules and 14 of 20 in control logic,
-at its bar, and the partition 29 of 30 and 13 of 20, one under its bar of
-14. The bench may not change, so the partition's item is listed in
-``signoff/pending``. The register compare (see Register trace) was played
+at its bar, and the partition 29 of 30 and 15 of 20, over its bar of 14.
+The partition caught 13 of 20 until the ``readout_rows`` set was added,
+which kills mutants 97 and 101. The register compare (see Register trace) was played
 on a copy with each change in place wherever it applies, since it sees
 changes that leave the pins alone.
 
@@ -379,8 +379,9 @@ changes that leave the pins alone.
        count restarts before it matters.
    * - partition 97, 101
      - ``pending_q``'s condition and ``read_req_q`` stuck at 1
-     - none (release 2.1's logic). They read the held row again, which
-       shows only if that row is written while held.
+     - caught by ``readout_rows``. They read the held row again, and there
+       the row's next crossing is written after the event's read and before
+       its data bytes leave.
    * - partition 103
      - ``stage_q[3]`` stuck at 1 in the window search's load strobe
      - none needed: the search loads every cycle as in release 2.1, and the
