@@ -176,6 +176,7 @@ set cts(block_balance_ns) 0.02
 # Repair setup to 0.05 ns, because sign-off's extraction read up to 0.036 ns worse than the flow's.
 set repair(setup_margin_ns) 0.05
 set repair(hold_margin_ns) 0.03
+set repair(hold_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set repair(unit_slack_ns) 0.5
 # The partitions count as macros here and fill 82% of the core, so the limit sits above that.
 # Repair capacitance to 75% of the limit before routing, because routed wires add up to 25% to long nets' loads.

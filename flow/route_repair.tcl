@@ -73,6 +73,11 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
             }} [list slow $out/$stage.unrepaired_slow.spef fast $out/$stage.unrepaired_fast.spef]]
             set cut [balance_routed {*}[lrange $balance 1 2] [lindex $balance 0] $reload]
         }
+        # Delay each pin that misses hold on the extracted wires before repair_timing runs, because it times hold
+        # on placement estimates. In release-11's top they put 0.056 pF on a scan hop that extracts at 0.030 pF
+        # and read +0.12 ns where the routed hop missed by 0.018 ns, so three rounds left it.
+        repair_extracted_hold $repair(hold_margin_ns) $repair(hold_cells) $::eco(setup_target_ns)
+
         # Swap no pins, because a swapped net is timed here on its placement estimate and read 0.15 ns better than
         # once routed, so one swap went back and forth for five rounds.
         repair_timing -setup -skip_buffer_removal -skip_pin_swap -setup_margin $setup_margin_ns \
@@ -117,6 +122,46 @@ proc repair_routed {stage rounds setup_margin_ns {options {}} {balance {}}} {
         # Stop once a round changes no cell, place or pin, because the next extraction would read the same wires.
         if {![dict size $touched]} break
         route
+    }
+}
+
+# Put a delay cell in front of each endpoint that misses hold on the timing as loaded, trying the cells in the order
+# given until the pin meets the margin or the next would break setup there.
+proc repair_extracted_hold {margin_ns cells setup_ns} {
+    set iterms {}
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [$path_end pin]]
+        if {$iterm ne "NULL" && $iterm ne ""} { dict set iterms [$iterm getName] $iterm }
+    }
+    puts "extracted hold: [dict size $iterms] pins miss hold"
+    dict for {pin iterm} $iterms {
+        set box [[$iterm getInst] getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        insert_buffer -load_pins [list $pin] -buffer_cell [lindex $cells 0] -location $location \
+            -buffer_name hold_extracted -net_name hold_extracted_net
+        set name [[[[[[ord::get_db_block] findITerm $pin] getNet] getFirstOutput] getInst] getName]
+        set kept ""
+        foreach cell $cells {
+            if {$kept ne ""} { replace_cell [get_cells $name] $cell }
+            sta::worst_slack_cmd min
+            set hold [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+            set setup [[lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+            if {$setup < $setup_ns * 1e-9} break
+            set kept $cell
+            if {$hold >= $margin_ns * 1e-9} break
+        }
+        if {$kept eq ""} {
+            remove_buffers $name
+            puts "extracted hold: $pin left, since a delay there breaks setup"
+            continue
+        }
+        if {$kept ne [[[[ord::get_db_block] findInst $name] getMaster] getName]} {
+            replace_cell [get_cells $name] $kept
+        }
+        sta::worst_slack_cmd min
+        set hold [[lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+        puts [format "extracted hold: %s with %s, hold %.3f ns" $pin \
+            [[[[ord::get_db_block] findInst $name] getMaster] getName] [expr {$hold * 1e9}]]
     }
 }
 

@@ -171,6 +171,7 @@ set repair(setup_margin_ns) 0.05
 # Repair hold to 0.1 ns, because the top missed hold by up to 0.09 ns at the partitions' strip inputs at the fast
 # corner, where no buffer can stand between the die pin and the partition.
 set repair(hold_margin_ns) 0.1
+set repair(hold_cells) {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set repair(unit_slack_ns) 0.5
 # Repair capacitance to 75% of the limit before routing, because routed wires added up to 25% to the seed cluster
 # centres' loads (374 fF against 300 fF in run signoff-1).
