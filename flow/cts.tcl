@@ -63,8 +63,12 @@ estimate_wires
 move_scan_ends [expr {$cts(arrival_limit_ns) / 2}] $cts(scan_end_reach_um)
 estimate_wires
 
-# repair limits, lead new long nets round the stack
+# Repair limits with the test ports' case analysis lifted, because the tree builder's gate clones join the scan
+# enable's nets and repair_design skips constant nets. In release-11's top one clone left a scan enable buffer at
+# 3.4 ns of slew. Then lead new long nets round the stack.
+unset_case_analysis [get_ports $place(case_ports)]
 repair_design -max_wire_length $repair(max_wire_um) -cap_margin $repair(cap_margin_pct) -max_utilization $repair(max_utilization_pct)
+read_constraints func
 if {[llength $place(detour_buffer)]} {
     detailed_placement
     buffer_around_macros $place(detour_buffer) $place(detour_offset_um) $place(detour_lanes) $place(detour_lane_um)
