@@ -7,7 +7,14 @@ proc route {} {
     detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
     set rounds 0
     while {[check_antennas] && $rounds < $route(antenna_iterations)} {
+        # Keep firm cells firm, because repair_antennas marks a cell PLACED when it puts a diode beside it, and the
+        # spare flops on diode-repaired clock nets of release-11's partition lost their FIRM status so.
+        set firm {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "FIRM"} { lappend firm $inst }
+        }
         repair_antennas [lindex $route(diode) 0]
+        foreach inst $firm { $inst setPlacementStatus FIRM }
         detailed_route -output_drc $out/9_route_drc.rpt -droute_end_iter $route(end_iteration) -verbose 1
         incr rounds
     }
