@@ -72,3 +72,5 @@ release-9,2026-12-27,gourami_sbr,detail_route (stopped in the routed ECO),0.061,
 release-10,2026-12-27,stub_finder,sign-off (failed: control mutants 13 of 20),0.080,0.000,0.078,0,0,289226,a6344b0
 release-10,2026-12-27,gourami_sbr,detail_route (stopped: GRT-0116 in routed repair's incremental global route),0.007,,0.020,,,,a6344b0
 rec-10,2026-12-27,gourami_sbr,detail_route (release-10 resumed with the incremental route fix; three repair rounds),0.059,,0.021,,0,,d494bc5
+release-11,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.080,0.000,0.078,0,0,289226,c2e9fb0
+release-11,2026-12-27,gourami_sbr,sign-off (failed: hold -0.005 ns at fast on a scan hop; slew 3.486 ns on a scan enable net),0.405,0.000,-0.005,0,0,543759,c2e9fb0

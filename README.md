@@ -136,7 +136,7 @@ four-state reset check. `.ci/run` installs pytest and calls it.
 | `make eco ECO_LEVEL=LEVEL ECO_START=FOLDER ECO_SOURCES=TREE ECO_PREFIX=PREFIX` | a change on a routed release of either level (`flow/eco.mk`): synthesis of the changed sources, the patch, placement and global route, detailed route, routed repair, fill, GDS and views in `build/LEVEL_eco` |
 | `make eco-spares`, `make eco-pins`, `make eco-handoff`, `make eco-picture` | the spare modules of a release with their free cells and tie nets, and the pin check, hand-off views and picture of an ECO |
 | `python3 scripts/link_mutants.py` | the mutants of the tag check switch against the bench's LINK runs |
-| `python3 scripts/register_trace.py compare` | every flip-flop of the chip at every edge of the 12 bench runs against the ungated RTL of release 2.1 (commit b47ca5c) |
+| `python3 scripts/register_trace.py compare` | every flip-flop of the chip at every edge of the 12 bench runs against the ungated RTL of release 2.1 (commit b47ca5c) with release 3.0's two repairs applied (`scripts/register_reference.patch`) |
 | `python3 scripts/register_trace.py activity` | how often each flip-flop needs a load on the workload, by unit and class, and each clock gate's enable duty |
 | `make LEVEL-power` | the flow's power estimate of a saved stage (`POWER_STAGE`, default `7_cts`), with the clock at full rate |
 | `openroad -python scripts/power_units.py DATABASE INSTANCES OUTPUT` | sign-off's instance power table (`power/instances.tsv`) summed by unit and class |
@@ -150,6 +150,7 @@ four-state reset check. `.ci/run` installs pytest and calls it.
 | `bash scripts/xcheck.sh` | the four-state reset check in Icarus |
 | `python3 scripts/scan_shift.py LEVEL NETLIST [PARTITION_NETLIST]` | the scan shift simulation through every chain |
 | `make flat` | flat timing across both levels on sign-off's final netlists and parasitics, with the partitions' port budgets and the skew between the levels |
+| `python3 scripts/grid_check.py [GDS...]` | the kit's offgrid rules on the whole GDS of both levels, SRAM and partition layouts included (flat mode, about a minute for one SRAM) |
 | `openroad -python scripts/check_layout.py` | utilization, channels, pins, IR split, TM2.bR and the spare figures on the final layout |
 | `openroad -python scripts/spare_table.py DATABASE OUTPUT` | writes a level's spare table for the hand-off views |
 | `openroad -python scripts/supply_feeds.py DATABASE` | prints the top's supply feed points for `signoff/gourami_sbr.toml` |
@@ -172,3 +173,4 @@ Results go to `build/`, which you can make a link to a cache folder.
 | `doc/` | plan, interface, pin assignment, integration, review and verification pages |
 | `proofs/` | equivalence proofs of mutants, with the script that writes the mutated copies |
 | `runs/` | the run table, run records and layout pictures |
+| `eco/` | ECO 1's patches (`eco/release-1.2`, run at commit 92e1480) and ECO 2's patches with its metal-only flow (`eco/release-2.1`, run at commit 81e475f), each file under the path it has at that commit; outside main's build and CI |
