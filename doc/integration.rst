@@ -6,9 +6,9 @@ holds four copies of the hardened partition ``stub_finder`` and their eight
 512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
 IHP SG13G2. This page tells you what the hand-off contains and what the chip
 must provide around the block. Every figure names the run it comes from. The
-clock and supply figures come from the release run ``release-6`` of release
-2.0 (both levels built and signed off from one clean checkout at commit
-9398565), and the clock figures were printed by ``make clock-figures`` on its
+clock and supply figures come from the release run ``release-12`` of release
+3.0 (both levels built and signed off from one clean checkout at commit
+106f2d3), and the clock figures were printed by ``make clock-figures`` on its
 final top.
 
 Hand-off views
@@ -60,9 +60,10 @@ the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
 registers that every budget counts from. Outside this project you must
 provide that file or replace ``{*}$outside`` with the clock and that arrival.
 
-``make views`` built the top's LEF and Liberty in run ``release-6``, and its
-view check read the LEF back with every pin on its planned edge. No sign-off
-run and no chip-level timing has read the top's LEF or Liberty yet.
+``make views`` built the top's LEF and Liberty in run ``release-12``, and
+``make check-views`` read both LEFs back with every pin on its planned edge
+and found every clock tree path within 0.01 ns of its report. No sign-off run
+and no chip-level timing has read the top's LEF or Liberty yet.
 
 Release 3.0 is a new layout of both levels. Its function is release 2.1's,
 so the configuration software has the ``LINK`` register at ``0x05`` and
@@ -146,11 +147,11 @@ runs from the west edge of the core (x = 10.08 um) to its east edge
 (x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
 at x = 4,988.18 um. Your ring must meet every strap at both its ends.
 
-The static IR drop of run ``release-6`` assumes exactly that. It puts an
+The static IR drop of run ``release-12`` assumes exactly that. It puts an
 ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
 of ``VSS``) and no other feed, and takes the activity of the bench's workload
-in the functional mode at the typical corner (141.07 mW, each partition
-counted with the 22.25 mW of its own run). Any drop in your ring or pads adds to the
+in the functional mode at the typical corner (100.25 mW, each partition
+counted with the 16.09 mW of its own run). Any drop in your ring or pads adds to the
 figures below, which share the 3% limit of a rail between the two levels.
 
 .. list-table::
@@ -163,20 +164,16 @@ figures below, which share the 3% limit of a rail between the two levels.
      - run
    * - top
      - ``VSS``
-     - 0.865% (10.38 mV)
-     - ``release-6``
+     - 0.681% (8.17 mV)
+     - ``release-12``
    * - top
      - ``VDD``
-     - 0.783% (9.40 mV)
-     - ``release-6``
+     - 0.623% (7.47 mV)
+     - ``release-12``
    * - partition
      - worst rail
-     - 0.073%
-     - ``release-6``
-   * - partition, release 3.0
-     - worst rail
-     - 0.068%
-     - ``release-10``
+     - 0.067% (0.81 mV)
+     - ``release-12``
 
 Clock
 -----
@@ -184,8 +181,9 @@ Clock
 ``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
 buffers, the root of the tree to the partitions' clock pins and the first of
 a chain of delay buffers ahead of the tree of the top's own registers, so your
-clock driver sees the wire to them. The top's Liberty of ``release-6`` gives
-``clk_i`` an input capacitance of 0.129 pF at the slow corner.
+clock driver sees the wire to them. The top's Liberty of ``release-12`` gives
+``clk_i`` an input capacitance of 0.088 pF at the slow corner (0.084 pF
+typical, 0.081 pF fast).
 
 .. list-table::
    :header-rows: 1
@@ -198,39 +196,39 @@ clock driver sees the wire to them. The top's Liberty of ``release-6`` gives
      - run
    * - mean clock arrival at the top's registers, with the SDC's
        ``sg13g2_buf_2`` driving ``clk_i``
-     - 3.681 ns
-     - 2.324 ns
-     - 1.591 ns
-     - ``release-6``
+     - 4.830 ns
+     - 3.063 ns
+     - 2.110 ns
+     - ``release-12``
    * - skew between the top's registers (latest less earliest arrival,
        without the OCV derate)
-     - 0.264 ns
-     - 0.180 ns
-     - 0.130 ns
-     - ``release-6``
+     - 0.702 ns
+     - 0.438 ns
+     - 0.284 ns
+     - ``release-12``
    * - largest offset from the mean arrival of the port registers (the 86
        registers whose D or Q pin is on a pin's net, through buffers)
-     - 0.045 ns
-     - 0.027 ns
-     - 0.019 ns
-     - ``release-6``
+     - 0.123 ns
+     - 0.083 ns
+     - 0.082 ns
+     - ``release-12``
    * - clock slew at the registers (at most 150 ps)
      -
-     - 64 ps
+     - 89 ps
      -
-     - ``release-6``
+     - ``release-12``
    * - clock tree paths at ``clk_i`` in the top's Liberty (min to max, rise),
        with no driving cell and no derate; see What the top's Liberty models
-     - 3.06 to 3.80 ns
-     - 1.96 to 2.45 ns
-     - 1.37 to 1.70 ns
-     - ``release-6``, views rebuilt
+     - 3.79 to 4.89 ns
+     - 2.43 to 3.11 ns
+     - 1.69 to 2.16 ns
+     - ``release-12``
 
 The chip-level budgets below count from the mean clock arrival at the block's
 registers, so your registers that talk to the block must be clocked close to
-that arrival. Flat timing in run ``release-6`` finds each partition's flops
-within 0.025 ns of the top's registers at the slow corner and within
-0.015 ns at the fast one.
+that arrival. Flat timing in run ``release-12`` finds each partition's flops
+within 0.023 ns of the top's registers at the slow corner and within
+0.026 ns at the fast one.
 
 The clock tree paths in the top's Liberty span the earliest to the latest
 flip-flop clock arrival, the partitions' flip-flops included (see What the
@@ -265,14 +263,14 @@ flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
      - flip-flops
      - holds
    * - 0 to 7
-     - 468, 469, 468, 469, 469, 468, 469, 469
-     - the top's 3,749 flip-flops, 30 spare ones among them
+     - 477 each
+     - the top's 3,816 flip-flops, 30 spare ones among them
    * - 8 + 4k to 11 + 4k
      - 403, 404, 403, 404
      - the 1,614 flip-flops of ``u_part<k>``, k = 0 to 3, 17 spare ones
        among them
 
-The lengths were traced in the final databases of ``release-6`` by the
+The lengths were traced in the final databases of ``release-12`` by the
 floorplan check, and all 24 chains shifted on its final netlists.
 
 Chip-level budgets
@@ -364,22 +362,21 @@ gives the same figures within 0.004 ns.
      - fast
      - run
    * - rising edge
-     - 3.061 to 3.799 ns
-     - 1.955 to 2.452 ns
-     - 1.368 to 1.699 ns
-     - ``release-6``, views rebuilt
+     - 3.793 to 4.889 ns
+     - 2.433 to 3.110 ns
+     - 1.692 to 2.156 ns
+     - ``release-12``
    * - falling edge
-     - 3.182 to 3.926 ns
-     - 2.076 to 2.566 ns
-     - 1.423 to 1.761 ns
-     - ``release-6``, views rebuilt
+     - 3.962 to 5.061 ns
+     - 2.593 to 3.275 ns
+     - 1.772 to 2.232 ns
+     - ``release-12``
 
-These figures come from the layout of run ``release-6``, whose views run
-``release-7`` rebuilt with the current views stage and re-issued with release
-2.1. The Liberty views released with ``release-6`` give the arrivals at the
-partitions' clock pins instead, and at the typical corner a minimum rise
-(1.955 ns) above the maximum (0.953 ns), so you should use the re-issued
-views. The top of release 2.1 gives the same figures within 0.001 ns.
+These figures come from the layout and views of run ``release-12``. The
+views of release 2.1 and 2.0 rebuild from commit 81e475f (the Releases
+section of the README); release 2.0's views as first released with run
+``release-6`` give the arrivals at the partitions' clock pins instead, and
+should not be used.
 
 What the chip must provide
 --------------------------
@@ -432,8 +429,8 @@ Open points
   for over 75 minutes a deck on the top and found nothing. The partition's
   runs have them.
 - The band registers of some partition ports lie far from their partition
-  (up to 2.9 mm for ``u_part3``'s ``edge_skip_east_i``). The pin page gives
-  the distances measured on the layout.
+  (up to 2.8 mm for ``u_part3``'s ``edge_skip_east_i`` in run
+  ``release-12``). The pin page gives the distances measured on the layout.
 - The top's signal wire estimate uses capacitance fitted to the extraction of
   run ``top-route-5`` (``flow/gourami_sbr.rc.tcl``), and its clock wire
   estimate a resistance fitted to ``release-4``'s routed tree.
@@ -443,12 +440,9 @@ Open points
   place or tie. The spare tie nets and gates are don't-touch, so a
   metal-only change clears that flag for its edit (ODB-0370 and ODB-0372
   otherwise).
-- Release 3.0's layout of the top has not been built through sign-off (run
-  ``release-10`` stopped in the top's detailed routing), so every figure of
-  the top on this page, and the hand-off views of the top, are release
-  2.0's and 2.1's. The partition figures of release 3.0 come from run
-  ``release-10``.
+- The final layout's utilization is 53.3%, over the project's bound of 52%
+  within 1 point (run ``release-12``); the core and outline are as planned.
 - The routed repair no longer swaps pins, since a swapped net timed on its
   placement estimate read 0.15 ns better than routed and the top's repair
-  ran all five rounds in ``release-6`` and ``release-7``. On release 2.1's
-  top it ended after two rounds (run ``repair-1``).
+  ran all five rounds in ``release-6`` and ``release-7``. In run
+  ``release-12`` it ended after two rounds at both levels.

@@ -680,7 +680,7 @@ channel, a strip buffer row or an SRAM keep-out. The top's strip buffer rows
 and channels hold only port and repair buffers and get no module.
 
 ECO 2, the tag check switch
---------------------------
+---------------------------
 
 Release 3.0 carries this change in its RTL, model and bench, and the
 patches, the metal-only flow and the ``gourami_sbr-eco`` level described here
@@ -806,10 +806,10 @@ partition's 1,592 need a new value in most cycles.
 Every group of at least 8 flip-flops that loads at most once a crossing, or
 only on a write, trigger, store slot or event, is behind a ``clock_gate``
 whose enable is the group's own load condition: the merge's store slots and
-hops, the edge windows' slots, records, stubs and searches, the sort's
+hops, the edge windows' slots, tags, records, stubs and searches, the sort's
 frame, the readout's trigger, queue and event, the configuration registers
 with ``LINK``, the band loads, the timer's count and the link tags in the
-top (66 gates, 3,102 of 3,815 flip-flops), and the window search, cluster
+top (68 gates, 3,118 of 3,831 flip-flops), and the window search, cluster
 strips and centres, captured and masked hits, margins, mask words, hold
 registers and SRAM addresses in each partition (21 gates, 1,396 of 1,598
 flip-flops). On the workload the gates are open in 27% of cycles, weighted

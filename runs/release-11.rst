@@ -108,3 +108,6 @@ What failed or was not checked
   timing (the same hold) and the layout targets (spare flops not fixed).
   The three fixes went into run ``release-12``.
 - The routed repair's two-round target, missed.
+- Utilization: the same counting as the layout check's, on this run's cell
+  areas in the run table, gives 53.3%, over the bound of 52% within 1
+  point, which the layout targets also failed on (see run ``release-12``).

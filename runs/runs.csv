@@ -74,3 +74,5 @@ release-10,2026-12-27,gourami_sbr,detail_route (stopped: GRT-0116 in routed repa
 rec-10,2026-12-27,gourami_sbr,detail_route (release-10 resumed with the incremental route fix; three repair rounds),0.059,,0.021,,0,,d494bc5
 release-11,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.080,0.000,0.078,0,0,289226,c2e9fb0
 release-11,2026-12-27,gourami_sbr,sign-off (failed: hold -0.005 ns at fast on a scan hop; slew 3.486 ns on a scan enable net),0.405,0.000,-0.005,0,0,543759,c2e9fb0
+release-12,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.052,0.000,0.077,0,0,289916,106f2d3
+release-12,2026-12-27,gourami_sbr,sign-off (SIGNOFF PASS; layout targets failed on utilization 53.3%),0.349,0.000,0.024,0,0,543906,106f2d3
