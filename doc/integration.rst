@@ -65,10 +65,12 @@ provide that file or replace ``{*}$outside`` with the clock and that arrival.
 and found every clock tree path within 0.01 ns of its report. No sign-off run
 and no chip-level timing has read the top's LEF or Liberty yet.
 
-Release 3.0 is a new layout of both levels. Its function is release 2.1's,
-so the configuration software has the ``LINK`` register at ``0x05`` and
-the ``BEND`` register at ``0x04`` (the interface page), and every register
-of the block holds in every cycle what it holds in release 2.1. Most
+Release 3.0 is a new layout of both levels. Its function is release 2.1's
+with release 3.0's two repairs (the overwritten flag and the edge window's
+tag), so the configuration software has the ``LINK`` register at ``0x05``
+and the ``BEND`` register at ``0x04`` (the interface page), and every
+register of the block holds in every cycle what it holds in release 2.1 with
+those repairs. Most
 registers are behind clock gates, which ``scan_en_i`` opens in scan shift.
 Release 2.1's views (the top after ECO 2, made on metal only) rebuild from
 commit 81e475f.

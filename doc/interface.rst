@@ -495,10 +495,9 @@ number 0. Two triggers in one crossing give two events of the same crossing.
 Events leave in trigger order on ``readout_o``, 68 bytes in 68 consecutive
 cycles, with ``readout_valid_o`` high on each byte and low for at least one
 cycle between events. While ``readout_valid_o`` is low, ``readout_o`` is 0.
-When the readout is idle, the first byte of the event of a trigger sampled
-at edge E leaves at edge E+8. When triggers wait, each event's first byte
-leaves 69 cycles after the first byte of the one before, so
-``readout_valid_o`` is low for exactly one cycle between them.
+The first byte of the event of a trigger sampled at edge E leaves at edge
+E+8, or 69 cycles after the first byte of the event before if that is later,
+so ``readout_valid_o`` is low for at least one cycle between events.
 
 .. list-table::
    :header-rows: 1

@@ -149,8 +149,8 @@ Readout and trigger latency
 
 An event is 68 bytes: 4 header bytes and the 128 hit bits of each of the four
 partitions. One event takes 68 cycles on the 8-bit port. The readout takes a
-trigger two edges after it is sampled when idle, and a waiting trigger 69
-cycles after the one before, so it serves up to 1.74 MHz sustained, and a
+trigger two edges after it is sampled, or 69 cycles after it took the one
+before if that is later, so it serves up to 1.74 MHz sustained, and a
 1 MHz average trigger rate (120 cycles a trigger) loads it to about 58%.
 
 The queue holds 8 triggers. A trigger that enters it as the eighth waits for
@@ -819,11 +819,13 @@ and keep ``clk_i``.
 
 Each enable is high in every cycle in which the group's next value can
 differ from its present value, and in reset, so every register holds in
-every cycle exactly what release 2.1 holds, idle values included. Enables
+every cycle exactly what release 2.1 with release 3.0's two repairs (the
+overwritten flag and the edge window's tag) holds, idle values included. Enables
 come from registers: the stage's valid or load strobe that travels with the
 crossing, the slot's write select, the registered configuration write, or
 the readout's state. ``scripts/register_trace.py compare`` checks this by
-simulating the 12 bench runs on the ungated RTL (commit b47ca5c) and on the
+simulating the 12 bench runs on the ungated RTL (commit b47ca5c, with
+``scripts/register_reference.patch`` applied for the two repairs) and on the
 gated RTL and comparing every flip-flop at every edge.
 
 The tree builder hangs the gates on the macro tree, which is shallower than

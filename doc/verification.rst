@@ -950,8 +950,8 @@ Readout and BC0 runs
 
 Two sets of release 3.0 check the overwritten flag against the data that an
 event carries and the crossing captured at a BC0's own edge. The model
-places each take exactly (E+2 when the readout is idle, 69 edges after the
-take before when triggers wait) and the row's next write against it, and it
+places each take exactly (E+2, or 69 edges after the take before if that is
+later) and the row's next write against it, and it
 checks the frame, link words and tag check of the crossing captured at B.
 
 .. list-table::
