@@ -15,7 +15,7 @@ estimate_wires
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter_um) -distance_between_buffers $cts(buffer_distance_um) \
     -macro_clustering_size $cts(macro_cluster_size) -macro_clustering_max_diameter $cts(macro_cluster_diameter_um) \
-    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -apply_ndr none -repair_clock_nets
+    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -tree_buf $cts(tree_buffer) -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Buffer the clock port at its pin, so that the level above drives one buffer and not the wire to the tree's root.

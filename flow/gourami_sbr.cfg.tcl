@@ -141,6 +141,9 @@ set cts(macro_cluster_size) 4
 set cts(macro_cluster_diameter_um) 1200
 set cts(root_buffer) sg13g2_buf_16
 set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Build the levels between root and leaves from buf_8, because a 100 um hop loads a buffer with 30 to 50 fF
+# and buf_16 there put 3.5 points of the core into the clock tree, over the 52% plan within 1 point.
+set cts(tree_buffer) sg13g2_buf_8
 # Bring each gate's registers within 0.03 ns, and each early ungated leaf with a port register within 0.05 ns, of the
 # 90th percentile of the ungated port registers' arrivals at slow, with buf_4 cells.
 # Buffer clock wires over 600 um, which put every clock pin of a partition under 150 ps at typical on the estimate
