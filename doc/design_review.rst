@@ -516,9 +516,10 @@ respin misses a target, its sign-off or its function.
      - high
      - The goal is 126.9 mW. The breakdown estimates the balancing cells
        from the first tree with gates.
-     - sign-off's power goal at the top, met in run ``release-12``
-       (100.25 mW), and run records ``power-1`` (before), ``gate-1`` and
-       ``release-12`` (both levels after, by class, clock included)
+     - sign-off's power goal at the top, met in run ``release-13``
+       (94.51 mW), and run records ``power-1`` (before), ``gate-1``,
+       ``release-12`` and ``release-13`` (both levels after, by class, clock
+       included)
    * - P2
      - An enable stuck at 1 on a group whose extra loads nothing reads
        behaves as release 2.1 does, so the locked bench cannot catch it,
@@ -529,7 +530,7 @@ respin misses a target, its sign-off or its function.
        Sign-off's mutants run on the gated RTL of each level, and every
        survivor is listed with its cause. No gate is removed for a mutant.
      - sign-off's mutants: the top at its bar in CI, the partition at its
-       bar in run ``release-12`` (15 of 20 control mutants), and the
+       bar in run ``release-13`` (15 of 20 control mutants), and the
        register compare (every flip-flop against the ungated RTL in the 12
        bench runs), which fails on a gate shut in a cycle where release
        2.1's register loads, where the bench passes. A gate left open
@@ -540,8 +541,8 @@ respin misses a target, its sign-off or its function.
        would pass.
      - medium
      - The script fails at both corners.
-     - flat timing at both corners in run ``release-12`` (within
-       0.026 ns), and its failure at the fast corner on release-7's
+     - flat timing at both corners in run ``release-13`` (within
+       0.037 ns), and its failure at the fast corner on release-7's
        netlists with a 0.012 ns limit
 
 The review also found these sound: the flip-flop counts that gating can

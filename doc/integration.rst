@@ -6,9 +6,9 @@ holds four copies of the hardened partition ``stub_finder`` and their eight
 512x64 SRAMs. It runs on one clock, ``clk_i``, at 120.24 MHz (8.316 ns) in
 IHP SG13G2. This page tells you what the hand-off contains and what the chip
 must provide around the block. Every figure names the run it comes from. The
-clock and supply figures come from the release run ``release-12`` of release
+clock and supply figures come from the release run ``release-13`` of release
 3.0 (both levels built and signed off from one clean checkout at commit
-106f2d3), and the clock figures were printed by ``make clock-figures`` on its
+f77899b), and the clock figures were printed by ``make clock-figures`` on its
 final top.
 
 Hand-off views
@@ -60,7 +60,7 @@ the two netlists. Note that the SDC files source the sign-off's ``sdc.tcl`` for
 registers that every budget counts from. Outside this project you must
 provide that file or replace ``{*}$outside`` with the clock and that arrival.
 
-``make views`` built the top's LEF and Liberty in run ``release-12``, and
+``make views`` built the top's LEF and Liberty in run ``release-13``, and
 ``make check-views`` read both LEFs back with every pin on its planned edge
 and found every clock tree path within 0.01 ns of its report. No sign-off run
 and no chip-level timing has read the top's LEF or Liberty yet.
@@ -149,11 +149,11 @@ runs from the west edge of the core (x = 10.08 um) to its east edge
 (x = 4,996.32 um), except the lowest ``VDD`` strap, 2.4 um wide, which ends
 at x = 4,988.18 um. Your ring must meet every strap at both its ends.
 
-The static IR drop of run ``release-12`` assumes exactly that. It puts an
+The static IR drop of run ``release-13`` assumes exactly that. It puts an
 ideal source on each strap 2 um inside each end (88 points of ``VDD`` and 86
 of ``VSS``) and no other feed, and takes the activity of the bench's workload
-in the functional mode at the typical corner (100.25 mW, each partition
-counted with the 16.09 mW of its own run). Any drop in your ring or pads adds to the
+in the functional mode at the typical corner (94.51 mW, each partition
+counted with the 14.99 mW of its own run). Any drop in your ring or pads adds to the
 figures below, which share the 3% limit of a rail between the two levels.
 
 .. list-table::
@@ -166,16 +166,16 @@ figures below, which share the 3% limit of a rail between the two levels.
      - run
    * - top
      - ``VSS``
-     - 0.681% (8.17 mV)
-     - ``release-12``
+     - 0.648% (7.78 mV)
+     - ``release-13``
    * - top
      - ``VDD``
-     - 0.623% (7.47 mV)
-     - ``release-12``
+     - 0.595% (7.14 mV)
+     - ``release-13``
    * - partition
      - worst rail
-     - 0.067% (0.81 mV)
-     - ``release-12``
+     - 0.071% (0.85 mV)
+     - ``release-13``
 
 Clock
 -----
@@ -183,7 +183,7 @@ Clock
 ``clk_i`` has no port buffer in the top. It drives two ``sg13g2_buf_16``
 buffers, the root of the tree to the partitions' clock pins and the first of
 a chain of delay buffers ahead of the tree of the top's own registers, so your
-clock driver sees the wire to them. The top's Liberty of ``release-12`` gives
+clock driver sees the wire to them. The top's Liberty of ``release-13`` gives
 ``clk_i`` an input capacitance of 0.088 pF at the slow corner (0.084 pF
 typical, 0.081 pF fast).
 
@@ -198,39 +198,39 @@ typical, 0.081 pF fast).
      - run
    * - mean clock arrival at the top's registers, with the SDC's
        ``sg13g2_buf_2`` driving ``clk_i``
-     - 4.830 ns
-     - 3.063 ns
-     - 2.110 ns
-     - ``release-12``
+     - 5.485 ns
+     - 3.445 ns
+     - 2.340 ns
+     - ``release-13``
    * - skew between the top's registers (latest less earliest arrival,
        without the OCV derate)
-     - 0.702 ns
-     - 0.438 ns
-     - 0.284 ns
-     - ``release-12``
+     - 0.807 ns
+     - 0.503 ns
+     - 0.321 ns
+     - ``release-13``
    * - largest offset from the mean arrival of the port registers (the 86
        registers whose D or Q pin is on a pin's net, through buffers)
-     - 0.123 ns
-     - 0.083 ns
-     - 0.082 ns
-     - ``release-12``
+     - 0.206 ns
+     - 0.119 ns
+     - 0.066 ns
+     - ``release-13``
    * - clock slew at the registers (at most 150 ps)
      -
-     - 89 ps
+     - 105 ps
      -
-     - ``release-12``
+     - ``release-13``
    * - clock tree paths at ``clk_i`` in the top's Liberty (min to max, rise),
        with no driving cell and no derate; see What the top's Liberty models
-     - 3.79 to 4.89 ns
-     - 2.43 to 3.11 ns
-     - 1.69 to 2.16 ns
-     - ``release-12``
+     - 4.35 to 5.56 ns
+     - 2.75 to 3.50 ns
+     - 1.87 to 2.39 ns
+     - ``release-13``
 
 The chip-level budgets below count from the mean clock arrival at the block's
 registers, so your registers that talk to the block must be clocked close to
-that arrival. Flat timing in run ``release-12`` finds each partition's flops
-within 0.023 ns of the top's registers at the slow corner and within
-0.026 ns at the fast one.
+that arrival. Flat timing in run ``release-13`` finds each partition's flops
+within 0.015 ns of the top's registers at the slow corner and within
+0.037 ns at the fast one.
 
 The clock tree paths in the top's Liberty span the earliest to the latest
 flip-flop clock arrival, the partitions' flip-flops included (see What the
@@ -272,7 +272,7 @@ flip-flop per rising edge of ``clk_i``, which runs at 40 ns in shift
      - the 1,614 flip-flops of ``u_part<k>``, k = 0 to 3, 17 spare ones
        among them
 
-The lengths were traced in the final databases of ``release-12`` by the
+The lengths were traced in the final databases of ``release-13`` by the
 floorplan check, and all 24 chains shifted on its final netlists.
 
 Chip-level budgets
@@ -364,17 +364,17 @@ gives the same figures within 0.004 ns.
      - fast
      - run
    * - rising edge
-     - 3.793 to 4.889 ns
-     - 2.433 to 3.110 ns
-     - 1.692 to 2.156 ns
-     - ``release-12``
+     - 4.345 to 5.557 ns
+     - 2.745 to 3.499 ns
+     - 1.870 to 2.387 ns
+     - ``release-13``
    * - falling edge
-     - 3.962 to 5.061 ns
-     - 2.593 to 3.275 ns
-     - 1.772 to 2.232 ns
-     - ``release-12``
+     - 4.499 to 5.725 ns
+     - 2.896 to 3.665 ns
+     - 1.950 to 2.466 ns
+     - ``release-13``
 
-These figures come from the layout and views of run ``release-12``. The
+These figures come from the layout and views of run ``release-13``. The
 views of release 2.1 and 2.0 rebuild from commit 81e475f (the Releases
 section of the README); release 2.0's views as first released with run
 ``release-6`` give the arrivals at the partitions' clock pins instead, and
@@ -432,7 +432,7 @@ Open points
   runs have them.
 - The band registers of some partition ports lie far from their partition
   (up to 2.8 mm for ``u_part3``'s ``edge_skip_east_i`` in run
-  ``release-12``). The pin page gives the distances measured on the layout.
+  ``release-13``). The pin page gives the distances measured on the layout.
 - The top's signal wire estimate uses capacitance fitted to the extraction of
   run ``top-route-5`` (``flow/gourami_sbr.rc.tcl``), and its clock wire
   estimate a resistance fitted to ``release-4``'s routed tree.
@@ -442,9 +442,7 @@ Open points
   place or tie. The spare tie nets and gates are don't-touch, so a
   metal-only change clears that flag for its edit (ODB-0370 and ODB-0372
   otherwise).
-- The final layout's utilization is 53.3%, over the project's bound of 52%
-  within 1 point (run ``release-12``); the core and outline are as planned.
 - The routed repair no longer swaps pins, since a swapped net timed on its
   placement estimate read 0.15 ns better than routed and the top's repair
   ran all five rounds in ``release-6`` and ``release-7``. In run
-  ``release-12`` it ended after two rounds at both levels.
+  ``release-13`` it ended after two rounds at both levels.

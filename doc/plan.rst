@@ -839,8 +839,19 @@ register with ``sg13g2_buf_4`` cells in front of its buffer until it lies
 within 0.05 ns (``flow/balance_gates.tcl``). The buffers after a gate toggle
 only while it is open. The stage then buffers clock wires over 600 um, and
 balances the partitions against the top's registers as before. Run record
-``gate-1`` gives the trials. Smaller buffers in the whole tree were tried
-and dropped, since they cost the encoder's path 0.26 ns (run ``power-1``).
+``gate-1`` gives the trials.
+
+The tree's root and leaf buffers are ``sg13g2_buf_16`` and the levels
+between them ``sg13g2_buf_8``, since a 100 um hop loads a level buffer with
+only 30 to 50 fF. With ``sg13g2_buf_16`` on every level the tree took 3.5
+points of the core and the final layout 53.3% (run ``release-12``); with
+``sg13g2_buf_8`` levels it is 52.8%, and the clock draws 1.1 mW less in
+each partition and 1.3 mW less in the top (runs ``tree-1`` and
+``release-13``). The encoder's one-cycle path loses about 0.06 ns to the
+slower levels after global routing, and the routed repair wins it back.
+On the ungated RTL, ``sg13g2_buf_4`` leaves with ``sg13g2_buf_8`` levels
+cost that path 0.26 ns once routed (run ``power-1``), so the leaves stay
+``sg13g2_buf_16``.
 
 In scan shift ``scan_en_i`` opens every gate, so the chains shift as in
 release 2.1, and the stitching keeps gated flip-flops off the chain ends.

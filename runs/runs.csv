@@ -76,3 +76,11 @@ release-11,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.080,0.000,0.078,0,0,
 release-11,2026-12-27,gourami_sbr,sign-off (failed: hold -0.005 ns at fast on a scan hop; slew 3.486 ns on a scan enable net),0.405,0.000,-0.005,0,0,543759,c2e9fb0
 release-12,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.052,0.000,0.077,0,0,289916,106f2d3
 release-12,2026-12-27,gourami_sbr,sign-off (SIGNOFF PASS; layout targets failed on utilization 53.3%),0.349,0.000,0.024,0,0,543906,106f2d3
+tree-1,2026-12-27,stub_finder,eco (part-1: buf_8 tree levels),0.061,0.000,0.074,0,0,285245,f77899b
+tree-1,2026-12-27,stub_finder,global_route (part-2: buffers 200 um apart),-0.046,-0.235,0.000,,,,812e91f
+tree-1,2026-12-27,stub_finder,cts (part-3: hold margin 0.03 ns),0.047,0.000,0.000,,,280929,812e91f
+tree-1,2026-12-27,gourami_sbr,global_route (top-1: buf_8 tree levels; release-12 partition views),0.023,0.000,0.000,,,,f77899b
+tree-1,2026-12-27,gourami_sbr,cts (top-2: buffers 200 um apart; release-12 partition views),0.050,0.000,0.000,,,521961,812e91f
+tree-1,2026-12-27,gourami_sbr,eco (buf_8 tree levels on part-1's views),0.383,0.000,0.012,0,0,536304,f77899b
+release-13,2026-12-27,stub_finder,sign-off (SIGNOFF PASS),0.059,0.000,0.086,0,0,285245,f77899b
+release-13,2026-12-27,gourami_sbr,sign-off (SIGNOFF PASS; every project check passed),0.372,0.000,0.025,0,0,536299,f77899b

@@ -8,25 +8,26 @@ with its two row neighbours, and keeps 512 crossings in eight 512x64 SRAMs for
 triggered readout. The top level `gourami_sbr` holds four copies of the
 hardened partition `stub_finder`.
 
-![Top level gourami_sbr from run release-12: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
+![Top level gourami_sbr from run release-13: the four partitions with their SRAMs, and the north band's units by colour](runs/gourami_sbr_floorplan.png)
 
 ## Releases
 
 | release | what it is | run | commit | status |
 |---|---|---|---|---|
-| 3.0 | the power recovery respin: release 2.1's function with ECO 2 folded into the RTL, clock gates on every group of registers that loads at most once a crossing, at both levels, with the overwritten flag, the edge window's tag and the SRAM pin grid repaired | `release-12` | 106f2d3 | signed off at `stub_finder` and `gourami_sbr`; the project's layout check misses utilization (53.3%) |
+| 3.0 | the power recovery respin: release 2.1's function with ECO 2 folded into the RTL, clock gates on every group of registers that loads at most once a crossing, at both levels, with the overwritten flag, the edge window's tag and the SRAM pin grid repaired | `release-13` | f77899b | signed off at `stub_finder` and `gourami_sbr`, every project check passed |
 | 2.1 | release 2.0 with ECO 2, the tag check switch (register `LINK` at `0x05`), made on the metal and via layers of its routed top with 16 spare cells | `release-7` | 81e475f | signed off at `stub_finder`, `gourami_sbr` and `gourami_sbr-eco` |
 | 2.0 | the respin with spare cells and the bend cut in the RTL | `release-6` | 9398565 | signed off at `stub_finder` and `gourami_sbr` |
 | 1.2 | release 1.1 with ECO 1, the bend cut, on its routed top | `release-4` | 52c5975 | signed off; rebuilt by `make signoff` at 92e1480 |
 
-Run `release-12` is `make signoff` from a fresh clone at 106f2d3 with an
-empty build link (`runs/release-12.rst`, 117 minutes). Both levels passed
-sign-off at the release bars (SIGNOFF PASS), and every project check passed
-but one: the layout check's utilization, 53.3% against 52% within 1 point.
-The top draws 100.25 mW on the workload against the goal of 126.9 mW
-(141.07 mW in release 2.1). Run `release-11` (commit c2e9fb0) had missed
-the top's hold at the fast corner by 0.005 ns and one scan enable net's
-slew; their causes were mended before `release-12`.
+Run `release-13` is `make signoff` from a fresh clone at f77899b with an
+empty build link (`runs/release-13.rst`, 120 minutes). Both levels passed
+sign-off at the release bars (SIGNOFF PASS), every project check passed,
+and `make signoff` ended with status 0. The top draws 94.51 mW on the
+workload against the goal of 126.9 mW (141.07 mW in release 2.1). Run
+`release-12` (commit 106f2d3) had signed off both levels but missed the
+layout check's utilization at 53.3%, because the clock tree used
+`sg13g2_buf_16` on every level. The tree's levels are now `sg13g2_buf_8`
+(run record `tree-1`), which brings utilization to 52.8%.
 
 Releases 2.1 and 2.0 rebuild from commit 81e475f: clone the repository,
 `git checkout 81e475f`, link `build/` to an empty folder and run
@@ -38,34 +39,34 @@ commit; release 3.0 carries ECO 2 in its sources.
 
 ## Targets and results
 
-Release 3.0's column comes from run `release-12` (commit 106f2d3), and
+Release 3.0's column comes from run `release-13` (commit f77899b), and
 release 2.1's from run `release-7` (commit 81e475f, its ECO level
 `gourami_sbr-eco`), unless a row names another source.
 
 | target | specification | release 3.0 | release 2.1 |
 |---|---|---|---|
-| power | at most 126.9 mW on the bench's workload, functional mode, typical corner (10% under release 2.1) | 100.25 mW (each partition 16.09 mW, the top's own 35.88 mW) | 141.07 mW (22.25 mW, 52.07 mW) |
-| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.052 ns | WNS +0.188 ns |
-| hold, partition | met at slow and fast | +0.077 ns | +0.092 ns |
-| clock, top | as above | WNS +0.349 ns | WNS +0.353 ns |
-| hold, top | met at slow and fast | +0.024 ns (fast) | +0.063 ns |
-| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | setup +0.051 ns, hold +0.024 ns, all 1,265 crossing pins within their budgets | setup +0.188 ns, hold +0.063 ns, every port within its budget |
-| skew between the levels | each partition's flops within 0.05 ns of the top's registers, at both corners | -0.011, +0.015, +0.020, +0.023 ns slow; +0.009, +0.026, +0.004, +0.008 ns fast | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast |
+| power | at most 126.9 mW on the bench's workload, functional mode, typical corner (10% under release 2.1) | 94.51 mW (each partition 14.99 mW, the top's own 34.56 mW) | 141.07 mW (22.25 mW, 52.07 mW) |
+| clock, partition | 8.316 ns at the slow corner, 5% OCV, 0.25 ns setup uncertainty, extracted wires | WNS +0.059 ns | WNS +0.188 ns |
+| hold, partition | met at slow and fast | +0.086 ns | +0.092 ns |
+| clock, top | as above | WNS +0.372 ns | WNS +0.353 ns |
+| hold, top | met at slow and fast | +0.025 ns (fast) | +0.063 ns |
+| flat timing, both levels | every partition-crossing path within its budget at both corners, 0.05 ns setup margin | setup +0.059 ns, hold +0.025 ns, all 1,265 crossing pins within their budgets | setup +0.188 ns, hold +0.063 ns, every port within its budget |
+| skew between the levels | each partition's flops within 0.05 ns of the top's registers, at both corners | -0.010, +0.004, +0.015, -0.003 ns slow; +0.025, +0.037, +0.020, +0.027 ns fast | +0.010, -0.014, +0.022, +0.026 ns slow; +0.008, -0.014, +0.004, +0.011 ns fast |
 | clock gates | every group of 8 or more flip-flops that loads at most once a crossing | 68 in the top (3,118 of its 3,831 flip-flops), 21 a partition (1,396 of 1,598), open in 27% of cycles on the workload (`register_trace.py activity` at 106f2d3) | 6 a partition, none in the top |
-| routed repair | ends within two rounds | two rounds at both levels (the top's detailed routing 2,160 s) | five rounds, 3,151 s of detailed routing at the top |
-| routed balance | no edit after routing | one trim at `u_part0`, one at `u_part1` (missed, pending) | not redone by ECO 2 (release 2.0: 1 buffer added, 4 resizes) |
+| routed repair | ends within two rounds | two rounds at both levels (the top's detailed routing 2,000 s) | five rounds, 3,151 s of detailed routing at the top |
+| routed balance | no edit after routing | one trim at each partition (missed, pending) | not redone by ECO 2 (release 2.0: 1 buffer added, 4 resizes) |
 | stub latency | at most 14 cycles | 14 cycles | 14 cycles |
 | crossing rate | one crossing per 3 cycles | 3.0 cycles | 3.0 cycles |
 | trigger rate | 1 MHz sustained, no event lost | 1.0088 MHz, 0 lost | 1.0088 MHz, 0 lost |
-| size | about 77,000 cells | 4 x 13,473 + 19,928 = 73,820 after synthesis; 4 x 19,208 + 28,908 = 105,740 placed | 4 x 13,881 + 26,579 = 82,103 after synthesis |
+| size | about 77,000 cells | 4 x 13,473 + 19,928 = 73,820 after synthesis; 4 x 19,358 + 29,187 = 106,619 placed | 4 x 13,881 + 26,579 = 82,103 after synthesis |
 | spare cells | every cell of the partition and of the top's band within 250 um of a module, at most 0.4 point of utilization | 229.9 um and 235.0 um at most, 0.35 point; every spare cell kept in place and fixed | 16 of the top's 420 used by ECO 2 |
-| utilization | 52% at the start, within 1 point | 48.1% after placement, 52.6% after the tree, 53.3% in the final layout (missed by 0.3 point) | 52.9% |
+| utilization | 52% at the start, within 1 point | 48.2% after placement, 52.0% after the tree, 52.8% in the final layout | 52.9% |
 | outline | about 4.5:1, fixed at RTL freeze | 5,006.40 x 1,112.58 um | 5,006.40 x 1,112.58 um |
 | scan | 4 chains a partition, 8 in the top, within one flop | partition chains 403, 404, 403, 404; the top's 8 chains of 477; every chain of both levels shifts | the same chains, all 24 shift |
-| static IR drop | 1.5% in each level, 3% in all | partition 0.067%, top 0.68% | top 0.87%, partition 0.07% |
+| static IR drop | 1.5% in each level, 3% in all | partition 0.071%, top 0.65% | top 0.87%, partition 0.07% |
 | DRC and LVS | clean with the kit's decks | clean at both levels; the kit's offgrid rules clean on both levels' whole GDS, SRAM layouts included | clean (the top without the kit's extra rules) |
 | routing, antennas | no router violation | 0 markers, 0 antenna violations at both levels | 0 markers, 0 antenna violations |
-| clock-pin slew | 150 ps at the typical corner | 89 ps top, 87 ps partition | 64 ps top, 110 ps partition |
+| clock-pin slew | 150 ps at the typical corner | 105 ps top, 102 ps partition | 64 ps top, 110 ps partition |
 | bench mutants | 85% of 30, and 70% of 20 in control logic | top 100% and 70%, partition 96.7% and 75% | top 96.7% and 85%, partition 100% and 75% |
 | coverage | 90% of lines and branches | top 100% and 100% (CI), partition 100% and 100% | top 100% and 100% |
 
@@ -82,24 +83,17 @@ the top-level mutants of release 2.1's draw (`make proofs`), the
 constraints of both modes, the flow of both levels from synthesis to GDS and
 views with the gated tree's balance and the snapped SRAM pin shapes, the
 flat grid check, the ECO scripts, the power breakdown (run records
-`power-1`, `gate-1` and `release-12`), and release 3.0's sign-off at both
-levels with the power goal (100.25 mW against 126.9 mW), flat timing, the
-skew between the levels and the routed repair in two rounds (run
-`release-12`).
+`power-1`, `gate-1` and `release-12`), the clock tree's buffer sizes (run
+record `tree-1`), and release 3.0's sign-off at both levels with the power
+goal (94.51 mW against 126.9 mW), flat timing, the skew between the levels,
+the routed repair in two rounds and utilization (run `release-13`).
 
 Open:
 
-- Utilization: the layout check holds the final layout to 52% within 1
-  point, and release 3.0 is at 53.3% (48.1% after placement). The tree adds
-  4.5 points, 3.5 of them in `sg13g2_buf_16` clock buffers (703 a
-  partition, 1,380 in the top), with the gate balance's delay chains; run
-  `release-11` was at 53.3% too. `make signoff` ends with status 1 on this
-  check.
 - The routed balance (pending since release 2.0) still edits after
-  routing: in `release-12` one trim at `u_part0` and one at `u_part1`
-  (listed in `signoff/pending`), though flat skew is within 0.026 ns at
-  both corners.
-- The top's tree stage takes 17 minutes (4 in release 2.1), because the
+  routing: in `release-13` one trim at each partition (listed in
+  `signoff/pending`), though flat skew is within 0.037 ns at both corners.
+- The top's tree stage takes 18 minutes (4 in release 2.1), because the
   gate balance times the design again after every buffer.
 
 Known limits that a user must know are listed in the verification page
